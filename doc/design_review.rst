@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+again later by a second reading. Each row below is a case that was worked
+through the plan and broke it, with the fix that went into the specification
+and the test or run that shows it is gone. Rows R1 to R8 come from the first
+review, rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The capture reset cleared only the ADC side. With the write pointer at
+       200 and the reader at 198, the Gray pointer jumps to 0 with four bits
+       changing, the core can sample a pointer far ahead, and stale words are
+       taken as about 300 fresh samples with no flag.
+     - high
+     - The capture reset is a handshake over both clocks. The core stops and
+       clears its reader, resets the ADC side, waits for a synchronized
+       acknowledge that the write pointer is zero, and then releases both. The
+       partial sweep is dropped and flagged.
+     - bench resets run, capture reset in mid-traffic at each Gray transition;
+       capture unit test
+   * - R2
+     - BIST started on an edge of a TAP toggle. ``rst_n`` alone cleared the
+       core's synchronizer but not the TAP, so the core saw an edge and ran
+       BIST during function, and a TAP reset turned the toggle back, which
+       was also seen as an edge.
+     - high
+     - BIST runs on a level held in a TAP register that Test-Logic-Reset
+       clears. The core's edge detector is loaded with the synchronized level
+       during reset. BIST starts only while the chip is stopped.
+     - bench resets run, ``rst_n`` and ``jtag_trst_n`` alone in each cycle of
+       the request handshake
+   * - R3
+     - The 2P macro's read data is timed only from ``A_CLK``. With ``A_CLK`` on
+       ``adc_clk`` and the BIST port on ``clk_core``, the BIST read of port A
+       becomes an untimed 32-bit crossing.
+     - medium
+     - A clock mux in the 2P wrapper puts ``clk_core`` on port A in BIST, and
+       ``A_BIST_CLK`` shares that net. The ``bist`` constraints select it by
+       case analysis. Capture is off and acknowledged before ``A_BIST_EN``
+       changes.
+     - ``bist`` timing at both corners; BIST bench run
+   * - R4
+     - A table load arrived while the FFT read the single-port twiddle table
+       almost every cycle. The link has no ready, so words were lost or
+       displaced FFT reads, and a window load during a sweep mixed two windows
+       in one transform.
+     - medium
+     - Tables and configuration are written only while the chip is stopped. A
+       write at any other time is refused and flagged and takes no memory
+       cycle. Every record carries the configuration count.
+     - bench run with writes refused while running
+   * - R5
+     - With ``jtag_trst_n`` floating high and TCK still, the TAP powers up at
+       random. One flop at 1 put the chip in test mode, which moves the clocks
+       and bypasses the reset synchronizers, and ``rst_n`` cannot clear it.
+     - medium
+     - Test mode needs both the test-mode instruction and its data bit. The
+       integration notes require ``jtag_trst_n`` to be held low whenever the
+       TAP is unused, since the pads have no pull resistors.
+     - bench TAP run from a random TAP state
+   * - R6
+     - Sweeps of 900 teeth give 1,800 points. Words 1,800 to 2,047 of the
+       input buffer are never written and pass 1 transforms stale data, and a
+       window mirrored at 1,023.5 ends at 0.138 instead of zero.
+     - medium
+     - Pass 1 takes zero for every point at or above P = 2K. The window is
+       mirrored about a length L that the host sets with the table.
+     - bench runs with 800, 1,000 and 1,024 teeth against the model
+   * - R7
+     - The kit's pad ring sits 140 um inside the die edge for the bond pads
+       and the seal ring. A 3.6 mm die held 37 of the 40 south pads.
+     - high
+     - The die is the pads plus 2 x (180 + 140) um on each axis, at least
+       3,840 x 1,680 um, with the core sized for 52% utilization.
+     - floorplan check in CI; DRC with the seal ring
+   * - R8
+     - The input pad rises in 0.14 ns and falls in 0.83 ns at the slow corner.
+       The falling-edge capture clock reached its flops about 1.5 ns after the
+       pin edge and missed hold by about 0.46 ns, and the two ADC sink groups
+       were about 1 ns apart.
+     - medium
+     - The capture is budgeted from the I/O Liberty with a stated input
+       transition. Delay cells on the late branch's data meet hold, and
+       insertion on the early branch keeps both groups within 0.6 ns.
+     - ``func`` timing on the ADC inputs at both corners; skew script on both
+       groups
+   * - S1
+     - The three-bin Hann formula is exact only for a 2,048-point window. With
+       512 teeth (L = 1,024) and a target 0.25 bin off the peak it returns
+       0.077, so the range is off by 0.17 bin, and a model using the same
+       formula agrees.
+     - medium
+     - The estimator applies a correction that depends on L, with
+       coefficients the host computes with the window table. The phase is
+       referred to the window's own centre.
+     - estimator model test against the known delay for L = 2,048, 1,600 and
+       1,024; bench run with 800 teeth
+   * - S2
+     - Clearing the run bit in mid-sweep and setting it again later joined two
+       unrelated pieces into one sweep, and a normal-looking record was sent.
+       The first start after ``rst_n`` in mid-sweep gave a truncated record.
+     - medium
+     - Every stop clears the capture FIFO and the marker, tooth and
+       resampler state. After every start, samples are discarded up to the
+       first sweep start, and no record is made for the discarded part.
+     - bench run stopping and restarting in mid-sweep
+   * - S3
+     - "Stopped" left out the resampler and the estimator. A configuration
+       write 100 cycles after pass 11 was accepted while the estimator still
+       read set A, and a window write could meet a resampler read on the
+       single-port table.
+     - medium
+     - Stopped means run bit clear, capture off and acknowledged, and every
+       unit from the capture reader to the record output idle. That one
+       signal governs configuration writes, table writes and the start of
+       BIST.
+     - bench run with writes refused while running; host link unit test
+   * - S4
+     - During a BIST run the processing was stopped, so table writes were
+       accepted while the macros ignored their functional ports, and setting
+       the run bit started capture with the SRAMs under BIST.
+     - medium
+     - From the accepted BIST request until BIST ends, configuration writes
+       are refused and setting the run bit is refused and flagged. The tables
+       are marked invalid when BIST ends.
+     - bench run with writes refused while BIST runs
+   * - S5
+     - ``host_clk`` ran while the link logic was still in reset, so a host
+       that sent a packet from the first edge lost its header byte.
+     - medium
+     - ``host_clk`` is held low until the link and core resets have been
+       released, and is then started by a glitch-free clock gate. Its first
+       edge is the first usable link cycle.
+     - bench run sending a packet from the first edge after reset

@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a two-flop release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,        // pin reset, asynchronous
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+      released <= stage;
+    end
+  end
+
+  // Scan controls every reset from the pin
+  assign rst_sync_n = test_mode ? rst_n : released;
+
+endmodule

@@ -39,7 +39,7 @@ module estimator (
   output logic [3:0]  record_flags
 );
 
-  localparam int READ_LATENCY = 4;      // set A read enable to read data
+  localparam int READ_LATENCY = 5;      // set A read enable to read data
   localparam int SEARCH_DRAIN = 5;      // snoop input to the search result
   localparam logic signed [17:0] OFFSET_ONE = 18'sd65536;
 

@@ -4,7 +4,7 @@ module estimator_tb;
   timeunit 1ns;
   timeprecision 100ps;
 
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
   localparam int HEADER_WORDS = 16;
   localparam int CASE_WORDS = HEADER_WORDS + 2048;
   localparam int MAX_CASES = 64;

@@ -1,0 +1,42 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/capture
+CASES := $(ROOT)/tests/cases/capture
+VERILATOR ?= verilator
+VFLAGS := --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY
+
+DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv
+CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv
+
+.PHONY: all test marker capture capture_random cases clean
+
+all: test
+
+test: marker capture capture_random
+
+cases:
+	python3 $(CASES)/generate.py
+
+$(BUILD)/marker/Vtb_marker_detector: tb_marker_detector.sv $(DETECTOR_RTL)
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/marker --top-module tb_marker_detector -o Vtb_marker_detector $^ > $(BUILD)/marker.build.log 2>&1 || (cat $(BUILD)/marker.build.log; false)
+
+marker: $(BUILD)/marker/Vtb_marker_detector
+	$< +cases=$(CASES)/marker_cases.hex +verilator+seed+11 | tee $(BUILD)/marker.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/marker.log
+
+# The rtl synchronizer, then a test model whose first flop resolves late at random when its input has just changed
+$(BUILD)/capture/Vtb_capture: tb_capture.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) $(ROOT)/rtl/sync_2ff.sv
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/capture --top-module tb_capture -o Vtb_capture $^ > $(BUILD)/capture.build.log 2>&1 || (cat $(BUILD)/capture.build.log; false)
+
+$(BUILD)/capture_random/Vtb_capture: tb_capture.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) sync_2ff_random.sv
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/capture_random --top-module tb_capture -o Vtb_capture $^ > $(BUILD)/capture_random.build.log 2>&1 || (cat $(BUILD)/capture_random.build.log; false)
+
+capture: $(BUILD)/capture/Vtb_capture
+	$< +verilator+seed+21 | tee $(BUILD)/capture.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture.log
+
+capture_random: $(BUILD)/capture_random/Vtb_capture
+	$< +verilator+seed+22 | tee $(BUILD)/capture_random.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_random.log
+
+clean:
+	rm -rf $(BUILD)

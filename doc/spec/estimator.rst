@@ -431,8 +431,9 @@ same cycle as the last point in some), serves reads from a behavioural set A
 with the 5-cycle latency, and overwrites set A at the release. It checks every
 record field, the single release, that no read follows the release, that the
 record is held while ``record_ready`` is low, that it comes at most 300 cycles
-after ``transform_done``, and that ``clear`` during the snoop tail or after the
-reads gives no record and leaves the next case right. The cases include tones
+after ``transform_done``, and that ``clear`` during the search drain or after the
+reads, or ``rst_n`` during the division, gives no record and leaves the next
+case right. The cases include tones
 at L = 2,048, 1,800, 1,600, 1,024 and random lengths, peaks at bins 1 and
 1,023 beside a large DC or Nyquist bin, no peak, ties at full scale, random
 bins, both gain limits, a negative range, the largest start tooth, a zero

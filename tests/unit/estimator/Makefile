@@ -11,7 +11,7 @@ CASES := $(ROOT)/tests/cases/estimator/cases.hex
 test: bench accuracy
 
 bench: $(BUILD)/obj/Vestimator_tb
-	$(BUILD)/obj/Vestimator_tb +cases=$(CASES) | tee $(BUILD)/bench.log
+	$(BUILD)/obj/Vestimator_tb +verilator+quiet +cases=$(CASES) | tee $(BUILD)/bench.log
 	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/bench.log
 
 $(BUILD)/obj/Vestimator_tb: $(RTL) estimator_tb.sv

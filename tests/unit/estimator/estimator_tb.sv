@@ -120,6 +120,7 @@ module estimator_tb;
     int cycles;
     int releases_before;
     bit abandon;
+    bit by_reset;
 
     window_length = word(case_index, 0)[11:0];
     interp_gain = word(case_index, 1);
@@ -129,6 +130,7 @@ module estimator_tb;
     done_delay = int'(options[7:4]);
     stall = int'(options[15:8]);
     abandon = options[16];
+    by_reset = options[17];
     clear_delay = int'(options[27:20]);
     for (int i = 0; i < 2048; i++) begin
       set_a[i] = word(case_index, HEADER_WORDS + i);
@@ -183,8 +185,13 @@ module estimator_tb;
       cycles++;
     end
     if (abandon) begin
-      clear = 1'b1;
+      if (by_reset) begin
+        rst_n = 1'b0;
+      end else begin
+        clear = 1'b1;
+      end
       tick();
+      rst_n = 1'b1;
       clear = 1'b0;
       repeat (400) begin
         tick();
@@ -195,6 +202,7 @@ module estimator_tb;
         end
       end
       check("idle after clear", 32'(idle), 32'd1, case_index);
+      check("no release after clear", 32'(release_count - releases_before), 32'(released), case_index);
       return;
     end
     if (!record_valid) begin

@@ -36,12 +36,13 @@ def random_bins(scale):
 
 
 def case(name, bins, length=2048, gain=None, start_tooth=194000, exponent=7, teeth=1024, flags=0,
-         gap=0, done_delay=1, stall=0, clear_delay=0, expect=None):
+         gap=0, done_delay=1, stall=0, clear_delay=0, by_reset=False, expect=None):
     gain = interp.interp_gain(max(2, min(2048, length))) if gain is None else gain
     record, detail = estimator.estimate_detail(bins, exponent, 2 * teeth, teeth, flags, length, gain, start_tooth)
     if expect is not None:
         assert expect(record, detail), name
-    options = gap | (done_delay << 4) | (stall << 8) | ((clear_delay != 0) << 16) | (clear_delay << 20)
+    options = gap | (done_delay << 4) | (stall << 8) | ((clear_delay != 0) << 16) | (by_reset << 17) \
+        | (clear_delay << 20)
     header = [length, gain, start_tooth, exponent, teeth, flags, options, record["position"], record["phase"],
               record["range"], record["flags"], record["teeth"], record["exponent"], 0, 0, 0]
     words = header + [((imag & 0xFFFF) << 16) | (real & 0xFFFF) for real, imag in bins]
@@ -94,14 +95,18 @@ def cases():
     yield case("cleared after the reads", tone(1024, 400.4, 0.1), length=1024, clear_delay=40)
     yield case("cleared during the snoop tail", tone(2048, 333.3, 0.3), clear_delay=2)
     yield case("after clear", tone(2048, 777.7, 0.6), gap=2, stall=1)
+    yield case("reset during the division", tone(1600, 250.8, 0.7), length=1600, clear_delay=80, by_reset=True)
+    yield case("after reset", tone(1600, 250.8, 0.7), length=1600, done_delay=0)
 
     # Fine position exactly half a record step above a step
-    for step in range(400):
+    for step in range(4000):
         bins = tone(2048, 450.0 + step * 0.0013, 0.45)
         _, detail = estimator.estimate_detail(bins, 0, 0, 0, 0, 2048, interp.interp_gain(2048), 194000)
         if detail["position_fine"] % 64 == 32:
             yield case("position rounding tie", bins)
             break
+    else:
+        raise RuntimeError("no tone found with a fine position halfway between record steps")
 
     for index in range(12):
         length = int(generator.integers(1024, 2049))

@@ -122,31 +122,35 @@ module fft_sequencer (
   // PASS AND SLOT COUNTERS
   logic       issue;
   logic [9:0] butterfly;
-  logic       pass_one;
-  logic       last_pass;
+  logic       pass_one;         // stage 0, kept as its own flop
+  logic       last_pass;        // stage 10
   logic       pass_end;
 
   assign issue = running && !slot[10] && !clear;
   assign butterfly = slot[9:0];
-  assign pass_one = (stage == 4'd0);
-  assign last_pass = (stage == LAST_STAGE);
   assign pass_end = running && (slot == LAST_SLOT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       stage <= '0;
+      pass_one <= 1'b0;
+      last_pass <= 1'b0;
       slot <= '0;
     end else if (clear) begin
       running <= 1'b0;
     end else if (sweep_start) begin
       running <= 1'b1;
       stage <= '0;
+      pass_one <= 1'b1;
+      last_pass <= 1'b0;
       slot <= '0;
     end else if (pass_end) begin
       running <= !last_pass;
       if (!last_pass) begin
         stage <= stage + 4'd1;
+        pass_one <= 1'b0;
+        last_pass <= (stage == LAST_STAGE - 4'd1);
       end
       slot <= '0;
     end else if (running) begin

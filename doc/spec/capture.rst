@@ -489,3 +489,10 @@ The unit tests are run with ``make`` in the capture unit test folder.
   and the collision count. It runs once with ``sync_2ff`` and once with a
   test model whose first flop resolves a cycle late at random when its input
   has just changed. All nine phases pass in both runs.
+* The front-end bench joins ``adc_capture``, ``capture_reader`` and
+  ``marker_detector`` on a generated pulse train of 7,000 samples with three
+  sweep starts. Its target consumer takes a sample only when a tooth event or
+  the horizon of the same sweep lies four samples beyond it, as the resampler
+  does. All 580 events equal ``detect`` on the words from the first sweep
+  start, every target word arrives in order, and there is no overflow. The
+  FIFO held at most 19 words and the marker stream ran at most 18 words ahead.

@@ -7,11 +7,11 @@ VFLAGS := --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wn
 DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv
 CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv
 
-.PHONY: all test marker capture capture_random cases clean
+.PHONY: all test marker capture capture_random front_end cases clean
 
 all: test
 
-test: marker capture capture_random
+test: marker capture capture_random front_end
 
 cases:
 	python3 $(CASES)/generate.py
@@ -37,6 +37,13 @@ capture: $(BUILD)/capture/Vtb_capture
 capture_random: $(BUILD)/capture_random/Vtb_capture
 	$< +verilator+seed+22 | tee $(BUILD)/capture_random.log
 	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_random.log
+
+$(BUILD)/front_end/Vtb_front_end: tb_front_end.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) $(ROOT)/rtl/sync_2ff.sv
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/front_end --top-module tb_front_end -o Vtb_front_end $^ > $(BUILD)/front_end.build.log 2>&1 || (cat $(BUILD)/front_end.build.log; false)
+
+front_end: $(BUILD)/front_end/Vtb_front_end
+	$< +case=$(CASES)/front_end_case.hex +verilator+seed+31 | tee $(BUILD)/front_end.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/front_end.log
 
 clean:
 	rm -rf $(BUILD)

@@ -51,10 +51,10 @@ module estimator_peak_search (
     end else begin
       partial_valid <= point_valid && !restart;
       partial_bin <= point_bin;
-      real_high <= point_real * $signed(point_real[15:8]);
-      real_low <= point_real * $signed({1'b0, point_real[7:0]});
-      imag_high <= point_imag * $signed(point_imag[15:8]);
-      imag_low <= point_imag * $signed({1'b0, point_imag[7:0]});
+      real_high <= point_real * signed'(point_real[15:8]);
+      real_low <= point_real * signed'({1'b0, point_real[7:0]});
+      imag_high <= point_imag * signed'(point_imag[15:8]);
+      imag_low <= point_imag * signed'({1'b0, point_imag[7:0]});
     end
   end
 

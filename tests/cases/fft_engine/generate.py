@@ -13,6 +13,7 @@ DROP_HELD = 2
 DROP_BUSY = 4
 CLEAR_FIRST = 8
 REVERSE_ORDER = 16
+RESET_FIRST = 32
 
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases.hex')
 BUTTERFLY_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'butterfly.hex')
@@ -44,7 +45,7 @@ def build_cases(rng):
     cases.append((0, 0, 0xF, 0, standard, clip16(rng.integers(-32768, 32768, size=POINTS))))
     cases.append((2048, 1024, 0x0, STREAM_EARLY, standard, clip16(np.round(tone(12000, 3.4) + tone(12000, 1020.6, 1.1)))))
     impulse = [-32768] + [int(v) for v in rng.integers(-32768, 32768, size=POINTS - 1)]
-    cases.append((2, 1, 0x3, 0, standard, impulse))
+    cases.append((2, 1, 0x3, RESET_FIRST, standard, impulse))
     hann = 0.5 - 0.5 * np.cos(2 * np.pi * np.arange(POINTS) / 1023)
     hann[1024:] = 0
     cases.append((1024, 512, 0x5, 0, standard, clip16(np.round(tone(16000, 211.9) * hann))))

@@ -13,6 +13,8 @@ module tb_fft_engine;
   localparam int DROP_BUSY = 4;
   localparam int CLEAR_FIRST = 8;
   localparam int REVERSE_ORDER = 16;
+  localparam int RESET_FIRST = 32;
+  localparam int RESET_CYCLES = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -430,6 +432,22 @@ module tb_fft_engine;
       check(idle, "idle after clear");
       check(done_count == done_before, "no completion after clear");
       send_points(index, 2);
+    end
+
+    // Reset in mid-transform, then points offered from the first cycle after it ends.
+    if ((scenario & RESET_FIRST) != 0) begin
+      done_before = done_count;
+      send_sweep_end(index);
+      wait_cycles(6000);
+      rst_n = 1'b0;
+      wait_cycles(1);
+      check(!point_ready && !sweep_end_ready && !idle && !snoop_valid, "no transfer taken in reset");
+      wait_cycles(RESET_CYCLES - 1);
+      rst_n = 1'b1;
+      send_points(index, 0);
+      wait_cycles(2);
+      check(idle, "idle after reset");
+      check(done_count == done_before && fft_cycles == 0, "no completion after reset");
     end
 
     reset_measure();

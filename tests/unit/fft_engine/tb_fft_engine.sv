@@ -218,6 +218,7 @@ module tb_fft_engine;
   int last_read = -1;
   int last_write = -1;
   int worst_turnaround = 0;
+  int later_turnaround = 0;
   int pass_count = 0;
   int sweep_end_cycle = 0;
   int start_delay = 0;
@@ -248,6 +249,9 @@ module tb_fft_engine;
         if (last_write - last_read + 1 > worst_turnaround) begin
           worst_turnaround = last_write - last_read + 1;
         end
+        if (pass_count > 1 && last_write - last_read + 1 > later_turnaround) begin
+          later_turnaround = last_write - last_read + 1;
+        end
       end
       last_read = cycle;
     end
@@ -261,6 +265,7 @@ module tb_fft_engine;
     last_read = -1;
     last_write = -1;
     worst_turnaround = 0;
+    later_turnaround = 0;
     pass_count = 0;
   endtask
 
@@ -495,6 +500,9 @@ module tb_fft_engine;
     if (last_write - last_read + 1 > worst_turnaround) begin
       worst_turnaround = last_write - last_read + 1;
     end
+    if (last_write - last_read + 1 > later_turnaround) begin
+      later_turnaround = last_write - last_read + 1;
+    end
     pass_count++;
     check(pass_count == 11, $sformatf("passes seen %0d", pass_count));
     check(start_delay <= START_LIMIT, $sformatf("pass 1 start %0d cycles after the sweep end", start_delay));
@@ -502,8 +510,8 @@ module tb_fft_engine;
     check(int'(turnaround_cycles) == worst_turnaround, $sformatf("turnaround %0d, at the memories %0d", turnaround_cycles, worst_turnaround));
     check(int'(fft_cycles) <= FFT_CYCLE_LIMIT, "fft cycles within limit");
     check(int'(turnaround_cycles) <= TURNAROUND_LIMIT, "turnaround within limit");
-    $display("case %0d: exponent %0d, fft_cycles %0d (memories %0d), turnaround %0d (memories %0d), start %0d cycles",
-             index, exponent, fft_cycles, last_write - first_read + 1, turnaround_cycles, worst_turnaround, start_delay);
+    $display("case %0d: exponent %0d, fft_cycles %0d (memories %0d), turnaround %0d (memories %0d, passes 2 to 11 %0d), start %0d cycles",
+             index, exponent, fft_cycles, last_write - first_read + 1, turnaround_cycles, worst_turnaround, later_turnaround, start_delay);
 
     read_bins(index, mismatches);
     check(mismatches == 0, $sformatf("case %0d estimator port, %0d bins differ", index, mismatches));

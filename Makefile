@@ -1,0 +1,67 @@
+include tools/tools.mk
+
+SHELL = /bin/bash
+FILE_LIST ?= rtl/files.f
+FARROW_TAPS ?=
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/callanish/base
+STAMPS = $(FLOW_DIR)/stamps
+NETLIST = $(SYNTH_DIR)/callanish.v
+
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FILE_LIST) 2>/dev/null)
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
+  PROJECT_DIR=$(CURDIR)
+
+.PHONY: all synth floorplan place check FORCE
+all: place
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	@scripts/content_stamp $@ $(FILE_LIST) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+
+$(NETLIST): $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)/run
+	$(SYNTH_RUN) $(SYNTH_DIR)/run $(FILE_LIST) constraints/func.sdc $(FARROW_TAPS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cmp -s $(SYNTH_DIR)/run/callanish.v $@ || cp $(SYNTH_DIR)/run/callanish.v $@
+	python3 scripts/count_cells.py $@ | tee $(SYNTH_DIR)/cell_count.txt
+
+# FLOORPLAN
+# Pad ring, scan flop swap, macros, rows and power grid. Each stage leaves its database and a DEF.
+FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk floorplan.tcl pad_ring.tcl floorplan_post.tcl scan_swap.tcl \
+  scan_common.tcl constraint_check.tcl macro_place.tcl macro_check.tcl rows.tcl power_grid.tcl supply_check.tcl)
+
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(STAMPS)/floorplan: FORCE
+	@scripts/content_stamp $@ $(NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) tools/tools.mk
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan $(NETLIST)
+	$(FLOW) do-yosys do-1_synth do-floorplan
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn; do \
+	  STAGE_ODB=$(RESULTS)/$$stage.odb STAGE_DEF=$(RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null || exit 1; \
+	done
+	cp $(RESULTS)/2_4_floorplan_pdn.def $@
+
+# PLACEMENT
+# Global placement, scan chains stitched by placement, repair and detailed placement.
+PLACE_SCRIPTS = $(addprefix flow/,config.mk scan_stitch.tcl constraint_check.tcl)
+
+place: $(RESULTS)/3_place.def
+
+$(STAMPS)/place: FORCE
+	@scripts/content_stamp $@ $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk
+
+$(RESULTS)/3_place.def: $(STAMPS)/place $(RESULTS)/2_floorplan.def
+	$(FLOW) do-place
+	for stage in 3_3_place_gp 3_place; do \
+	  STAGE_ODB=$(RESULTS)/$$stage.odb STAGE_DEF=$(RESULTS)/$$stage.def $(PNR_RUN) flow/write_def.tcl > /dev/null || exit 1; \
+	done
+
+FORCE:

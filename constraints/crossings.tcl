@@ -1,0 +1,13 @@
+# CLOCK DOMAIN CROSSINGS
+# clk_core, adc_clk and jtag_tck are asynchronous. Every crossing between them ends on a synchronizer
+# or on data qualified by one, so each direction is bounded to one core period of wire and logic,
+# and hold is not checked across them.
+foreach {launch capture} {
+  adc_clk clk_core
+  clk_core adc_clk
+  jtag_tck clk_core
+  clk_core jtag_tck
+} {
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

@@ -1,0 +1,35 @@
+# The flow reads a copy of this file from its results folder, and then finds the pieces from the
+# project root.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists $constraints_dir/pins.tcl]} {
+  set constraints_dir constraints
+}
+source $constraints_dir/pins.tcl
+
+# The tester runs clk_core and adc_clk at 40 ns, in phase.
+set core_period 40.0
+set adc_period 40.0
+set test_mode 1
+set scan_shift 0
+source $constraints_dir/clocks.tcl
+
+# CASE ANALYSIS
+# Test mode on: the link mux passes clk_core, the ADC falling-edge flops take the rising edge, and
+# every reset comes from rst_n.
+set_case_analysis 1 [kept_pin u_test_mode_buf X]
+# Capture port A stays on adc_clk, which the tester drives.
+set_case_analysis 0 [kept_pin u_write_clock_mux/u_mux S]
+# Capture: scan_en falls before the capture edge and rises after it, so it is timed as a tester input.
+
+source $constraints_dir/environment.tcl
+source /opt/signoff/sdc.tcl
+source $constraints_dir/scan_ports.tcl
+source $constraints_dir/jtag.tcl
+
+# CLOCK DOMAIN CROSSINGS
+# jtag_tck stays asynchronous to the tester clocks, and the TAP is idle in scan. Its crossings to the
+# core keep the bound of function and no hold check.
+foreach {launch capture} {jtag_tck clk_core clk_core jtag_tck} {
+  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

@@ -1,0 +1,69 @@
+source $::env(PROJECT_DIR)/flow/scan_common.tcl
+
+# PAD RING GEOMETRY
+# Pads stand 140 um inside the die edge (70 um bond pad and 70 um seal ring offset).
+set io_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set io_length $::env(IO_LENGTH)
+set pad_pitch $::env(IO_WIDTH)
+set ring_depth [expr {$io_offset + $io_length + $::env(PAD_RING_GAP)}]
+
+# The south edge carries the ADC bus and the host link, 40 pads abutted, and sets the die width.
+set south_pads 40
+set west_pads 13
+set die_width [expr {$south_pads * $pad_pitch + 2 * ($io_offset + $io_length)}]
+set core_width [expr {$die_width - 2 * $ring_depth}]
+
+# CELL AREA
+# Standard cells are counted as they will be after the scan swap, with an allowance for the
+# buffers that repair adds, and macros at their full size.
+set block [ord::get_db_block]
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    if {[::scan_candidate $inst]} {
+      set area $scan_area
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set cell_area [expr {$cell_area / double($dbu * $dbu)}]
+set macro_area [expr {$macro_area / double($dbu * $dbu)}]
+
+# CORE AND DIE
+set row_height [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
+set core_area [expr {($cell_area * $::env(CORE_REPAIR_ALLOWANCE) + $macro_area) / $::env(CORE_TARGET_UTILIZATION)}]
+set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {max($core_height + 2 * $ring_depth, $west_pads * $pad_pitch + 2 * ($io_offset + $io_length))}]
+set die_height [expr {ceil($die_height)}]
+set core_bottom [expr {($die_height - $core_height) / 2.0}]
+set core_bottom [expr {round($core_bottom / 0.01) * 0.01}]
+
+set ::env(DIE_AREA) "0 0 $die_width $die_height"
+set ::env(CORE_AREA) "$ring_depth $core_bottom [expr {$die_width - $ring_depth}] [expr {$core_bottom + $core_height}]"
+utl::report [format "Floorplan: cells %.0f um2 after scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# KEPT CELLS
+# Cells that the RTL places by name for the constraints and the scan chains must survive the
+# buffer removal of the floorplan and every later repair.
+set kept 0
+foreach inst [$block getInsts] {
+  set leaf [lindex [split [string map {\\ {}} [$inst getName]] /] end]
+  foreach pattern $::env(KEPT_CELLS) {
+    if {[string match $pattern $leaf]} {
+      $inst setDoNotTouch 1
+      incr kept
+      break
+    }
+  }
+}
+utl::report "Floorplan: $kept kept cells marked dont_touch"

@@ -104,7 +104,7 @@ module marker_detector (
   logic [15:0] c_index;
 
   assign index_next = b_sweep ? 16'd0 : (index == 16'hFFFF) ? index : index + 16'd1;
-  assign index_full = index_next == 16'hFFFF;
+  assign index_full = !b_sweep && (&index[15:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

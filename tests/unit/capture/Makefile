@@ -17,6 +17,7 @@ cases:
 	python3 $(CASES)/generate.py
 
 $(BUILD)/marker/Vtb_marker_detector: tb_marker_detector.sv $(DETECTOR_RTL)
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/marker --top-module tb_marker_detector -o Vtb_marker_detector $^ > $(BUILD)/marker.build.log 2>&1 || (cat $(BUILD)/marker.build.log; false)
 
 marker: $(BUILD)/marker/Vtb_marker_detector
@@ -25,9 +26,11 @@ marker: $(BUILD)/marker/Vtb_marker_detector
 
 # The rtl synchronizer, then a test model whose first flop resolves late at random when its input has just changed
 $(BUILD)/capture/Vtb_capture: tb_capture.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) $(ROOT)/rtl/sync_2ff.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/capture --top-module tb_capture -o Vtb_capture $^ > $(BUILD)/capture.build.log 2>&1 || (cat $(BUILD)/capture.build.log; false)
 
 $(BUILD)/capture_random/Vtb_capture: tb_capture.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) sync_2ff_random.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/capture_random --top-module tb_capture -o Vtb_capture $^ > $(BUILD)/capture_random.build.log 2>&1 || (cat $(BUILD)/capture_random.build.log; false)
 
 capture: $(BUILD)/capture/Vtb_capture
@@ -39,6 +42,7 @@ capture_random: $(BUILD)/capture_random/Vtb_capture
 	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_random.log
 
 $(BUILD)/front_end/Vtb_front_end: tb_front_end.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) $(ROOT)/rtl/sync_2ff.sv
+	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/front_end --top-module tb_front_end -o Vtb_front_end $^ > $(BUILD)/front_end.build.log 2>&1 || (cat $(BUILD)/front_end.build.log; false)
 
 front_end: $(BUILD)/front_end/Vtb_front_end

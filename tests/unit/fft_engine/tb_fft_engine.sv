@@ -345,7 +345,7 @@ module tb_fft_engine;
       @(negedge clk);
     end while (!sweep_end_ready_seen);
     sweep_end_valid = 1'b0;
-    sweep_end_cycle = cycle;
+    sweep_end_cycle = cycle - 1;
   endtask
 
   task automatic load_twiddles(input int index);

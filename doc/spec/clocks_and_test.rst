@@ -1,0 +1,454 @@
+Clocks, resets and test
+=======================
+
+The chip has three clock pins (``clk_core``, ``adc_clk``, ``jtag_tck``) that are
+asynchronous to each other. ``clock_reset`` derives the link clock from
+``clk_core``, forwards it to the host, inverts ``adc_clk`` for the falling-edge
+capture flops, and releases ``rst_n`` separately in each domain. The TAP sets
+test mode and runs the memory BIST. Every clock cell that the constraints or
+the layout scripts name is an instantiated kit cell marked ``keep``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - in test mode
+   * - ``clk_core``
+     - pad ``u_pad_clk_core``
+     - 8.51 ns
+     - 40 ns from the tester
+   * - ``adc_clk``
+     - pad ``u_pad_adc_clk``
+     - 20 ns
+     - 40 ns from the tester
+   * - ``adc_clk_fall``
+     - ``adc_clk`` inverted
+     - 20 ns
+     - ``adc_clk`` itself
+   * - ``link_clk``
+     - divider register, core/4
+     - 34.04 ns
+     - ``clk_core``
+   * - ``host_clk``
+     - ``link_clk`` through a clock gate, to pad ``u_pad_host_clk``
+     - 34.04 ns
+     - follows ``link_clk``
+   * - capture port A
+     - ``adc_clk``, or ``clk_core`` while BIST runs
+     - 20 ns
+     - ``adc_clk``
+   * - ``jtag_tck``
+     - pad ``u_pad_jtag_tck``
+     - 50 ns
+     - 50 ns, TAP idle
+
+Clock cells
+~~~~~~~~~~~
+
+Instance paths are below ``u_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - ``u_clock_reset/u_link_clock_root``
+     - ``sg13g2_buf_4``
+     - buffers the divider register ``divider_count[1]``. ``link_clk`` is
+       defined on its output ``X`` in function.
+   * - ``u_clock_reset/u_link_clock_mux/u_mux``
+     - ``sg13g2_mux2_1``
+     - ``A0`` divided clock, ``A1`` ``clk_core``, ``S`` test mode. Its ``X``
+       is ``link_clk``.
+   * - ``u_clock_reset/u_host_clock_gate/u_gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` ``link_clk``, ``GATE`` the host clock enable, ``SCE``
+       ``scan_en``. Its ``GCLK`` drives the ``host_clk`` pad.
+   * - ``u_clock_reset/u_adc_clock_inv``
+     - ``sg13g2_inv_2``
+     - inverts ``adc_clk`` for the falling-edge capture flops
+   * - ``u_clock_reset/u_adc_fall_mux/u_mux``
+     - ``sg13g2_mux2_1``
+     - ``A0`` inverted ``adc_clk``, ``A1`` ``adc_clk``, ``S`` test mode. Its
+       ``X`` is ``adc_clk_fall``.
+   * - ``u_capture/u_write_clock_mux/u_mux``
+     - ``sg13g2_mux2_1``
+     - ``A0`` ``adc_clk``, ``A1`` ``clk_core``, ``S`` ``bist_clock_select``.
+       Its ``X`` clocks port A of the capture SRAM, ``A_CLK`` and
+       ``A_BIST_CLK`` alike, and the wrapper's port A registers.
+   * - ``u_clock_reset/u_test_mode_buf``
+     - ``sg13g2_buf_2``
+     - carries test mode from the TAP. Its ``X`` is the pin each mode's
+       constraints set by case analysis (0 in ``func`` and ``bist``, 1 in
+       the scan modes).
+
+The three clock muxes are static. Test mode changes only with the functional
+clocks stopped, and ``bist_clock_select`` changes only while capture is off
+and acknowledged, so port A's enable is low and its registers hold the same
+value across any short pulse at the switch.
+
+Link clock and strobe
+~~~~~~~~~~~~~~~~~~~~~
+
+A two-bit counter on ``clk_core`` runs from the release of the core reset, and
+its upper bit is the divided clock, high for two core cycles and low for two.
+``link_clk`` therefore rises one clock-to-output delay after every fourth
+``clk_core`` edge, and paths between the two clocks are timed as
+single-cycle paths.
+
+``link_strobe`` is a register in the ``clk_core`` domain. It is high in exactly
+the core cycle that ends with a rising edge of ``link_clk`` (the counter is 1
+in that cycle), so core logic can take a value from the link domain or hand
+one to it on the same edge. The first strobe is in the first cycle after the
+core reset is released.
+
+Host clock
+~~~~~~~~~~
+
+The gate's enable is a register on ``link_clk``, cleared by the link reset and
+set at the first link edge at which both the core and the link resets are
+released. The gate latches it while ``link_clk`` is low, so ``host_clk``
+starts with a full high phase and never shows a runt pulse. When ``rst_n``
+falls, the enable and the divider clear at once. A high phase in progress can
+be cut short, and ``host_clk`` then stays low.
+
+Resets
+------
+
+Each domain has a ``reset_sync``: two flops cleared asynchronously by the pin,
+which release the domain's reset at the second rising edge of its clock after
+the pin rises. In test mode the synchronizer is bypassed and the domain reset
+follows the pin, so the tester controls every reset flop directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - instance
+     - clock
+     - released
+   * - ``core_rst_n``
+     - ``u_clock_reset/u_core_reset_sync``
+     - ``clk_core``
+     - at core edge 2 after the pin
+   * - ``link_rst_n``
+     - ``u_clock_reset/u_link_reset_sync``
+     - ``link_clk``
+     - at the second link edge, core edge 8
+   * - ``adc_rst_n``
+     - ``u_clock_reset/u_adc_reset_sync``
+     - ``adc_clk`` rising
+     - at ADC edge 2
+   * - TAP
+     - ``jtag_trst_n`` pin, asynchronous
+     - ``jtag_tck``
+     - at once, and by Test-Logic-Reset
+
+The core reset comes first, since the divider runs only from its release.
+The first ``host_clk`` edge follows at core edge 16 after the pin rises, one
+link cycle after the link reset is released, so both sides of the host link
+are running before the host sees any edge. The falling-edge capture flops use ``adc_rst_n``, released half an
+ADC cycle before their first edge.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Every register in these domains, the synchronizers included, is cleared
+asynchronously. No register in ``clock_reset``, the wrappers or ``mbist``
+needs a clock edge while a reset is low, and the clock gate's latch is cleared
+through its enable because the divider holds ``link_clk`` low in reset. A
+reset only has to reach every flop of its tree and exceed the flops' minimum
+reset pulse width, a few nanoseconds.
+
+We keep the figures of the interface note as the chip's minimum: ``rst_n`` low
+for 136 ns (16 ``clk_core`` cycles and 4 ``adc_clk`` cycles) with both clocks
+running, and ``jtag_trst_n`` low for 100 ns. The clock and reset bench asserts
+``rst_n`` for 136 ns from a random phase of both clocks and in mid-traffic, and
+checks that all three domain resets go low at once, that they are released in
+order, and that no ``host_clk`` edge appears while either the core or the link
+reset is low.
+
+Test access port
+----------------
+
+``jtag_tap`` is an IEEE 1149.1 controller on ``jtag_tck`` with a 4-bit
+instruction register that captures ``0001``. It is reset by ``jtag_trst_n``
+and by Test-Logic-Reset, never by ``rst_n``, and it is kept out of the scan
+chains. TDI and TMS are taken on the rising edge. ``jtag_tdo`` is a register on
+the falling edge that shows the shift register's low bit in Shift-IR and
+Shift-DR and is low in every other state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - capture
+     - update
+   * - ``0001``
+     - ``IDCODE``, after reset
+     - 32 bits
+     - ``0x1CA1A001``
+     -
+   * - ``1111`` and unused codes
+     - ``BYPASS``
+     - 1 bit
+     - 0
+     -
+   * - ``0100``
+     - ``TEST_MODE``
+     - 1 bit
+     - the test mode bit
+     - sets the test mode bit
+   * - ``0101``
+     - ``BIST_CONTROL``
+     - 1 bit
+     - the request level
+     - sets the request level
+   * - ``0110``
+     - ``BIST_STATUS``
+     - 16 bits
+     - status below
+     -
+
+Test mode is on while the instruction is ``TEST_MODE`` and its bit is set, so
+one flop at a random power-up value cannot enter it. Test-Logic-Reset clears
+the bit, the request level and the instruction. In test mode:
+
+- ``link_clk`` and ``host_clk`` carry ``clk_core``, and ``adc_clk_fall``
+  carries ``adc_clk``.
+- The three domain resets follow ``rst_n``.
+- ``host_out_data[7:0]`` carries the scan outputs.
+
+The BIST status register reads as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - done: a run has ended since the last start
+   * - 1
+     - all 13 memories passed (0 unless done)
+   * - 14:2
+     - pass of each memory in the BIST order of the memory table (0 unless
+       done)
+   * - 15
+     - running
+
+Running and done come from the core through a two-flop synchronizer on
+``jtag_tck``. The pass bits are read directly and masked by the synchronized
+done bit. The core changes them only at the end of a run, when done rises, and
+holds them through the next run, so they are steady whenever the TAP can
+see done high.
+
+Memory BIST
+-----------
+
+``mbist`` runs March C- with solid backgrounds (all zeros, all ones) on all 13
+SRAMs at once through their BIST ports, one operation a cycle:
+
+  up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
+
+The address runs over 512 words, 10 operations per word, so the march takes
+5,120 cycles. The capture SRAM takes the accesses to words 0 to 255 only and
+is tested on both ports. Port A takes every write and read through
+``bist_a_*``, and port B reads the same word in the same cycle as each port A
+read, so both read paths are checked against the same expected value.
+
+Start
+~~~~~
+
+The TAP's request level crosses into ``clk_core`` through a ``sync_2ff``. Its
+two flops and the edge register after it are preset to 1 by ``core_rst_n``,
+so a level that is high when a reset ends looks already seen and starts
+nothing. A TAP reset only lowers the level, which is never a start.
+
+- A rising edge of the synchronized level sets ``bist_request``. It stays set
+  until BIST starts or the level falls.
+- BIST starts while ``bist_request`` is set, the processing is stopped (run
+  bit clear and every unit from the capture reader to the record output
+  idle), and ``capture_on`` is low.
+- The host link refuses configuration writes and the run bit from the first
+  cycle of ``bist_request`` until BIST ends, and marks the tables invalid on
+  ``bist_done``.
+
+The processing condition is the host link's ``stopped`` term without its two
+BIST inputs, formed in ``callanish_core``, since ``stopped`` itself is low while
+BIST is requested.
+
+Sequence
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - action
+   * - select clock
+     - 4
+     - ``bist_clock_select`` high, capture port A moves to ``clk_core``; the
+       fail flags clear
+   * - enable ports
+     - 4
+     - ``bist_enable`` high at every wrapper
+   * - march
+     - 5,120
+     - one access a cycle
+   * - drain
+     - 8
+     - the last compares complete; pass bits and done are loaded
+   * - disable ports
+     - 4
+     - ``bist_enable`` low
+   * - release clock
+     - 4
+     - ``bist_clock_select`` low, then a one-cycle ``bist_done``
+
+``bist_active`` is high for 5,144 cycles (43.8 us at 8.51 ns), as measured in
+the bench. The wrappers register ``bist_enable`` like the access signals, and it
+changes at least four cycles away from any access, while every functional
+enable is low.
+
+Compare
+~~~~~~~
+
+An access leaves ``mbist``'s registers in cycle c, and its read data is at the
+wrapper's output register in cycle c+3. A three-stage shift register carries
+the read flag and the expected background alongside. In c+3 each memory's
+``mbist_compare`` registers a mismatch of its 32 bits against the background,
+and in c+4 it adds the mismatch to a sticky fail flag. Port A and port B of the
+capture SRAM have a compare each, and their flags are joined.
+
+A reset during a run ends it at once. Every BIST output and wrapper collar
+register clears, no done pulse or result follows, and the held request does
+not start again after the reset.
+
+SRAM wrappers
+-------------
+
+The wrappers register the functional and BIST inputs at the macro and
+``DOUT`` straight after it, with no logic in between. ``A_DLY`` and ``B_DLY``
+are tied high, the bit masks are all ones, and ``A_BIST_CLK`` is on the
+``A_CLK`` net. The macro instance in each wrapper is ``u_sram``. Each wrapper
+also has a reset input for its registers (``rst_n`` in ``sram_1p_512x32``,
+``write_rst_n`` and ``core_rst_n`` in ``sram_2p_256x32``). The 2P wrapper's
+BIST ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``bist_clock_select``
+     - in
+     - port A clock to ``core_clock``
+   * - ``bist_enable``
+     - in
+     - selects the BIST inputs of both ports
+   * - ``bist_a_access``, ``bist_a_write``, ``bist_a_address[7:0]``,
+       ``bist_a_write_data[31:0]``
+     - in
+     - port A access
+   * - ``bist_a_read_data[31:0]``
+     - out
+     - port A ``DOUT`` registered on the port A clock
+   * - ``bist_b_access``, ``bist_b_address[7:0]``
+     - in
+     - port B read; its data is ``read_data``
+
+Table writes
+------------
+
+The host link's table writes reach ``u_window`` (``table_select`` 0) and
+``u_twiddle`` (``table_select`` 1) through a mux in ``callanish_core`` on the
+functional port. A write pulse takes the port for its cycle. Table writes are
+accepted only while the chip is stopped, so they never meet a resampler or
+FFT read.
+
+Scan hooks
+----------
+
+Eight kept ``sg13g2_buf_1`` cells, ``u_core/u_scan_out_buf_0`` to ``_7``,
+drive ``scan_out[7:0]`` with their inputs tied low in the RTL. The stitching
+step connects each input to the end of its chain. ``host_out_data[i]`` is
+``scan_out[i]`` in test mode and the link's data otherwise. The chains start
+at the ``p2c`` nets of ``u_pad_adc_data_0`` to ``_7``, which also enter the
+core as ``scan_in[7:0]``. The clock gate takes ``scan_en`` on its test pin.
+
+Pads
+----
+
+``callanish_chip`` holds the 65 pads around ``u_core``: ``sg13g2_IOPadIn`` for
+inputs, ``sg13g2_IOPadOut30mA`` for the host outputs and ``host_clk``,
+``sg13g2_IOPadOut16mA`` for ``jtag_tdo``, and kept supply pads whose supply
+pins are joined by the floorplan's global connections. A signal pad is
+``u_pad_<port>``, or ``u_pad_<port>_<bit>`` for a bus bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order
+     - pads
+   * - south
+     - west to east
+     - ``iovdd_0``, ``adc_data_0`` to ``adc_data_6``, ``adc_clk``,
+       ``adc_data_7`` to ``adc_data_13``, ``iovss_0``, ``vdd_0``,
+       ``vss_0``, ``iovdd_1``, ``host_in_data_0`` to ``host_in_data_7``,
+       ``host_in_valid``, ``host_clk``, ``host_out_valid``,
+       ``host_out_data_0`` to ``host_out_data_7``, ``iovss_1`` (40)
+   * - west
+     - south to north
+     - ``iovdd_2``, ``vss_1``, ``clk_core``, ``vdd_1``, ``rst_n``,
+       ``sweep_sync``, ``scan_en``, ``iovss_2``, ``jtag_trst_n``,
+       ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo`` (13)
+   * - north
+     - west to east
+     - ``iovdd_3``, ``vdd_2``, ``vss_2``, ``iovss_3``, ``iovdd_4``,
+       ``vdd_3``, ``vss_3``, ``iovss_4`` (8)
+   * - east
+     - south to north
+     - ``iovdd_5``, ``vdd_4``, ``vss_4``, ``iovss_5`` (4)
+
+Verification
+------------
+
+The benches in ``tests/unit/infra`` run in Verilator with the kit's cell, pad
+and SRAM models (``make test`` there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - checks
+   * - whole-chip lint
+     - every unit present, no warning in these files
+   * - ``tb_jtag_tap``
+     - IDCODE, instruction capture, BYPASS and unused codes, test mode needing
+       both instruction and bit, Test-Logic-Reset and ``jtag_trst_n``
+       clearing, BIST registers, TDO changing only on the falling edge (27)
+   * - ``tb_clock_reset``
+     - reset assertion, release order, host clock start, link strobe against
+       every link edge, falling-edge branch, test mode (23)
+   * - ``tb_mbist``
+     - request held through reset, waiting for stopped and capture off, run
+       length, access counts, pass bits, one run per request, reset during a
+       run (21), then the same with a stuck bit in ``u_twiddle`` and in port B
+       of ``u_capture``, each failing that memory alone
+   * - ``tb_chip``
+     - host clock after reset, IDCODE and a full BIST through the pins (status
+       ``0x7FFF``), test mode at the host pins (5)
+
+The stuck-bit runs use copies of the kit's behavioural SRAM models, patched
+at build time by ``make_faulty_models.py`` and never kept in the tree.

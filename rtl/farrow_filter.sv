@@ -1,7 +1,5 @@
 // Farrow interpolator: Lagrange coefficient sums, Horner steps in mu and scale removal.
-module farrow_filter
-  import farrow_coefficients::*;
-#(
+module farrow_filter #(
   parameter int TAPS = 4
 ) (
   input  logic                   clk,
@@ -11,16 +9,17 @@ module farrow_filter
   output logic signed [17:0]     value
 );
 
-  localparam int CW = coefficient_bits(TAPS);
-  localparam int HW = horner_bits(TAPS);
+
+  localparam int CW = farrow_coefficients::coefficient_bits(TAPS);
+  localparam int HW = farrow_coefficients::horner_bits(TAPS);
   localparam int STEPS = TAPS - 1;
   localparam int SPLIT = TAPS / 2;
   localparam int PW = HW + 5;                    // Horner partial product
   localparam int SW = HW + 10;                   // Horner sum before the shift
-  localparam int FACTOR = normal_factor(TAPS);
+  localparam int FACTOR = farrow_coefficients::normal_factor(TAPS);
   localparam int FACTOR_LOW = FACTOR % 1024;
   localparam int FACTOR_HIGH = FACTOR / 1024;
-  localparam int SHIFT = normal_shift(TAPS);
+  localparam int SHIFT = farrow_coefficients::normal_shift(TAPS);
   localparam int QW = HW + 21;                   // normalizer product
   localparam int LAST = 2 * STEPS + 1;           // last stage that still needs a coefficient
 
@@ -51,9 +50,9 @@ module farrow_filter
       high_next[i] = '0;
       for (int j = 0; j < TAPS; j++) begin
         if (j < SPLIT) begin
-          low_next[i] = low_next[i] + CW'(weight(TAPS, i, j)) * CW'(sample[j]);
+          low_next[i] = low_next[i] + CW'(farrow_coefficients::weight(TAPS, i, j)) * CW'(sample[j]);
         end else begin
-          high_next[i] = high_next[i] + CW'(weight(TAPS, i, j)) * CW'(sample[j]);
+          high_next[i] = high_next[i] + CW'(farrow_coefficients::weight(TAPS, i, j)) * CW'(sample[j]);
         end
       end
     end
@@ -66,8 +65,10 @@ module farrow_filter
         high_sum[i] <= '0;
       end
     end else begin
-      low_sum <= low_next;
-      high_sum <= high_next;
+      for (int i = 0; i < TAPS; i++) begin
+        low_sum[i] <= low_next[i];
+        high_sum[i] <= high_next[i];
+      end
     end
   end
 
@@ -91,7 +92,9 @@ module farrow_filter
           coefficient[s][i] <= '0;
         end
       end else begin
-        coefficient[s] <= coefficient[s-1];
+        for (int i = 0; i < TAPS; i++) begin
+          coefficient[s][i] <= coefficient[s-1][i];
+        end
       end
     end
   end
@@ -109,7 +112,7 @@ module farrow_filter
   end
 
   // HORNER STEPS
-  assign horner[0] = HW'(coefficient[2][TAPS-1]) <<< HORNER_FRACTION;
+  assign horner[0] = HW'(coefficient[2][TAPS-1]) <<< farrow_coefficients::HORNER_FRACTION;
 
   for (genvar k = 1; k <= STEPS; k++) begin : g_horner
     assign horner_in[k] = horner[k-1];
@@ -129,7 +132,7 @@ module farrow_filter
     assign horner_sum[k] = (SW'(product_high[k]) <<< 4)
                          + SW'(product_low[k])
                          + SW'(128)
-                         + (SW'(coefficient[2*k+1][TAPS-1-k]) <<< (HORNER_FRACTION + 8));
+                         + (SW'(coefficient[2*k+1][TAPS-1-k]) <<< (farrow_coefficients::HORNER_FRACTION + 8));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

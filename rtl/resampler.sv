@@ -1,7 +1,5 @@
 // Tooth points on the target stream through a Farrow filter and the Hann window.
-module resampler
-  import farrow_coefficients::*;
-#(
+module resampler#(
   parameter int FARROW_TAPS = 4
 ) (
   input  logic        clk,
@@ -38,9 +36,10 @@ module resampler
   output logic        idle
 );
 
+
   localparam int TAPS = FARROW_TAPS;
   localparam int HALF = TAPS / 2;
-  localparam int LATENCY = filter_latency(TAPS);
+  localparam int LATENCY = farrow_coefficients::filter_latency(TAPS);
   localparam int LINE = LATENCY + 3;
   localparam int LOOKUP_STAGE = LATENCY - 5;
   localparam int WRITE_STAGE = LATENCY + 2;

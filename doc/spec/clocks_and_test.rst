@@ -444,8 +444,10 @@ and SRAM models (``make test`` there):
    * - ``tb_mbist``
      - request held through reset, waiting for stopped and capture off, run
        length, access counts, pass bits, one run per request, reset during a
-       run (21), then the same with a stuck bit in ``u_twiddle`` and in port B
-       of ``u_capture``, each failing that memory alone
+       run, ``rst_n`` alone and a TAP reset alone in each of the first eight
+       cycles of a request (45), then the same with a stuck bit in
+       ``u_twiddle`` and in port B of ``u_capture``, each failing that memory
+       alone
    * - ``tb_chip``
      - host clock after reset, IDCODE and a full BIST through the pins (status
        ``0x7FFF``), test mode at the host pins (5)

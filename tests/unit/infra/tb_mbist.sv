@@ -217,12 +217,38 @@ module tb_mbist;
     check("no restart after reset", {30'd0, bist_request, bist_active}, 32'd0);
     check("no result after reset", {31'd0, result_valid}, 32'd0);
 
+    // RESETS IN EACH CYCLE OF THE REQUEST HANDSHAKE
+    // rst_n alone leaves the request high, a TAP reset alone drops it. Neither may start a run
+    // afterwards, and a request seen before it dropped runs once at most.
+    for (int offset = 0; offset < 8; offset++) begin
+      request_level = 1'b0;
+      cycles(10);
+      request_level = 1'b1;
+      cycles(offset);
+      chip_reset();
+      cycles(100);
+      check($sformatf("rst_n %0d cycles into the request", offset), {30'd0, bist_request, bist_active}, 32'd0);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      request_level = 1'b0;
+      cycles(10);
+      done_pulses = 0;
+      request_level = 1'b1;
+      cycles(offset);
+      request_level = 1'b0;
+      cycles(5300);
+      check($sformatf("TAP reset %0d cycles into the request", offset),
+            {30'd0, bist_request, bist_active}, 32'd0);
+      check($sformatf("at most one run for a request cut %0d cycles in", offset),
+            {31'd0, done_pulses <= 1}, 32'd1);
+    end
+
     $display("mbist: %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #200us;
+    #1ms;
     $display("FAIL time-out");
     $display("mbist: %0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -108,6 +108,21 @@ module callanish_core #(
   logic        capture_dropped;
   logic        overflow_event;
   logic        front_clear;
+  logic        run_delayed;
+  logic        stop_clear;                // one cycle after the run bit falls
+
+  // STOP
+  // A stop abandons the transform and estimate in progress as well, so no record of a
+  // sweep from before the stop is sent after it.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      run_delayed <= 1'b0;
+    end else begin
+      run_delayed <= run;
+    end
+  end
+
+  assign stop_clear = run_delayed & ~run;
   logic        capture_idle;
   logic        capture_read_enable;
   logic [7:0]  capture_read_address;
@@ -269,7 +284,8 @@ module callanish_core #(
   fft_engine u_fft_engine (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
-    .clear                 (1'b0),
+    .clear                 (stop_clear),
+    .intake_clear          (front_clear),
     .point_valid           (point_valid),
     .point_ready           (point_ready),
     .point_value           (point_value),
@@ -369,7 +385,7 @@ module callanish_core #(
   estimator u_estimator (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
-    .clear                 (1'b0),
+    .clear                 (stop_clear),
     .idle                  (estimator_idle),
     .window_length         (window_length),
     .interp_gain           (interp_gain),

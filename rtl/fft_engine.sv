@@ -3,6 +3,7 @@ module fft_engine (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        intake_clear,
 
   // POINTS AND SWEEP END
   input  logic        point_valid,
@@ -131,6 +132,7 @@ module fft_engine (
     .clk               (clk),
     .rst_n             (rst_n),
     .clear             (clear),
+    .intake_clear      (intake_clear),
     .active            (active),
     .point_valid       (point_valid),
     .point_ready       (point_ready),

@@ -3,6 +3,7 @@ module fft_intake (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        intake_clear,   // drops points of an abandoned sweep
   input  logic        active,
 
   input  logic        point_valid,
@@ -35,7 +36,7 @@ module fft_intake (
   logic        write_now;
 
   assign point_ready = active && !point_held;
-  assign point_taken = point_valid && point_ready && !clear;
+  assign point_taken = point_valid && point_ready && !clear && !intake_clear;
 
   // HELD POINT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +44,7 @@ module fft_intake (
       point_held <= 1'b0;
       held_value <= '0;
       held_index <= '0;
-    end else if (clear) begin
+    end else if (clear || intake_clear) begin
       point_held <= 1'b0;
     end else if (point_taken) begin
       point_held <= 1'b1;
@@ -60,7 +61,7 @@ module fft_intake (
   logic       input_locked;
   logic [9:0] words_read;
 
-  assign write_now = point_held && !clear && !input_read && (!input_locked || ({1'b0, held_index[9:1]} < words_read));
+  assign write_now = point_held && !clear && !intake_clear && !input_read && (!input_locked || ({1'b0, held_index[9:1]} < words_read));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,7 +83,7 @@ module fft_intake (
     if (!rst_n) begin
       input_large <= 1'b0;
       input_medium <= 1'b0;
-    end else if (clear || sweep_taken) begin
+    end else if (clear || intake_clear || sweep_taken) begin
       input_large <= 1'b0;
       input_medium <= 1'b0;
     end else if (point_taken) begin
@@ -110,7 +111,7 @@ module fft_intake (
       last_half <= 1'b0;
       last_word <= '0;
       last_data <= '0;
-    end else if (clear || sweep_taken) begin
+    end else if (clear || intake_clear || sweep_taken) begin
       last_valid <= 1'b0;
     end else if (write_now) begin
       last_valid <= 1'b1;

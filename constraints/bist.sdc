@@ -21,7 +21,6 @@ set_case_analysis 1 [kept_pin u_write_clock_mux/u_mux S]
 set_case_analysis 0 [chip_ports scan_en]
 
 source $constraints_dir/environment.tcl
-source /opt/signoff/sdc.tcl
 source $constraints_dir/adc.tcl
 source $constraints_dir/host.tcl
 source $constraints_dir/jtag.tcl

@@ -22,7 +22,6 @@ set_case_analysis 0 [kept_pin u_write_clock_mux/u_mux S]
 # Capture: scan_en falls before the capture edge and rises after it, so it is timed as a tester input.
 
 source $constraints_dir/environment.tcl
-source /opt/signoff/sdc.tcl
 source $constraints_dir/scan_ports.tcl
 source $constraints_dir/jtag.tcl
 

@@ -1,0 +1,47 @@
+#!/bin/bash
+# Usage: scan_shift.sh LAYOUT.def BUILD_DIR [FAULT.tcl]
+set -u -o pipefail
+layout=${1:?layout DEF}
+build=${2:?build folder}
+fault=${3:-}
+here=$(cd "$(dirname "$0")" && pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+die() { echo "FAIL: $*"; exit 1; }
+
+for tool in openroad verilator python3; do
+  command -v $tool > /dev/null || die "$tool not found"
+done
+[ -f "$layout" ] || die "missing layout $layout"
+[ -z "$fault" ] || [ -f "$fault" ] || die "missing fault script $fault"
+mkdir -p "$build" || die "cannot make $build"
+
+# NETLIST FROM THE LAYOUT
+CHECK_DEF=$layout CHECK_NETLIST=$build/chip.v CHECK_FAULT=$fault \
+  timeout 300 openroad -exit -no_init "$here/def_netlist.tcl" > "$build/netlist.log" 2>&1 \
+  || { tail -5 "$build/netlist.log"; die "netlist not written from $layout"; }
+
+# CHAIN TRACE
+python3 "$here/scan_lengths.py" "$build/chip.v" --plusargs "$build/plusargs" || exit 1
+
+# SIMULATION
+models=(
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  $kit/sg13g2_io/verilog/sg13g2_io.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+)
+for model in "${models[@]}"; do
+  [ -f "$model" ] || die "missing kit model $model"
+done
+timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+  --build-jobs ${THREADS:-3} --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
+  "${models[@]}" "$build/chip.v" "$here/scan_shift_tb.sv" > "$build/verilator.log" 2>&1 \
+  || { grep -m 5 '%Error' "$build/verilator.log"; die "bench did not build"; }
+
+timeout 300 "$build/obj/scan_shift_tb" $(cat "$build/plusargs") +verilator+rand+reset+2 > "$build/run.log" 2>&1
+status=$?
+grep -E '^chain|SCAN|FAIL' "$build/run.log"
+[ $status -eq 0 ] || die "scan shift simulation exited with $status"
+grep -q '^SCAN PASS' "$build/run.log" || die "no SCAN PASS line"

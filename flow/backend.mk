@@ -1,0 +1,42 @@
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/flow/config.mk
+
+# CORNERS
+# From the clock tree on, repair and reports see the slow and the fast corner. The platform adds the
+# pad views to both lists, and config.mk the SRAM views.
+export CORNERS = slow fast
+
+# Stage reports come from the hooks, one corner at a time, so the stock metric reports are left out.
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The kit's Liberty limits every cell to a fanout of 8, clock buffers included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# The stock repair after the tree is skipped: the hook reads the mode's constraints again with the
+# tree in place, so that the port budgets follow the tree, and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# TIMING REPAIR
+# Hold into the SRAMs needs margin: their hold figures at the fast corner are taken at face value.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_tracks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+
+# FILL CELLS
+# Plain fill only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

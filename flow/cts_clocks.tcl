@@ -1,0 +1,96 @@
+# CLOCK TREE REPORT
+# Latency of every register's active clock edge, taken midway between its early and late arrival,
+# at each corner. Skew is the spread of those latencies in each domain; the ADC domain is also given
+# by edge, since its rising and falling sink groups must stay within the same limit. Each SRAM's
+# clock is compared with the registers that take its read data. All clocks have a 50% duty cycle,
+# so a falling source edge lies half a period after the rising one.
+set clock_report_file $::env(REPORTS_DIR)/clock_tree_$::clock_report_stage.txt
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow}}]
+set skew_limit 0.6
+
+proc clock_pin_latency {pin clock edge corner} {
+  sta::with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set period [get_property [get_clocks $clock] period]
+  set start [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
+  foreach line [split $report \n] {
+    if {![string match "($clock $mark)*" $line]} continue
+    foreach {transition early late} [regsub -all {[:]} [lrange $line 2 end] { }] {
+      if {$early ne "---"} {
+        return [expr {($early + $late) / 2.0 - $start}]
+      }
+    }
+  }
+  return ""
+}
+
+set report [open $clock_report_file w]
+puts $report [format "%-10s %-8s %-6s %7s %8s %8s %8s  %s" corner clock edge sinks min_ns max_ns skew_ns verdict]
+set ::clock_skew_worst 0.0
+foreach corner $corners {
+  foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    set domain {}
+    foreach edge {rise fall} {
+      set latencies {}
+      foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set latency [clock_pin_latency $pin $clock $edge $corner]
+        if {$latency ne ""} {
+          lappend latencies $latency
+        }
+      }
+      if {![llength $latencies]} continue
+      lappend domain {*}$latencies
+      set low [tcl::mathfunc::min {*}$latencies]
+      set high [tcl::mathfunc::max {*}$latencies]
+      puts $report [format "%-10s %-8s %-6s %7d %8.3f %8.3f %8.3f" $corner $clock $edge [llength $latencies] $low $high [expr {$high - $low}]]
+    }
+    if {![llength $domain]} continue
+    set skew [expr {[tcl::mathfunc::max {*}$domain] - [tcl::mathfunc::min {*}$domain]}]
+    set ::clock_skew_worst [expr {max($::clock_skew_worst, $skew)}]
+    puts $report [format "%-10s %-8s %-6s %7d %8.3f %8.3f %8.3f  %s" $corner $clock all [llength $domain] \
+      [tcl::mathfunc::min {*}$domain] [tcl::mathfunc::max {*}$domain] $skew \
+      [expr {$skew <= $skew_limit ? "met" : "OVER"}]]
+  }
+}
+
+# SRAM CLOCKS
+# A macro's clock should arrive no later than the registers that take its read data, which the
+# wrappers place straight behind DOUT.
+puts $report ""
+puts $report [format "%-10s %-44s %8s %8s %8s" corner macro_clock_pin latency earliest_reader margin]
+set ::sram_clock_margin_worst 1e9
+foreach corner $corners {
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach clock_pin [get_pins -of_objects $macro] {
+      if {![get_property $clock_pin is_clock]} continue
+      sta::with_output_to_variable arrivals [list report_arrival -scene $corner $clock_pin]
+      if {![regexp {\((\S+) \^\) r [0-9]} $arrivals -> clock]} continue
+      set latency [clock_pin_latency $clock_pin $clock rise $corner]
+      if {$latency eq ""} continue
+      set readers {}
+      set loads {}
+      foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+        lappend loads {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      }
+      foreach reader [lsort -unique [lmap load $loads { get_full_name [get_cells -of_objects $load] }]] {
+        foreach reader_pin [get_pins -of_objects [get_cells $reader]] {
+          if {![get_property $reader_pin is_clock]} continue
+          set reader_latency [clock_pin_latency $reader_pin $clock rise $corner]
+          if {$reader_latency ne ""} {
+            lappend readers $reader_latency
+          }
+        }
+      }
+      if {![llength $readers]} continue
+      set earliest [tcl::mathfunc::min {*}$readers]
+      set margin [expr {$earliest - $latency}]
+      set ::sram_clock_margin_worst [expr {min($::sram_clock_margin_worst, $margin)}]
+      puts $report [format "%-10s %-44s %8.3f %8.3f %8.3f" $corner [get_full_name $clock_pin] $latency $earliest $margin]
+    }
+  }
+}
+close $report
+utl::report [format "Clock trees: worst domain skew %.3f ns, worst SRAM clock margin %.3f ns, see %s" \
+  $::clock_skew_worst $::sram_clock_margin_worst $clock_report_file]

@@ -1,0 +1,24 @@
+# STAGE TIMING REPORT
+# Worst and total slack over both corners, then the worst paths of each corner and each check.
+set timing_report_file $::env(REPORTS_DIR)/timing_$::clock_report_stage.txt
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow}}]
+
+report_wns > $timing_report_file
+report_tns >> $timing_report_file
+report_worst_slack -min >> $timing_report_file
+report_tns -min >> $timing_report_file
+report_design_area >> $timing_report_file
+foreach corner $corners {
+  foreach check {max min} {
+    puts [open $timing_report_file a] "\n$corner $check"
+    report_checks -scenes $corner -path_delay $check -group_path_count 20 -endpoint_path_count 1 \
+      -format end >> $timing_report_file
+    report_checks -scenes $corner -path_delay $check -group_path_count 1 \
+      -fields {slew cap fanout} -digits 3 >> $timing_report_file
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report_file
+
+utl::report "Timing at $::clock_report_stage: [sta::with_output_to_variable wns {report_wns}; string trim $wns],\
+ [sta::with_output_to_variable tns {report_tns}; string trim $tns],\
+ hold [sta::with_output_to_variable hold {report_worst_slack -min}; string trim $hold]; see $timing_report_file"

@@ -1,0 +1,136 @@
+include = "signoff/callanish.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/callanish.v"
+def = "build/flow/results/ihp-sg13g2/callanish/base/3_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# CORNERS
+# The pads' Liberty comes with every corner of the kit.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# PORT BUDGETS OF THE SPECIFICATION
+[[timing.port]]
+name = "jtag_tms"
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_tdi"
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_tdo"
+output_ns = [0.0, 15.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "host_in_*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "host_out_*"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "scan_en"
+modes = ["scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "host_clk"
+modes = ["scan_shift", "scan_capture"]
+load_ff = 10000
+
+# DRIVERS
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "adc_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_tck"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_trst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sweep_sync"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+# BOARD LOADS
+# The output pads' Liberty limits stop short of the 10 pF board load that their tables still cover.
+[[timing.macro_pin]]
+name = ["u_pad_host_out_*/pad", "u_pad_host_clk/pad", "u_pad_jtag_tdo/pad"]
+reason = "10 pF board load on the pad's outside pin, inside the pad's delay tables"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock tree to the next"

@@ -65,3 +65,15 @@ $(RESULTS)/3_place.def: $(STAMPS)/place $(RESULTS)/2_floorplan.def
 	done
 
 FORCE:
+
+# CHECKS
+# The placed design and the flow settings against the floorplan and scan targets.
+check: $(RESULTS)/3_place.def
+	python3 checks/layout_check.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/scan_chains.tsv
+	sh tests/layout_check/test_bad_case.sh
+	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR_RUN) flow/placed_timing.tcl > $(FLOW_DIR)/placed_timing.txt
+	grep -E '^(wns|tns|worst)' $(FLOW_DIR)/placed_timing.txt
+
+# PICTURE
+runs/placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+	PLACED_DEF=$(RESULTS)/3_place.def PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log

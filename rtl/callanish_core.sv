@@ -741,15 +741,16 @@ module callanish_core #(
   );
 
   // SCAN OUTPUTS
-  // Each buffer's input is tied low here and joined to the end of its chain by the stitching step.
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_0 (.X (scan_out[0]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_1 (.X (scan_out[1]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_2 (.X (scan_out[2]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_3 (.X (scan_out[3]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_4 (.X (scan_out[4]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_5 (.X (scan_out[5]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_6 (.X (scan_out[6]), .A (1'b0));
-  (* keep *) sg13g2_buf_1 u_scan_out_buf_7 (.X (scan_out[7]), .A (1'b0));
+  // Each buffer closes a chain of zero length in the RTL, so synthesis keeps the output mux.
+  // The stitching step puts the chain's flops between scan_in and the buffer.
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_0 (.X (scan_out[0]), .A (scan_in[0]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_1 (.X (scan_out[1]), .A (scan_in[1]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_2 (.X (scan_out[2]), .A (scan_in[2]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_3 (.X (scan_out[3]), .A (scan_in[3]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_4 (.X (scan_out[4]), .A (scan_in[4]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_5 (.X (scan_out[5]), .A (scan_in[5]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_6 (.X (scan_out[6]), .A (scan_in[6]));
+  (* keep *) sg13g2_buf_1 u_scan_out_buf_7 (.X (scan_out[7]), .A (scan_in[7]));
 
   assign host_out_data = test_mode ? scan_out : link_out_data;
 

@@ -400,6 +400,48 @@ Contract notes
 * ``sweep_flags`` bit 0 (``tables_invalid``) is left zero for the host link to
   set.
 
+Size
+----
+
+The table gives first estimates from Yosys: its generic gate count, and a
+count mapped onto the kit's slow-corner cells with ABC (no timing goal, no
+adder cells). Both are upper estimates. The coefficient delay line grows with
+the square of the tap count and holds most of the extra flops at 6 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FARROW_TAPS``
+     - generic cells
+     - flops
+     - mapped cells
+     - mapped area (um2)
+   * - 2
+     - 5,550
+     - 754
+     - 5,134
+     - 82,654
+   * - 3
+     - 7,083
+     - 959
+     -
+     -
+   * - 4
+     - 10,140
+     - 1,251
+     - 9,568
+     - 147,673
+   * - 5
+     - 12,626
+     - 1,603
+     -
+     -
+   * - 6
+     - 18,514
+     - 2,095
+     - 17,583
+     - 263,098
+
 Verification
 ------------
 

@@ -8,6 +8,7 @@ TAPS := 2 3 4 5 6
 
 test: $(foreach t,$(TAPS),$(BUILD)/taps$(t)/Vtb_resampler)
 	rm -f $(BUILD)/test.log
+	python3 test_model.py | tee -a $(BUILD)/test.log
 	cd $(ROOT) && for t in $(TAPS); do for c in $(CASES); do \
 		$(BUILD)/taps$$t/Vtb_resampler +case=$$c | tee -a $(BUILD)/test.log; done; done
 	awk '/passed,/ { p += $$1; f += $$3 } END { printf "%d passed, %d failed\n", p, f; exit f != 0 || p == 0 }' $(BUILD)/test.log

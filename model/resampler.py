@@ -1,5 +1,3 @@
-# Resampler reference: tooth points, Farrow interpolation and Hann window, bit-exact with rtl/resampler.sv.
-
 from fractions import Fraction
 from functools import cache
 from math import lcm

@@ -1,5 +1,3 @@
-# Hann window table as the host loads it: 1,024 Q0.16 coefficients, two a word.
-
 from math import cos, floor, pi
 
 

@@ -461,5 +461,7 @@ Verification
   within a sample of the sweep's ends, L of 1,600), ``stall`` (two 1,024-tooth
   sweeps, a 200-cycle point stall, intervals of 250 to 3,500 samples with a
   100-sample lag, L of 2,048) and ``clear`` (a clear after 700 points of a
-  1,024-tooth sweep, then two more sweeps from a new stream). The bench is
+  1,024-tooth sweep, two sweeps from a new stream, ``rst_n`` asserted between
+  clock edges after 300 points of the second, and a last sweep from the first
+  cycle after the reset). The bench is
   built once per tap count from 2 to 6, and every run passes.

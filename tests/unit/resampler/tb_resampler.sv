@@ -81,6 +81,7 @@ module tb_resampler;
   int record_count;
   int lag;
   int clear_after;
+  bit by_reset;
   int written;
   int marker;
   int target;
@@ -120,7 +121,8 @@ module tb_resampler;
     event_count = field(seg, 1);
     window_length = 12'(field(seg, 2));
     lag = field(seg, 3);
-    clear_after = field(seg, 4);
+    clear_after = field(seg, 4) & 32'h7FFF_FFFF;
+    by_reset = header[1 + seg * SEGMENT_FIELDS + 4][31];
     record_count = field(seg, 5 + FARROW_TAPS - 2);
     for (int i = 0; i < 512; i++) begin
       table_memory[i] = tables[seg * 512 + i];
@@ -306,16 +308,26 @@ module tb_resampler;
         check(quiet <= PROGRESS_LIMIT, "progress before the clear");
         @(negedge clk);
         running = 1'b0;
-        clear = 1'b1;
         target_valid = 1'b0;
         event_valid = 1'b0;
+        if (by_reset) begin
+          #(CORE_PERIOD / 3);
+          rst_n = 1'b0;
+          #1;
+          check(!target_ready && !event_ready && !point_valid && !sweep_end_valid && !window_enable,
+                "ports quiet in reset");
+          @(negedge clk);
+          rst_n = 1'b1;
+        end else begin
+          clear = 1'b1;
+          @(negedge clk);
+          check(!target_ready && !event_ready && !point_valid && !sweep_end_valid,
+                "ports quiet during clear");
+          @(negedge clk);
+          clear = 1'b0;
+        end
         @(negedge clk);
-        check(!target_ready && !event_ready && !point_valid && !sweep_end_valid,
-              "ports quiet during clear");
-        @(negedge clk);
-        clear = 1'b0;
-        @(negedge clk);
-        check(idle == 1'b1, "idle after clear");
+        check(idle == 1'b1, by_reset ? "idle after reset" : "idle after clear");
       end else begin
         wait (records >= record_count || quiet > PROGRESS_LIMIT);
         check(quiet <= PROGRESS_LIMIT, $sformatf("progress, %0d of %0d records", records, record_count));

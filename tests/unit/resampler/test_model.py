@@ -1,5 +1,3 @@
-# Checks the resampler model against a floating-point Lagrange evaluation on a smooth signal.
-
 import math
 import os
 import random

@@ -31,8 +31,8 @@ K = min(M - 1, 1024) teeth and P = 2K points:
 
 The midpoint is truncated to Q16.8, so a sum with an odd last bit loses half an
 LSB. The midpoint is held at most 128 samples after its tooth. This changes
-nothing for intervals up to 256 samples (fewer than 40 teeth in a 10,000-sample
-sweep would be needed to meet one), and it lets the filter place the midpoint
+nothing for intervals up to 256 samples (a 10,000-sample sweep meets a longer
+one only with fewer than 40 teeth or a missing marker), and it lets the filter place the midpoint
 of a longer interval before the next marker is known, which the flow control
 needs (see below). A sweep with more than 1,025 markers produces points for the
 first 1,024 teeth only and sets ``teeth_clipped``.
@@ -378,8 +378,10 @@ Reset and clear
 ``rst_n`` and ``clear`` put every register of the unit in its reset state: the
 scheduler in ``IDLE``, both input queues empty, the slots empty and the
 pipeline's valid bits clear. During either, ``target_ready``, ``event_ready``,
-``point_valid``, ``sweep_end_valid`` and ``window_enable`` are low, and both
-readies stay low for one cycle after, since they are registered. One cycle of
+``point_valid`` and ``sweep_end_valid`` are low, and both readies stay low for
+one cycle after, since they are registered. ``window_enable`` is low in reset.
+A table read already on its way can still be issued in the first cycle of a
+clear, and its data is ignored. One cycle of
 either is enough. A point or sweep end not yet taken is lost, and a clear in
 mid-sweep sends no sweep end for that sweep.
 

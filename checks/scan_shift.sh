@@ -9,7 +9,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 die() { echo "FAIL: $*"; exit 1; }
 
-for tool in openroad verilator python3; do
+for tool in openroad verilator python3 yosys; do
   command -v $tool > /dev/null || die "$tool not found"
 done
 [ -f "$layout" ] || die "missing layout $layout"
@@ -25,9 +25,13 @@ CHECK_DEF=$layout CHECK_NETLIST=$build/chip.v CHECK_FAULT=$fault \
 python3 "$here/scan_lengths.py" "$build/chip.v" --plusargs "$build/plusargs" || exit 1
 
 # SIMULATION
+# Cell models come from the kit's Liberty, since the kit's Verilog flops take their clock through
+# timing-check outputs that Verilator leaves undriven. The clock gate, which the Liberty reader
+# leaves out, has its own model.
+timeout 120 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+  write_verilog -noattr $build/cells.v" > "$build/cells.log" 2>&1 || die "cell models not written from the Liberty"
 models=(
-  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  $kit/sg13g2_io/verilog/sg13g2_io.v
+  $build/cells.v $here/clock_gate_cell.v $kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -35,7 +39,7 @@ models=(
 for model in "${models[@]}"; do
   [ -f "$model" ] || die "missing kit model $model"
 done
-timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --timescale 1ns/1ps \
   --build-jobs ${THREADS:-3} --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
   "${models[@]}" "$build/chip.v" "$here/scan_shift_tb.sv" > "$build/verilator.log" 2>&1 \
   || { grep -m 5 '%Error' "$build/verilator.log"; die "bench did not build"; }

@@ -12,8 +12,7 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 # The kit's Liberty limits every cell to a fanout of 8, clock buffers included.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 
 # The stock repair after the tree is skipped: the hook reads the mode's constraints again with the
 # tree in place, so that the port budgets follow the tree, and repairs then.
@@ -28,15 +27,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_tracks.tcl
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
 
 # FILL CELLS
 # Plain fill only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ROUTER OPTIONS
+include $(PROJECT_DIR)/tools/backend.mk

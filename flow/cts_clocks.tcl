@@ -1,27 +1,37 @@
 # CLOCK TREE REPORT
 # Latency of every register's active clock edge, taken midway between its early and late arrival,
-# at each corner. Skew is the spread of those latencies in each domain; the ADC domain is also given
-# by edge, since its rising and falling sink groups must stay within the same limit. Each SRAM's
-# clock is compared with the registers that take its read data. All clocks have a 50% duty cycle,
-# so a falling source edge lies half a period after the rising one.
+# at each corner. Every flop and latch of the kit closes on a rising edge at its clock pin, so the
+# latency is that of the rising pin transition that the clock's rising or falling edge causes.
+# Skew is the spread of those latencies in each domain, which is also given by source edge, since
+# the ADC's rising and falling sink groups must stay within the same limit. Each SRAM's clock is
+# compared with the registers that take its read data. Macros and dividers are no sinks. All
+# clocks have a 50% duty cycle, so a falling source edge lies half a period after the rising one.
 set clock_report_file $::env(REPORTS_DIR)/clock_tree_$::clock_report_stage.txt
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow}}]
 set skew_limit 0.6
 
 proc clock_pin_latency {pin clock edge corner} {
   sta::with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
-  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
   set period [get_property [get_clocks $clock] period]
   set start [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
   foreach line [split $report \n] {
-    if {![string match "($clock $mark)*" $line]} continue
-    foreach {transition early late} [regsub -all {[:]} [lrange $line 2 end] { }] {
-      if {$early ne "---"} {
-        return [expr {($early + $late) / 2.0 - $start}]
-      }
+    if {[regexp "^\\($clock $mark\\) r (\\S+):(\\S+) " $line -> early late] && $early ne "---"} {
+      return [expr {($early + $late) / 2.0 - $start}]
     }
   }
   return ""
+}
+
+# A register that drives a clock net is a divider, the root of another clock, and no sink.
+proc divider {cell} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set report [open $clock_report_file w]
@@ -34,7 +44,8 @@ foreach corner $corners {
     foreach edge {rise fall} {
       set latencies {}
       foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [divider $cell]} continue
         set latency [clock_pin_latency $pin $clock $edge $corner]
         if {$latency ne ""} {
           lappend latencies $latency

@@ -9,6 +9,12 @@ set ::clock_report_stage cts_built
 source $::env(PROJECT_DIR)/flow/cts_clocks.tcl
 source $::env(PROJECT_DIR)/flow/cts_timing.tcl
 
+# HAND BALANCING
+source $::env(PROJECT_DIR)/flow/cts_edge_groups.tcl
+source $::env(PROJECT_DIR)/flow/cts_host_outputs.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 # Both corners are repaired in one pass; hold keeps HOLD_SLACK_MARGIN in hand at the fast corner.
 repair_timing_helper

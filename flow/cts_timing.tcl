@@ -10,7 +10,9 @@ report_tns -min >> $timing_report_file
 report_design_area >> $timing_report_file
 foreach corner $corners {
   foreach check {max min} {
-    puts [open $timing_report_file a] "\n$corner $check"
+    set heading [open $timing_report_file a]
+    puts $heading "\n$corner $check"
+    close $heading
     report_checks -scenes $corner -path_delay $check -group_path_count 20 -endpoint_path_count 1 \
       -format end >> $timing_report_file
     report_checks -scenes $corner -path_delay $check -group_path_count 1 \

@@ -64,20 +64,32 @@
     "top": "callanish_tb",
     "files": [
       "tb/callanish_tb_pkg.sv",
-      "tb/adc_source.sv",
       "tb/host_model.sv",
+      "tb/adc_source.sv",
       "tb/jtag_driver.sv",
       "tb/callanish_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/chip"
+    ],
     "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      ""
+      "+test=workload",
+      "+test=config",
+      "+test=teeth",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=refused",
+      "+test=tap +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=bist",
+      "+test=restart",
+      "+test=link_start"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/chain.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -96,5 +108,12 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
 }

@@ -196,7 +196,7 @@ module callanish_tb;
   // Reset ports stay quiet: host_clk and host_out_valid are low whenever rst_n is low
   bit quiet_check = 1;
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     if (!rst_n && quiet_check) begin
       if (host_clk !== 1'b0 || host_out_valid !== 1'b0) begin
         errors++;
@@ -315,8 +315,12 @@ module callanish_tb;
     end
   endtask
 
+  bit run_bit = 0;
+
   task automatic write_register(input logic [5:0] address, input logic [31:0] value);
     logic [31:0] words [$];
+    if (address == CONTROL)
+      run_bit = value[0];
     words.push_back(value);
     host.queue_write(address, words);
     host.wait_sent();
@@ -412,20 +416,22 @@ module callanish_tb;
   endtask
 
   task automatic clear_flags();
-    write_register(CONTROL, 32'h4);
+    write_register(CONTROL, {29'd0, 2'b10, run_bit});
   endtask
 
   // Waits until the sweep_sync edge that ends a logged sweep
   task automatic wait_sweep_end(input int entry);
     longint start = core_cycle;
-    while (adc.log_cycle.size() <= entry + 1 && core_cycle - start < 3 * SWEEP_CYCLES)
+    longint limit = longint'(entry + 3 - adc.log_cycle.size()) * SWEEP_CYCLES;
+    while (adc.log_cycle.size() <= entry + 1 && core_cycle - start < limit)
       @(posedge clk_core);
     check(adc.log_cycle.size() > entry + 1, $sformatf("adc: sweep %0d never ended", entry));
   endtask
 
   task automatic wait_sweep_start(input int entry);
     longint start = core_cycle;
-    while (adc.log_cycle.size() <= entry && core_cycle - start < 3 * SWEEP_CYCLES)
+    longint limit = longint'(entry + 2 - adc.log_cycle.size()) * SWEEP_CYCLES;
+    while (adc.log_cycle.size() <= entry && core_cycle - start < limit)
       @(posedge clk_core);
     check(adc.log_cycle.size() > entry, $sformatf("adc: sweep %0d never started", entry));
   endtask
@@ -435,6 +441,7 @@ module callanish_tb;
 
   task automatic pulse_rst_n(input real length_ns);
     rst_n = 1'b0;
+    run_bit = 0;
     #(length_ns * 1ns);
     rst_n = 1'b1;
     config_count = 0;
@@ -902,7 +909,7 @@ module callanish_tb;
 
     // Stop at the end of the second sweep: refused while the pipeline drains, accepted once stopped
     wait_sweep_end(second);
-    wait_cycles(20);
+    wait_cycles(2000);
     write_register(CONTROL, 32'h0);
     refuse_write(TABLE_DATA, 32'h0, "draining FFT");
     start = core_cycle;
@@ -928,16 +935,17 @@ module callanish_tb;
     read_status(value);
     check(value[RUN_REFUSED] == 1'b1 && value[RUNNING] == 1'b0, $sformatf("BIST: run not refused (STATUS %08h)", value));
     expect_register(CONTROL, 32'h0, 32'h1, "BIST run bit");
+    run_bit = 0;
     clear_flags();
     wait_status(BIST_ACTIVE, 1'b0, 20000, "BIST end");
     tables_valid = 0;
     expect_register(STATUS, 32'h0000_0002, status_mask(), "after BIST");
 
-    // The request still high refuses run
-    write_register(CONTROL, 32'h1);
+    // A request level left high after BIST is no request: run is taken and no second BIST starts
+    start_run();
     read_status(value);
-    check(value[RUN_REFUSED] == 1'b1 && value[RUNNING] == 1'b0, $sformatf("request high: run not refused (STATUS %08h)", value));
-    clear_flags();
+    check(value[RUN_REFUSED] == 1'b0 && value[BIST_ACTIVE] == 1'b0, $sformatf("request held: STATUS %08h", value));
+    stop_run();
     bist_request(0);
     expect_register(CONFIG_COUNT, 32'(config_count), 32'hFFFF_FFFF, "BIST refused count");
     expect_register(THRESHOLD, slot_config[2 * 8 + 4], 32'hFFFF_FFFF, "BIST THRESHOLD unchanged");

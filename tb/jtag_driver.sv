@@ -113,6 +113,8 @@ module jtag_driver (
   // Shift from Run-Test/Idle through a register and back, returning the captured bits
   task automatic shift(input bit instruction, input logic [31:0] data, input int length, output logic [31:0] captured);
     logic bit_out;
+    if (state == RESET)
+      step(1'b0, 1'b0, bit_out);
     step(1'b1, 1'b0, bit_out);
     if (instruction)
       step(1'b1, 1'b0, bit_out);

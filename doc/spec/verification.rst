@@ -1,0 +1,284 @@
+Verification
+------------
+
+The chip is verified by one self-checking testbench, ``callanish_tb``, that
+drives and observes ``callanish_chip`` at its pins alone. It reaches no signal
+inside the design, overrides no parameter, writes no file and uses no DPI. The
+expected range records come from the reference chain in Python, which composes
+the unit models, and the stimulus comes from a simulated laser sweep whose
+delay is known. Every unit also has its own bench against its model. This
+section covers the chip bench and its stimulus.
+
+Bench structure
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - drives and checks
+   * - ``adc_source``
+     - plays stored sweeps on ``adc_data``: the target sample 2.5 ns after
+       each rising edge of ``adc_clk`` and the marker sample 2.5 ns after each
+       falling edge, both inside the 0.8 to 4.5 ns window. A rising edge of
+       ``sweep_sync`` marks each sweep start and stays high for 1 us. Between
+       sweeps it plays low noise with no marker pulse. It logs the core cycle
+       of every ``sweep_sync`` edge.
+   * - ``host_model``
+     - launches one byte per link cycle 5 ns after the rising edge of
+       ``host_clk`` (1 to 14 ns in the link start run), samples the chip's
+       bytes at the falling edge, and splits them into replies and records.
+       It drops what it was sending when ``rst_n`` falls and sends nothing
+       before the first ``host_clk`` edge after reset.
+   * - ``jtag_driver``
+     - runs ``jtag_tck`` at 50 ns, changes TMS and TDI after the falling edge,
+       takes TDO at the rising edge and follows the TAP state. It fails the
+       run when TDO changes other than at a falling edge, or is not low
+       outside Shift-DR and Shift-IR.
+   * - ``callanish_tb``
+     - clocks ``clk_core`` at ``+period_ns`` and ``adc_clk`` at 20 ns, drives
+       ``rst_n``, ``jtag_trst_n`` and ``scan_en`` (low), and holds the tests,
+       the expected state (configuration count, sweep count, table validity)
+       and the record checker.
+
+The record checker compares every record with the next expected one, all 16
+bytes, and fails on a record that nobody expected. The expected bytes are the
+case record of the sweep played, with the sequence, configuration count and
+``tables_invalid`` bit filled in from the bench's own count of sweeps and
+accepted configuration words. Only the record after BIST, whose tables are
+invalid by design, is compared on header, sequence, flags bit 0,
+configuration count and teeth alone. A record's latency is counted in core
+cycles from the ``sweep_sync`` edge that ends its sweep to the host's sample
+of its last byte, and must not exceed 23,500.
+
+While ``rst_n`` is low, ``host_clk`` and ``host_out_valid`` are checked low at
+every falling edge of ``clk_core``. Every run has a watchdog of 1.5 million core
+cycles. The last line is ``BENCH PASS`` only if at least one check ran and none
+failed, else ``BENCH FAIL``. Each failure prints ``CHECK FAIL``, what was
+checked and the core cycle.
+
+Stimulus and reference chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scene model sweeps the laser over K + 1 comb teeth in 10,000 samples, so
+the resampler counts K teeth. The optical frequency in teeth past the first
+marker is
+
+``n(t) = K (u + 0.15 u (u - 1) + 0.10 (sin(2 pi u + 0.3) - sin 0.3) / (2 pi))``
+
+with u running from 0 at sample 40 to 1 at sample 9,952. Its slope varies by
+plus or minus 25%, which puts the teeth 7.8 to 11.1 samples apart for
+K = 1,024. Each tooth crossing gives a Gaussian marker pulse of 4,000 counts
+and 1 sample standard deviation, about three samples above the threshold of
+1,000. The target is ``6000 cos(2 pi (n0 + n(t)) x)``, where n0 is the start
+tooth (3,217) and x the delay as a fraction of the comb spacing, so the true
+peak lies at bin 1,024 x and the true range is n0 x cycles. Both channels carry
+Gaussian noise of 6 counts and are rounded to 14 bits.
+
+``model/chain.py`` runs the marker detector, resampler, FFT and estimator
+models on the capture words and builds the records with the host model.
+``model/make_cases.py`` writes the cases into ``tests/cases/chip``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - teeth
+     - window length
+     - true bin
+   * - 0 to 3
+     - 1,024
+     - 2,048
+     - 150.37, 333.81, 517.26, 861.62
+   * - 4, 7
+     - 1,000
+     - 2,000
+     - 421.15, 95.55
+   * - 5, 6
+     - 800
+     - 1,600
+     - 287.43, 702.90
+
+The files are ``sweeps.hex`` (10,000 sample pairs a slot), ``records.hex``,
+``slots.hex`` (teeth, window length, ``INTERP_GAIN``, ``START_TOOTH`` and
+``THRESHOLD`` of each slot), ``twiddle.hex`` and ``windows.hex``. The model
+flags the word two samples after the ``sweep_sync`` edge as the sweep start.
+The chip's flag may land a sample earlier or later, which shifts every marker
+time and every target index of the sweep alike and leaves the record
+unchanged, because the first and last markers are 40 samples inside the
+sweep.
+
+``tests/chip/check_range.py`` holds the chain to the simulated delay, not to
+its own formulas: the bin position must lie within 0.01 bin of 1,024 x and the
+range within 0.01 cycles of n0 x, with the teeth counted right and no flag
+set. This catches interpolation bias for windows shorter than 2,048 points,
+which the ``INTERP_GAIN`` correction removes. It also checks that the
+committed records equal the chain's output.
+
+.. list-table:: Chain against the simulated delay
+   :header-rows: 1
+
+   * - slot
+     - teeth
+     - bin error
+     - range error (cycles)
+   * - 0
+     - 1,024
+     - +0.0001
+     - +0.00021
+   * - 1
+     - 1,024
+     - -0.0004
+     - +0.00022
+   * - 2
+     - 1,024
+     - -0.0012
+     - +0.00032
+   * - 3
+     - 1,024
+     - -0.0009
+     - +0.00045
+   * - 4
+     - 1,000
+     - -0.0006
+     - -0.00005
+   * - 5
+     - 800
+     - -0.0003
+     - -0.00030
+   * - 6
+     - 800
+     - +0.0004
+     - -0.00054
+   * - 7
+     - 1,000
+     - -0.0002
+     - -0.00010
+
+Runs
+~~~~
+
+Sign-off runs the bench once per entry below, from the repository root, with
+``+period_ns=8.51`` added last. The random start state comes from Verilator's
+``+verilator+rand+reset+2``, which sets every flop, memory word and bench
+variable without an initial value at random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 12 20
+
+   * - plusargs
+     - what it does and checks
+     - review item
+     - interface rule
+   * - ``+test=workload``
+     - Loads both tables and plays five sweeps of 1,024 teeth back to back at
+       5 kHz. Every record is checked, and the run prints
+       ``FIGURE fft_cycles``, ``FIGURE pass_turnaround_cycles`` (from
+       ``FFT_STATS``) and ``FIGURE record_latency_cycles`` (the largest
+       latency), checked against 11,400, 10 and 23,500. ``SWEEP_COUNT`` and
+       clear flags are checked. Its activity serves for power.
+     - R6
+     - range record, register map
+   * - ``+test=config``
+     - Reads ``CHIP_ID``, ``CONTROL`` and ``STATUS`` after reset, writes every
+       configuration register with its unused bits set and reads it back,
+       writes read-only registers, sends invalid headers (``bad_header``,
+       ``flag_clear``), two reads back to back (the second is answered or
+       dropped with ``read_overrun``), loads the window from word 300 across
+       the wrap and the twiddles in uneven packets with idle link cycles,
+       checks ``TABLE_ADDRESS`` and ``tables_valid`` before and after word
+       511, and runs one sweep of 1,000 teeth on those tables.
+     - R4
+     - framing, register map, table formats
+   * - ``+test=teeth``
+     - Sweeps of 800 (two delays), 1,000 and 1,024 teeth, the window table and
+       length set to 2K for each, with a stop and reload between lengths.
+     - R6, S1
+     - range record, table formats
+   * - ``+test=resets`` (seeds 7 and 19)
+     - From a random start state: ``rst_n`` alone at its minimum length in
+       mid-sweep and mid-reply, with the TAP left in BYPASS and found so after;
+       ``rst_n`` in each of the four core cycles of a link transfer; ``rst_n``
+       in each of eight core cycles after a BIST request, with no BIST after
+       it; ``jtag_trst_n`` alone in each of eight core cycles after a request
+       while sweeps run, with IDCODE from the first TCK cycle after it and no
+       record lost; eight capture resets at different points of a sweep, each
+       flagged with no overflow, and a sweep started at once after the last
+       one giving its exact record and no record for the cut sweep; all three
+       resets together. After each ``rst_n`` a read sent from the first
+       ``host_clk`` edge returns ``STATUS`` of a stopped, clear chip.
+     - R1, R2, S5
+     - reset and start-up, run control
+   * - ``+test=refused``
+     - Writes every configuration register and both tables in mid-sweep and a
+       table word in each of the eleven FFT passes, then stops 2,000 cycles
+       after a sweep ends and writes while the pipeline drains. Each write is
+       flagged, counts nothing and changes nothing, and both records are
+       exact. During BIST, writes and ``run`` are refused and flagged.
+     - R4, S3, S4
+     - configuration writes, ``run_refused``
+   * - ``+test=tap`` (seed 3)
+     - From a random start state with ``jtag_trst_n`` low: no test mode.
+       IDCODE from the first TCK cycle after ``jtag_trst_n``, BYPASS, six
+       unused codes acting as BYPASS, BIST status zero. Test mode is seen as
+       ``host_clk`` running at the core clock: it is on only with the
+       ``TEST_MODE`` instruction and its bit together, off under BYPASS or
+       BIST_STATUS with the bit held, and cleared by TMS reset and by
+       ``jtag_trst_n``. The functional clocks are stopped around every change.
+     - R5
+     - JTAG
+   * - ``+test=bist``
+     - Two BIST runs through the TAP, each with done, all 13 memories passing,
+       the tables marked invalid, and no second run while the request level
+       stays high. A record after BIST carries ``tables_invalid``, and a
+       reload gives the exact record again.
+     - R2, R3, S4
+     - JTAG, tables
+   * - ``+test=restart``
+     - The first start after ``rst_n`` in mid-sweep gives no record for the
+       cut sweep. A stop and a start within one sweep give no record for the
+       joined pieces, and the next sweep's record is exact with the next
+       sequence number.
+     - S2
+     - run control
+   * - ``+test=link_start``
+     - Three resets with the host launching 1, 14 and 7.5 ns after the edge:
+       a write and a read sent from the first ``host_clk`` edge are taken
+       whole. ``host_clk`` is low in reset.
+     - S5
+     - reset and start-up
+
+Readings of the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes these readings where the interface note leaves a choice:
+
+- The sequence byte of a record is ``SWEEP_COUNT`` counting that record, so
+  the first record after reset carries 1.
+- Every word of a register write counts once in ``CONFIG_COUNT``, so a table
+  load of 512 words counts 512.
+- "BIST requested" means a request edge taken and not yet started. The
+  ``stopped`` bit is not checked while the TAP holds the request level high.
+- Clearing ``run`` completes a sweep whose transform has started, and drops
+  the sweep still being captured.
+- A write to a read-only register changes nothing and counts nothing.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - ``fft_cycles``
+     - 11,400
+     - 11,352
+   * - ``pass_turnaround_cycles``
+     - 10
+     - 10
+   * - ``record_latency_cycles``
+     - 23,500
+     - 11,703

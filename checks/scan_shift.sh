@@ -40,7 +40,7 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || die "missing kit model $model"
 done
 timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL --timescale 1ns/1ps \
-  --build-jobs ${THREADS:-3} --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --build-jobs ${THREADS:-3} --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
   "${models[@]}" "$build/chip.v" "$here/scan_shift_tb.sv" > "$build/verilator.log" 2>&1 \
   || { grep -m 5 '%Error' "$build/verilator.log"; die "bench did not build"; }
 

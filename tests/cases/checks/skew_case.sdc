@@ -1,0 +1,2 @@
+create_clock -name clk -period 10.0 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports rst_n]

@@ -1,0 +1,84 @@
+SHELL = /bin/bash
+THREADS ?= 3
+export THREADS
+CHECK_BUILD ?= build/checks
+RESULTS ?= build/flow/results/ihp-sg13g2/callanish/base
+CASES = tests/cases/checks
+
+SYNTH_NETLIST ?= build/synth/callanish.v
+PLACED_LAYOUT ?= $(RESULTS)/3_place.def
+ROUTED_LAYOUT ?= $(RESULTS)/6_final.def
+ROUTED_SPEF ?= $(RESULTS)/6_final.spef
+SCAN_LAYOUT ?= $(firstword $(wildcard $(ROUTED_LAYOUT)) $(PLACED_LAYOUT))
+SKEW_SDC ?= constraints/func.sdc
+HOLD_NAMES ?= hold*
+HOLD_BEFORE ?=
+
+.PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
+
+checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
+
+# SCAN SHIFT
+check-scan-shift:
+	checks/scan_shift.sh $(SCAN_LAYOUT) $(CHECK_BUILD)/scan_shift
+
+# RESET WITH FOUR STATES
+check-reset-known:
+	checks/reset_known.sh $(CHECK_BUILD)/reset_rtl rtl
+	checks/reset_known.sh $(CHECK_BUILD)/reset_synth netlist $(SYNTH_NETLIST)
+
+# CLOCK SKEW
+check-clock-skew:
+	checks/clock_skew.sh $(ROUTED_LAYOUT) $(SKEW_SDC) $(ROUTED_SPEF)
+
+# HOLD BUFFER AREA
+check-hold-area:
+	python3 checks/hold_area.py $(ROUTED_LAYOUT) --names "$(HOLD_NAMES)" $(if $(HOLD_BEFORE),--before $(HOLD_BEFORE))
+
+# CHAIN BALANCE
+check-chain-balance:
+	@mkdir -p $(CHECK_BUILD)/chains
+	@test -f $(SCAN_LAYOUT) || { echo "FAIL: missing layout $(SCAN_LAYOUT)"; exit 1; }
+	CHECK_DEF=$(SCAN_LAYOUT) CHECK_NETLIST=$(CHECK_BUILD)/chains/chip.v openroad -exit -no_init checks/def_netlist.tcl \
+	  > $(CHECK_BUILD)/chains/netlist.log 2>&1 || { tail -5 $(CHECK_BUILD)/chains/netlist.log; exit 1; }
+	python3 checks/chain_balance.py $(CHECK_BUILD)/chains/chip.v --table $(CHECK_BUILD)/chains/chains.tsv
+
+# BAD CASES
+# Each case must fail, and with the message that names its fault, so a check that cannot run does
+# not count as a rejection. The good cases beside them must pass.
+define reject
+	@mkdir -p $(CHECK_BUILD)/bad
+	@if $(2) > $(CHECK_BUILD)/bad/$(1).log 2>&1; then \
+	  echo "FAIL: bad case $(1) passed"; exit 1; fi
+	@grep -q "$(strip $(3))" $(CHECK_BUILD)/bad/$(1).log || { \
+	  tail -5 $(CHECK_BUILD)/bad/$(1).log; echo "FAIL: bad case $(1) failed without '$(strip $(3))'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m 1 '$(strip $(3))' $(CHECK_BUILD)/bad/$(1).log)"
+endef
+
+define accept
+	@mkdir -p $(CHECK_BUILD)/bad
+	@$(2) > $(CHECK_BUILD)/bad/$(1).log 2>&1 || { \
+	  tail -5 $(CHECK_BUILD)/bad/$(1).log; echo "FAIL: good case $(1) failed"; exit 1; }
+	@echo "accepted $(1)"
+endef
+
+checks-bad:
+	$(call reject,scan_enable_lost,checks/scan_shift.sh $(PLACED_LAYOUT) $(CHECK_BUILD)/bad/scan_enable_lost \
+	  $(CASES)/scan_enable_lost.tcl,SCAN FAIL: 1 of 8)
+	$(call reject,scan_chain_cut,checks/scan_shift.sh $(PLACED_LAYOUT) $(CHECK_BUILD)/bad/scan_chain_cut \
+	  $(CASES)/scan_chain_cut.tcl,is broken after)
+	$(call reject,reset_unknown_chip,checks/reset_known.sh $(CHECK_BUILD)/bad/reset_unknown_chip netlist \
+	  $(CASES)/reset_unknown_chip.v,host_out_valid is x)
+	$(call accept,skew_balanced,checks/clock_skew.sh $(CASES)/skew_balanced.def $(CASES)/skew_case.sdc)
+	$(call reject,skew_unbalanced,checks/clock_skew.sh $(CASES)/skew_unbalanced.def $(CASES)/skew_case.sdc,\
+	  FAIL: clk skew)
+	$(call accept,hold_light,python3 checks/hold_area.py $(CASES)/hold_light.def)
+	$(call reject,hold_heavy,python3 checks/hold_area.py $(CASES)/hold_heavy.def,FAIL: hold buffers take)
+	$(call reject,hold_heavy_unnamed,python3 checks/hold_area.py $(CASES)/hold_heavy_unnamed.def \
+	  --before $(CASES)/hold_before.def,FAIL: hold buffers take)
+	$(call accept,chains_good,python3 checks/chain_balance.py $(CASES)/chains_good.v)
+	$(call reject,chains_unbalanced,python3 checks/chain_balance.py $(CASES)/chains_unbalanced.v,differ by more)
+	$(call reject,chains_no_lockup,python3 checks/chain_balance.py $(CASES)/chains_no_lockup.v,with no lockup latch)
+	$(call reject,chains_synchronizer_end,python3 checks/chain_balance.py $(CASES)/chains_synchronizer_end.v,\
+	  ends on the synchronizer first stage)
+	$(call reject,chains_tap_flop,python3 checks/chain_balance.py $(CASES)/chains_tap_flop.v,TAP flop)

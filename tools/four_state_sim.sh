@@ -1,12 +1,11 @@
 #!/bin/bash
-# Four-state simulation for the reset check: poppy compiles and runs the bench at once, starting every
-# register and memory at X. Kit cell timing is switched off, so the run is zero-delay.
-# Usage: four_state_sim.sh TOP FILE_LIST LOG
 set -u -o pipefail
 top=${1:?top}
 file_list=${2:?file list}
 log=${3:?log}
 
 command -v poppy > /dev/null || { echo "FAIL: poppy not found"; exit 1; }
+
+# Registers and memories start at X. Kit cell timing is off, so the run is zero-delay.
 timeout 900 poppy sim -f "$file_list" --top "$top" -nospecify --timescale 1ns/1ps -DFUNCTIONAL \
   --threads ${THREADS:-3} --build-threads ${THREADS:-3} > "$log" 2>&1

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: clock_skew.sh LAYOUT.def CONSTRAINTS.sdc [PARASITICS.spef]
 set -u -o pipefail
 layout=${1:?layout DEF}
 constraints=${2:?SDC}

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: reset_known.sh BUILD_DIR rtl | netlist NETLIST.v
 set -u -o pipefail
 build=${1:?build folder}
 source=${2:?rtl or netlist}

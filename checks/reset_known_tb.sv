@@ -61,9 +61,10 @@ module reset_known_tb;
   bit watching = 1'b0;
 
   task automatic expect_known(string name, logic [7:0] value, int width);
+    string bits;
     if ($isunknown(value)) begin
-      if (unknown < 10) $display("FAIL: %s is %s at %0.1f ns", name, $sformatf("%b", value).substr(8 - width, 7),
-                                 $realtime);
+      bits = $sformatf("%b", value);
+      if (unknown < 10) $display("FAIL: %s is %s at %0.1f ns", name, bits.substr(8 - width, 7), $realtime);
       unknown++;
     end
   endtask

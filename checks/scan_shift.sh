@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: scan_shift.sh LAYOUT.def BUILD_DIR [FAULT.tcl]
 set -u -o pipefail
 layout=${1:?layout DEF}
 build=${2:?build folder}

@@ -29,7 +29,8 @@ check-reset-known:
 
 # CLOCK SKEW
 check-clock-skew:
-	checks/clock_skew.sh $(ROUTED_LAYOUT) $(SKEW_SDC) $(ROUTED_SPEF)
+	@mkdir -p $(CHECK_BUILD)/skew
+	SKEW_REPORT=$(CHECK_BUILD)/skew/sinks.tsv checks/clock_skew.sh $(ROUTED_LAYOUT) $(SKEW_SDC) $(ROUTED_SPEF)
 
 # HOLD BUFFER AREA
 check-hold-area:

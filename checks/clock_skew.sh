@@ -16,6 +16,7 @@ command -v openroad > /dev/null || die "openroad not found"
 log=$(mktemp)
 trap 'rm -f "$log"' EXIT
 CHECK_DEF=$layout CHECK_SDC=$constraints CHECK_SPEF=$parasitics CHECK_SKEW_LIMIT=0.6 \
+  CHECK_SKEW_REPORT=${SKEW_REPORT:-} \
   timeout 600 openroad -exit -no_init "$here/clock_skew.tcl" > "$log" 2>&1
 status=$?
 grep -E '^(clock |[a-z_]+ +[0-9]+ |FAIL|PASS|Error|\[ERROR)' "$log"

@@ -63,6 +63,12 @@ foreach pin $candidates {
   }
 }
 
+set report ""
+if {$::env(CHECK_SKEW_REPORT) ne ""} {
+  set report [open $::env(CHECK_SKEW_REPORT) w]
+  puts $report "clock\tsink\tinsertion_ns"
+}
+
 puts [format "%-10s %6s %8s %8s %8s  %s" clock sinks min_ns max_ns skew_ns "latest sink"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -79,6 +85,9 @@ foreach clock [all_clocks] {
       puts "FAIL: no clock arrival at [get_full_name $pin]"
       incr failures
       continue
+    }
+    if {$report ne ""} {
+      puts $report [format "%s\t%s\t%.4f" $name [get_full_name $pin] $latency]
     }
     if {$earliest eq "" || $latency < [lindex $earliest 0]} {
       set earliest [list $latency [get_full_name $pin]]
@@ -98,6 +107,9 @@ foreach clock [all_clocks] {
   }
 }
 
+if {$report ne ""} {
+  close $report
+}
 if {[llength $unclocked]} {
   puts "FAIL: [llength $unclocked] register clock pins are reached by no clock, first [lindex $unclocked 0]"
   incr failures

@@ -99,7 +99,8 @@ edge that launched it. The ADC's falling-edge group, fed through an inverter,
 is thus counted with its rising group, and the JTAG TDO flop with the other
 TAP flops. The skew of a clock is the largest insertion less the smallest, and
 the generated ``link_clk`` is a domain of its own. A clock pin that no clock
-reaches fails.
+reaches fails. The insertion of every sink is written to
+``build/checks/skew/sinks.tsv``.
 
 The SDC's 5% late derate applies to every arrival, so the figures are about 5%
 above those without derate. Without a SPEF the script estimates parasitics from

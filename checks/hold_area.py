@@ -50,6 +50,10 @@ def main():
     if total == 0.0:
         fail(f"{args.layout}: no logic cells")
 
+    # Finding none by name alone more likely means the names differ than that no hold buffer was needed.
+    if not by_name and before is None:
+        fail(f"no cell of {args.layout} matches {' '.join(patterns)}; give the layout before hold repair")
+
     hold = {**by_name, **by_comparison}
     hold_area = sum(hold.values())
     share = 100.0 * hold_area / total

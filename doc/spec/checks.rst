@@ -115,10 +115,13 @@ The area of every logic cell in the DEF is summed from the LEF sizes, leaving
 out fill, decap, taps, pads and SRAMs. Hold buffers are the instances whose
 names match ``HOLD_NAMES`` (``hold*`` by default). When ``HOLD_BEFORE`` names
 the layout just before hold repair, every buffer or delay cell added since is
-counted as well. The check fails at 10% of the cell area or more.
+counted as well. The check fails at 10% of the cell area or more. It also fails
+when no name matches and no earlier layout is given, since a layout after hold
+repair at both corners is expected to hold some hold buffers.
 
-Not covered: hold buffers that the back end names otherwise when no earlier
-layout is given.
+Not covered: cells that hold repair resized rather than added, and other
+buffers added in the same step when the comparison is used, which are counted
+as hold buffers.
 
 Chain balance
 ~~~~~~~~~~~~~

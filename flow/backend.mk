@@ -14,15 +14,17 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 
-# The stock repair after the tree is skipped: the hook reads the mode's constraints again with the
-# tree in place, so that the port budgets follow the tree, and repairs then.
+# The stock repair after the tree is skipped: the hook reads every mode's constraints again with
+# the tree in place, so that the port budgets follow the tree, and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
-export MODE_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export TIMING_MODES = func scan_shift scan_capture bist
 
 # TIMING REPAIR
-# Hold into the SRAMs needs margin: their hold figures at the fast corner are taken at face value.
-export SETUP_SLACK_MARGIN = 0.0
+# Both margins cover the step from estimated to extracted wires. Hold into the SRAMs is the tightest
+# (their hold times are 0.9 ns at the slow corner), and the long scan-in wires from the ADC pads
+# missed setup by 65 ps at sign-off with no setup margin.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 

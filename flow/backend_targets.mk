@@ -5,10 +5,10 @@ BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   PROJECT_DIR=$(CURDIR)
 REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/callanish/base
 
-.PHONY: cts route
+.PHONY: cts route route_timing gds views
 
 # CLOCK TREES
-CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
+CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
 
 cts: $(RESULTS)/4_cts.def
 
@@ -30,3 +30,73 @@ $(STAMPS)/route: FORCE
 $(RESULTS)/5_route.def: $(STAMPS)/route $(RESULTS)/4_cts.def
 	$(BACKEND_FLOW) do-route
 	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
+
+# ROUTED TIMING
+route_timing: $(REPORTS)/timing_route.txt
+
+$(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/cts_clocks.tcl flow/cts_timing.tcl
+	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_4_route_timing \
+	  STAGE_ODB=$(CURDIR)/$(RESULTS)/5_route.odb STAGE_NAME=route
+
+# GDS
+# The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
+# is added inside it. Activ and GatPoly fill are left out of that step, see the backend notes.
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS = $(RESULTS)/callanish.gds
+
+gds: $(GDS)
+
+$(STAMPS)/gds: FORCE
+	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/backend.mk tools/backend.mk
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_route.def
+	$(BACKEND_FLOW) do-finish
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1
+	$(BACKEND_FLOW) do-gds SEAL_GDS=$(CURDIR)/$(RESULTS)/sealring.gds
+
+$(GDS): $(RESULTS)/6_final.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CURDIR)/$@ -rd no_activ $(CURDIR)/$< \
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_3_fill.log 2>&1
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own from the final database (flow/views.tcl).
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_MODES = func scan_shift scan_capture bist
+VIEW_CORNERS = slow typ fast
+VIEW_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) FINAL_ODB=$(CURDIR)/$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) \
+  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,callanish.gds callanish.lef callanish.v \
+  $(foreach mode,$(VIEW_MODES),callanish_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),callanish_$(corner).spef callanish_$(corner).lib))
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/callanish.gds: $(GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/callanish.lef: $(GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=lef $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1
+
+$(VIEWS_DIR)/callanish.v: $(GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=netlist $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/netlist.log 2>&1
+
+$(VIEWS_DIR)/callanish_%.sdc: $(GDS) flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=sdc MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1
+
+$(VIEWS_DIR)/callanish_%.spef: $(GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=spef CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/spef_$*.log 2>&1
+
+# The Liberty models are timed from the function constraints without their input drivers.
+$(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl
+	$(VIEW_RUN) VIEW=liberty CORNER=$* VIEW_SDC=$(CURDIR)/$< $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1

@@ -1,8 +1,4 @@
-# PROPAGATED CONSTRAINTS
-# The port delays count from the tree's mean arrival, so the mode's constraints are read again now
-# that the tree stands.
-set ::clock_tree_built 1
-source $::env(MODE_SDC)
+source $::env(PROJECT_DIR)/flow/cts_modes.tcl
 estimate_parasitics -placement
 
 set ::clock_report_stage cts_built
@@ -16,7 +12,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
-# Both corners are repaired in one pass; hold keeps HOLD_SLACK_MARGIN in hand at the fast corner.
+# Every mode and corner is repaired in one pass. Hold keeps HOLD_SLACK_MARGIN in hand.
 repair_timing_helper
 detailed_placement
 check_placement -verbose

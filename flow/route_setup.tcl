@@ -19,3 +19,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# TIMING MODES
+# Repair after global routing sees every mode, as after the tree.
+source $::env(PROJECT_DIR)/flow/cts_modes.tcl

@@ -6,3 +6,5 @@
 .. include:: clocks_and_test.rst
 .. include:: floorplan.rst
 .. include:: verification.rst
+.. include:: backend.rst
+.. include:: checks.rst

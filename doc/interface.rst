@@ -131,7 +131,14 @@ between bytes, and inside packets. A packet's first byte is its header.
      - none. The byte is dropped and the ``bad_header`` flag is set.
 
 A register write of N+1 words writes every word to the same register address,
-in order. This is how the tables are loaded through ``TABLE_DATA``.
+in order. This is how the tables are loaded through ``TABLE_DATA``. The six
+address bits reach 0x00 to 0x3F. A write to a read-only or unused address is
+ignored: it is neither refused nor counted. A read of an unused address replies
+with zero.
+
+The receiver has no time-out, since gaps of any length are allowed. A packet
+that the host abandons part way is completed by whatever bytes follow, and
+only ``rst_n`` brings the receiver back to a header.
 
 .. list-table:: Chip frames
    :header-rows: 1
@@ -146,11 +153,36 @@ in order. This is how the tables are loaded through ``TABLE_DATA``.
      - range record
      - 16
 
-Frames never interleave. When a reply and a record are both waiting at the end
-of a frame, the reply is sent first. The chip holds one reply and one record. A
-read request that arrives while a reply is still waiting is dropped and sets the
-``read_overrun`` flag. A record that is ready while the previous record is still
-waiting replaces nothing: the new record is dropped and sets ``record_overrun``.
+Frames never interleave, and the bytes of a frame are sent in consecutive link
+cycles. The chip holds one reply and one record. Each is held from the moment it
+is made until its last byte has been sent, so a frame being sent still counts
+as waiting. When a reply and a record are both waiting as the link becomes
+free, the reply is sent first. A frame that waits behind another follows its
+last byte with no idle cycle.
+
+A read request that arrives while a reply is still waiting is dropped and sets
+the ``read_overrun`` flag. A host that waits for each reply before sending the
+next read never sees this. A record that is ready while the previous record is
+still waiting replaces nothing: the new record is dropped and sets
+``record_overrun``. It is still counted in ``SWEEP_COUNT``, so the sequence
+numbers of the records that arrive show the gap.
+
+.. list-table:: Link timing, counted in rising edges of ``host_clk``
+   :header-rows: 1
+
+   * - event
+     - timing
+   * - register write
+     - the last byte is taken at edge n, and the register (or the table word)
+       changes at the core clock edge that follows edge n+1
+   * - register read
+     - the header is taken at edge n, and the reply's first byte is driven
+       after edge n+2. The value is read at the core clock edge that follows
+       edge n+1.
+   * - record
+     - its first byte is driven after the first link edge that comes at
+       least three core cycles after the estimator hands it over, or after
+       the frame in progress
 
 Register map
 ------------
@@ -159,7 +191,8 @@ Registers are 32 bits wide. Unused bits read as zero and are ignored on write.
 "Configuration" registers accept a write only while the chip is stopped (see
 below). A refused write changes nothing, takes no memory cycle, and sets the
 ``write_refused`` flag. Every accepted write to a configuration register adds
-one to ``CONFIG_COUNT``.
+one to ``CONFIG_COUNT``, and each word of a write of several words counts once.
+The values after reset are zero except ``WINDOW_LENGTH``, which is 2,048.
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +214,10 @@ one to ``CONFIG_COUNT``.
    * - 0x02
      - ``STATUS``
      - read
-     - bit 0 ``running``, bit 1 ``stopped``, bit 2 ``capture_on`` (capture
-       enable acknowledged by the ADC domain), bit 3 ``tables_valid``, bit 4
-       ``bist_active``, bit 5 ``capture_reset_busy``. Sticky flags: bit 8
+     - bit 0 ``running`` (run bit set and capture on), bit 1 ``stopped``,
+       bit 2 ``capture_on`` (capture enable acknowledged by the ADC domain),
+       bit 3 ``tables_valid``, bit 4 ``bist_active``, bit 5
+       ``capture_reset_busy``. Sticky flags: bit 8
        ``overflow``, bit 9 ``sweep_dropped``, bit 10 ``write_refused``, bit 11
        ``teeth_clipped``, bit 12 ``read_overrun``, bit 13 ``record_overrun``,
        bit 14 ``bad_header``, bit 15 ``run_refused``
@@ -207,29 +241,39 @@ one to ``CONFIG_COUNT``.
    * - 0x07
      - ``TABLE_ADDRESS``
      - configuration
-     - bits 8:0 word address, bit 12 table (0 window, 1 twiddle)
+     - bits 8:0 word address, bit 12 table (0 window, 1 twiddle). Reads give
+       the address of the next table word.
    * - 0x08
      - ``TABLE_DATA``
      - configuration, write
      - writes the word at ``TABLE_ADDRESS`` and then adds one to the address
-       (from 511 it wraps to 0)
+       (from 511 it wraps to 0). Reads as zero.
    * - 0x09
      - ``CONFIG_COUNT``
      - read
-     - bits 15:0, accepted configuration writes since reset
+     - bits 15:0, accepted configuration writes since reset, wrapping at
+       65,536
    * - 0x0A
      - ``SWEEP_COUNT``
      - read
-     - bits 15:0, records produced since reset
+     - bits 15:0, records produced since reset, wrapping at 65,536
+   * - 0x0B
+     - ``FFT_STATS``
+     - read
+     - bits 13:0 cycle count of the last transform, bits 19:16 the largest
+       pass turnaround of that transform, in core cycles
 
 The chip is stopped when the run bit is clear, the ADC domain has acknowledged
 that capture is off, and the capture reader, marker detector, resampler, FFT,
 estimator and record output are all idle, and no BIST is running or requested.
 ``STATUS.stopped`` shows this one condition, and it governs configuration
-writes, table writes and the start of BIST.
+writes, table writes and the start of BIST. A configuration write is also
+refused in any cycle in which a BIST request is high, so a table write and the
+start of BIST never meet.
 
 Setting ``run`` while BIST is requested or running is refused: ``run`` stays
-clear and ``run_refused`` is set. Clearing ``run`` is always accepted. Capture
+clear and ``run_refused`` is set. Writing ``run`` as 1 while it is already set
+is no change and is not refused. Clearing ``run`` is always accepted. Capture
 stops at once, the sweep in progress is dropped without a record, and the
 pipeline drains. The capture FIFO, marker, tooth and resampler state is cleared
 on every stop. After every start, samples are discarded up to the first sweep
@@ -238,6 +282,10 @@ start, and no record is produced for that part.
 The tables are marked invalid at reset and by every BIST run. ``tables_valid``
 is set once word 511 of both tables has been written since. A record produced
 while it is clear carries the ``tables_invalid`` flag.
+
+A sticky flag is set by its event and cleared only by ``flag_clear`` or
+``rst_n``. When an event meets ``flag_clear`` in the same core cycle, the flag
+is left set.
 
 Table formats
 -------------
@@ -276,14 +324,17 @@ Range record
      - ``0xA5``
    * - 1
      - sequence
-     - low 8 bits of ``SWEEP_COUNT`` for this record
+     - low 8 bits of ``SWEEP_COUNT`` counting this record, so the first
+       record after reset has sequence 1
    * - 2
      - flags
      - bit 0 ``tables_invalid``, bit 1 ``overflow`` during the sweep, bit 2
        ``teeth_clipped``, bit 3 ``no_peak`` (every bin zero)
    * - 3
      - configuration count
-     - low 8 bits of ``CONFIG_COUNT`` when the sweep started
+     - low 8 bits of ``CONFIG_COUNT`` when the sweep started. Configuration
+       writes are refused until the record has been sent, so this is also the
+       count when the record is made.
    * - 4, 5
      - teeth
      - tooth count K of the sweep, 0 to 1,024

@@ -281,6 +281,15 @@ module tb_host_link;
   logic [8:0]   session_in[111];
   logic [7:0]   session_out[40];
 
+  // WATCHDOG
+  initial begin
+    #5ms;
+    failed++;
+    $display("FAIL at %0t ps: watchdog, the test did not finish", $time);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
   // TESTS
   initial begin
     logic [31:0] value;
@@ -407,6 +416,23 @@ module tb_host_link;
     check(value[9:8] == 2'b10, "sweep_dropped from the FFT");
     write_one(CONTROL, 32'h4);
 
+    // Event in the cycle of flag_clear stays set
+    fork
+      write_one(CONTROL, 32'h4);
+      begin
+        @(posedge dut.write_valid);
+        #1000;
+        overflow_event = 1'b1;
+        @(posedge clk);
+        #1000;
+        overflow_event = 1'b0;
+      end
+    join
+    read_register(STATUS, value);
+    check(value[8] == 1'b1, "overflow event meeting flag_clear stays set");
+    write_one(CONTROL, 32'h4);
+    expect_register(STATUS, STOPPED_IDLE, "flags clear after a plain flag_clear");
+
     // Capture reset request pulse
     fork
       write_one(CONTROL, 32'h2);
@@ -493,6 +519,27 @@ module tb_host_link;
       repeat (4) @(posedge clk);
       expect_register(STATUS, STOPPED_IDLE, "stopped again with flags clear");
     end
+
+    // BIST request rising in the cycle of a table write pulse, while stopped still shows the cycle before
+    fork
+      write_one(TABLE_DATA, 32'h0BAD_0BAD);
+      begin
+        @(posedge dut.write_valid);
+        check(stopped, "stopped still set in the cycle of the write pulse");
+        #1000;
+        bist_request = 1'b1;
+        repeat (2) @(posedge clk);
+        #1000;
+        bist_request = 1'b0;
+      end
+    join
+    repeat (4) @(posedge clk);
+    check(table_writes.size() == 0, "no table cycle when a BIST request meets the write");
+    read_register(STATUS, value);
+    check(value[10] == 1'b1, "write_refused when a BIST request meets the write");
+    expect_register(CONFIG_COUNT, config_expected, "write meeting a BIST request not counted");
+    write_one(CONTROL, 32'h4);
+    repeat (4) @(posedge clk);
 
     // Running shows in STATUS with capture acknowledged
     write_one(CONTROL, 32'h1);
@@ -639,8 +686,7 @@ module tb_host_link;
     fork
       send_read(CHIP_ID);
       begin
-        @(posedge clk);
-        while (!(dut.read_valid)) @(posedge clk);
+        @(posedge dut.read_valid);
         #1000;
         record_valid = 1'b1;
         record_teeth = 11'd77;

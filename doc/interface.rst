@@ -97,9 +97,9 @@ Reset and start-up
 domain. It must be held low for at least 16 cycles of ``clk_core`` and 4 cycles
 of ``adc_clk`` (the longer of 136 ns and 80 ns, so 136 ns), with both clocks
 running. ``host_clk`` stays low while ``rst_n`` is low and for a short time
-after it rises. Its first rising edge after reset is the first link cycle in
-which a byte on ``host_in_data`` is taken. The host must not drive
-``host_in_valid`` high before it has seen that edge.
+after it rises. The host must not drive ``host_in_valid`` high before it has
+seen the first rising edge after reset. It may drive its first byte right
+after that edge, and the chip takes it at the next one.
 
 ``jtag_trst_n`` resets the TAP alone. It must be low for at least 100 ns. The TAP
 can also be reset by holding ``jtag_tms`` high for five ``jtag_tck`` cycles.

@@ -147,9 +147,9 @@ register, no count and no table address, and no table cycle is issued.
 
 - The lag of ``stopped`` after the host's own ``run`` write cannot let a write
   through, since the next write pulse is at least 16 core cycles later.
-- The BIST inputs are used directly as well, because ``mbist`` starts in the
-  first cycle of its request, while ``stopped`` still shows the cycle before.
-  A write is therefore refused from that first cycle on. A table write issued
+- The BIST inputs are used directly as well, because ``mbist`` can start in
+  the first cycle of its request, while ``stopped`` still shows the cycle
+  before. A write is therefore refused from that first cycle on. A table write issued
   one cycle earlier is clocked into the SRAM at the end of the next cycle,
   and ``mbist`` switches the wrapper's ``bist_enable`` at least four cycles
   after it starts.

@@ -262,7 +262,11 @@ module callanish_tb;
     expectation = expected_records.pop_front();
     records_checked++;
 
-    wanted = case_records[expectation.slot];
+    // A stretch of idle samples between two sweep starts is a sweep with no teeth and no peak
+    if (expectation.slot < 0)
+      wanted = {120'd0, 8'hA5} | (128'h08 << 16);
+    else
+      wanted = case_records[expectation.slot];
     wanted[15:8] = expectation.sequence_number;
     wanted[16] = expectation.tables_invalid;
     wanted[31:24] = expectation.config_low;
@@ -827,6 +831,7 @@ module callanish_tb;
     expect_register(STATUS, 32'h0000_000D, 32'hFFFF_FFFF, "trst alone");
 
     // Capture reset at several points of a sweep, then a sweep started right after the last one (R1)
+    expect_record(adc.edges() - 1, -1, 1);
     entry = adc.play(3);
     wait_sweep_start(entry);
     for (int k = 0; k < 8; k++) begin
@@ -907,22 +912,28 @@ module callanish_tb;
     expect_register(THRESHOLD, slot_config[2 * 8 + 4], 32'hFFFF_FFFF, "running THRESHOLD unchanged");
     expect_register(TABLE_ADDRESS, 32'h0000_1000, 32'hFFFF_FFFF, "running TABLE_ADDRESS unchanged");
 
-    // Stop at the end of the second sweep: refused while the pipeline drains, accepted once stopped
+    // Stop while the second sweep is in the FFT: its record still comes, and writes are refused until stopped
     wait_sweep_end(second);
     wait_cycles(2000);
     write_register(CONTROL, 32'h0);
-    refuse_write(TABLE_DATA, 32'h0, "draining FFT");
     start = core_cycle;
     do begin
+      logic [31:0] words [$];
+      words.push_back(32'h0000_0400);
+      configure_words(WINDOW_LENGTH, words, 0);
       read_status(value);
-      if (!value[STOPPED]) begin
-        refuse_write(WINDOW_LENGTH, 32'h0000_0400, "draining");
+      if (value[WRITE_REFUSED]) begin
+        clear_flags();
         wait_cycles(400);
+      end else begin
+        config_count++;
+        check(value[STOPPED], $sformatf("draining: write accepted, STATUS %08h", value));
+        configure(WINDOW_LENGTH, slot_config[2 * 8 + 1]);
       end
     end while (!value[STOPPED] && core_cycle - start < SWEEP_CYCLES);
     check(value[STOPPED] == 1'b1, "draining: never stopped");
     wait_records(SWEEP_CYCLES);
-    expect_register(WINDOW_LENGTH, slot_config[2 * 8 + 1], 32'hFFFF_FFFF, "drain WINDOW_LENGTH unchanged");
+    expect_register(WINDOW_LENGTH, slot_config[2 * 8 + 1], 32'hFFFF_FFFF, "drain WINDOW_LENGTH");
     configure(THRESHOLD, slot_config[2 * 8 + 4]);
     expect_register(STATUS, 32'h0000_000A, 32'hFFFF_FFFF, "stopped write accepted");
 

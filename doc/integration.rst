@@ -1,0 +1,432 @@
+Callanish-ADM integration notes
+===============================
+
+Callanish-ADM is a single die with its own 65-pad ring. It takes a dual ADC on
+the south edge, talks to a host processor over an 8-bit forwarded-clock link on
+the same edge, and takes its clock, reset, sweep start and JTAG port on the
+west edge. The north and east edges carry supplies only. The pins and
+registers are defined in the interface note (*Callanish-ADM
+interface*), and the design behind them in the specification
+(*Callanish-ADM specification*). We refer to both by section rather than
+repeat their figures.
+
+Pad ring
+--------
+
+Positions count along each edge in the direction named in its table, and each
+signal pad is named after its port. The south order is the board's order carried over from the previous
+part, and we keep it fixed. Its 40 pads abut from corner to corner. The pads of
+the other edges are spread evenly with I/O fillers between them. The die size
+and pad geometry are derived in the specification, section *Floorplan, pad
+ring and power*.
+
+.. list-table:: South edge, west to east
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1
+     - IOVDD
+   * - 2 to 8
+     - ``adc_data[0]`` to ``adc_data[6]``
+   * - 9
+     - ``adc_clk``
+   * - 10 to 16
+     - ``adc_data[7]`` to ``adc_data[13]``
+   * - 17 to 20
+     - IOVSS, VDD, VSS, IOVDD
+   * - 21 to 28
+     - ``host_in_data[0]`` to ``host_in_data[7]``
+   * - 29
+     - ``host_in_valid``
+   * - 30
+     - ``host_clk``
+   * - 31
+     - ``host_out_valid``
+   * - 32 to 39
+     - ``host_out_data[0]`` to ``host_out_data[7]``
+   * - 40
+     - IOVSS
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - position
+     - pad
+   * - 1 to 4
+     - IOVDD, VSS, ``clk_core``, VDD
+   * - 5 to 7
+     - ``rst_n``, ``sweep_sync``, ``scan_en``
+   * - 8
+     - IOVSS
+   * - 9 to 13
+     - ``jtag_trst_n``, ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+
+.. list-table:: North edge (west to east) and east edge (south to north)
+   :header-rows: 1
+
+   * - edge
+     - pads
+   * - north
+     - IOVDD, VDD, VSS, IOVSS, IOVDD, VDD, VSS, IOVSS
+   * - east
+     - IOVDD, VDD, VSS, IOVSS
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - supply
+     - use
+     - pads
+     - south, west, north, east
+   * - VDD
+     - core, 1.2 V nominal
+     - 5
+     - 1, 1, 2, 1
+   * - VSS
+     - core ground
+     - 5
+     - 1, 1, 2, 1
+   * - IOVDD
+     - pad ring, 3.3 V nominal
+     - 6
+     - 2, 1, 2, 1
+   * - IOVSS
+     - pad ring ground
+     - 6
+     - 2, 1, 2, 1
+
+That leaves 43 signal pads, 34 on the south edge and 9 on the west. The signal
+pads switch at the IOVDD level. The core ring takes all five VDD and five VSS
+pads, one or two on every edge, and the static IR-drop budget was set with all
+of them in use, so every supply pad must be bonded and connected on the board.
+Timing is analysed with the core at 1.08 V and 125 C (slow corner) and at
+1.32 V and -40 C (fast corner), and with the pad ring at 3.0 V and 3.6 V.
+
+Power-up and reset
+------------------
+
+No input pad has a pull resistor, so the board must drive or tie every input.
+
+.. list-table:: Inputs that are not driven in function
+   :header-rows: 1
+
+   * - pin
+     - on the board
+   * - ``scan_en``
+     - tied low
+   * - ``jtag_trst_n``
+     - pulled low, so that the TAP is held in reset whenever no JTAG probe or
+       tester drives it
+   * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``
+     - tied to a fixed level through resistors that a probe can override
+
+We hold ``jtag_trst_n`` low because a TAP left to power up at random could
+otherwise start the chip in test mode, and ``rst_n`` does not reset the TAP.
+Test mode needs the ``TEST_MODE`` instruction and its data bit together, so a
+single flop at a random value cannot enter it, but the board must not rely on
+that alone.
+
+At power-up the board holds ``rst_n`` low until the supplies are stable and
+both ``clk_core`` and ``adc_clk`` have run for the minimum reset length of the
+interface note, section *Reset and start-up*. If the ADC starts its clock
+later than the core clock, ``rst_n`` must be held, or asserted again, until
+``adc_clk`` has run for that length as well. The same section gives the
+minimum low time of ``jtag_trst_n``.
+
+``host_clk`` stays low during reset and for a short time after ``rst_n``
+rises. Its first rising edge is the first link cycle in which both sides of
+the link run. The host must wait for that edge before it drives
+``host_in_valid``, and the rule for its first byte is in the interface note,
+section *Reset and start-up*. A host that counts time from ``rst_n`` instead
+of waiting for the edge can lose its first header byte.
+
+After reset the chip is stopped, with both tables invalid and every flag
+clear, and it waits for the host's configuration.
+
+Clocks
+------
+
+The frequencies of ``clk_core``, ``adc_clk`` and ``host_clk`` are given in the
+interface note, section *Ports*, and the limit on ``jtag_tck`` in section
+*Timing at the pins*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - what the board must provide
+   * - ``clk_core``
+     - board oscillator
+     - a free-running clock from power-up on, never stopped in function
+   * - ``adc_clk``
+     - forwarded by the ADC with its data
+     - ``adc_clk`` and ``adc_data[13:0]`` routed as one matched group, since
+       the data window is counted from each ``adc_clk`` edge at the pin. It is
+       asynchronous to ``clk_core``.
+   * - ``jtag_tck``
+     - JTAG probe or tester
+     - any rate up to the interface note's limit, asynchronous to the others
+   * - ``host_clk``
+     - output, divided from ``clk_core``
+     - a host that clocks its link logic from this pin. Both directions of the
+       link count from its rising edge at the pin.
+
+The ADC sends the target channel on the rising edge of ``adc_clk`` and the
+marker channel on the falling edge, and the chip captures each on the opposite
+edge. The valid window of the data is in the interface note, section *Timing
+at the pins*.
+
+``adc_clk`` must run whenever the host starts or stops processing or requests a
+capture reset, because each of these waits for an acknowledge from the ADC
+clock domain. With ``adc_clk`` stopped, a cleared run bit never reaches the
+stopped state, configuration writes stay refused, and only ``rst_n`` recovers
+the chip.
+
+``sweep_sync`` is asynchronous. Its rising edge marks a sweep start, and it is
+taken into the ``adc_clk`` domain through a two-flop synchronizer, so we hold
+it high and then low for at least two ``adc_clk`` cycles each. A level that is
+already high when ``rst_n`` rises does not count as a sweep start.
+
+I/O timing and loads
+--------------------
+
+Every budget counts from the clock edge at the pin. The hand-off constraints
+model each input as driven by a strong buffer, with the input transition at
+the pad that the specification states (*Floorplan, pad ring and power*,
+section *Budgets*). A board whose edges are much slower than that must be
+checked against the ADC window, which has the least margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - pad cell
+     - budget
+   * - ``adc_data[13:0]``
+     - input
+     - interface note, *Timing at the pins*
+   * - ``host_in_data[7:0]``, ``host_in_valid``
+     - input
+     - interface note, *Timing at the pins*
+   * - ``host_out_data[7:0]``, ``host_out_valid``
+     - 30 mA output
+     - interface note, *Timing at the pins*, with its board load
+   * - ``host_clk``
+     - 30 mA output
+     - same load as the host outputs
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+     - input, 16 mA output (TDO)
+     - specification, *Floorplan, pad ring and power*, section *Port budgets
+       of the test modes*
+   * - ``rst_n``, ``sweep_sync``, ``jtag_trst_n``
+     - input
+     - asynchronous
+
+The output pads were timed into the board load of the interface note and no
+more, so a heavier load on any output, ``host_clk`` and ``jtag_tdo`` included,
+is outside what the views cover. The link has no flow control in either
+direction. The chip takes every byte while ``host_in_valid`` is high, and the
+host must take every byte while ``host_out_valid`` is high.
+
+``jtag_tdo`` is always driven and is low outside Shift-IR and Shift-DR, so it
+suits a daisy chain but cannot share a wire with another TDO.
+
+Host start-up sequence
+----------------------
+
+The host configures the chip only while it is stopped, then sets the run bit.
+The registers, packets and table formats are in the interface note, sections
+*Host link framing*, *Register map* and *Table formats*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - host action
+     - check
+   * - 1
+     - read ``CHIP_ID`` and ``STATUS``
+     - ``stopped`` set, ``tables_valid`` clear, no flag set
+   * - 2
+     - write ``THRESHOLD``, ``WINDOW_LENGTH``, ``INTERP_GAIN`` and
+       ``START_TOOTH``
+     - the ``INTERP_GAIN`` word matches the window length (specification,
+       *Estimator*, section *Window-length correction*)
+   * - 3
+     - write ``TABLE_ADDRESS`` to word 0 of the window table, then all 512
+       words through ``TABLE_DATA``
+     - a packet carries at most 256 words, so a table takes two packets or more
+   * - 4
+     - the same for the twiddle table
+     -
+   * - 5
+     - read ``STATUS`` and ``CONFIG_COUNT``
+     - ``tables_valid`` set, ``write_refused`` clear, and the count equal to
+       the number of configuration words written since reset
+   * - 6
+     - write ``CONTROL.run``
+     - ``STATUS.running`` set once capture is acknowledged
+
+After ``run`` is set, the chip discards samples up to the next rising edge of
+``sweep_sync`` and sends one range record for each full sweep after it. To
+change the configuration, the host clears ``run``, waits until
+``STATUS.stopped`` is set, writes, and sets ``run`` again. Clearing ``run``
+drops the sweep being captured. The configuration count in each record shows
+which configuration produced it.
+
+.. list-table:: What is refused or dropped
+   :header-rows: 1
+
+   * - host action
+     - when
+     - outcome
+     - flag
+   * - configuration or table write
+     - the chip is not stopped, or BIST is requested or running
+     - nothing changes, nothing is counted, no memory cycle is taken
+     - ``write_refused``
+   * - set ``run``
+     - BIST is requested or running
+     - ``run`` stays clear
+     - ``run_refused``
+   * - a header of neither form
+     - any time
+     - the byte is dropped
+     - ``bad_header``
+   * - a read while a reply is still waiting
+     - any time
+     - the read is dropped
+     - ``read_overrun``
+   * - a write to a read-only or unused address
+     - any time
+     - ignored
+     - none
+
+A record that is ready while the previous one still waits is dropped and sets
+``record_overrun``, and the gap shows in the sequence numbers. A host that
+waits for each reply before the next read and takes every byte never sees
+either overrun. The sticky flags stay set until ``CONTROL.flag_clear`` or
+``rst_n``.
+
+Test modes
+----------
+
+Test mode and BIST are reached only through the TAP, with the instructions of
+the interface note, section *JTAG*. Neither can be entered from the host link
+or from a pin alone.
+
+Scan
+~~~~
+
+The scan chains run at 25 MHz (40 ns) in shift and capture, with ``clk_core``
+and ``adc_clk`` driven by the tester from one clock, in phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, lengths within one flop of each other
+   * - scan-in of chain i
+     - ``adc_data[i]``, i from 0 to 7
+   * - scan-out of chain i
+     - ``host_out_data[i]``
+   * - shift enable
+     - ``scan_en``, high for shift, low for the capture cycle
+   * - resets
+     - every reset flop follows ``rst_n`` directly, which the tester holds
+       high in shift
+   * - TAP
+     - not in any chain
+
+The test program enters test mode as follows:
+
+- Stop ``clk_core`` and ``adc_clk``. The clock muxes that test mode switches
+  are static and are changed only with the functional clocks stopped.
+- Drive ``jtag_trst_n`` high, load the ``TEST_MODE`` instruction and shift a
+  1 into its data register. Test mode is on only while both hold, so the TAP
+  stays on that instruction (in Run-Test/Idle, with ``jtag_tck`` stopped if
+  wanted) for the whole scan test.
+- Start the tester clock on ``clk_core`` and ``adc_clk``. In test mode
+  ``host_clk`` carries ``clk_core``, and the falling-edge ADC flops use the
+  rising edge.
+- Hold ``sweep_sync`` steady, and shift and capture with ``scan_en``.
+
+The drive and strobe windows of the scan pins are in the specification,
+*Floorplan, pad ring and power*, section *Port budgets of the test modes*. To
+leave test mode, the program stops the clocks, resets the TAP with
+``jtag_trst_n`` and then asserts ``rst_n``, since the scan state is not a
+reset state. The project generates no test patterns. They are made from the
+scan-inserted netlist and the chain description below.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 13 SRAMs at once with ``clk_core`` at its
+functional rate. The TAP only starts it and reads the result.
+
+- The host clears ``run`` and waits for ``STATUS.stopped``. A request made
+  while the chip runs waits, and from that moment configuration writes and
+  ``run`` are refused.
+- Over the TAP, the program loads ``BIST_CONTROL`` and shifts a 1. BIST starts
+  on the rising edge of that level and lasts for the cycle count given in the
+  specification, *Clocks, resets and test*, section *Memory BIST*.
+- It loads ``BIST_STATUS`` and reads it until ``done`` is set. A pass reads
+  ``0x7FFF``. Otherwise bits 14:2 give the pass bit of each memory, in the
+  order of the memory table in the specification, section *SRAM wrappers*.
+- It loads ``BIST_CONTROL`` and shifts a 0. Another run needs the level
+  cleared first. The board then holds ``jtag_trst_n`` low again.
+
+A BIST run leaves both tables invalid, and ``STATUS.tables_valid`` stays clear
+until the host has written the window and twiddle tables again in full (steps
+3 to 5 of the start-up sequence). The configuration registers keep their
+values. Records made before the reload carry the ``tables_invalid`` flag. An
+``rst_n`` during a run ends it with no result, and the request level must be
+cleared and set again to repeat it.
+
+Hand-off views
+--------------
+
+``make views`` builds every view below from a clean checkout, running
+synthesis, the floorplan, placement with the scan chains, the clock trees,
+routing, the repair after routing and the GDS on the way. ``make gds`` stops at
+the GDS. The views are written from the final database to
+``build/flow/views``. None of them has been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - built by
+   * - GDS
+     - routed layout with the kit's seal ring and metal fill
+     - ``make gds``, ``make views``
+   * - LEF
+     - abstract of the whole chip
+     - ``make views``
+   * - Liberty
+     - timing model of the chip, one per corner (slow, typical, fast), timed
+       from the function constraints
+     - ``make views``
+   * - netlist
+     - final netlist with the scan chains, lockup latches and repair buffers,
+       without fill and bond-pad cells
+     - ``make views``
+   * - SPEF
+     - extracted parasitics, one per corner
+     - ``make views``
+   * - SDC
+     - one per mode (``func``, ``scan_shift``, ``scan_capture``, ``bist``)
+     - ``make views``
+   * - chain description
+     - every chain cell in order with its clock tree, lockup latches marked
+       (``scan_chains.tsv`` in the flow's results folder)
+     - ``make place``, written when the chains are stitched
+   * - TAP description
+     - instructions, codes and data registers
+     - no target. The interface note, section *JTAG*, is the description, and
+       no separate file is built.

@@ -5,7 +5,7 @@ BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   PROJECT_DIR=$(CURDIR)
 REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/callanish/base
 
-.PHONY: cts route route_timing gds views
+.PHONY: cts route route_timing eco gds views picture
 
 # CLOCK TREES
 CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
@@ -34,13 +34,28 @@ $(RESULTS)/5_route.def: $(STAMPS)/route $(RESULTS)/4_cts.def
 # ROUTED TIMING
 route_timing: $(REPORTS)/timing_route.txt
 
-$(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/cts_clocks.tcl flow/cts_timing.tcl
-	$(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_4_route_timing \
+$(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/eco_wires.tcl flow/cts_clocks.tcl flow/cts_timing.tcl
+	$(ECO_RUN) $(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_timing.tcl RUN_LOG_NAME_STEM=5_5_route_timing \
 	  STAGE_ODB=$(CURDIR)/$(RESULTS)/5_route.odb STAGE_NAME=route
+
+# ROUTED REPAIR
+# Extracted wires can show a load over a pin's limit or a hold end a few picoseconds short, which
+# the estimates before routing did not. The repair changes nothing where nothing fails.
+ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules ECO_HOLD_MARGIN=0.05
+
+eco: $(RESULTS)/5_4_eco.def
+
+$(STAMPS)/eco: FORCE
+	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl $(CONSTRAINTS)
+
+$(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
+	$(ECO_RUN) $(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
 
 # GDS
 # The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
-# is added inside it. Activ and GatPoly fill are left out of that step, see the backend notes.
+# is added inside it. Activ and GatPoly fill are left out of that step, see the backend notes. The
+# seal ring cell takes its width along y, so the die's height goes in as its width.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS = $(RESULTS)/callanish.gds
@@ -48,12 +63,14 @@ GDS = $(RESULTS)/callanish.gds
 gds: $(GDS)
 
 $(STAMPS)/gds: FORCE
-	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/backend.mk tools/backend.mk
+	@scripts/content_stamp $@ $(RESULTS)/5_4_eco.odb flow/backend.mk tools/backend.mk
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_route.def
-	$(BACKEND_FLOW) do-finish
+$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_4_eco.def
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	$(BACKEND_FLOW) do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(RESULTS)/6_final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
 	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1
 	$(BACKEND_FLOW) do-gds SEAL_GDS=$(CURDIR)/$(RESULTS)/sealring.gds
 
@@ -100,3 +117,10 @@ $(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
 
 $(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl
 	$(VIEW_RUN) VIEW=liberty CORNER=$* VIEW_SDC=$(CURDIR)/$< $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1
+
+# LAYOUT PICTURE
+picture: $(FLOW_DIR)/callanish.png
+
+$(FLOW_DIR)/callanish.png: $(GDS) flow/finish/picture.tcl
+	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def PICTURE=$(CURDIR)/$@ $(PICTURE_RUN) flow/finish/picture.tcl \
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_4_picture.log 2>&1

@@ -1,0 +1,39 @@
+# ROUTED REPAIR
+# A session on the routed database for what only extracted wires show: loads over a pin's limit
+# on long nets that pass around the SRAM rows, and hold ends that the estimates left within a few
+# picoseconds. Every mode and corner is timed on extracted wires. Only changed nets are routed
+# again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PROJECT_DIR)/flow/cts_modes.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(PROJECT_DIR)/flow/eco_wires.tcl
+extract_wires $::env(RESULTS_DIR)/5_4_eco.spef
+
+set ::clock_report_stage eco_before
+source $::env(PROJECT_DIR)/flow/cts_timing.tcl
+
+# REPAIR
+remove_fillers
+set cells_before [llength [get_cells *]]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+utl::report "Routed repair: [expr {[llength [get_cells *]] - $cells_before}] cells added"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract_wires $::env(RESULTS_DIR)/5_4_eco.spef
+set ::clock_report_stage eco
+source $::env(PROJECT_DIR)/flow/cts_clocks.tcl
+source $::env(PROJECT_DIR)/flow/cts_timing.tcl

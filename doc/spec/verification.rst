@@ -261,13 +261,63 @@ The bench takes these readings where the interface note leaves a choice:
 - "BIST requested" means a request edge taken and not yet started. The
   ``stopped`` bit is not checked while the TAP holds the request level high.
 - Clearing ``run`` completes a sweep whose transform has started, and drops
-  the sweep still being captured.
+  the sweep still being captured. The interface lists the state that every
+  stop clears (capture FIFO, marker, tooth and resampler state) and says that
+  the pipeline drains, so the FFT and the estimator finish the sweep they
+  hold.
 - A write to a read-only register changes nothing and counts nothing.
+- Idle samples between two ``sweep_sync`` edges while running are a sweep
+  with no teeth. Its record has teeth 0, exponent 0, the ``no_peak`` flag and
+  zero position, phase and range. The bench expects it wherever it plays a
+  pause between sweeps while running.
 
 Results
 ~~~~~~~
 
+All ten runs together take about 5 s of simulation in Verilator. On the RTL
+nine runs pass and one fails:
+
 .. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``workload``
+     - 37
+     - pass
+   * - ``config``
+     - 76
+     - pass
+   * - ``teeth``
+     - 51
+     - pass
+   * - ``resets``, seeds 7 and 19
+     - 261 each
+     - pass
+   * - ``refused``
+     - 248
+     - fail: no record for the sweep whose transform was running when
+       ``run`` was cleared
+   * - ``tap``
+     - 54
+     - pass
+   * - ``bist``
+     - 112
+     - pass
+   * - ``restart``
+     - 33
+     - pass
+   * - ``link_start``
+     - 29
+     - pass
+
+The ``refused`` miss comes from the core, which clears the FFT and the
+estimator on every stop. It stays in the bench and is listed as pending until
+either the core lets them finish or the interface note says that a stop drops
+every sweep not yet reported.
+
+.. list-table:: Figures of the workload and BIST runs
    :header-rows: 1
 
    * - figure
@@ -282,3 +332,6 @@ Results
    * - ``record_latency_cycles``
      - 23,500
      - 11,703
+   * - ``bist_cycles`` (request to done seen through the TAP)
+     - none
+     - 5,320

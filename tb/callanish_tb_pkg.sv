@@ -1,4 +1,4 @@
-// Types shared by the chip testbench and its host model.
+// Types used by both the chip testbench and its host model.
 `timescale 1ns/1ps
 package callanish_tb_pkg;
 

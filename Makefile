@@ -1,6 +1,12 @@
 include tools/tools.mk
 
 SHELL = /bin/bash
+
+# BUILD FOLDER
+# A fresh checkout has none, so it is made here as a plain folder. A link that a developer has set
+# up in its place is left alone.
+$(shell test -e build || test -L build || mkdir build)
+
 FILE_LIST ?= rtl/files.f
 FARROW_TAPS ?=
 SYNTH_DIR = build/synth
@@ -16,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
   PROJECT_DIR=$(CURDIR)
 
-.PHONY: all synth floorplan place check FORCE
+.PHONY: all synth floorplan place check flow-cases ci ci-signoff unit ci-early FORCE
 all: place
 
 # SYNTHESIS
@@ -39,7 +45,9 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk floorplan.tcl pad_ring.tcl floor
 
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(STAMPS)/floorplan: FORCE
+# A stage's stamp is written after its inputs are built, so that it hashes their content and not
+# their absence.
+$(STAMPS)/floorplan: $(NETLIST) FORCE
 	@scripts/content_stamp $@ $(NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) tools/tools.mk
 
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan $(NETLIST)
@@ -55,7 +63,7 @@ PLACE_SCRIPTS = $(addprefix flow/,config.mk scan_stitch.tcl constraint_check.tcl
 
 place: $(RESULTS)/3_place.def
 
-$(STAMPS)/place: FORCE
+$(STAMPS)/place: $(RESULTS)/2_floorplan.def FORCE
 	@scripts/content_stamp $@ $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) tools/tools.mk
 
 $(RESULTS)/3_place.def: $(STAMPS)/place $(RESULTS)/2_floorplan.def
@@ -77,3 +85,57 @@ check: $(RESULTS)/3_place.def
 # PICTURE
 runs/placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	PLACED_DEF=$(RESULTS)/3_place.def PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log
+
+# FLOW FAILURE CASES
+# Bad constraints, macro placements and supplies, each rerun from the good floorplan through the
+# stages that read it, must stop the flow with the check's own message.
+flow-cases: $(RESULTS)/2_floorplan.def
+	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) THREADS=$(THREADS) \
+	  tests/flow/run_bad_cases.sh $(RESULTS) build/ci-flow-cases
+
+# UNIT TESTS
+# Two benches build at a time, each with two threads.
+UNITS = $(patsubst tests/unit/%/Makefile,%,$(wildcard tests/unit/*/Makefile))
+
+unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	@mkdir -p build/unit/$*
+	$(MAKE) --no-print-directory -C tests/unit/$* THREADS=2
+
+# CONTINUOUS INTEGRATION
+# The steps run in order and stop at the first failure. Each writes its log to build/ci-logs, and
+# the last line counts the steps.
+SIGNOFF = signoff run signoff/callanish.toml
+CI_STEPS = ci-signoff unit place check flow-cases equivalence ci-early
+CI_LOGS = build/ci-logs
+
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+
+ci-early: $(RESULTS)/3_place.def
+	$(SIGNOFF) --early $(RESULTS)/3_place.def --out build/signoff-early
+
+ci:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log $(CI_LOGS)/summary.txt; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if [ $$step = unit ]; then jobs="-j 2 -O"; else jobs=""; fi; \
+	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS $$step ($$(( $$(date +%s) - start )) s): $$(grep -v '^make' $(CI_LOGS)/$$step.log | tail -1)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    tail -40 $(CI_LOGS)/$$step.log; \
+	    echo "FAIL $$step ($$(( $$(date +%s) - start )) s), log $(CI_LOGS)/$$step.log"; \
+	    break; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_LOGS)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# OTHER TARGETS
+include tools/eqcheck.mk
+include flow/backend_targets.mk
+include checks/checks.mk

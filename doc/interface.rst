@@ -274,9 +274,10 @@ start of BIST never meet.
 Setting ``run`` while BIST is requested or running is refused: ``run`` stays
 clear and ``run_refused`` is set. Writing ``run`` as 1 while it is already set
 is no change and is not refused. Clearing ``run`` is always accepted. Capture
-stops at once, the sweep in progress is dropped without a record, and the
-pipeline drains. The capture FIFO, marker, tooth and resampler state is cleared
-on every stop. After every start, samples are discarded up to the first sweep
+stops at once, and every sweep not yet reported is dropped without a record:
+the sweep being captured and any transform or estimate in progress. A record
+already handed to the link is still sent. The capture FIFO, marker, tooth,
+resampler, FFT and estimator state is cleared on every stop. After every start, samples are discarded up to the first sweep
 start, and no record is produced for that part.
 
 The tables are marked invalid at reset and by every BIST run. ``tables_valid``

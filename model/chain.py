@@ -7,9 +7,10 @@ import twiddle
 import window
 
 TABLES_INVALID = 0x1
+FARROW_TAPS = 5   # the chip's setting of the resampler parameter
 
 
-def default_config(window_length, start_tooth, threshold, interp_gain_word, taps=4):
+def default_config(window_length, start_tooth, threshold, interp_gain_word, taps=FARROW_TAPS):
     return {
         "threshold": threshold,
         "window_length": window_length,

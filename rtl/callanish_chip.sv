@@ -1,6 +1,6 @@
 // Callanish-ADM chip: the pad ring around callanish_core.
 module callanish_chip #(
-  parameter int FARROW_TAPS = 4
+  parameter int FARROW_TAPS = 5
 ) (
   input  wire        clk_core,
   input  wire        adc_clk,

@@ -1,6 +1,6 @@
 // Callanish-ADM core: every unit, the thirteen SRAM wrappers, table write muxes, BIST and scan hooks.
 module callanish_core #(
-  parameter int FARROW_TAPS = 4
+  parameter int FARROW_TAPS = 5
 ) (
   input  logic        clk_core,
   input  logic        adc_clk,

@@ -1,6 +1,6 @@
 // Tooth points on the target stream through a Farrow filter and the Hann window.
 module resampler#(
-  parameter int FARROW_TAPS = 4
+  parameter int FARROW_TAPS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -888,7 +888,6 @@ module callanish_tb;
     first = adc.play(2);
     second = adc.play(3);
     expect_record(first, 2, 1);
-    expect_record(second, 3, 1);
 
     // Mid-sweep: registers and both tables
     wait_sweep_start(first);
@@ -912,7 +911,7 @@ module callanish_tb;
     expect_register(THRESHOLD, slot_config[2 * 8 + 4], 32'hFFFF_FFFF, "running THRESHOLD unchanged");
     expect_register(TABLE_ADDRESS, 32'h0000_1000, 32'hFFFF_FFFF, "running TABLE_ADDRESS unchanged");
 
-    // Stop while the second sweep is in the FFT: its record still comes, and writes are refused until stopped
+    // Stop while the second sweep is in the FFT: no record comes for it, and writes are refused until stopped
     wait_sweep_end(second);
     wait_cycles(2000);
     write_register(CONTROL, 32'h0);

@@ -213,9 +213,10 @@ variable without an initial value at random.
    * - ``+test=refused``
      - Writes every configuration register and both tables in mid-sweep and a
        table word in each of the eleven FFT passes, then stops 2,000 cycles
-       after a sweep ends and writes while the pipeline drains. Each write is
-       flagged, counts nothing and changes nothing, and both records are
-       exact. During BIST, writes and ``run`` are refused and flagged.
+       after a sweep ends, while its transform runs, and writes until the
+       chip reports stopped. Each refused write is flagged, counts nothing and
+       changes nothing, the first record is exact and the stopped sweep gives
+       none. During BIST, writes and ``run`` are refused and flagged.
      - R4, S3, S4
      - configuration writes, ``run_refused``
    * - ``+test=tap`` (seed 3)
@@ -260,11 +261,8 @@ The bench takes these readings where the interface note leaves a choice:
   load of 512 words counts 512.
 - "BIST requested" means a request edge taken and not yet started. The
   ``stopped`` bit is not checked while the TAP holds the request level high.
-- Clearing ``run`` completes a sweep whose transform has started, and drops
-  the sweep still being captured. The interface lists the state that every
-  stop clears (capture FIFO, marker, tooth and resampler state) and says that
-  the pipeline drains, so the FFT and the estimator finish the sweep they
-  hold.
+- Clearing ``run`` drops every sweep not yet reported, including one whose
+  transform has started. A record already handed to the link is still sent.
 - A write to a read-only register changes nothing and counts nothing.
 - Idle samples between two ``sweep_sync`` edges while running are a sweep
   with no teeth. Its record has teeth 0, exponent 0, the ``no_peak`` flag and

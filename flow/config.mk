@@ -28,7 +28,7 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_post.tcl
 export DONT_BUFFER_PORTS = 1
-export KEPT_CELLS = u_scan_out_buf_* u_link_clock_root u_test_mode_buf u_adc_clock_inv u_mux u_gate
+export KEPT_CELLS = u_scan_out_buf_* u_scan_out_mux_* u_link_clock_root u_test_mode_buf u_adc_clock_inv u_mux u_gate
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl

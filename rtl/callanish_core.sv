@@ -752,6 +752,15 @@ module callanish_core #(
   (* keep *) sg13g2_buf_1 u_scan_out_buf_6 (.X (scan_out[6]), .A (scan_in[6]));
   (* keep *) sg13g2_buf_1 u_scan_out_buf_7 (.X (scan_out[7]), .A (scan_in[7]));
 
-  assign host_out_data = test_mode ? scan_out : link_out_data;
+  // Kept multiplexers, so case analysis on the test mode blocks the scan path in function.
+  // A mux built by synthesis had a consensus term that kept the scan-out flops timed to the pins.
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_0 (.X (host_out_data[0]), .A0 (link_out_data[0]), .A1 (scan_out[0]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_1 (.X (host_out_data[1]), .A0 (link_out_data[1]), .A1 (scan_out[1]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_2 (.X (host_out_data[2]), .A0 (link_out_data[2]), .A1 (scan_out[2]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_3 (.X (host_out_data[3]), .A0 (link_out_data[3]), .A1 (scan_out[3]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_4 (.X (host_out_data[4]), .A0 (link_out_data[4]), .A1 (scan_out[4]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_5 (.X (host_out_data[5]), .A0 (link_out_data[5]), .A1 (scan_out[5]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_6 (.X (host_out_data[6]), .A0 (link_out_data[6]), .A1 (scan_out[6]), .S (test_mode));
+  (* keep *) sg13g2_mux2_1 u_scan_out_mux_7 (.X (host_out_data[7]), .A0 (link_out_data[7]), .A1 (scan_out[7]), .S (test_mode));
 
 endmodule

@@ -1,4 +1,4 @@
-include = "signoff/callanish.limits.toml"
+include = ["signoff/callanish.limits.toml", "signoff/logic.toml"]
 design = "design.json"
 
 [files]
@@ -128,9 +128,3 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_pad_host_out_*/pad", "u_pad_host_clk/pad", "u_pad_jtag_tdo/pad"]
 reason = "10 pF board load on the pad's outside pin, inside the pad's delay tables"
-
-# LOCKUP LATCHES
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock tree to the next"

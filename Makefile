@@ -40,7 +40,7 @@ $(NETLIST): $(STAMPS)/synth
 
 # FLOORPLAN
 # Pad ring, scan flop swap, macros, rows and power grid. Each stage leaves its database and a DEF.
-FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk floorplan.tcl pad_ring.tcl floorplan_post.tcl scan_swap.tcl \
+FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk sdc_match_check.tcl floorplan.tcl pad_ring.tcl floorplan_post.tcl scan_swap.tcl \
   scan_common.tcl constraint_check.tcl macro_place.tcl macro_check.tcl rows.tcl power_grid.tcl supply_check.tcl)
 
 floorplan: $(RESULTS)/2_floorplan.def

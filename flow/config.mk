@@ -26,6 +26,7 @@ export CORE_REPAIR_ALLOWANCE = 1.04
 export PAD_RING_GAP = 40
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pad_ring.tcl
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/sdc_match_check.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_post.tcl
 export DONT_BUFFER_PORTS = 1
 export KEPT_CELLS = u_scan_out_buf_* u_scan_out_mux_* u_link_clock_root u_test_mode_buf u_adc_clock_inv u_mux u_gate

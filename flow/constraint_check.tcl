@@ -1,7 +1,7 @@
 # CONSTRAINT CHECK
 # The flow stops on an endpoint or output that no constraint times, a register that no clock
-# reaches, and a combinational loop. A constraint that matches nothing already stops the reading of
-# the SDC, whose queries refuse an empty result.
+# reaches, and a combinational loop. A constraint that matches nothing is stopped after synthesis,
+# where the SDC is read again with every query required to match.
 set report $::env(REPORTS_DIR)/constraint_check_$::constraint_stage.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
 # A forwarded clock's own output port is a clock source, not a data endpoint, and is passed over.

@@ -38,8 +38,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FILL CELLS
-# Plain fill only: the kit's decap cells break rule M1.b.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Plain fill only: the kit's decap cells break rule M1.b. The wide fill cells come first, since they
+# carry the most Activ and GatPoly (about 37% of their area against 29% and 23% in sg13g2_fill_2),
+# which the global density rules need.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ROUTER OPTIONS
 include $(PROJECT_DIR)/tools/backend.mk

@@ -5,7 +5,7 @@ BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
   PROJECT_DIR=$(CURDIR)
 REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/callanish/base
 
-.PHONY: cts route route_timing eco gds views picture
+.PHONY: cts route route_timing eco gds views picture signoff_db
 
 # CLOCK TREES
 CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
@@ -41,7 +41,8 @@ $(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/e
 # ROUTED REPAIR
 # Extracted wires can show a load over a pin's limit or a hold end a few picoseconds short, which
 # the estimates before routing did not. The repair changes nothing where nothing fails.
-ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules ECO_HOLD_MARGIN=0.05
+ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05
 
 eco: $(RESULTS)/5_4_eco.def
 
@@ -54,8 +55,9 @@ $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
 
 # GDS
 # The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
-# is added inside it. Activ and GatPoly fill are left out of that step, see the backend notes. The
-# seal ring cell takes its width along y, so the die's height goes in as its width.
+# is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in
+# place of the kit's much slower step for those layers. The seal ring cell takes its width along y,
+# so the die's height goes in as its width.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS = $(RESULTS)/callanish.gds
@@ -74,9 +76,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_4_eco.def
 	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1
 	$(BACKEND_FLOW) do-gds SEAL_GDS=$(CURDIR)/$(RESULTS)/sealring.gds
 
-$(GDS): $(RESULTS)/6_final.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CURDIR)/$@ -rd no_activ $(CURDIR)/$< \
-	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_3_fill.log 2>&1
+$(GDS): $(RESULTS)/6_final.gds flow/finish/device_fill.py
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CURDIR)/$(RESULTS)/6_3_metal_fill.gds -rd no_activ \
+	  $(CURDIR)/$< > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_3_fill.log 2>&1
+	klayout -zz -r flow/finish/device_fill.py -rd input=$(CURDIR)/$(RESULTS)/6_3_metal_fill.gds -rd output=$(CURDIR)/$@ \
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_4_device_fill.log 2>&1
 
 # HAND-OFF VIEWS
 # Each view is written in a session of its own from the final database (flow/views.tcl).
@@ -118,9 +122,17 @@ $(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
 $(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl
 	$(VIEW_RUN) VIEW=liberty CORNER=$* VIEW_SDC=$(CURDIR)/$< $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1
 
+# SIGN-OFF DATABASE
+SIGNOFF_DB_RUN = openroad -exit -no_init
+signoff_db: $(RESULTS)/callanish.odb
+
+$(RESULTS)/callanish.odb: $(GDS) flow/finish/signoff_db.tcl
+	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def SIGNOFF_ODB=$(CURDIR)/$@ $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl \
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_5_signoff_db.log 2>&1
+
 # LAYOUT PICTURE
 picture: $(FLOW_DIR)/callanish.png
 
 $(FLOW_DIR)/callanish.png: $(GDS) flow/finish/picture.tcl
 	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def PICTURE=$(CURDIR)/$@ $(PICTURE_RUN) flow/finish/picture.tcl \
-	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_4_picture.log 2>&1
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_6_picture.log 2>&1

@@ -1,8 +1,10 @@
 # ROUTED REPAIR
 # A session on the routed database for what only extracted wires show: loads over a pin's limit
-# on long nets that pass around the SRAM rows, and hold ends that the estimates left within a few
-# picoseconds. Every mode and corner is timed on extracted wires. Only changed nets are routed
-# again.
+# on long nets that pass around the SRAM rows, and setup and hold ends that the estimates left
+# within a few tens of picoseconds. Every mode and corner is timed on extracted wires. Sign-off
+# extracts with another engine, which read a long scan-in wire 0.47 ns slower (a 300 fF load and
+# a 0.9 ns slew at its flop), so loads keep 20% and slews 40% in hand here, and setup 0.3 ns.
+# Only changed nets are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -20,8 +22,8 @@ source $::env(PROJECT_DIR)/flow/cts_timing.tcl
 remove_fillers
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+repair_design -cap_margin 20 -slew_margin 40
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt

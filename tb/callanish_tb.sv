@@ -1170,12 +1170,21 @@ module callanish_tb;
   // MAIN
   int watchdog_cycles = 1500000;
 
+  // POWER-UP
+  // The chip runs 32 core cycles from its random start before rst_n falls, and jtag_trst_n falls at 1 ns.
+  // A reset level present from time zero is no edge in simulation: a synchronized reset that starts low
+  // would never clear the flops of a clock that stops in reset (the link domain), as it does on silicon.
   initial begin
-    rst_n = 1'b0;
-    jtag_trst_n = 1'b0;
-    scan_en = 1'b0;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    scan_en = 1'b0;
+    #1ns;
+    jtag_trst_n = 1'b0;
+    repeat (32) @(posedge clk_core);
+    #1ns;
+    rst_n = 1'b0;
     #0;
     reset_ns = 16.0 * period_ns + 0.1;
     if (reset_ns < 4.0 * ADC_PERIOD_NS)

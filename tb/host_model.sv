@@ -33,8 +33,14 @@ module host_model
     host_in_valid = 1'b0;
   end
 
+  // The host listens from the first reset on, not while the chip runs from its random power-up state
+  bit         powered = 0;
+
+  always @(negedge rst_n)
+    powered = 1;
+
   always @(posedge host_clk) begin
-    if (rst_n) begin
+    if (rst_n && powered) begin
       edges_since_reset++;
       if (!link_ready) begin
         link_ready = 1;
@@ -62,7 +68,7 @@ module host_model
 
   // RECEIVE
   always @(negedge host_clk) begin
-    if (rst_n && host_out_valid) begin
+    if (rst_n && powered && host_out_valid) begin
       if (received == 0) begin
         if (host_out_data == 8'hA5)
           expected_length = 16;

@@ -84,8 +84,14 @@ reason = "the TAP's own asynchronous reset, without a synchronizer as usual for 
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift", "scan_capture"]
-from = ["adc_data", "rst_n", "u_core.u_mbist.access_data", "u_core.u_mbist.bist_address", "u_core.u_mbist.bist_enable", "u_core.u_mbist.bist_write", "u_core.u_mbist.capture_access", "u_core.u_capture.bist_a_read_data"]
-reason = "tester inputs and paths between clk_core and adc_clk, which the tester drives as one clock; rst_n is bypassed to every reset pin in test mode and timed as data"
+from = ["rst_n"]
+reason = "test mode bypasses the reset synchronizers, so rst_n reaches every reset pin directly and is timed as a tester input against clk_core"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift", "scan_capture"]
+from = ["adc_data", "u_core.u_mbist.access_data", "u_core.u_mbist.bist_address", "u_core.u_mbist.bist_enable", "u_core.u_mbist.bist_write", "u_core.u_mbist.capture_access", "u_core.u_capture.bist_a_read_data"]
+reason = "tester inputs and paths between clk_core and adc_clk, which the tester drives as one clock"
 
 # SCAN
 [[inserted]]

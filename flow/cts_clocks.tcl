@@ -23,15 +23,34 @@ proc clock_pin_latency {pin clock edge corner} {
   return ""
 }
 
-# A register that drives a clock net is a divider, the root of another clock, and no sink.
-proc divider {cell} {
-  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
+# A register that feeds a generated clock's source, through buffers and inverters, is a divider:
+# the root of another clock and no sink.
+set ::dividers {}
+foreach clock_object [all_clocks] {
+  if {![get_property $clock_object is_generated]} continue
+  foreach source [get_property $clock_object sources] {
+    set pin $source
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_sequential]} {
+        lappend ::dividers [get_full_name $cell]
+        break
+      }
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} break
+      set drivers [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+      if {[llength $drivers] != 1} break
+      set pin $drivers
     }
   }
-  return 0
+}
+proc divider {cell} {
+  return [expr {[get_full_name $cell] in $::dividers}]
+}
+
+proc macro {cell} {
+  set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+  return [expr {[$master getType] eq "BLOCK"}]
 }
 
 set report [open $clock_report_file w]
@@ -45,7 +64,7 @@ foreach corner $corners {
       set latencies {}
       foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [divider $cell]} continue
+        if {[macro $cell] || [divider $cell]} continue
         set latency [clock_pin_latency $pin $clock $edge $corner]
         if {$latency ne ""} {
           lappend latencies $latency

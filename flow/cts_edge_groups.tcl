@@ -7,7 +7,7 @@
 proc edge_group_mean {clock edge corner} {
   set latencies {}
   foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    if {[macro [get_cells -of_objects $pin]]} continue
     set latency [clock_pin_latency $pin $clock $edge $corner]
     if {$latency ne ""} {
       lappend latencies $latency

@@ -24,6 +24,22 @@ set cells_before [llength [get_cells *]]
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 40
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# REMAINING HOLD ENDS
+# Repair can leave an end that it cannot pad without a cost on a shared path, such as a scan-in pin
+# behind the pad that also feeds the capture registers. Each such end gets a delay cell in front of
+# its own pin, where its setup slack in every mode leaves room for the cell's 0.8 ns at most.
+set padded 0
+foreach pin [all_registers -data_pins] {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold eq "" || $hold >= 0.0 || $setup eq "" || $setup < 1.0} continue
+  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -buffer_name eco_hold_delay -net_name eco_hold_delay]
+  set_dont_touch $delay
+  incr padded
+}
+utl::report "Routed repair: $padded hold ends padded by hand"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt

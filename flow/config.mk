@@ -49,7 +49,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
-export SCAN_EXCLUDE = */u_jtag_tap/*
+# The TAP and every synchronizer's first stage stay out of the chains.
+export SCAN_EXCLUDE = */u_jtag_tap/* *_sync/meta* *_sync/stage*
 
 # ROUTING LAYERS
 # Signals stay on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the core grid alone.

@@ -30,6 +30,7 @@ module callanish_core #(
   logic        test_mode_request;
   logic        bist_request_level;
   logic        bist_active;
+  logic        bist_running;              // registered copy for the TAP's synchronizer
   logic        bist_result_valid;
   logic [12:0] bist_result_pass;
 
@@ -41,7 +42,7 @@ module callanish_core #(
     .jtag_tdo          (jtag_tdo),
     .test_mode_request (test_mode_request),
     .bist_request      (bist_request_level),
-    .bist_running      (bist_active),
+    .bist_running      (bist_running),
     .bist_result_valid (bist_result_valid),
     .bist_result_pass  (bist_result_pass)
   );
@@ -54,6 +55,15 @@ module callanish_core #(
   logic core_rst_n;
   logic link_rst_n;
   logic adc_rst_n;
+
+  // The TAP synchronizes the BIST state, so it must see one flop and no decode.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_running <= 1'b0;
+    end else begin
+      bist_running <= bist_active;
+    end
+  end
 
   clock_reset u_clock_reset (
     .clk_core          (clk_core),

@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan controls every reset from the pin
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // TEST BYPASS
+  // Scan controls every reset from the pin. A kept multiplexer, because a synthesized one had a
+  // consensus term that carried the raw pin to the domain's resets in function.
+  (* keep *) sg13g2_mux2_1 u_bypass_mux (
+    .X  (rst_sync_n),
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule

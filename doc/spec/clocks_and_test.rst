@@ -124,7 +124,9 @@ Resets
 Each domain has a ``reset_sync``: two flops cleared asynchronously by the pin,
 which release the domain's reset at the second rising edge of its clock after
 the pin rises. In test mode the synchronizer is bypassed and the domain reset
-follows the pin, so the tester controls every reset flop directly.
+follows the pin, so the tester controls every reset flop directly. The bypass
+is a kept ``sg13g2_mux2_1`` (``u_bypass_mux``), since a synthesized one carried
+the raw pin to the domain's resets in function through a consensus term.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +246,8 @@ The BIST status register reads as follows:
    * - 15
      - running
 
-Running and done come from the core through a two-flop synchronizer on
+Running and done come from core registers (running is the BIST state
+registered once, ``bist_running``) through a two-flop synchronizer on
 ``jtag_tck``. The pass bits are read directly and masked by the synchronized
 done bit. The core changes them only at the end of a run, when done rises, and
 holds them through the next run, so they are steady whenever the TAP can
@@ -380,9 +383,15 @@ Scan hooks
 ----------
 
 Eight kept ``sg13g2_buf_1`` cells, ``u_core/u_scan_out_buf_0`` to ``_7``,
-drive ``scan_out[7:0]`` with their inputs tied low in the RTL. The stitching
-step connects each input to the end of its chain. ``host_out_data[i]`` is
-``scan_out[i]`` in test mode and the link's data otherwise. The chains start
+drive ``scan_out[7:0]``. In the RTL each takes its input from ``scan_in[i]``,
+a chain of zero length, so synthesis cannot fold it into the output mux. The
+stitching step puts the chain's flops between ``scan_in[i]`` and the buffer.
+Kept ``sg13g2_mux2_1`` cells, ``u_core/u_scan_out_mux_0`` to ``_7``, give
+``host_out_data[i]`` as ``scan_out[i]`` in test mode and the link's data
+otherwise. They are kept so that case analysis on the test mode blocks the
+scan path in function, which a synthesized mux with a consensus term did not.
+The TAP and the first stage of every synchronizer stay out of the chains, so
+no chain or lockup latch follows a first stage. The chains start
 at the ``p2c`` nets of ``u_pad_adc_data_0`` to ``_7``, which also enter the
 core as ``scan_in[7:0]``. The clock gate takes ``scan_en`` on its test pin.
 

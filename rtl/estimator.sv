@@ -40,7 +40,7 @@ module estimator (
 );
 
   localparam int READ_LATENCY = 5;      // set A read enable to read data
-  localparam int SEARCH_DRAIN = 5;      // snoop input to the search result
+  localparam int SEARCH_DRAIN = 6;      // snoop input to the search result
   localparam logic signed [17:0] OFFSET_ONE = 18'sd65536;
 
   typedef enum logic [4:0] {

@@ -32,37 +32,44 @@ module estimator_peak_search (
   end
 
   // PARTIAL PRODUCTS
-  // Each square is split on the byte boundary of one factor so that a stage holds a 16 x 9 product.
+  // With x = 256 a + b (a the signed high byte, b the unsigned low byte), x^2 = a^2 2^16 + ab 2^9 + b^2,
+  // so a stage holds only 8 x 8 products. Neither a^2 nor b^2 reaches 2^16.
   logic               partial_valid;
   logic [9:0]         partial_bin;
-  logic signed [23:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [23:0] imag_high;
-  logic signed [24:0] imag_low;
+  logic [15:0]        real_high_square;
+  logic [15:0]        real_low_square;
+  logic signed [15:0] real_cross;
+  logic [15:0]        imag_high_square;
+  logic [15:0]        imag_low_square;
+  logic signed [15:0] imag_cross;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_bin <= '0;
-      real_high <= '0;
-      real_low <= '0;
-      imag_high <= '0;
-      imag_low <= '0;
+      real_high_square <= '0;
+      real_low_square <= '0;
+      real_cross <= '0;
+      imag_high_square <= '0;
+      imag_low_square <= '0;
+      imag_cross <= '0;
     end else begin
       partial_valid <= point_valid && !restart;
       partial_bin <= point_bin;
-      real_high <= point_real * signed'(point_real[15:8]);
-      real_low <= point_real * signed'({1'b0, point_real[7:0]});
-      imag_high <= point_imag * signed'(point_imag[15:8]);
-      imag_low <= point_imag * signed'({1'b0, point_imag[7:0]});
+      real_high_square <= 16'(signed'(point_real[15:8]) * signed'(point_real[15:8]));
+      real_low_square <= point_real[7:0] * point_real[7:0];
+      real_cross <= signed'(point_real[15:8]) * signed'({1'b0, point_real[7:0]});
+      imag_high_square <= 16'(signed'(point_imag[15:8]) * signed'(point_imag[15:8]));
+      imag_low_square <= point_imag[7:0] * point_imag[7:0];
+      imag_cross <= signed'(point_imag[15:8]) * signed'({1'b0, point_imag[7:0]});
     end
   end
 
   // SQUARES
   logic               square_valid;
   logic [9:0]         square_bin;
-  logic signed [31:0] real_square;
-  logic signed [31:0] imag_square;
+  logic [31:0]        real_square;
+  logic [31:0]        imag_square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,12 +80,36 @@ module estimator_peak_search (
     end else begin
       square_valid <= partial_valid && !restart;
       square_bin <= partial_bin;
-      real_square <= (32'(real_high) <<< 8) + 32'(real_low);
-      imag_square <= (32'(imag_high) <<< 8) + 32'(imag_low);
+      real_square <= {real_high_square, real_low_square} + unsigned'(32'(real_cross) <<< 9);
+      imag_square <= {imag_high_square, imag_low_square} + unsigned'(32'(imag_cross) <<< 9);
     end
   end
 
-  // MAGNITUDE
+  // MAGNITUDE, LOW HALF
+  // The 32-bit sum is split over two stages, the carry of the low half going with it.
+  logic        half_valid;
+  logic [9:0]  half_bin;
+  logic [16:0] magnitude_low;
+  logic [15:0] real_square_high;
+  logic [15:0] imag_square_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      half_bin <= '0;
+      magnitude_low <= '0;
+      real_square_high <= '0;
+      imag_square_high <= '0;
+    end else begin
+      half_valid <= square_valid && !restart;
+      half_bin <= square_bin;
+      magnitude_low <= 17'(real_square[15:0]) + 17'(imag_square[15:0]);
+      real_square_high <= real_square[31:16];
+      imag_square_high <= imag_square[31:16];
+    end
+  end
+
+  // MAGNITUDE, HIGH HALF
   logic        magnitude_valid;
   logic [9:0]  magnitude_bin;
   logic [31:0] magnitude;
@@ -89,9 +120,9 @@ module estimator_peak_search (
       magnitude_bin <= '0;
       magnitude <= '0;
     end else begin
-      magnitude_valid <= square_valid && !restart;
-      magnitude_bin <= square_bin;
-      magnitude <= unsigned'(real_square) + unsigned'(imag_square);
+      magnitude_valid <= half_valid && !restart;
+      magnitude_bin <= half_bin;
+      magnitude <= {real_square_high + imag_square_high + 16'(magnitude_low[16]), magnitude_low[15:0]};
     end
   end
 

@@ -7,7 +7,7 @@ squared magnitude. When the transform ends it reads the peak bin and its two
 neighbours from set A, releases set A, and works out the interpolated bin
 position, the phase at the first point of the sweep and the absolute range with
 one shared set of sequential arithmetic units: a vectoring CORDIC, a restoring
-divider and a shift-and-add multiplier. The record is ready 197 cycles after
+divider and a shift-and-add multiplier. The record is ready 198 cycles after
 ``transform_done``, against a budget of 300.
 
 Every result is defined bit for bit by the reference model (function
@@ -17,15 +17,20 @@ Peak search
 -----------
 
 Each snoop point with a bin from 1 to 1,023 is squared exactly,
-``re^2 + im^2`` (32 bits unsigned), in a four-stage pipeline: input register,
-partial products, squares, sum. A fifth stage compares the sum with the best so
-far and takes the new point if it is larger, or equal with a lower bin, so ties
-go to the lowest bin whatever order the bins arrive in. Bins 0 and 1,024 to
-2,047 are ignored, since the input is real and the upper half mirrors the lower.
-Each square is split on the byte boundary of one factor, so a stage holds a
-16 x 9 product and the next adds the two halves.
+``re^2 + im^2`` (32 bits unsigned), in a five-stage pipeline: input register,
+partial products, squares, low half of the sum, high half of the sum. A sixth
+stage compares the sum with the best so far and takes the new point if it is
+larger, or equal with a lower bin, so ties go to the lowest bin whatever order
+the bins arrive in. Bins 0 and 1,024 to 2,047 are ignored, since the input is
+real and the upper half mirrors the lower.
 
-The search holds its result until the estimator takes it, five cycles after
+Each part x is split into its signed high byte a and unsigned low byte b, so
+x^2 = a^2 2^16 + ab 2^9 + b^2 and a stage holds only 8 x 8 products. Since a^2
+and b^2 are both below 2^16, the squares stage adds one term to their
+concatenation. The 32-bit sum of the two squares is split at bit 16, and the
+carry of the low half is registered with it.
+
+The search holds its result until the estimator takes it, six cycles after
 ``transform_done`` (the pipeline depth, so a snoop point in the same cycle as
 ``transform_done`` still counts), and is emptied at that moment. If the
 largest squared magnitude is zero, the record carries ``no_peak`` and zero
@@ -298,34 +303,34 @@ which ``transform_done`` is high.
 
    * - cycles
      - step
-   * - 1 to 5
-     - search pipeline drains, result taken at cycle 5
-   * - 6 to 8
+   * - 1 to 6
+     - search pipeline drains, result taken at cycle 6
+   * - 7 to 9
      - reads of bins k-1, k, k+1
-   * - 11 to 13
-     - read data, ``estimator_release`` at cycle 14
-   * - 14 to 67
+   * - 12 to 14
+     - read data, ``estimator_release`` at cycle 15
+   * - 15 to 68
      - CORDIC on the lower, upper and peak bins, 18 cycles each with the hand-over
-   * - 68, 69
+   * - 69, 70
      - sums Q + R, abs(R - Q), then Q + 2 M + R
-   * - 70 to 89
+   * - 71 to 90
      - 17 division steps, then sign and limit
-   * - 90 to 109
+   * - 91 to 110
      - d0 squared, 18 steps
-   * - 110 to 129
+   * - 111 to 130
      - g3 s, 18 steps, and g1 + t
-   * - 130 to 149
+   * - 131 to 150
      - d0 u, 17 steps, then the limit
-   * - 150 to 165
+   * - 151 to 166
      - d (L - 1), 13 steps, fine position, phase
-   * - 166 to 196
+   * - 167 to 197
      - start tooth times the fine position, 28 steps, then the range
-   * - 197
+   * - 198
      - ``record_valid``
 
-A record without a peak is valid 6 cycles after ``transform_done``. The
-longest stages are the 32-bit sum and compare of the peak search and the
-CORDIC's shift and 21-bit add. The shift-and-add multiplier takes a 21-bit signed multiplicand and
+A record without a peak is valid 7 cycles after ``transform_done``. The
+longest stages are the 32-bit compare of the peak search and the CORDIC's
+shift and 21-bit add. The shift-and-add multiplier takes a 21-bit signed multiplicand and
 up to 28 multiplier bits (the last step subtracts, as the top bit of a two's
 complement multiplier weighs minus its power of two), with a 22-bit add a
 cycle. A first synthesis of the estimator alone at the slow corner met 8.51 ns by its

@@ -61,12 +61,18 @@ module fft_butterfly (
   endfunction
 
   // SELECT AND INPUT SHIFT
+  // The pass-wide selects are copied into flops beside the multiplexers a cycle late. They change
+  // only at the first slot of a pass, four cycles before its first butterfly reaches this stage.
+  // The zero substitution acts on the shifted value, which is zero for a zero input, so that the
+  // select meets only the register input and not the rounding add.
+  logic               pass_one_local;
+  logic               set_b_local;
   logic [15:0]        held_point_a;   // high half of the input word, for the odd butterfly of pass 1
   logic [15:0]        held_point_b;
-  logic [31:0]        bank_word_a;
-  logic [31:0]        bank_word_b;
-  logic [15:0]        input_point_a;
-  logic [15:0]        input_point_b;
+  logic [31:0]        even_word_a;
+  logic [31:0]        even_word_b;
+  logic [31:0]        odd_word_a;
+  logic [31:0]        odd_word_b;
   logic [31:0]        word_a;
   logic [31:0]        word_b;
   logic signed [15:0] a_real;
@@ -74,17 +80,21 @@ module fft_butterfly (
   logic signed [15:0] b_real;
   logic signed [15:0] b_imag;
 
-  assign bank_word_a = select_set_b ? (select_odd ? bank_b1_read_data : bank_b0_read_data)
-                                    : (select_odd ? bank_a1_read_data : bank_a0_read_data);
-  assign bank_word_b = select_set_b ? (select_odd ? bank_b3_read_data : bank_b2_read_data)
-                                    : (select_odd ? bank_a3_read_data : bank_a2_read_data);
-  assign input_point_a = select_zero_a ? 16'd0 : (select_odd ? held_point_a : input0_read_data[15:0]);
-  assign input_point_b = select_zero_b ? 16'd0 : (select_odd ? held_point_b : input1_read_data[15:0]);
-  assign word_a = select_pass_one ? {16'd0, input_point_a} : bank_word_a;
-  assign word_b = select_pass_one ? {16'd0, input_point_b} : bank_word_b;
+  assign even_word_a = pass_one_local ? {16'd0, input0_read_data[15:0]}
+                                      : (set_b_local ? bank_b0_read_data : bank_a0_read_data);
+  assign odd_word_a = pass_one_local ? {16'd0, held_point_a}
+                                     : (set_b_local ? bank_b1_read_data : bank_a1_read_data);
+  assign even_word_b = pass_one_local ? {16'd0, input1_read_data[15:0]}
+                                      : (set_b_local ? bank_b2_read_data : bank_a2_read_data);
+  assign odd_word_b = pass_one_local ? {16'd0, held_point_b}
+                                     : (set_b_local ? bank_b3_read_data : bank_a3_read_data);
+  assign word_a = select_odd ? odd_word_a : even_word_a;
+  assign word_b = select_odd ? odd_word_b : even_word_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pass_one_local <= 1'b0;
+      set_b_local <= 1'b0;
       held_point_a <= '0;
       held_point_b <= '0;
       a_real <= '0;
@@ -92,11 +102,13 @@ module fft_butterfly (
       b_real <= '0;
       b_imag <= '0;
     end else begin
+      pass_one_local <= select_pass_one;
+      set_b_local <= select_set_b;
       held_point_a <= input0_read_data[31:16];
       held_point_b <= input1_read_data[31:16];
-      a_real <= scale(word_a[15:0], select_shift);
+      a_real <= select_zero_a ? 16'sd0 : scale(word_a[15:0], select_shift);
       a_imag <= scale(word_a[31:16], select_shift);
-      b_real <= scale(word_b[15:0], select_shift);
+      b_real <= select_zero_b ? 16'sd0 : scale(word_b[15:0], select_shift);
       b_imag <= scale(word_b[31:16], select_shift);
     end
   end

@@ -131,8 +131,8 @@ wrapper's output register.
      - sum, difference and its turn by -i, data pre-add d_r + d_i; twiddle
        pre-adds w_i - w_r and w_r + w_i
    * - u + 6, u + 7
-     - three 16 x 17 multiplies, each as two 16 x 9 partial products and then
-       their aligned sum
+     - three 16 x 17 multiplies, each as three 16 x 6 partial products (the
+       multiplier cut at bits 5 and 11) and then their aligned sum
    * - u + 8
      - post-adds, rounding and saturation into the output registers, write
        request into the port registers
@@ -147,6 +147,15 @@ data pre-add into the add cycle as one four-operand sum,
 saves one cycle of turnaround. The twiddle pre-adds need no cycle of their own,
 since the twiddle is read a cycle later than the points and its data arrives in
 cycle u + 5.
+
+The select cycle is kept short in three ways:
+
+* the multiplexer that picks the input buffer or a bank set is driven by flops
+  beside it that copy the pass-wide selects a cycle late, which is exact because
+  those change only in slot 0 of a pass
+* the odd and even words are chosen last, since that select changes every cycle
+* a point at or above P is set to zero after the input shift (the shifted value
+  of zero is zero), so its select meets only the register input
 
 Turnaround and transform length
 -------------------------------

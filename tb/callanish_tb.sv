@@ -11,6 +11,8 @@ module callanish_tb;
   localparam int SWEEP_CYCLES = 23500;
   localparam int FFT_CYCLES_LIMIT = 11400;
   localparam int TURNAROUND_LIMIT = 10;
+  localparam int FFT_CYCLES_EXPECTED = 11352;
+  localparam int TURNAROUND_EXPECTED = 10;
 
   // REGISTERS
   localparam logic [5:0] CHIP_ID       = 6'h00;
@@ -220,12 +222,12 @@ module callanish_tb;
     logic [7:0] sequence_number;
     logic [7:0] config_low;
     bit         tables_invalid;
-    bit         exact;
+    bit         tables_zero;
   } expectation_t;
 
   expectation_t expected_records [$];
 
-  function automatic void expect_record(input int entry, input int slot, input bit exact);
+  function automatic void expect_record(input int entry, input int slot, input bit tables_zero);
     expectation_t expectation;
     sweep_count++;
     expectation.entry = entry;
@@ -233,7 +235,7 @@ module callanish_tb;
     expectation.sequence_number = 8'(sweep_count);
     expectation.config_low = 8'(config_count);
     expectation.tables_invalid = !tables_valid;
-    expectation.exact = exact;
+    expectation.tables_zero = tables_zero;
     expected_records.push_back(expectation);
   endfunction
 
@@ -263,19 +265,20 @@ module callanish_tb;
     records_checked++;
 
     // A stretch of idle samples between two sweep starts is a sweep with no teeth and no peak
-    if (expectation.slot < 0)
+    if (expectation.slot < 0) begin
       wanted = {120'd0, 8'hA5} | (128'h08 << 16);
-    else
+    end else if (expectation.tables_zero) begin
+      // March C- ends on up(r0), so after BIST the window table is zero: every point and bin is zero
+      wanted = {120'd0, 8'hA5} | (128'h08 << 16) | (128'(slot_teeth(expectation.slot)) << 32);
+    end else begin
       wanted = case_records[expectation.slot];
+    end
     wanted[15:8] = expectation.sequence_number;
     wanted[16] = expectation.tables_invalid;
     wanted[31:24] = expectation.config_low;
-    mask = '1;
-    if (!expectation.exact)
-      mask = {80'd0, 16'hFFFF, 8'hFF, 7'd0, 1'b1, 8'hFF, 8'hFF};
-    check((frame.data & mask) == (wanted & mask),
-          $sformatf("record: sweep %0d (slot %0d) got %032h expected %032h mask %032h",
-                    expectation.entry, expectation.slot, frame.data, wanted, mask));
+    check(frame.data == wanted,
+          $sformatf("record: sweep %0d (slot %0d%s) got %032h expected %032h", expectation.entry,
+                    expectation.slot, expectation.tables_zero ? ", tables zero after BIST" : "", frame.data, wanted));
 
     if (expectation.entry + 1 < adc.log_cycle.size()) begin
       latency = int'(frame.last_cycle - adc.log_cycle[expectation.entry + 1]);
@@ -593,7 +596,7 @@ module callanish_tb;
     start_run();
     foreach (slots[i]) begin
       entry.push_back(adc.play(slots[i]));
-      expect_record(entry[i], slots[i], 1);
+      expect_record(entry[i], slots[i], 0);
     end
     wait_sweep_end(entry[entry.size() - 1]);
     wait_records(SWEEP_CYCLES);
@@ -606,6 +609,10 @@ module callanish_tb;
           $sformatf("workload: FFT took %0d cycles, limit %0d", stats[13:0], FFT_CYCLES_LIMIT));
     check(stats[19:16] >= 1 && stats[19:16] <= TURNAROUND_LIMIT,
           $sformatf("workload: pass turnaround %0d cycles, limit %0d", stats[19:16], TURNAROUND_LIMIT));
+    // Both counts are counts of real events, and the FFT's pipeline fixes them exactly
+    check(stats[13:0] == FFT_CYCLES_EXPECTED && stats[19:16] == TURNAROUND_EXPECTED,
+          $sformatf("workload: FFT_STATS gives %0d cycles and turnaround %0d, expected %0d and %0d",
+                    stats[13:0], stats[19:16], FFT_CYCLES_EXPECTED, TURNAROUND_EXPECTED));
     check(records_checked == slots.size() && record_latency_max > 0 && record_latency_max <= SWEEP_CYCLES,
           $sformatf("workload: %0d records, latency %0d", records_checked, record_latency_max));
 
@@ -712,7 +719,7 @@ module callanish_tb;
     start_run();
     expect_register(CONTROL, 32'h1, 32'hFFFF_FFFF, "config CONTROL run");
     entry = adc.play(4);
-    expect_record(entry, 4, 1);
+    expect_record(entry, 4, 0);
     wait_sweep_end(entry);
     wait_records(SWEEP_CYCLES);
     expect_register(SWEEP_COUNT, 32'h1, 32'hFFFF_FFFF, "config sweep count");
@@ -732,10 +739,10 @@ module callanish_tb;
       setup_slot(plan[i]);
       start_run();
       entry = adc.play(plan[i]);
-      expect_record(entry, plan[i], 1);
+      expect_record(entry, plan[i], 0);
       if (i + 1 < plan.size() && slot_window(plan[i + 1]) == slot_window(plan[i])) begin
         entry = adc.play(plan[i + 1]);
-        expect_record(entry, plan[i + 1], 1);
+        expect_record(entry, plan[i + 1], 0);
         i++;
       end
       i++;
@@ -805,7 +812,7 @@ module callanish_tb;
 
     // jtag_trst_n alone in each core cycle of the request handshake, records unbroken
     entry = adc.play(1);
-    expect_record(entry, 1, 1);
+    expect_record(entry, 1, 0);
     wait_sweep_start(entry);
     for (int k = 0; k < 8; k++) begin
       bist_request(1);
@@ -825,13 +832,13 @@ module callanish_tb;
             $sformatf("trst at offset %0d: STATUS %08h", k, value));
     end
     entry = adc.play(2);
-    expect_record(entry, 2, 1);
+    expect_record(entry, 2, 0);
     wait_sweep_end(entry);
     wait_records(SWEEP_CYCLES);
     expect_register(STATUS, 32'h0000_000D, 32'hFFFF_FFFF, "trst alone");
 
     // Capture reset at several points of a sweep, then a sweep started right after the last one (R1)
-    expect_record(adc.edges() - 1, -1, 1);
+    expect_record(adc.edges() - 1, -1, 0);
     entry = adc.play(3);
     wait_sweep_start(entry);
     for (int k = 0; k < 8; k++) begin
@@ -844,7 +851,7 @@ module callanish_tb;
     end
     entry = adc.play(0);
     adc.cut = 1;
-    expect_record(entry, 0, 1);
+    expect_record(entry, 0, 0);
     wait_sweep_end(entry);
     wait_records(SWEEP_CYCLES);
     read_status(value);
@@ -887,7 +894,7 @@ module callanish_tb;
     start_run();
     first = adc.play(2);
     second = adc.play(3);
-    expect_record(first, 2, 1);
+    expect_record(first, 2, 0);
 
     // Mid-sweep: registers and both tables
     wait_sweep_start(first);
@@ -1077,10 +1084,10 @@ module callanish_tb;
       bist_request(0);
     end
 
-    // A record with the tables invalid says so
+    // A record with the tables invalid says so, and the zeroed window leaves no peak
     start_run();
     entry = adc.play(0);
-    expect_record(entry, 0, 0);
+    expect_record(entry, 0, 1);
     wait_sweep_end(entry);
     wait_records(SWEEP_CYCLES);
     stop_run();
@@ -1090,7 +1097,7 @@ module callanish_tb;
     expect_register(STATUS, 32'h0000_000A, 32'hFFFF_FFFF, "BIST reload");
     start_run();
     entry = adc.play(0);
-    expect_record(entry, 0, 1);
+    expect_record(entry, 0, 0);
     wait_sweep_end(entry);
     wait_records(SWEEP_CYCLES);
     stop_run();
@@ -1112,7 +1119,7 @@ module callanish_tb;
     wait_cycles(9000);
     start_run();
     next = adc.play(1);
-    expect_record(next, 1, 1);
+    expect_record(next, 1, 0);
     wait_sweep_end(next);
 
     // Stop and start again within one sweep: the two pieces never make a record
@@ -1123,7 +1130,7 @@ module callanish_tb;
     wait_cycles(3000);
     start_run();
     next = adc.play(0);
-    expect_record(next, 0, 1);
+    expect_record(next, 0, 0);
     wait_sweep_end(next);
     wait_records(SWEEP_CYCLES);
     expect_register(SWEEP_COUNT, 32'd2, 32'hFFFF_FFFF, "restart sweep count");

@@ -29,25 +29,13 @@ module fft_butterfly (
   output logic        output_medium
 );
 
-  // Round to nearest, ties to even.
-  function automatic logic signed [15:0] scale(input logic signed [15:0] value, input logic [1:0] shift);
-    logic signed [15:0] shifted;
-    logic               round_bit;
+  // Arithmetic shift, with the bit that rounds it to nearest, ties to even, above it.
+  function automatic logic [16:0] scale(input logic signed [15:0] value, input logic [1:0] shift);
     case (shift)
-      2'd1: begin
-        shifted = value >>> 1;
-        round_bit = value[0] & value[1];
-      end
-      2'd2: begin
-        shifted = value >>> 2;
-        round_bit = value[1] & (value[0] | value[2]);
-      end
-      default: begin
-        shifted = value;
-        round_bit = 1'b0;
-      end
+      2'd1: return {value[0] & value[1], 16'(value >>> 1)};
+      2'd2: return {value[1] & (value[0] | value[2]), 16'(value >>> 2)};
+      default: return {1'b0, value};
     endcase
-    return shifted + 16'(round_bit);
   endfunction
 
   function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
@@ -63,8 +51,9 @@ module fft_butterfly (
   // SELECT AND INPUT SHIFT
   // The pass-wide selects are copied into flops beside the multiplexers a cycle late. They change
   // only at the first slot of a pass, four cycles before its first butterfly reaches this stage.
-  // The zero substitution acts on the shifted value, which is zero for a zero input, so that the
-  // select meets only the register input and not the rounding add.
+  // A point at or above P is zeroed after the shift, which leaves zero at zero. The rounding bit of
+  // the shift is added in the next stage, so that this one, which spans both rows of banks, holds no
+  // carry chain.
   logic               pass_one_local;
   logic               set_b_local;
   logic [15:0]        held_point_a;   // high half of the input word, for the odd butterfly of pass 1
@@ -75,10 +64,14 @@ module fft_butterfly (
   logic [31:0]        odd_word_b;
   logic [31:0]        word_a;
   logic [31:0]        word_b;
-  logic signed [15:0] a_real;
+  logic signed [15:0] a_real;         // shifted parts
   logic signed [15:0] a_imag;
   logic signed [15:0] b_real;
   logic signed [15:0] b_imag;
+  logic               a_real_round;   // their rounding bits
+  logic               a_imag_round;
+  logic               b_real_round;
+  logic               b_imag_round;
 
   assign even_word_a = pass_one_local ? {16'd0, input0_read_data[15:0]}
                                       : (set_b_local ? bank_b0_read_data : bank_a0_read_data);
@@ -97,28 +90,33 @@ module fft_butterfly (
       set_b_local <= 1'b0;
       held_point_a <= '0;
       held_point_b <= '0;
-      a_real <= '0;
-      a_imag <= '0;
-      b_real <= '0;
-      b_imag <= '0;
+      {a_real_round, a_real} <= '0;
+      {a_imag_round, a_imag} <= '0;
+      {b_real_round, b_real} <= '0;
+      {b_imag_round, b_imag} <= '0;
     end else begin
       pass_one_local <= select_pass_one;
       set_b_local <= select_set_b;
       held_point_a <= input0_read_data[31:16];
       held_point_b <= input1_read_data[31:16];
-      a_real <= select_zero_a ? 16'sd0 : scale(word_a[15:0], select_shift);
-      a_imag <= scale(word_a[31:16], select_shift);
-      b_real <= select_zero_b ? 16'sd0 : scale(word_b[15:0], select_shift);
-      b_imag <= scale(word_b[31:16], select_shift);
+      {a_real_round, a_real} <= select_zero_a ? 17'd0 : scale(word_a[15:0], select_shift);
+      {a_imag_round, a_imag} <= scale(word_a[31:16], select_shift);
+      {b_real_round, b_real} <= select_zero_b ? 17'd0 : scale(word_b[15:0], select_shift);
+      {b_imag_round, b_imag} <= scale(word_b[31:16], select_shift);
     end
   end
 
   // SUM, DIFFERENCE AND DATA PRE-ADD
   // A twiddle exponent of 512 or more uses the table at e - 512, so the difference is turned by -i here.
+  // Each subtrahend is inverted and its rounding bit enters inverted, since -(m + r) = ~m + !r.
   logic signed [15:0] plus_x;
   logic signed [15:0] minus_x;
   logic signed [15:0] plus_y;
   logic signed [15:0] minus_y;
+  logic               plus_x_round;
+  logic               minus_x_round;
+  logic               plus_y_round;
+  logic               minus_y_round;
   logic signed [15:0] sum_real;
   logic signed [15:0] sum_imag;
   logic signed [15:0] difference_real;
@@ -129,6 +127,10 @@ module fft_butterfly (
   assign minus_x = rotate ? b_imag : b_real;
   assign plus_y = rotate ? b_real : a_imag;
   assign minus_y = rotate ? a_real : b_imag;
+  assign plus_x_round = rotate ? a_imag_round : a_real_round;
+  assign minus_x_round = rotate ? b_imag_round : b_real_round;
+  assign plus_y_round = rotate ? b_real_round : a_imag_round;
+  assign minus_y_round = rotate ? a_real_round : b_imag_round;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,11 +140,12 @@ module fft_butterfly (
       difference_imag <= '0;
       difference_total <= '0;
     end else begin
-      sum_real <= a_real + b_real;
-      sum_imag <= a_imag + b_imag;
-      difference_real <= plus_x - minus_x;
-      difference_imag <= plus_y - minus_y;
-      difference_total <= 17'(plus_x) + 17'(plus_y) - 17'(minus_x) - 17'(minus_y);
+      sum_real <= a_real + b_real + 16'(a_real_round) + 16'(b_real_round);
+      sum_imag <= a_imag + b_imag + 16'(a_imag_round) + 16'(b_imag_round);
+      difference_real <= plus_x + ~minus_x + 16'(plus_x_round) + 16'(!minus_x_round);
+      difference_imag <= plus_y + ~minus_y + 16'(plus_y_round) + 16'(!minus_y_round);
+      difference_total <= 17'(plus_x) + 17'(plus_y) + ~17'(minus_x) + ~17'(minus_y)
+                        + 17'(plus_x_round) + 17'(plus_y_round) + 17'(!minus_x_round) + 17'(!minus_y_round);
     end
   end
 

@@ -126,10 +126,11 @@ wrapper's output register.
    * - u + 3
      - ``DOUT`` registered in the wrapper
    * - u + 4
-     - bank select, input shift and rounding into the butterfly input register
+     - bank select and input shift into the butterfly input register, with the
+       rounding bit of each part beside it
    * - u + 5
-     - sum, difference and its turn by -i, data pre-add d_r + d_i; twiddle
-       pre-adds w_i - w_r and w_r + w_i
+     - sum, difference and its turn by -i, data pre-add d_r + d_i, each with the
+       rounding bits of its operands; twiddle pre-adds w_i - w_r and w_r + w_i
    * - u + 6, u + 7
      - three 16 x 17 multiplies, each as three 16 x 6 partial products (the
        multiplier cut at bits 5 and 11) and then their aligned sum
@@ -148,8 +149,13 @@ saves one cycle of turnaround. The twiddle pre-adds need no cycle of their own,
 since the twiddle is read a cycle later than the points and its data arrives in
 cycle u + 5.
 
-The select cycle is kept short in three ways:
+The select cycle carries the bank words from both rows of banks to the
+butterfly, so it holds little logic:
 
+* the rounding bit of the input shift is registered beside the shifted part and
+  added in the next cycle, as a carry into the sums and differences (a
+  subtrahend m with rounding bit r enters as the inverse of m and of r), so no
+  carry chain lies in the select cycle
 * the multiplexer that picks the input buffer or a bank set is driven by flops
   beside it that copy the pass-wide selects a cycle late, which is exact because
   those change only in slot 0 of a pass

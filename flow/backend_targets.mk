@@ -56,8 +56,9 @@ $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
 # GDS
 # The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
 # is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in
-# place of the kit's much slower step for those layers. The seal ring cell takes its width along y,
-# so the die's height goes in as its width.
+# place of the kit's much slower step for those layers. Our dense metal fill (flow/finish/metal_fill.py)
+# then fills what room the kit's metal fill leaves. The seal ring cell takes its width along y, so
+# the die's height goes in as its width.
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS = $(RESULTS)/callanish.gds
@@ -76,11 +77,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_4_eco.def
 	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1
 	$(BACKEND_FLOW) do-gds SEAL_GDS=$(CURDIR)/$(RESULTS)/sealring.gds
 
-$(GDS): $(RESULTS)/6_final.gds flow/finish/device_fill.py
+$(GDS): $(RESULTS)/6_final.gds flow/finish/device_fill.py flow/finish/metal_fill.py
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CURDIR)/$(RESULTS)/6_3_metal_fill.gds -rd no_activ \
 	  $(CURDIR)/$< > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_3_fill.log 2>&1
-	klayout -zz -r flow/finish/device_fill.py -rd input=$(CURDIR)/$(RESULTS)/6_3_metal_fill.gds -rd output=$(CURDIR)/$@ \
-	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_4_device_fill.log 2>&1
+	klayout -zz -r flow/finish/device_fill.py -rd input=$(CURDIR)/$(RESULTS)/6_3_metal_fill.gds \
+	  -rd output=$(CURDIR)/$(RESULTS)/6_4_device_fill.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_4_device_fill.log 2>&1
+	klayout -zz -r flow/finish/metal_fill.py -rd input=$(CURDIR)/$(RESULTS)/6_4_device_fill.gds -rd output=$(CURDIR)/$@ \
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_5_dense_fill.log 2>&1
 
 # HAND-OFF VIEWS
 # Each view is written in a session of its own from the final database (flow/views.tcl).
@@ -128,11 +131,11 @@ signoff_db: $(RESULTS)/callanish.odb
 
 $(RESULTS)/callanish.odb: $(GDS) flow/finish/signoff_db.tcl
 	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def SIGNOFF_ODB=$(CURDIR)/$@ $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl \
-	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_5_signoff_db.log 2>&1
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_6_signoff_db.log 2>&1
 
 # LAYOUT PICTURE
 picture: $(FLOW_DIR)/callanish.png
 
 $(FLOW_DIR)/callanish.png: $(GDS) flow/finish/picture.tcl
 	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def PICTURE=$(CURDIR)/$@ $(PICTURE_RUN) flow/finish/picture.tcl \
-	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_6_picture.log 2>&1
+	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_7_picture.log 2>&1

@@ -23,7 +23,15 @@ module adc_source #(
   int          index = 0;
   int          since_edge = SYNC_SPACING;
   bit          cut = 0;             // end the current sweep at once and start the next queued one
+  bit          hold_edge = 0;       // a sweep runs on into idle samples, with no edge at its end
+  int          extra_queue [$];     // beside queue: sample of an extra marker pulse, or -1
+  int          extra_marker = -1;
+  int          run_first [$];       // marker runs in the idle stretch, by sample since its edge
+  int          run_length [$];
+  int          run_period [$];      // 1 for one solid run, 2 for a pulse every other sample
   logic [27:0] pair;
+
+  localparam logic [13:0] MARKER_HIGH = 14'd4000;
 
   initial begin
     $readmemh("tests/cases/chip/sweeps.hex", samples);
@@ -36,24 +44,34 @@ module adc_source #(
     logic edge_now;
 
     edge_now = 1'b0;
-    if (slot >= 0 && index == SWEEP_SAMPLES) begin
+    if (slot >= 0 && index == SWEEP_SAMPLES && hold_edge) begin
+      slot = -1;
+    end else if (slot >= 0 && index == SWEEP_SAMPLES) begin
       edge_now = 1'b1;
-      if (queue.size() > 0)
+      if (queue.size() > 0) begin
         slot = queue.pop_front();
-      else
+        extra_marker = extra_queue.pop_front();
+      end else begin
         slot = -1;
+      end
       index = 0;
     end else if ((slot < 0 || cut) && queue.size() > 0 && since_edge >= SYNC_SPACING) begin
       edge_now = 1'b1;
       slot = queue.pop_front();
+      extra_marker = extra_queue.pop_front();
       index = 0;
       cut = 0;
     end
 
-    if (slot >= 0)
+    if (slot >= 0) begin
       pair = samples[slot * SWEEP_SAMPLES + index];
-    else
+      if (extra_marker >= 0 && index >= extra_marker - 1 && index <= extra_marker + 1)
+        pair[27:14] = index == extra_marker ? MARKER_HIGH : 14'd2426;
+    end else begin
       pair = {14'(int'($urandom % 31) - 15), 14'(int'($urandom % 61) - 30)};
+      if (idle_marker_high(index))
+        pair[27:14] = MARKER_HIGH;
+    end
     index++;
     since_edge = edge_now ? 0 : since_edge + 1;
 
@@ -73,13 +91,39 @@ module adc_source #(
     adc_data = pair[27:14];
   end
 
+  function automatic bit idle_marker_high(input int sample);
+    foreach (run_first[i])
+      if (sample >= run_first[i] && sample < run_first[i] + run_length[i] && (sample - run_first[i]) % run_period[i] == 0)
+        return 1;
+    return 0;
+  endfunction
+
   // CONTROL
   // Returns the log entry that the sweep will take
   function automatic int play(input int which);
+    return play_marked(which, -1);
+  endfunction
+
+  // A sweep with one more Gaussian marker pulse (4,000 counts, 1 sample deviation) centred on a sample
+  function automatic int play_marked(input int which, input int marker_sample);
     int entry;
     entry = log_slot.size() + queue.size();
     queue.push_back(which);
+    extra_queue.push_back(marker_sample);
     return entry;
+  endfunction
+
+  // Marker samples at 4,000 counts in the next idle stretches, counted from the edge that starts each
+  function automatic void idle_markers(input int first, input int length, input int period);
+    run_first.push_back(first);
+    run_length.push_back(length);
+    run_period.push_back(period);
+  endfunction
+
+  function automatic void idle_markers_off();
+    run_first.delete();
+    run_length.delete();
+    run_period.delete();
   endfunction
 
   function automatic int edges();

@@ -37,6 +37,7 @@ module callanish_tb;
   localparam int OVERFLOW = 8;
   localparam int SWEEP_DROPPED = 9;
   localparam int WRITE_REFUSED = 10;
+  localparam int TEETH_CLIPPED = 11;
   localparam int READ_OVERRUN = 12;
   localparam int BAD_HEADER = 14;
   localparam int RUN_REFUSED = 15;
@@ -223,6 +224,7 @@ module callanish_tb;
     logic [7:0] config_low;
     bit         tables_invalid;
     bit         tables_zero;
+    logic [3:0] flags_set;
   } expectation_t;
 
   expectation_t expected_records [$];
@@ -236,6 +238,7 @@ module callanish_tb;
     expectation.config_low = 8'(config_count);
     expectation.tables_invalid = !tables_valid;
     expectation.tables_zero = tables_zero;
+    expectation.flags_set = 4'd0;
     expected_records.push_back(expectation);
   endfunction
 
@@ -275,6 +278,7 @@ module callanish_tb;
     end
     wanted[15:8] = expectation.sequence_number;
     wanted[16] = expectation.tables_invalid;
+    wanted[19:16] = wanted[19:16] | expectation.flags_set;
     wanted[31:24] = expectation.config_low;
     check(frame.data == wanted,
           $sformatf("record: sweep %0d (slot %0d%s) got %032h expected %032h", expectation.entry,
@@ -732,6 +736,7 @@ module callanish_tb;
   task automatic test_teeth();
     int plan [$] = '{5, 6, 4, 0};
     int entry;
+    logic [31:0] value;
     int i = 0;
 
     power_on();
@@ -750,6 +755,32 @@ module callanish_tb;
       wait_records(SWEEP_CYCLES);
       stop_run();
     end
+
+    // A 1,026th marker after the last tooth, and the sweep stretched past index 65,535 with marker runs
+    // that give no tooth (300 samples long, and at and past that index): points for the first 1,024 teeth
+    // only, and teeth_clipped
+    start_run();
+    adc.hold_edge = 1;
+    entry = adc.play_marked(0, 9975);
+    expect_record(entry, 0, 0);
+    expected_records[expected_records.size() - 1].flags_set = 4'b0100;
+    wait_sweep_start(entry);
+    adc.idle_markers(10200, 300, 1);
+    adc.idle_markers(65530, 20, 1);
+    adc.idle_markers(65700, 10, 1);
+    while (adc.slot >= 0 || adc.index < 66000)
+      @(posedge clk_core);
+    adc.hold_edge = 0;
+    adc.idle_markers_off();
+    entry = adc.play(0);
+    expect_record(entry, 0, 0);
+    wait_sweep_end(entry);
+    wait_records(SWEEP_CYCLES);
+    read_status(value);
+    check(value[15:8] == 8'h08, $sformatf("teeth: 1,025 teeth give flags %02h, expected teeth_clipped alone", value[15:8]));
+    clear_flags();
+    stop_run();
+    expect_register(STATUS, 32'h0000_000A, 32'hFFFF_FFFF, "teeth stopped and clear");
     expect_register(SWEEP_COUNT, 32'(sweep_count), 32'hFFFF_FFFF, "teeth sweep count");
   endtask
 
@@ -1008,6 +1039,25 @@ module callanish_tb;
     tap_data(32'h0, 16, captured);
     check(captured[15:0] == 16'h0, $sformatf("tap: BIST status %04h before any BIST", captured[15:0]));
 
+    // Scans stopped in Pause-IR and Pause-DR, in mid-register and after the last bit
+    jtag.shift_paused(1, {28'd0, IR_BYPASS}, 4, 2, captured);
+    check(captured[3:0] == 4'b0001, $sformatf("tap: paused IR scan captured %04b", captured[3:0]));
+    jtag.shift_paused(0, 32'h0000_00B5, 9, 4, captured);
+    check(captured[8:0] == 9'h16A, $sformatf("tap: paused BYPASS scan gave %03h", captured[8:0]));
+    jtag.shift_paused(1, {28'd0, IR_IDCODE}, 4, 4, captured);
+    check(captured[3:0] == 4'b0001, $sformatf("tap: IR scan paused at its end captured %04b", captured[3:0]));
+    jtag.shift_paused(0, 32'h0, 32, 16, captured);
+    check(captured == IDCODE, $sformatf("tap: IDCODE paused after 16 bits gave %08h", captured));
+    jtag.shift_paused(0, 32'h0, 32, 32, captured);
+    check(captured == IDCODE, $sformatf("tap: IDCODE paused at its end gave %08h", captured));
+
+    // Capture-IR straight to Update-IR loads the captured 0001, which is IDCODE
+    tap_instruction(IR_BYPASS);
+    jtag.capture_update(1);
+    jtag.capture_update(0);
+    tap_data(32'h0, 32, captured);
+    check(captured == IDCODE, $sformatf("tap: instruction updated from its capture gives %08h, not IDCODE", captured));
+
     // Test mode needs the instruction and its bit together (R5)
     test_mode_write(IR_TEST_MODE, 1, 1'b0);
     expect_test_mode(0, "instruction alone");
@@ -1136,6 +1186,22 @@ module callanish_tb;
     expect_register(SWEEP_COUNT, 32'd2, 32'hFFFF_FFFF, "restart sweep count");
     stop_run();
     wait_cycles(1000);
+
+    // Marker pulses on every other sample outrun the centroid divider: the capture FIFO overflows, the
+    // flag is set, and the stop drops the stretch without a record
+    start_run();
+    next = adc.play(0);
+    expect_record(next, 0, 0);
+    wait_sweep_start(next);
+    adc.idle_markers(200, 40000, 2);
+    wait_sweep_end(next);
+    wait_records(SWEEP_CYCLES);
+    wait_status(OVERFLOW, 1'b1, SWEEP_CYCLES, "overflow");
+    stop_run();
+    adc.idle_markers_off();
+    clear_flags();
+    expect_register(STATUS, 32'h0000_000A, 32'hFFFF_FFFF, "overflow stopped and clear");
+    expect_register(SWEEP_COUNT, 32'd3, 32'hFFFF_FFFF, "overflow sweep count");
   endtask
 
   // ========================================================================

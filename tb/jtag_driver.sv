@@ -129,6 +129,47 @@ module jtag_driver (
     step(1'b0, 1'b0, bit_out);
   endtask
 
+  // The same scan with a stop in Pause after pause_at bits; after the last bit it leaves Exit2 for Update
+  task automatic shift_paused(input bit instruction, input logic [31:0] data, input int length, input int pause_at,
+                              output logic [31:0] captured);
+    logic bit_out;
+    if (state == RESET)
+      step(1'b0, 1'b0, bit_out);
+    step(1'b1, 1'b0, bit_out);
+    if (instruction)
+      step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+    captured = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_at - 1, data[i], bit_out);
+      captured[i] = bit_out;
+      if (i == pause_at - 1) begin
+        step(1'b0, 1'b0, bit_out);
+        step(1'b0, 1'b0, bit_out);
+        step(1'b1, 1'b0, bit_out);
+        if (i < length - 1)
+          step(1'b0, 1'b0, bit_out);
+      end
+    end
+    step(1'b1, 1'b0, bit_out);
+    step(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture straight to Exit1 and Update, shifting nothing
+  task automatic capture_update(input bit instruction);
+    logic unused;
+    if (state == RESET)
+      step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    if (instruction)
+      step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic write_ir(input logic [3:0] code, output logic [3:0] captured);
     logic [31:0] all;
     shift(1'b1, {28'd0, code}, 4, all);

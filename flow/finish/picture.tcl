@@ -12,4 +12,4 @@ read_def $::env(FINAL_DEF)
 
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -width 1200 $::env(PICTURE)
+save_image -width 800 $::env(PICTURE)

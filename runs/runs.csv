@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,timed_by,note
+backend_cts_stock,cts,-15.27,-121.61,-0.81,,,1800567,estimate func slow+fast,stock tree; skew clk_core 1.22 adc 1.58 ns (tree builder); host_out scan path and host_out hold
+backend_cts_balanced,cts,-17.00,-132.43,0.02,,,1812880,estimate func slow+fast,divider split; edge groups and host outputs balanced by hand; skew 0.22 ns worst
+backend_route_func,route,-16.80,,-1.23,0,0,1815605,signoff 3 corners 4 modes,repair in func only; scan hold and removal fail; wns is the host_out scan path
+backend_route_modes,route,-16.77,,0.02,0,0,,signoff 3 corners 4 modes,repair in every mode; func and bist scan-in setup -0.065 ns
+backend_route_margin,route,-16.94,,-0.011,0,0,,signoff 3 corners 4 modes,setup margin 0.1 ns; one scan-in hold end at fast; one load 309 fF over 300
+backend_eco_extracted,eco,-16.94,,0.02,0,0,,signoff 3 corners 4 modes,routed repair on the router's extraction; scan-in setup -0.081 ns; one load 309 fF over 300
+backend_eco_margins,eco,-16.93,-134.1,0.081,0,0,1820355,signoff 3 corners 4 modes,routed repair keeps 0.3 ns setup 20% load 40% slew; only host_out scan paths fail; electrical and clocks pass
+backend_final,gds,0.152,0,0.075,0,0,1863216,signoff 3 corners 4 modes,host outputs through kept muxes; routed repair pads hold; slack 84 of 84 electrical 37 of 37 clocks 50 of 50 pass

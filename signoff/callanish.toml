@@ -128,3 +128,14 @@ driver = "sg13g2_buf_4"
 [[timing.macro_pin]]
 name = ["u_pad_host_out_*/pad", "u_pad_host_clk/pad", "u_pad_jtag_tdo/pad"]
 reason = "10 pF board load on the pad's outside pin, inside the pad's delay tables"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "estimator"
+text = ["if (record_ready) begin"]
+reason = "record_ready is low only while the core reset holds the estimator in IDLE too, so OUTPUT always finds it high"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: begin"]
+reason = "the control state holds one of its 7 named states from reset on, and no transition gives the eighth code"

@@ -23,13 +23,17 @@ Bench structure
        falling edge, both inside the 0.8 to 4.5 ns window. A rising edge of
        ``sweep_sync`` marks each sweep start and stays high for 1 us. Between
        sweeps it plays low noise with no marker pulse. It logs the core cycle
-       of every ``sweep_sync`` edge.
+       of every ``sweep_sync`` edge. On request it adds one marker pulse to a
+       sweep, runs a sweep on into noise with no edge at its end, and puts
+       marker samples of 4,000 counts into the noise, as one run or on every
+       other sample.
    * - ``host_model``
      - launches one byte per link cycle 5 ns after the rising edge of
        ``host_clk`` (1 to 14 ns in the link start run), samples the chip's
        bytes at the falling edge, and splits them into replies and records.
-       It drops what it was sending when ``rst_n`` falls and sends nothing
-       before the first ``host_clk`` edge after reset.
+       It listens from the first fall of ``rst_n`` on. It drops what it was
+       sending when ``rst_n`` falls and sends nothing before the first
+       ``host_clk`` edge after reset.
    * - ``jtag_driver``
      - runs ``jtag_tck`` at 50 ns, changes TMS and TDI after the falling edge,
        takes TDO at the rising edge and follows the TAP state. It fails the
@@ -45,11 +49,21 @@ The record checker compares every record with the next expected one, all 16
 bytes, and fails on a record that nobody expected. The expected bytes are the
 case record of the sweep played, with the sequence, configuration count and
 ``tables_invalid`` bit filled in from the bench's own count of sweeps and
-accepted configuration words. Only the record after BIST, whose tables are
-invalid by design, is compared on header, sequence, flags bit 0,
-configuration count and teeth alone. A record's latency is counted in core
-cycles from the ``sweep_sync`` edge that ends its sweep to the host's sample
-of its last byte, and must not exceed 23,500.
+accepted configuration words. The record of a sweep after BIST is compared
+whole as well. March C- ends with up(r0), so every table holds zero and every
+windowed point is zero, and the record carries ``tables_invalid``,
+``no_peak``, the sweep's teeth, exponent 0 and zero position, phase and range.
+A record's latency is counted in core cycles from the ``sweep_sync`` edge that
+ends its sweep to the host's sample of its last byte, and must not exceed
+23,500.
+
+Every run starts alike. ``jtag_trst_n`` falls 1 ns after time zero, and the
+chip runs 32 core cycles from its start state before ``rst_n`` falls. A reset
+level present from time zero is no edge in simulation, so a synchronized reset
+that starts low would leave the flops of a clock that stops in reset (the link
+domain) at their start values, where the asynchronous clear clears them on
+silicon. Before this, the ``tap`` and ``resets`` runs failed on 9 of 20
+random seeds with ``host_out_valid`` high in reset.
 
 While ``rst_n`` is low, ``host_clk`` and ``host_out_valid`` are checked low at
 every falling edge of ``clk_core``. Every run has a watchdog of 1.5 million core
@@ -176,8 +190,10 @@ variable without an initial value at random.
        5 kHz. Every record is checked, and the run prints
        ``FIGURE fft_cycles``, ``FIGURE pass_turnaround_cycles`` (from
        ``FFT_STATS``) and ``FIGURE record_latency_cycles`` (the largest
-       latency), checked against 11,400, 10 and 23,500. ``SWEEP_COUNT`` and
-       clear flags are checked. Its activity serves for power.
+       latency), checked against 11,400, 10 and 23,500. ``FFT_STATS`` must
+       also give exactly the FFT engine's 11,352 cycles and turnaround 10.
+       ``SWEEP_COUNT`` and clear flags are checked. Its activity serves for
+       power.
      - R6
      - range record, register map
    * - ``+test=config``
@@ -194,6 +210,11 @@ variable without an initial value at random.
    * - ``+test=teeth``
      - Sweeps of 800 (two delays), 1,000 and 1,024 teeth, the window table and
        length set to 2K for each, with a stop and reload between lengths.
+       Then a sweep of 1,024 teeth with a 1,026th marker 23 samples after the
+       last one, run on to 66,000 samples with marker runs of 300 samples at
+       sample 10,200, of 20 samples at 65,530 and of 10 at 65,700. Its record
+       is the case record with ``teeth_clipped``, and ``STATUS`` shows that
+       flag alone.
      - R6, S1
      - range record, table formats
    * - ``+test=resets`` (seeds 7 and 19)
@@ -227,22 +248,28 @@ variable without an initial value at random.
        ``TEST_MODE`` instruction and its bit together, off under BYPASS or
        BIST_STATUS with the bit held, and cleared by TMS reset and by
        ``jtag_trst_n``. The functional clocks are stopped around every change.
+       Scans that stop in Pause-IR or Pause-DR, in mid-register and after the
+       last bit, give the same bits, and Capture-IR straight to Update-IR
+       selects IDCODE.
      - R5
      - JTAG
    * - ``+test=bist``
      - Two BIST runs through the TAP, each with done, all 13 memories passing,
        the tables marked invalid, and no second run while the request level
-       stays high. A record after BIST carries ``tables_invalid``, and a
-       reload gives the exact record again.
+       stays high. The record after BIST is the no-peak record of zero
+       tables, and a reload gives the exact record again.
      - R2, R3, S4
      - JTAG, tables
    * - ``+test=restart``
      - The first start after ``rst_n`` in mid-sweep gives no record for the
        cut sweep. A stop and a start within one sweep give no record for the
        joined pieces, and the next sweep's record is exact with the next
-       sequence number.
+       sequence number. Marker pulses on every other sample after a sweep
+       outrun the centroid divider, so the capture FIFO overflows and
+       ``overflow`` is set. The stop that follows gives no record for that
+       stretch and leaves the chip stopped and clear.
      - S2
-     - run control
+     - run control, ``overflow``
    * - ``+test=link_start``
      - Three resets with the host launching 1, 14 and 7.5 ns after the edge:
        a write and a read sent from the first ``host_clk`` edge are taken
@@ -264,6 +291,13 @@ The bench takes these readings where the interface note leaves a choice:
 - Clearing ``run`` drops every sweep not yet reported, including one whose
   transform has started. A record already handed to the link is still sent.
 - A write to a read-only register changes nothing and counts nothing.
+- After BIST every memory holds zero, since the March C- sequence of the
+  specification ends with a read of zeros. The interface note says only that
+  the tables are invalid.
+- Markers past sample index 65,535 of a sweep give no tooth, as the
+  specification's marker detector rules say. The bench runs a sweep on past
+  that index only after its 1,024th tooth, where no later sample changes a
+  point.
 - Idle samples between two ``sweep_sync`` edges while running are a sweep
   with no teeth. Its record has teeth 0, exponent 0, the ``no_peak`` flag and
   zero position, phase and range. The bench expects it wherever it plays a
@@ -272,8 +306,8 @@ The bench takes these readings where the interface note leaves a choice:
 Results
 ~~~~~~~
 
-All ten runs together take about 5 s of simulation in Verilator. On the RTL
-nine runs pass and one fails:
+All ten runs pass on the RTL and together take 6.3 s of simulation in
+Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -282,38 +316,32 @@ nine runs pass and one fails:
      - checks
      - result
    * - ``workload``
-     - 37
+     - 38
      - pass
    * - ``config``
      - 76
      - pass
    * - ``teeth``
-     - 51
+     - 69
      - pass
    * - ``resets``, seeds 7 and 19
      - 261 each
      - pass
    * - ``refused``
      - 248
-     - fail: no record for the sweep whose transform was running when
-       ``run`` was cleared
+     - pass
    * - ``tap``
-     - 54
+     - 61
      - pass
    * - ``bist``
      - 112
      - pass
    * - ``restart``
-     - 33
+     - 51
      - pass
    * - ``link_start``
      - 29
      - pass
-
-The ``refused`` miss comes from the core, which clears the FFT and the
-estimator on every stop. It stays in the bench and is listed as pending until
-either the core lets them finish or the interface note says that a stop drops
-every sweep not yet reported.
 
 .. list-table:: Figures of the workload and BIST runs
    :header-rows: 1
@@ -329,7 +357,69 @@ every sweep not yet reported.
      - 10
    * - ``record_latency_cycles``
      - 23,500
-     - 11,703
+     - 11,704
    * - ``bist_cycles`` (request to done seen through the TAP)
      - none
      - 5,320
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+replaces those that a proof shows to change no output. The bench catches 26 of
+30 (the bar is 26) and 18 of 20 (the bar is 14). Two checks were added for
+mutants that first survived: the whole record after BIST (a March C- that
+never reads leaves ones in the tables and gives exponent 3), and
+``FFT_STATS`` against 11,352 and 10 (a turnaround counter stuck at 1). The
+power-up order above was needed before any mutant could be judged, since the
+``tap`` run failed on the netlist that sign-off mutates with no mutant
+switched on. The six survivors change nothing that a run within the interface
+note can see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - Horner sum bit 4 stuck at 0 in ``farrow_filter``
+     - lowers one Horner step by an eighth of a sample LSB in about one point
+       in sixteen. With 6,000-count targets this moves no record field. A case
+       with a target of a few counts, from the reference chain, would show it.
+   * - ``word_wanted`` stuck at 1 in the overflow test of ``adc_capture``
+     - differs only while the FIFO is full with capture already disabled, in
+       the ``adc_clk`` cycle between the falling enable and the rising capture
+       reset of a stop. The reader ignores overflow during that reset.
+   * - ``released`` of the ADC reset synchronizer never reset
+     - the ADC domain enters reset one ``adc_clk`` edge later. With ``rst_n``
+       at least four ``adc_clk`` cycles long, as the interface requires, both
+       sides leave reset alike.
+   * - ``mismatch`` of one BIST compare never reset
+     - the core clock runs during reset, so the flop is cleared by its next
+       edge while ``fail`` is still held in reset.
+   * - ``drain_count == 0`` stuck at 1 for the ``no_peak`` flag
+     - sets ``no_peak`` only if the peak search is still zero in the first
+       drain cycles and not at the last, which needs a spectrum whose only
+       nonzero bins are the last ones written.
+   * - ``DRAIN`` match stuck at 1 for ``peak_bin``
+     - loads ``peak_bin`` while the estimator is idle before its first
+       transform, and the bin is always loaded again before it is used.
+
+Coverage over all ten runs is 99.0 % of lines (1,880 of 1,899) and 98.4 % of
+branches (776 of 789), against 90 % for each. Before the TAP pause scans, the
+clipped and stretched sweep and the overflow run it was 98.1 % and 95.2 %. Two
+points are excluded in the sign-off configuration with their reasons: the
+estimator waiting for ``record_ready``, which only reset holds low, and the
+unused eighth code of the BIST control state. What is not reached:
+
+- the carry and borrow of the range integer and a range below zero
+  (``estimator``),
+- the limits of the interpolated offset, before and after the window-length
+  correction (``estimator``),
+- the midpoint placed without its next marker, for tooth intervals over 256
+  samples, and the 1,024th tooth reached from there (``resampler``),
+- the estimator's state default, which no transition reaches but which shares
+  its text with a reachable default, so it is not excluded.
+
+The first three need sweeps that the case set does not hold (a start tooth and
+delay giving a range near zero, a large component in bin 0 or an extreme
+``INTERP_GAIN``, a missing marker), with records from the reference chain.

@@ -383,8 +383,9 @@ note can see:
      - why no port shows it
    * - Horner sum bit 4 stuck at 0 in ``farrow_filter``
      - lowers one Horner step by an eighth of a sample LSB in about one point
-       in sixteen. With 6,000-count targets this moves no record field. A case
-       with a target of a few counts, from the reference chain, would show it.
+       in sixteen, below the rounding of the filter's output. In a trial with
+       the target of slots 0, 3 and 5 divided by 64, 512 and 2,048 (down to
+       about 3 counts), every record field was the same with and without it.
    * - ``word_wanted`` stuck at 1 in the overflow test of ``adc_capture``
      - differs only while the FIFO is full with capture already disabled, in
        the ``adc_clk`` cycle between the falling enable and the rising capture

@@ -383,7 +383,7 @@ note can see:
      - why no port shows it
    * - Horner sum bit 4 stuck at 0 in ``farrow_filter``
      - lowers one Horner step by an eighth of a sample LSB in about one point
-       in sixteen, below the rounding of the filter's output. In a trial with
+       in sixteen. In a trial with
        the target of slots 0, 3 and 5 divided by 64, 512 and 2,048 (down to
        about 3 counts), every record field was the same with and without it.
    * - ``word_wanted`` stuck at 1 in the overflow test of ``adc_capture``

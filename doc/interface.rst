@@ -90,6 +90,15 @@ Timing at the pins
      - ``jtag_tck`` at most 20 MHz. TDI and TMS are sampled on the rising edge,
        TDO changes on the falling edge.
 
+Marker channel
+--------------
+
+A marker pulse is a run of samples above ``THRESHOLD``. Pulses must be at most
+100 samples long and at most 240 samples apart within a sweep. The target
+channel is held in the capture FIFO until the marker after it is known, so a
+longer gap or pulse can fill the FIFO's 256 words. Dropped words set the
+``overflow`` flag and the ``overflow`` bit of the sweep's record.
+
 Reset and start-up
 ------------------
 
@@ -329,7 +338,8 @@ Range record
        record after reset has sequence 1
    * - 2
      - flags
-     - bit 0 ``tables_invalid``, bit 1 ``overflow`` during the sweep, bit 2
+     - bit 0 ``tables_invalid``, bit 1 ``overflow`` (capture words were
+       dropped while the sweep was being resampled), bit 2
        ``teeth_clipped``, bit 3 ``no_peak`` (every bin zero)
    * - 3
      - configuration count

@@ -17,6 +17,7 @@ module resampler#(
   input  logic        event_kind,
   input  logic [23:0] event_time,
   input  logic [15:0] horizon_index,
+  input  logic        overflow_event,   // a capture word was dropped
 
   output logic        window_enable,
   output logic [8:0]  window_address,
@@ -93,6 +94,7 @@ module resampler#(
   logic               have_marker;
   logic [10:0]        tooth_number;          // tooth of tooth_time, and teeth confirmed so far
   logic               clipped;
+  logic               overflowed;
   logic [23:0]        tooth_time;
   logic [24:0]        point_time;
   logic [10:0]        next_index;
@@ -430,7 +432,22 @@ module resampler#(
   // SWEEP END
   assign point_count = {tooth_number, 1'b0};
   assign teeth = tooth_number;
-  assign sweep_flags = {1'b0, clipped, 2'b00};
+  assign sweep_flags = {1'b0, clipped, overflowed, 1'b0};
+
+  // OVERFLOW FLAG
+  // Words dropped by the capture FIFO mark the sweep the resampler holds when the event arrives. An
+  // overflow at the very start of a sweep can therefore mark the one before it as well.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflowed <= 1'b0;
+    end else if (clear) begin
+      overflowed <= 1'b0;
+    end else if (begin_sweep) begin
+      overflowed <= overflow_event;
+    end else if (overflow_event) begin
+      overflowed <= 1'b1;
+    end
+  end
   assign idle = phase == IDLE && outstanding == 3'd0;
 
 endmodule

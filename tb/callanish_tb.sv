@@ -242,6 +242,20 @@ module callanish_tb;
     expected_records.push_back(expectation);
   endfunction
 
+  // A stretch in which the capture FIFO overflowed: its teeth and spectrum are not known here
+  function automatic void expect_overflow_record(input int entry);
+    expectation_t expectation;
+    sweep_count++;
+    expectation.entry = entry;
+    expectation.slot = -2;
+    expectation.sequence_number = 8'(sweep_count);
+    expectation.config_low = 8'(config_count);
+    expectation.tables_invalid = !tables_valid;
+    expectation.tables_zero = 0;
+    expectation.flags_set = 4'b0010;
+    expected_records.push_back(expectation);
+  endfunction
+
   // RECORD CHECKER
   initial begin
     forever begin
@@ -268,7 +282,12 @@ module callanish_tb;
     records_checked++;
 
     // A stretch of idle samples between two sweep starts is a sweep with no teeth and no peak
-    if (expectation.slot < 0) begin
+    if (expectation.slot == -2) begin
+      // Only the header, sequence, configuration count and flags 1 and 0 are held to a value
+      wanted = frame.data;
+      wanted[7:0] = 8'hA5;
+      wanted[17:16] = 2'b00;
+    end else if (expectation.slot < 0) begin
       wanted = {120'd0, 8'hA5} | (128'h08 << 16);
     end else if (expectation.tables_zero) begin
       // March C- ends on up(r0), so after BIST the window table is zero: every point and bin is zero
@@ -1188,7 +1207,7 @@ module callanish_tb;
     wait_cycles(1000);
 
     // Marker pulses on every other sample outrun the centroid divider: the capture FIFO overflows, the
-    // flag is set, and the stop drops the stretch without a record
+    // flag is set, the stretch's record carries the overflow flag, and the stop drops the next sweep
     start_run();
     next = adc.play(0);
     expect_record(next, 0, 0);
@@ -1197,11 +1216,17 @@ module callanish_tb;
     wait_sweep_end(next);
     wait_records(SWEEP_CYCLES);
     wait_status(OVERFLOW, 1'b1, SWEEP_CYCLES, "overflow");
+    adc.idle_markers_off();
+    wait_cycles(3000);
+    expect_overflow_record(next + 1);
+    joined = adc.play(0);
+    wait_sweep_start(joined);
+    wait_records(SWEEP_CYCLES);
     stop_run();
     adc.idle_markers_off();
     clear_flags();
     expect_register(STATUS, 32'h0000_000A, 32'hFFFF_FFFF, "overflow stopped and clear");
-    expect_register(SWEEP_COUNT, 32'd3, 32'hFFFF_FFFF, "overflow sweep count");
+    expect_register(SWEEP_COUNT, 32'd4, 32'hFFFF_FFFF, "overflow sweep count");
   endtask
 
   // ========================================================================

@@ -350,6 +350,9 @@ Ports
    * - ``horizon_index[15:0]``
      - in
      - marker horizon, registered on entry
+   * - ``overflow_event``
+     - in
+     - one-cycle pulse for each capture word dropped
    * - ``window_enable``, ``window_address[8:0]``
      - out
      - window table reads, registered, one per point
@@ -363,7 +366,8 @@ Ports
    * - ``sweep_end_valid``, ``sweep_end_ready``, ``point_count[11:0]``,
        ``teeth[10:0]``, ``sweep_flags[3:0]``
      - out, in, out, out, out
-     - sweep end: P, K and flags (bit 2 ``teeth_clipped``, other bits zero)
+     - sweep end: P, K and flags (bit 1 ``overflow``, bit 2
+       ``teeth_clipped``, other bits zero)
    * - ``idle``
      - out
      - in ``IDLE`` with every slot empty
@@ -401,6 +405,10 @@ Contract notes
   holds fewer than 65,536 samples.
 * ``sweep_flags`` bit 0 (``tables_invalid``) is left zero for the host link to
   set.
+* ``sweep_flags`` bit 1 is set by ``overflow_event`` from the capture reader
+  while a sweep is held, and cleared when the next sweep begins. An overflow
+  in the cycle a sweep begins marks the new sweep. Words dropped just before a
+  sweep start can still mark the sweep before it, which errs on the safe side.
 
 Size
 ----

@@ -31,6 +31,10 @@ module tb_resampler;
   logic        event_kind;
   logic [23:0] event_time;
   logic [15:0] horizon_index;
+  logic        overflow_event;   // the chip bench covers the overflow flag
+
+  assign overflow_event = 1'b0;
+
   logic        window_enable;
   logic [8:0]  window_address;
   logic [31:0] window_read_data;

@@ -42,12 +42,13 @@ $(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/e
 # Extracted wires can show a load over a pin's limit or a hold end a few picoseconds short, which
 # the estimates before routing did not. The repair changes nothing where nothing fails.
 ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05
+  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
 
 eco: $(RESULTS)/5_4_eco.def
 
 $(STAMPS)/eco: FORCE
-	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl $(CONSTRAINTS)
+	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl flow/backend_targets.mk \
+	  $(CONSTRAINTS)
 
 $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
 	$(ECO_RUN) $(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco

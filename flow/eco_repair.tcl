@@ -28,14 +28,22 @@ repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOL
 # REMAINING HOLD ENDS
 # Repair can leave an end that it cannot pad without a cost on a shared path, such as a scan-in pin
 # behind the pad that also feeds the capture registers. Each such end gets a delay cell in front of
-# its own pin, where its setup slack in every mode leaves room for the cell's 0.8 ns at most.
+# its own pin, the smallest that covers the miss, where its setup slack in every mode leaves room
+# for the cell's delay at the slow corner (about 0.3 ns for sg13g2_dlygate4sd1_1, 0.8 ns for
+# sg13g2_dlygate4sd3_1).
 set padded 0
 foreach pin [all_registers -data_pins] {
   set hold [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
-  if {$hold eq "" || $hold >= 0.0 || $setup eq "" || $setup < 1.0} continue
-  set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-    -buffer_name eco_hold_delay -net_name eco_hold_delay]
+  if {$hold eq "" || $hold >= 0.0 || $setup eq ""} continue
+  if {$hold > -0.05 && $setup > 0.35} {
+    set cell sg13g2_dlygate4sd1_1
+  } elseif {$setup > 1.0} {
+    set cell sg13g2_dlygate4sd3_1
+  } else {
+    continue
+  }
+  set delay [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_delay -net_name eco_hold_delay]
   set_dont_touch $delay
   incr padded
 }

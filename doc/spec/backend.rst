@@ -78,7 +78,7 @@ Routed repair
 ``make eco`` (``flow/eco_repair.tcl``) works on the routed database with
 extracted wires, for what the estimates before routing did not show. It repairs
 loads and slews with 20% and 40% in hand, setup with 0.3 ns and hold with
-0.05 ns in every mode and corner, and routes only the nets that changed. The
+0.1 ns in every mode and corner, and routes only the nets that changed. The
 margins are wide because sign-off extracts with another engine: on one long
 scan-in wire it read 0.47 ns more delay than the router's extraction. An end
 that repair cannot pad without a cost on a shared path gets a delay cell in

@@ -26,16 +26,19 @@ keep_out = flat(layout, top, *TRANS).sized(micron(layout, 1.0)) + flat(layout, t
 # The kit's metal fill sets its squares 2 um apart, which leaves the routed standard-cell areas
 # between the SRAM rows under the local minimum of 25% in 800 um windows. What room it leaves gets
 # 1 um Metal:filler squares on a 1.42 um grid: the rules' least width, and their least space to
-# metal and to other filler.
+# metal and to other filler. Metal2, whose vertical routes leave the narrowest gaps, gets three
+# more passes on grids shifted by half a step, each into the room that the passes before left.
+OFFSETS = {"Metal2": [(0.0, 0.0), (0.71, 0.0), (0.0, 0.71), (0.71, 0.71)]}
 for name, layer in METALS.items():
-    metal = flat(layout, top, layer, 0) + flat(layout, top, layer, 2) + flat(layout, top, layer, 22)
-    blocked = metal.sized(micron(layout, 0.42)) + flat(layout, top, layer, 23) + flat(layout, top, layer, 24)
-    room = inside - blocked - keep_out
+    before = (flat(layout, top, layer, 0) + flat(layout, top, layer, 22)).merged().area() / die_area
     square = layout.create_cell(f"callanish_{name.lower()}_fill")
     square.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, micron(layout, 1.0), micron(layout, 1.0)))
-    before = metal.merged().area() / die_area
-    top.fill_region(room, square.cell_index(), db.Box(0, 0, micron(layout, 1.42), micron(layout, 1.42)),
-                    db.Point(0, 0))
+    for x, y in OFFSETS.get(name, [(0.0, 0.0)]):
+        metal = flat(layout, top, layer, 0) + flat(layout, top, layer, 2) + flat(layout, top, layer, 22)
+        blocked = metal.sized(micron(layout, 0.42)) + flat(layout, top, layer, 23) + flat(layout, top, layer, 24)
+        room = inside - blocked - keep_out
+        top.fill_region(room, square.cell_index(), db.Box(0, 0, micron(layout, 1.42), micron(layout, 1.42)),
+                        db.Point(micron(layout, x), micron(layout, y)))
     after = (flat(layout, top, layer, 0) + flat(layout, top, layer, 22)).merged().area() / die_area
     print(f"{name} density {before:.1%} before, {after:.1%} after")
 

@@ -99,9 +99,17 @@ timing report read, after which both agree with sign-off on the clock trees
      - met
      - met
      - met
-   * - final, host outputs through kept muxes
+   * - host outputs through kept muxes
      - +0.152 (BIST)
      - +0.075 (scan, fast)
+     - met
+   * - routed repair, hold margin 0.05 ns
+     - met
+     - -0.005 (scan, fast)
+     - met
+   * - routed repair, hold margin 0.1 ns, hand padding
+     - +0.197
+     - +0.107 (scan, fast)
      - met
 
 Every run but the last also failed ``output_setup`` on ``host_out_data`` by
@@ -119,9 +127,23 @@ layout meets every timing item:
    PASS  clocks       50 of 50 items passed, 208 s
    figures: period_ns=8.51 setup_slack_ns=0.15154 hold_slack_ns=0.075089
 
-In the run before the final one, the routed repair left one scan-in end short
-of hold in scan shift (-0.29 ns on the router's extraction) whose setup in
-BIST had only 0.32 ns to give: the chain head behind the capture SRAM's write
-clock is timed against ``adc_clk`` in scan and against ``clk_core`` in BIST.
-The final run met it, and the repair now pads such ends by hand where setup
-allows.
+The next netlists left one scan-in end short of hold in scan shift at the fast
+corner (-0.004 and -0.005 ns at sign-off):
+
+.. code-block:: text
+
+   fail hold/scan_shift/fast_1p32V_m40C: -0.004859 ns (at least 0), adc_data[0] to
+        u_core/u_capture/a_write_data_q[31]$_DFF_PN0_/SCD; 1 of 14702 endpoints miss
+
+That end is the head of chain 0, behind the capture SRAM's write clock mux: it
+is timed against ``adc_clk`` in scan and against ``clk_core`` in BIST, where
+its scan-in path has only a few tenths of a nanosecond of setup to give, so
+repair would not pad it. The routed repair now keeps 0.1 ns of hold and pads
+such an end with the smallest delay cell that covers it. The final layout:
+
+.. code-block:: text
+
+   PASS  electrical   37 of 37 items passed, 139 s
+   PASS  slack        84 of 84 items passed, 139 s
+   PASS  clocks       50 of 50 items passed, 260 s
+   figures: period_ns=8.51 setup_slack_ns=0.1968 hold_slack_ns=0.10736

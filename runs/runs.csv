@@ -6,4 +6,6 @@ backend_route_modes,route,-16.77,,0.02,0,0,,signoff 3 corners 4 modes,repair in 
 backend_route_margin,route,-16.94,,-0.011,0,0,,signoff 3 corners 4 modes,setup margin 0.1 ns; one scan-in hold end at fast; one load 309 fF over 300
 backend_eco_extracted,eco,-16.94,,0.02,0,0,,signoff 3 corners 4 modes,routed repair on the router's extraction; scan-in setup -0.081 ns; one load 309 fF over 300
 backend_eco_margins,eco,-16.93,-134.1,0.081,0,0,1820355,signoff 3 corners 4 modes,routed repair keeps 0.3 ns setup 20% load 40% slew; only host_out scan paths fail; electrical and clocks pass
-backend_final,gds,0.152,0,0.075,0,0,1863216,signoff 3 corners 4 modes,host outputs through kept muxes; routed repair pads hold; slack 84 of 84 electrical 37 of 37 clocks 50 of 50 pass
+backend_kept_muxes,eco,0.152,0,0.075,0,0,1863216,signoff 3 corners 4 modes,host outputs through kept muxes; slack 84 of 84 electrical 37 of 37 clocks 50 of 50 pass
+backend_hold_margin_005,eco,0.283,0,-0.005,0,0,,signoff 3 corners 4 modes,new netlist; one scan-in chain head short of hold at fast in scan modes
+backend_final,eco,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,hold margin 0.1 ns and hand padding; slack 84 of 84 electrical 37 of 37 clocks 50 of 50 pass; hold cells 5.1% of cell area

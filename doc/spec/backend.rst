@@ -232,33 +232,33 @@ and clocks 50 of 50.
      - hold typical
      - hold fast
    * - ``func``
-     - 0.277
-     - 1.669
-     - 2.455
-     - 0.194
-     - 0.139
-     - 0.085
+     - 0.197
+     - 1.676
+     - 2.462
+     - 0.307
+     - 0.191
+     - 0.110
    * - ``scan_shift``
-     - 2.742
-     - 5.420
-     - 6.766
-     - 0.194
-     - 0.139
-     - 0.075
+     - 2.523
+     - 5.285
+     - 6.679
+     - 0.251
+     - 0.162
+     - 0.107
    * - ``scan_capture``
-     - 2.742
-     - 5.420
-     - 6.766
-     - 0.194
-     - 0.139
-     - 0.075
+     - 2.523
+     - 5.285
+     - 6.679
+     - 0.251
+     - 0.162
+     - 0.107
    * - ``bist``
-     - 0.152
-     - 1.583
-     - 2.409
-     - 0.194
-     - 0.139
-     - 0.085
+     - 0.197
+     - 1.650
+     - 2.440
+     - 0.307
+     - 0.191
+     - 0.110
 
 .. list-table:: Skew by domain on extracted wires after the routed repair (ns)
    :header-rows: 1
@@ -267,21 +267,30 @@ and clocks 50 of 50.
      - slow
      - fast
    * - ``clk_core``
-     - 0.31
-     - 0.25
+     - 0.14
+     - 0.12
    * - ``adc_clk`` (both edges)
-     - 0.19
-     - 0.08
+     - 0.11
+     - 0.06
    * - ``jtag_tck`` (both edges)
-     - 0.08
-     - 0.05
+     - 0.11
+     - 0.04
    * - ``link_clk``
-     - 0.01
-     - 0.01
+     - 0.05
+     - 0.02
+
+The link clock divider is no sink in these figures. The tree builder starts it
+0.6 ns ahead of the ``clk_core`` registers, so that the link registers end
+near them, and a skew count that includes it reads about 0.76 ns on
+``clk_core``.
 
 Global routing ended with no edge over its track capacity and detailed routing
-with no violation and no antenna fault. Hold cells take 4.7% of the cell area.
-On the layout before the Activ, GatPoly and dense metal fill, sign-off's LVS
-passed 26 of 26 items and its DRC found only the density rules that those fills
-address (the kit's bond pads against their I/O cells give 858 Pad.fR markers,
-which sign-off notes and does not count).
+with no violation and no antenna fault. Hold cells take 5.1% of the cell area.
+On the layout of the same netlist one repair earlier, with every fill in place,
+sign-off's LVS passed 26 of 26 items and its DRC failed only the local Metal2
+density in two 800 um windows (23.6% and 23.9% against 25%), which the shifted
+Metal2 passes address. The kit's bond pads against their I/O cells give 858
+Pad.fR markers, which sign-off notes and does not count. On an earlier layout
+of the same netlist, the layout group passed placement, grid, antenna, macros, power (57.8 mW) and IR drop (0.49%),
+and failed ``routing: top_layer``, because the chip's port pins lie on
+TopMetal2 over the bond pads while the limit for signal nets is Metal5.

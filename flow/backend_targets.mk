@@ -92,7 +92,7 @@ VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_MODES = func scan_shift scan_capture bist
 VIEW_CORNERS = slow typ fast
 VIEW_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) FINAL_ODB=$(CURDIR)/$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) \
-  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,callanish.gds callanish.lef callanish.v \
   $(foreach mode,$(VIEW_MODES),callanish_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),callanish_$(corner).spef callanish_$(corner).lib))
@@ -115,7 +115,7 @@ $(VIEWS_DIR)/callanish_%.sdc: $(GDS) flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) VIEW=sdc MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1
 
-$(VIEWS_DIR)/callanish_%.spef: $(GDS) flow/views.tcl
+$(VIEWS_DIR)/callanish_%.spef: $(GDS) flow/views.tcl flow/eco_wires.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) VIEW=spef CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/spef_$*.log 2>&1
 
@@ -123,7 +123,7 @@ $(VIEWS_DIR)/callanish_%.spef: $(GDS) flow/views.tcl
 $(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl
+$(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl flow/eco_wires.tcl
 	$(VIEW_RUN) VIEW=liberty CORNER=$* VIEW_SDC=$(CURDIR)/$< $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1
 
 # SIGN-OFF DATABASE

@@ -40,16 +40,15 @@ switch $view {
     write_sdc -map_hpins $out/callanish_$::env(MODE).sdc
   }
   spef {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/callanish_$corner.spef
+    source $::env(PROJECT_DIR)/flow/eco_wires.tcl
+    extract_wires $out/callanish_$corner.spef
   }
   liberty {
     # The model is timed from the function constraints without the input drivers, which would
     # otherwise be counted into every arc of the model.
     read_sdc $::env(VIEW_SDC)
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/liberty_$corner.spef
-    read_spef $out/liberty_$corner.spef
+    source $::env(PROJECT_DIR)/flow/eco_wires.tcl
+    extract_wires $out/liberty_$corner.spef
     write_timing_model -library_name callanish_$corner -cell_name callanish_chip $out/callanish_$corner.lib
   }
   default {

@@ -203,15 +203,17 @@ database (``flow/views.tcl``).
      - each mode's constraints with the tree built, written flat
    * - parasitics
      - ``callanish_CORNER.spef``
-     - extraction with the platform's rules, one session per corner
+     - extraction with the kit's rules as for the routed repair, one session per
+       corner
    * - timing models
      - ``callanish_CORNER.lib``
      - ``write_timing_model`` with one corner loaded, from the function
        constraints without ``set_driving_cell``
 
-The platform's extraction rules hold one (nominal) model, so the three SPEF
-files carry the same wires and differ only in name. Sign-off extracts its own
-corner parasitics.
+The kit's extraction rules hold one (nominal) model, so the three SPEF files
+carry the same wires and differ only in name, and the port nets carry no
+parasitics, as in the routed repair. Sign-off extracts its own corner
+parasitics.
 
 Results
 -------

@@ -82,6 +82,16 @@ The same check found windows over the FFT SRAM rows under the local minimum of
    M4Fil.h  window (1200,400)-(2000,1200)  ratio_percent : 22.318
    M5Fil.h  window (400,400)-(1200,1200)   ratio_percent : 22.666
 
-The kit's fill finds little room over the macros (1,172 fill cells on all
-layers overlap the 13 macros, most of them on Metal4 and Metal5), so these
-windows keep about the macros' own density. This stays open in this record.
+The windows lie mostly over routed standard cells, where the kit's 1 um
+squares 2 um apart added only about 3% of Metal3. Our dense fill of 1 um
+squares on a 1.42 um grid, with four shifted passes on Metal2, brought them
+up, and sign-off's DRC on the final GDS failed one window alone:
+
+.. code-block:: text
+
+   fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+        for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2000.00, 800.00)
+   window_bbox_um : (1600.000,400.000) - (2400.000,1200.000)   ratio_percent : 24.868
+
+That window stays open, 0.13 points short. LVS passed 26 of 26 items on the
+same GDS.

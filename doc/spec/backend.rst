@@ -8,8 +8,8 @@ that the stock scripts leave out. ``flow/backend_targets.mk`` gives the make
 targets ``cts``, ``route``, ``route_timing``, ``eco``, ``gds``, ``signoff_db``,
 ``views`` and ``picture``. Each stage reruns when the content of its inputs
 changes, and leaves its database and a DEF in the results folder. From a placed
-database the whole chain to the filled GDS takes about 23 minutes on four
-threads, more than half of it in the fill steps.
+database the whole chain to the filled GDS takes about 40 minutes on four
+threads, most of it in the fill steps.
 
 From the clock tree on, every step times the four modes (``func``,
 ``scan_shift``, ``scan_capture``, ``bist``) at the slow and fast corners in one
@@ -175,7 +175,7 @@ database and ``callanish.gds`` from the results folder.
    * - kit's metal fill, Activ and GatPoly tiles
      - 2 and 2 minutes
    * - dense metal fill
-     - 12 minutes
+     - 28 minutes (four passes on Metal2)
 
 Hand-off views
 --------------
@@ -288,10 +288,10 @@ near them, and a skew count that includes it reads about 0.76 ns on
 
 Global routing ended with no edge over its track capacity and detailed routing
 with no violation and no antenna fault. Hold cells take 5.1% of the cell area.
-On the layout of the same netlist one repair earlier, with every fill in place,
-sign-off's LVS passed 26 of 26 items and its DRC failed only the local Metal2
-density in two 800 um windows (23.6% and 23.9% against 25%), which the shifted
-Metal2 passes address. The kit's bond pads against their I/O cells give 858
+On the final GDS, with every fill in place, sign-off's LVS passed 26 of 26
+items and its DRC failed only the local Metal2 density in one 800 um window
+(24.87% against 25%, window (1600, 400) to (2400, 1200) um). Before the shifted
+Metal2 passes two windows were at 23.6% and 23.9%. The kit's bond pads against their I/O cells give 858
 Pad.fR markers, which sign-off notes and does not count. On an earlier layout
 of the same netlist, the layout group passed placement, grid, antenna, macros, power (57.8 mW) and IR drop (0.49%),
 and failed ``routing: top_layer``, because the chip's port pins lie on

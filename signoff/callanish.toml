@@ -1,9 +1,17 @@
 include = ["signoff/callanish.limits.toml", "signoff/logic.toml"]
 design = "design.json"
 
+patience = 2
+
 [files]
 synth = "build/synth/callanish.v"
-def = "build/flow/results/ihp-sg13g2/callanish/base/3_place.def"
+odb = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"
+gds = "build/flow/results/ihp-sg13g2/callanish/base/callanish.gds"
+
+# DECKS
+# The extra rules are left out, as at a release of a design over 10,000 cells.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]

@@ -37,6 +37,11 @@ from = ["u_core.u_mbist.result_valid"]
 reason = "BIST done flag from a register, through sync_2ff on jtag_tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.bist_running"]
+reason = "BIST running state registered once on clk_core, through sync_2ff on jtag_tck; read as a status bit only"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.result_pass"]
 reason = "pass bits change only when a run ends, as done rises, and the TAP takes them only under the synchronized done flag"

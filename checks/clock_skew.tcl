@@ -54,6 +54,8 @@ foreach pin $candidates {
   set full_name [get_full_name $pin]
   if {[info exists seen($full_name)]} continue
   set seen($full_name) 1
+  # The link clock's divider flops are the root of link_clk, not sinks of clk_core.
+  if {[string match "*u_clock_reset/divider_count*" $full_name]} continue
   set clocks [get_property $pin clocks]
   if {$clocks eq ""} {
     lappend unclocked $full_name

@@ -111,7 +111,7 @@ CI_STEPS = ci-signoff unit place check flow-cases equivalence ci-early
 CI_LOGS = build/ci-logs
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-early: $(RESULTS)/3_place.def
 	$(SIGNOFF) --early $(RESULTS)/3_place.def --out build/signoff-early

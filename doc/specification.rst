@@ -265,3 +265,10 @@ Number formats
      - unsigned Q0.16
 
 .. include:: spec/units.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1f5fb2d, after the first full pass to GDS and
+sign-off. From then on an RTL change needs a reason from a report, a review or
+a failing test, and the commit that makes it names that reason.

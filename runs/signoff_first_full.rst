@@ -45,5 +45,15 @@ What failed
 The project's own skew check read 1.253 ns on ``adc_clk`` and 1.301 ns on
 ``jtag_tck``, where it counts the lockup latches and the falling-edge TDO flop
 among the sinks, against 0.6 ns. ``clk_core`` read 0.295 ns and ``link_clk``
-0.051 ns. This is listed as open. The back end's own DRC run on the filled GDS
-found one Metal2 density window at 24.87% against 25%.
+0.051 ns. This is listed as open.
+
+The decks run passed LVS (26 of 26) and failed DRC on one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1193 s
+         fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+              800.0 x 800.0 um2 chip area [%]: 25.00' at (2000.00, 800.00) in callanish_chip
+
+The window lies over the FFT rows, where the router's Metal2 leaves the dense
+fill too little room. It stays open in ``signoff/pending``.

@@ -37,7 +37,7 @@ figures rest on the kit's Liberty views of the macros.
 | static IR drop at workload power (2% at 1.25 x) | <= 1.6% | 0.49% at 58.1 mW | met |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults; pad pins on TopMetal2 | open (tool) |
 | LVS | clean | 26 of 26 | met |
-| DRC with seal ring and fill | clean | see below | open |
+| DRC with seal ring and fill | clean | 3 of 4 items; one Metal2 density window at 24.87% against 25% | open |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | met |
 | coverage | 90% lines and branches | 99.0% lines, 98.4% branches | met |
 | equivalence, crossings, gate simulation | pass | pass | met |
@@ -46,9 +46,8 @@ figures rest on the kit's Liberty views of the macros.
 The design is **not signed off**: the whole sign-off run ends SIGNOFF FAIL on
 the rows of `signoff/pending`. These are the top-layer check on the pads' bond
 pins (a fault of the check, listed with a `tool:` reason), the figures record
-that waits for a clean run, the skew of the ADC and JTAG domains, and the DRC
-result of the filled GDS (one Metal2 density window at 24.87% against 25% in
-the back end's own decks run).
+that waits for a clean run, the skew of the ADC and JTAG domains, and one Metal2
+density window of the filled GDS at 24.87% against the rule's 25%.
 
 ## Status
 

@@ -22,8 +22,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
   PROJECT_DIR=$(CURDIR)
 
-.PHONY: all synth floorplan place check flow-cases ci ci-signoff unit ci-early FORCE
-all: place
+.PHONY: all synth floorplan place check flow-cases ci ci-signoff unit ci-early signoff FORCE
+all: signoff_db views picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -139,3 +139,11 @@ ci:
 include tools/eqcheck.mk
 include flow/backend_targets.mk
 include checks/checks.mk
+
+# SIGN-OFF
+# Every stage to the filled GDS and the hand-off views, then the own checks and the whole sign-off
+# run. Both always run, and either failing fails the target.
+signoff: signoff_db views picture
+	status=0; $(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
+	  $(SIGNOFF) -j 8 --out build/signoff-all || status=1; exit $$status
+

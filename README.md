@@ -74,10 +74,10 @@ It runs the bench, mutant and lock checks of the sign-off command, the unit
 benches, synthesis to placement, the floorplan check, the flow failure cases,
 the equivalence proof and the early sign-off on the placed design.
 
+    make signoff                   # every stage to GDS and views, own checks, whole sign-off run
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make -f checks/checks.mk checks   # the project's own checks
-    signoff run signoff/callanish.toml
 
 ## Layout of the repository
 

@@ -2,10 +2,14 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/capture
 CASES := $(ROOT)/tests/cases/capture
 VERILATOR ?= verilator
-VFLAGS := --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY
+VFLAGS := --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+  -DFUNCTIONAL --timescale 1ns/1ps $(ROOT)/tests/unit/infra/kit_models.vlt
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv
-CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv
+# The reset synchronizer's bypass is a kit multiplexer
+CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv \
+  $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
 
 .PHONY: all test marker capture capture_random front_end cases clean
 

@@ -56,6 +56,9 @@ density window of the filled GDS at 24.87% against the rule's 25%.
   scan, clock trees, routing, routed repair, seal ring and fill; timing,
   electrical, power and IR at both corners; LVS; the logic group.
 - Open: the rows of `signoff/pending`; the `record` figures.
+- Not rerun on the final layout: the hand-off views (`make views` wrote them on
+  an earlier layout of the same flow), and the whole sign-off as one
+  `make signoff` from a clean checkout (it was run as two runs on one layout).
 - RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
   a report, a review or a failing test.
 

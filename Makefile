@@ -136,7 +136,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # OTHER TARGETS
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/backend_targets.mk
 include checks/checks.mk
 

@@ -6,7 +6,6 @@ cells = 64000
 ir_drop_pct = 1.6
 
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -21,12 +20,12 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "link_clk"
 modes = ["func", "bist"]
-period_ns = 34.05
+period_ns = 34.04
 
 [[timing.clock]]
 name = "host_clk"
 modes = ["func", "bist"]
-period_ns = 34.05
+period_ns = 34.04
 
 [[timing.clock]]
 name = "adc_clk"
@@ -84,3 +83,15 @@ max = 10
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 23500
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7060000

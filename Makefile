@@ -141,9 +141,9 @@ include flow/backend_targets.mk
 include checks/checks.mk
 
 # SIGN-OFF
-# Every stage to the filled GDS and the hand-off views, then the own checks and the whole sign-off
-# run. Both always run, and either failing fails the target.
+# Every stage to the filled GDS and the hand-off views, then the whole sign-off run and the own
+# checks, which read its extraction. Both always run, and either failing fails the target.
 signoff: signoff_db views picture
-	status=0; $(MAKE) --no-print-directory -f checks/checks.mk checks || status=1; \
-	  $(SIGNOFF) -j 8 --out build/signoff-all || status=1; exit $$status
+	status=0; $(SIGNOFF) -j 8 --out build/signoff-all || status=1; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=build/signoff-all || status=1; exit $$status
 

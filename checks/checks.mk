@@ -8,7 +8,10 @@ CASES = tests/cases/checks
 SYNTH_NETLIST ?= build/synth/callanish.v
 PLACED_LAYOUT ?= $(RESULTS)/3_place.def
 ROUTED_LAYOUT ?= $(RESULTS)/6_final.def
-ROUTED_SPEF ?= $(RESULTS)/6_final.spef
+# The skew check reads sign-off's own slow-corner extraction. The flow's stock SPEF counts each
+# pad's pin shapes as 1.5 pF of wire on the clock ports, which sign-off's timing does not see.
+SIGNOFF_OUT ?= build/signoff-all
+ROUTED_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SCAN_LAYOUT ?= $(firstword $(wildcard $(ROUTED_LAYOUT)) $(PLACED_LAYOUT))
 SKEW_SDC ?= constraints/func.sdc
 HOLD_NAMES ?= hold*

@@ -26,7 +26,7 @@ that names the fault.
      - no control output is unknown after reset
    * - clock skew
      - ``check-clock-skew``
-     - routed DEF, SPEF, ``func.sdc``
+     - routed DEF, sign-off's SPEF, ``func.sdc``
      - skew is at most 0.6 ns in every clock domain
    * - hold-buffer area
      - ``check-hold-area``
@@ -92,7 +92,12 @@ Clock skew
 ~~~~~~~~~~
 
 OpenROAD reads the routed DEF, the slow-corner Liberty files, ``func.sdc`` and
-the SPEF, and propagates every clock. The sinks of a clock are the clock pins
+sign-off's own slow-corner SPEF, and propagates every clock. The flow's stock
+SPEF is not used, because its extraction counts the pin shapes of each pad cell
+as about 1.5 pF of wire on the port net. On ``adc_clk`` and ``jtag_tck`` that
+slows the pad's input ramp to about 3 ns, and the pad's falling output then
+comes about 1.9 ns after its rising one. Sign-off's extraction leaves the port
+nets at the pads' Liberty pin capacitance, as its timing checks do. The sinks of a clock are the clock pins
 of its registers, latches and SRAMs that the clock reaches. The insertion of
 each sink is the arrival of its capturing edge less the time of the source
 edge that launched it. The ADC's falling-edge group, fed through an inverter,

@@ -1,5 +1,7 @@
 # Commands of the installed tools, for the Makefile. Nothing else names them.
-THREADS ?= 4
+# Synthesis and the router give the same results at 4 and 8 threads (seen on this design); the count
+# is pinned all the same, so that each run repeats the last exactly.
+THREADS = 8
 
 # SYNTHESIS
 SYNTH_TOOL = gatesyn

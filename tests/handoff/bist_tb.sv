@@ -1,0 +1,211 @@
+// Memory BIST on the hand-off netlist, started and read through the TAP in the integration notes' sequence.
+`timescale 1ns / 1ps
+
+module bist_tb;
+
+  localparam int MEMORIES = 13;
+  localparam int MAX_POLLS = 200;
+  localparam logic [15:0] ALL_PASS = 16'h7FFF;
+
+  int failures = 0;
+
+  `include "handoff_pins.svh"
+
+  callanish_chip dut (.*);
+
+  // FUNCTIONAL CLOCKS
+  always #4.255 clk_core = ~clk_core;
+  always #10.0 adc_clk = ~adc_clk;
+
+  longint core_cycle = 0;
+  always @(posedge clk_core) core_cycle++;
+
+  host_model u_host (
+    .host_clk       (host_clk),
+    .rst_n          (rst_n),
+    .core_cycle     (core_cycle),
+    .host_in_data   (host_in_data),
+    .host_in_valid  (host_in_valid),
+    .host_out_data  (host_out_data),
+    .host_out_valid (host_out_valid)
+  );
+
+  // MEMORIES IN STATUS ORDER
+  string memory_name [MEMORIES] = '{"u_capture", "u_bank_a0", "u_bank_a1", "u_bank_a2", "u_bank_a3", "u_bank_b0",
+                                     "u_bank_b1", "u_bank_b2", "u_bank_b3", "u_input0", "u_input1", "u_twiddle",
+                                     "u_window"};
+
+  function automatic int memory_index(string name);
+    for (int i = 0; i < MEMORIES; i++)
+      if (memory_name[i] == name) return i;
+    return -1;
+  endfunction
+
+  // STUCK BIT
+  // +stuck_memory=NAME +stuck_bit=N holds one bit of that macro's data output at +stuck_value (1 by
+  // default). The force takes the model's read register with that bit replaced, so the other bits
+  // still read through. Port A is taken, which on the capture macro BIST both writes and reads.
+  int stuck_bit = 5;
+  logic stuck_value = 1'b1;
+  logic [31:0] stuck_mask = '0;
+
+  function automatic logic [31:0] stuck(logic [31:0] read_data);
+    return stuck_value ? read_data | stuck_mask : read_data & ~stuck_mask;
+  endfunction
+
+  task automatic apply_stuck_bit(string name);
+    stuck_mask = 32'd1 << stuck_bit;
+    case (name)
+      "u_capture": force dut.\u_core/u_capture/u_sram .A_DOUT = stuck(dut.\u_core/u_capture/u_sram .i_SRAM_2P_behavioral_bm_bist.dr_a_r);
+      "u_bank_a0": force dut.\u_core/u_bank_a0/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a0/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_a1": force dut.\u_core/u_bank_a1/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a1/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_a2": force dut.\u_core/u_bank_a2/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a2/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_a3": force dut.\u_core/u_bank_a3/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a3/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_b0": force dut.\u_core/u_bank_b0/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_b0/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_b1": force dut.\u_core/u_bank_b1/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_b1/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_b2": force dut.\u_core/u_bank_b2/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_b2/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_bank_b3": force dut.\u_core/u_bank_b3/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_b3/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_input0": force dut.\u_core/u_input0/u_sram .A_DOUT = stuck(dut.\u_core/u_input0/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_input1": force dut.\u_core/u_input1/u_sram .A_DOUT = stuck(dut.\u_core/u_input1/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_twiddle": force dut.\u_core/u_twiddle/u_sram .A_DOUT = stuck(dut.\u_core/u_twiddle/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      "u_window": force dut.\u_core/u_window/u_sram .A_DOUT = stuck(dut.\u_core/u_window/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
+      default: $fatal(1, "FAIL: no memory %s", name);
+    endcase
+    $display("stuck bit: %s A_DOUT[%0d] held at %b", name, stuck_bit, stuck_value);
+  endtask
+
+  // BIST LENGTH
+  // Taken from the BIST state register of the netlist, for the record and against the specification.
+  localparam int ACTIVE_CYCLES = 5144;
+  wire [2:0] bist_state = {dut.\u_core/u_mbist/state[2] , dut.\u_core/u_mbist/state[1] , dut.\u_core/u_mbist/state[0] };
+  longint active_cycles = 0;
+  longint active_first = -1;
+  always @(posedge clk_core) begin
+    if (bist_state !== 3'd0) begin
+      active_cycles++;
+      if (active_first < 0) active_first = core_cycle;
+    end
+  end
+
+  // HOST
+  task automatic host_register(input logic [5:0] address, output logic [31:0] value);
+    int replies;
+    replies = u_host.replies.size();
+    u_host.queue_read(address);
+    fork
+      wait (u_host.replies.size() > replies);
+      #(20us);
+    join_any
+    disable fork;
+    if (u_host.replies.size() <= replies) $fatal(1, "FAIL: no reply to the read of register 0x%02h", address);
+    value = u_host.reply_value(u_host.replies[u_host.replies.size() - 1]);
+  endtask
+
+  initial begin
+    string stuck_memory;
+    string expect_fail;
+    int failing;
+    logic [15:0] expected;
+    logic [31:0] status;
+    logic [31:0] captured;
+    logic [15:0] bist_status;
+    longint request_cycle;
+    longint done_cycle;
+    int polls;
+
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%b", stuck_value));
+    if ($value$plusargs("stuck_memory=%s", stuck_memory)) begin
+      if (memory_index(stuck_memory) < 0) $fatal(1, "FAIL: +stuck_memory=%s names no memory", stuck_memory);
+      apply_stuck_bit(stuck_memory);
+    end
+    // The memory expected to fail is the stuck one, unless +expect_fail names another or "none".
+    expect_fail = stuck_memory;
+    void'($value$plusargs("expect_fail=%s", expect_fail));
+    failing = expect_fail == "" || expect_fail == "none" ? -1 : memory_index(expect_fail);
+    if (expect_fail != "" && expect_fail != "none" && failing < 0) $fatal(1, "FAIL: +expect_fail=%s names no memory", expect_fail);
+    expected = failing < 0 ? ALL_PASS : ALL_PASS & ~(16'd1 << (2 + failing)) & ~16'd2;
+
+    // Power-up: rst_n and jtag_trst_n low with the clocks running
+    #1 rst_n = 1'b0;
+    #(400ns) rst_n = 1'b1;
+
+    // 1. The host clears run and waits for STATUS.stopped
+    u_host.wait_first_edge();
+    u_host.queue_write(6'h01, '{32'h0});
+    u_host.wait_sent();
+    polls = 0;
+    do begin
+      host_register(6'h02, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 20);
+    $display("STATUS before BIST 0x%08h after %0d reads", status, polls);
+    if (status[1] !== 1'b1) $fatal(1, "FAIL: STATUS.stopped never set (0x%08h)", status);
+
+    // 2. BIST_CONTROL, shift a 1
+    // The notes do not say when jtag_trst_n is released; the board holds it low, so it is driven high here.
+    jtag_trst_n = 1'b1;
+    #(TCK_PERIOD);
+    load_instruction(4'b0101);
+    write_data(32'h1, 1, captured);
+    request_cycle = core_cycle;
+
+    // 3. BIST_STATUS, read until done
+    load_instruction(4'b0110);
+    polls = 0;
+    do begin
+      repeat (20) tck_cycle(1'b0, 1'b0);
+      write_data(32'h0, 16, captured);
+      polls++;
+      if (^captured[15:0] === 1'bx) begin
+        $display("FAIL: BIST_STATUS read 0x%04h with unknown bits", captured[15:0]);
+        failures++;
+      end
+    end while (captured[0] !== 1'b1 && polls < MAX_POLLS);
+    done_cycle = core_cycle;
+    bist_status = captured[15:0];
+    $display("BIST_STATUS 0x%04h after %0d reads, %0d core cycles after the request, BIST state active for %0d cycles from cycle %0d",
+             captured[15:0], polls, done_cycle - request_cycle, active_cycles, active_first);
+    if (captured[0] !== 1'b1) $fatal(1, "FAIL: done not set after %0d reads", polls);
+    if (captured[15:0] !== expected) begin
+      $display("FAIL: BIST_STATUS 0x%04h, expected 0x%04h", captured[15:0], expected);
+      failures++;
+    end
+    for (int i = 0; i < MEMORIES; i++)
+      $display("memory %2d %s %s", i, memory_name[i], captured[2 + i] ? "pass" : "FAIL");
+    if (active_cycles != ACTIVE_CYCLES) begin
+      $display("FAIL: BIST active for %0d cycles, the specification gives %0d", active_cycles, ACTIVE_CYCLES);
+      failures++;
+    end
+
+    // 4. BIST_CONTROL, shift a 0, then the board holds jtag_trst_n low
+    load_instruction(4'b0101);
+    write_data(32'h0, 1, captured);
+    if (captured[0] !== 1'b1) begin
+      $display("FAIL: BIST_CONTROL captured %b, not the request level 1", captured[0]);
+      failures++;
+    end
+    jtag_trst_n = 1'b0;
+
+    // The tables are invalid after BIST, and the chip is stopped again.
+    host_register(6'h02, status);
+    $display("STATUS after BIST 0x%08h", status);
+    if (status[1] !== 1'b1 || status[3] !== 1'b0 || status[4] !== 1'b0) begin
+      $display("FAIL: STATUS after BIST 0x%08h, expected stopped, tables invalid and BIST inactive", status);
+      failures++;
+    end
+    if (u_host.framing_errors != 0) failures++;
+
+    $display("core cycles %0d, TCK cycles %0d, simulated time %0t", core_cycle, tck_cycles, $realtime);
+    if (failures != 0) $fatal(1, "BIST FAIL: %0d checks", failures);
+    $display("BIST PASS: status 0x%04h as expected", bist_status);
+    $finish;
+  end
+
+  initial begin
+    #(2ms);
+    $fatal(1, "FAIL: time-out");
+  end
+
+endmodule

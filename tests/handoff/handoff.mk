@@ -1,0 +1,59 @@
+# HAND-OFF NETLIST RUNS
+# Scan shift, scan capture against the RTL and memory BIST on the hand-off netlist with the kit's
+# cell, pad and SRAM models. Each run leaves its log in build/handoff/<run>/run.log.
+HANDOFF_NETLIST ?= build/flow/views/callanish.v
+SCAN_DESCRIPTION ?= doc/handoff/scan_chains.tsv
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_SEED ?= 1
+STUCK_MEMORY ?= u_twiddle
+HANDOFF_RUN = tests/handoff/run.sh
+HANDOFF_CASES = tests/cases/handoff
+
+.PHONY: handoff-runs handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-runs-bad
+
+handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck
+
+handoff-scan-shift:
+	$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_shift
+
+handoff-scan-capture:
+	$(HANDOFF_RUN) capture $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_capture +seed=$(HANDOFF_SEED)
+
+handoff-bist:
+	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist
+
+# One bit of one macro's read data held at 1: that memory's pass bit alone must clear.
+handoff-bist-stuck:
+	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist_stuck +stuck_memory=$(STUCK_MEMORY)
+
+# BAD INPUTS
+# Each case must fail with the message that names its fault, so a run that cannot start does not
+# count as a rejection.
+define handoff_reject
+	@mkdir -p $(HANDOFF_BUILD)/bad
+	@if $(2) > $(HANDOFF_BUILD)/bad/$(1).log 2>&1; then \
+	  echo "FAIL: bad case $(1) passed"; exit 1; fi
+	@grep -q "$(strip $(3))" $(HANDOFF_BUILD)/bad/$(1).log || { \
+	  tail -5 $(HANDOFF_BUILD)/bad/$(1).log; echo "FAIL: bad case $(1) failed without '$(strip $(3))'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m 1 '$(strip $(3))' $(HANDOFF_BUILD)/bad/$(1).log)"
+endef
+
+define mutated
+	@mkdir -p $(HANDOFF_BUILD)/bad
+	python3 tests/handoff/mutate_description.py $(SCAN_DESCRIPTION) $(HANDOFF_CASES)/$(1).txt $(HANDOFF_BUILD)/bad/$(1).tsv
+endef
+
+handoff-runs-bad:
+	$(call mutated,chain_length_off_by_one)
+	$(call handoff_reject,chain_length_off_by_one,$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) \
+	  $(HANDOFF_BUILD)/bad/chain_length_off_by_one.tsv $(HANDOFF_BUILD)/bad/shift_length,SCAN SHIFT FAIL: 1 of 8)
+	$(call mutated,cells_swapped)
+	$(call handoff_reject,cells_swapped,$(HANDOFF_RUN) capture $(HANDOFF_NETLIST) \
+	  $(HANDOFF_BUILD)/bad/cells_swapped.tsv $(HANDOFF_BUILD)/bad/capture_swap +seed=$(HANDOFF_SEED),SCAN CAPTURE FAIL)
+	$(call mutated,cells_swapped_apart)
+	$(call handoff_reject,cells_swapped_apart,$(HANDOFF_RUN) capture $(HANDOFF_NETLIST) \
+	  $(HANDOFF_BUILD)/bad/cells_swapped_apart.tsv $(HANDOFF_BUILD)/bad/capture_apart +seed=$(HANDOFF_SEED),FAIL unloaded state)
+	$(call handoff_reject,bist_wrong_status,$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) \
+	  $(HANDOFF_BUILD)/bad/bist_status $$(cat $(HANDOFF_CASES)/bist_wrong_status.args),BIST FAIL)
+	$(call handoff_reject,netlist_missing,$(HANDOFF_RUN) shift $(HANDOFF_BUILD)/bad/no_such_netlist.v \
+	  $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bad/shift_missing,FAIL: missing netlist)

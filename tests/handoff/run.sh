@@ -1,0 +1,83 @@
+#!/bin/bash
+set -u -o pipefail
+run=${1:?run: shift, capture or bist}
+netlist=${2:?netlist}
+description=${3:?chain description}
+build=${4:?build folder}
+shift 4
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+simulator=${SIMULATOR:-$root/tools/gate_sim.sh}
+kit=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
+
+die() { echo "FAIL: $*"; exit 1; }
+
+# INPUTS
+models=(
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_io/verilog/sg13g2_io.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+)
+for file in "${models[@]}"; do
+  [ -f "$file" ] || die "missing kit model $file"
+done
+[ -f "$netlist" ] || die "missing netlist $netlist"
+[ -f "$description" ] || die "missing chain description $description"
+command -v python3 > /dev/null || die "python3 not found"
+rm -rf "$build"
+mkdir -p "$build" || die "cannot make $build"
+build=$(cd "$build" && pwd)
+netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+echo "netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16)" > "$build/inputs.txt"
+echo "chain description $description, sha256 $(sha256sum "$description" | cut -c1-16)" >> "$build/inputs.txt"
+
+# CHAINS
+if [ "$run" != bist ]; then
+  python3 "$here/chain_description.py" "$description" --plusargs "$build/chains.args" > "$build/chains.log" 2>&1 \
+    || { cat "$build/chains.log"; die "chain description not read"; }
+  cat "$build/chains.log"
+fi
+
+# FILE LIST
+printf '%s\n' "${models[@]}" > "$build/files.f"
+echo "+incdir+$here" >> "$build/files.f"
+case $run in
+  shift)
+    top=scan_shift_tb
+    echo "$netlist" >> "$build/files.f"
+    echo "$here/scan_shift_tb.sv" >> "$build/files.f"
+    ;;
+  capture)
+    top=scan_capture_tb
+    python3 "$here/capture_hooks.py" "$description" "$netlist" --hooks "$build/capture_hooks.svh" \
+      --table "$build/cells.tsv" || die "capture hooks not written"
+    # Both designs are modules named callanish_chip, so the run takes a copy of the netlist with its
+    # top renamed.
+    sed 's/^module callanish_chip (/module callanish_chip_netlist (/' "$netlist" > "$build/netlist.v"
+    [ "$(grep -c '^module callanish_chip_netlist (' "$build/netlist.v")" = 1 ] || die "netlist top not found in $netlist"
+    echo "$build/netlist.v" >> "$build/files.f"
+    grep -v '^\s*\(#\|//\|$\)' "$root/rtl/files.f" | sed "s#^#$root/#" >> "$build/files.f"
+    echo "+incdir+$build" >> "$build/files.f"
+    echo "$here/scan_capture_tb.sv" >> "$build/files.f"
+    ;;
+  bist)
+    top=bist_tb
+    echo "$netlist" >> "$build/files.f"
+    echo "$root/tb/callanish_tb_pkg.sv" >> "$build/files.f"
+    echo "$root/tb/host_model.sv" >> "$build/files.f"
+    echo "$here/bist_tb.sv" >> "$build/files.f"
+    ;;
+  *)
+    die "no run $run"
+    ;;
+esac
+
+# SIMULATION
+plusargs=()
+[ -f "$build/chains.args" ] && plusargs=($(cat "$build/chains.args"))
+"$simulator" "$top" "$build/files.f" "$build/run.log" "${plusargs[@]}" "$@"
+status=$?
+grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|SCAN|simulator)|FAIL' "$build/run.log"
+[ $status -eq 0 ] || die "$run run exited with $status, log $build/run.log"
+grep -qE '^(SCAN SHIFT|SCAN CAPTURE|BIST) PASS' "$build/run.log" || die "no pass line in $build/run.log"

@@ -1,0 +1,118 @@
+// Scan flush on the hand-off netlist: every chain shifts 0011 and a walking one from its scan-in pad to its host output.
+`timescale 1ns / 1ps
+
+module scan_shift_tb;
+
+  localparam int MAX_CHAINS = 8;
+  localparam int MAX_CYCLES = 8192;
+  localparam int STRIPES = 64;
+
+  int failures = 0;
+
+  `include "handoff_pins.svh"
+
+  callanish_chip dut (.*);
+
+  // CHAIN DESCRIPTION
+  int chains;
+  int scan_in [MAX_CHAINS];
+  int scan_out [MAX_CHAINS];
+  int length [MAX_CHAINS];
+  int longest = 0;
+
+  task automatic read_plusargs();
+    if (!$value$plusargs("chains=%d", chains) || chains < 1 || chains > MAX_CHAINS)
+      $fatal(1, "FAIL: no usable +chains");
+    for (int chain = 0; chain < chains; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1)
+        $fatal(1, "FAIL: no usable +length%0d", chain);
+      if (!$value$plusargs($sformatf("scan_in%0d=%%d", chain), scan_in[chain]) ||
+          !$value$plusargs($sformatf("scan_out%0d=%%d", chain), scan_out[chain]))
+        $fatal(1, "FAIL: no scan pins for chain %0d", chain);
+      if (length[chain] > longest) longest = length[chain];
+    end
+  endtask
+
+  // PATTERN
+  // 0011 repeated, then zeros with one 1 whose cycle differs from chain to chain, so a swapped
+  // output or a length off by any amount shows.
+  function automatic logic pattern_bit(int chain, int cycle);
+    if (cycle < STRIPES) return cycle[1];
+    return cycle == STRIPES + 8 + 3 * chain;
+  endfunction
+
+  // SHIFT
+  // The tester clock drives clk_core and adc_clk in phase. Inputs change with the falling edge, and
+  // outputs are strobed just before it.
+  logic [MAX_CHAINS-1:0] observed [MAX_CYCLES];
+  int cycles;
+
+  task automatic shift(int count);
+    for (int cycle = 0; cycle < count; cycle++) begin
+      for (int chain = 0; chain < chains; chain++) adc_data[scan_in[chain]] = pattern_bit(chain, cycle);
+      #(SCAN_PERIOD / 2) {clk_core, adc_clk} = 2'b11;
+      #(SCAN_PERIOD / 2 - 1.0);
+      for (int chain = 0; chain < chains; chain++) observed[cycle][chain] = host_out_data[scan_out[chain]];
+      #1.0 {clk_core, adc_clk} = 2'b00;
+    end
+  endtask
+
+  // TEST MODE ENTRY
+  // As the integration notes give it: clocks stopped, the TAP released, TEST_MODE loaded and its bit
+  // set, the TAP left in Run-Test/Idle, then the tester clock.
+  task automatic enter_test_mode();
+    logic [31:0] captured;
+    #(2 * TCK_PERIOD) jtag_trst_n = 1'b1;
+    #(TCK_PERIOD);
+    load_instruction(4'b0100);
+    write_data(32'h1, 1, captured);
+  endtask
+
+  initial begin
+    int first_one;
+    $timeformat(-9, 1, " ns", 0);
+    read_plusargs();
+    cycles = STRIPES + 8 + 3 * chains + longest + 16;
+    if (cycles > MAX_CYCLES) $fatal(1, "FAIL: chains of %0d flops are longer than the bench allows", longest);
+
+    // Power-up: both resets low, clocks stopped
+    {host_in_data, host_in_valid} = '0;
+    #1 rst_n = 1'b0;
+    #(4 * TCK_PERIOD) rst_n = 1'b1;
+    enter_test_mode();
+    scan_en = 1'b1;
+    #(SCAN_PERIOD);
+    shift(cycles);
+
+    // The bit applied in cycle k leaves the chain's last flop after the edge of cycle k + length - 1.
+    for (int chain = 0; chain < chains; chain++) begin
+      int wrong;
+      int unknown;
+      wrong = 0;
+      unknown = 0;
+      first_one = -1;
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        logic expected;
+        expected = cycle >= length[chain] - 1 ? pattern_bit(chain, cycle - length[chain] + 1) : 1'bx;
+        if (cycle >= STRIPES + length[chain] && observed[cycle][chain] === 1'b1 && first_one < 0)
+          first_one = cycle - (STRIPES + 8 + 3 * chain) + 1;
+        if (expected === 1'bx) continue;
+        if (observed[cycle][chain] === 1'bx || observed[cycle][chain] === 1'bz) unknown++;
+        else if (observed[cycle][chain] !== expected) wrong++;
+      end
+      $display("chain %0d: scan-in adc_data[%0d], scan-out host_out_data[%0d], length %0d, walking one out after %0d cycles, %0d wrong and %0d unknown bits",
+               chain, scan_in[chain], scan_out[chain], length[chain], first_one, wrong, unknown);
+      if (wrong != 0 || unknown != 0 || first_one != length[chain]) failures++;
+    end
+    $display("shift cycles %0d, TCK cycles %0d, simulated time %0t", cycles, tck_cycles, $realtime);
+    if (failures != 0) $fatal(1, "SCAN SHIFT FAIL: %0d of %0d chains", failures, chains);
+    $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", chains, cycles);
+    $finish;
+  end
+
+  initial begin
+    #(2ms);
+    $fatal(1, "FAIL: time-out");
+  end
+
+endmodule

@@ -81,13 +81,14 @@ the equivalence proof and the early sign-off on the placed design.
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make -f checks/checks.mk checks   # the project's own checks
+    make handoff-runs              # scan shift, scan capture against the RTL and BIST on the hand-off netlist
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | chip testbench; `tests/unit/` unit benches; `tests/cases/` generated vectors |
+| `tb/` | chip testbench; `tests/unit/` unit benches; `tests/handoff/` gate-level runs on the hand-off netlist; `tests/cases/` generated vectors and bad inputs |
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode and their shared parts |
 | `flow/` | floorplan, pads, power grid, scan, clock tree, routing, ECO and finishing stages |

@@ -101,6 +101,7 @@ def shift_arguments(chains):
             f"+scan_in{chain.number}={pin_index(SCAN_IN, chain.scan_in, chain)}",
             f"+scan_out{chain.number}={pin_index(SCAN_OUT, chain.scan_out, chain)}",
             f"+length{chain.number}={chain.length - lockups}",
+            f"+lockups{chain.number}={lockups}",
         ]
     return words
 

@@ -18,6 +18,7 @@ module scan_shift_tb;
   int scan_in [MAX_CHAINS];
   int scan_out [MAX_CHAINS];
   int length [MAX_CHAINS];
+  int lockups [MAX_CHAINS];
   int longest = 0;
 
   task automatic read_plusargs();
@@ -29,6 +30,7 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("scan_in%0d=%%d", chain), scan_in[chain]) ||
           !$value$plusargs($sformatf("scan_out%0d=%%d", chain), scan_out[chain]))
         $fatal(1, "FAIL: no scan pins for chain %0d", chain);
+      if (!$value$plusargs($sformatf("lockups%0d=%%d", chain), lockups[chain])) lockups[chain] = 0;
       if (length[chain] > longest) longest = length[chain];
     end
   endtask
@@ -100,8 +102,8 @@ module scan_shift_tb;
         if (observed[cycle][chain] === 1'bx || observed[cycle][chain] === 1'bz) unknown++;
         else if (observed[cycle][chain] !== expected) wrong++;
       end
-      $display("chain %0d: scan-in adc_data[%0d], scan-out host_out_data[%0d], length %0d, walking one out after %0d cycles, %0d wrong and %0d unknown bits",
-               chain, scan_in[chain], scan_out[chain], length[chain], first_one, wrong, unknown);
+      $display("chain %0d: scan-in adc_data[%0d], scan-out host_out_data[%0d], %0d flops and %0d lockups, walking one out after %0d cycles, %0d wrong and %0d unknown bits",
+               chain, scan_in[chain], scan_out[chain], length[chain], lockups[chain], first_one, wrong, unknown);
       if (wrong != 0 || unknown != 0 || first_one != length[chain]) failures++;
     end
     $display("shift cycles %0d, TCK cycles %0d, simulated time %0t", cycles, tck_cycles, $realtime);

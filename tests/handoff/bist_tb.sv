@@ -173,7 +173,7 @@ module bist_tb;
       failures++;
     end
     for (int i = 0; i < MEMORIES; i++)
-      $display("memory %2d %s %s", i, memory_name[i], captured[2 + i] ? "pass" : "FAIL");
+      $display("memory %2d %s %s", i, memory_name[i], captured[2 + i] ? "pass" : "fail");
     if (active_cycles != ACTIVE_CYCLES) begin
       $display("FAIL: BIST active for %0d cycles, the specification gives %0d", active_cycles, ACTIVE_CYCLES);
       failures++;

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the capture bench's hooks into the netlist and the RTL from the chain description."""
 import argparse
 import os
 import re

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Reads the scan chain description and writes what the hand-off benches need."""
 import argparse
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a chain description with one fault from a case file, for the benches' bad cases."""
 import os
 import sys
 

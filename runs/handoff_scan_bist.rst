@@ -69,8 +69,11 @@ Results
      - pass, 0x5FFD, memory 11 alone fails
 
 The whole ``make handoff-runs`` took 13.8 s on four threads, and ``make
-handoff-runs-bad`` 12.5 s. At these
-speeds there was no reason to move any run to another simulator.
+handoff-runs-bad`` 12.5 s. At these speeds there was no reason to move any run
+to another simulator. With zero-delay cells a flop behind a deeper clock tree
+can take the value its neighbour has just launched, which is known to lose
+bits with these models in Icarus. No bit was lost here: the flush and the
+capture agree with the description and the RTL bit for bit.
 
 Scan shift
 ~~~~~~~~~~

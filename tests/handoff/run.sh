@@ -25,8 +25,8 @@ done
 [ -f "$netlist" ] || die "missing netlist $netlist"
 [ -f "$description" ] || die "missing chain description $description"
 command -v python3 > /dev/null || die "python3 not found"
-rm -rf "$build"
 mkdir -p "$build" || die "cannot make $build"
+rm -f "$build/run.log" "$build/chains.args"
 build=$(cd "$build" && pwd)
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 echo "netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16)" > "$build/inputs.txt"

@@ -126,6 +126,12 @@ Seeds 2 to 5 also pass, with 2,331 to 2,448 flops changed by the capture. The
 run fails when fewer than a tenth of the flops change, or when more than 8
 chain flops have no RTL register. On this netlist every one has.
 
+The pads are the kit's cells in both designs and take the same pins. During
+the run ``rst_n`` is high, ``sweep_sync`` and the host inputs are held at 0,
+and ``adc_data[7:0]`` carry the scan data to both. In test mode the reset
+synchronizers are bypassed, so their second stages (``released``) are chain
+flops and compared, and their first stages are copied as in the table below.
+
 Three things had to be handled before the two designs agreed:
 
 - The kit's scan flops reset only to 0, so synthesis keeps each register that
@@ -156,13 +162,13 @@ Three things had to be handled before the two designs agreed:
    * - first stages of synchronizers (``meta``, reset ``stage``)
      - 28
      - in no chain, netlist value copied into the RTL before the capture
-   * - TAP flops, ``u_jtag_tap``
+   * - TAP flops, every flop under ``u_core/u_jtag_tap``
      - 51
      - not compared, in no chain, driven by the same TCK sequence in both
-   * - lockup latches
+   * - lockup latches, ``scan_lockup_0_0`` to ``scan_lockup_0_3``
      - 4
      - not compared, hold no state across a cycle
-   * - host clock gate latch
+   * - host clock gate, ``u_core/u_clock_reset/u_host_clock_gate/u_gate``
      - 1
      - not compared, drives only the ``host_clk`` pad
 

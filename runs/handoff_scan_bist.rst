@@ -47,10 +47,10 @@ Results
      - simulated time
      - wall time
      - result
-   * - scan shift
-     - 957 scan cycles at 40 ns, 18 TCK cycles
-     - 39.6 us
-     - 0.8 s
+   * - scan shift, then out of test mode
+     - 957 scan cycles at 40 ns, 18 TCK cycles, two host reads
+     - 40.7 us
+     - 1.6 s
      - pass, 8 chains
    * - scan capture, seed 1
      - 845 load, 1 capture, 845 unload, 18 TCK cycles
@@ -65,15 +65,21 @@ Results
    * - BIST, ``u_twiddle`` read bit 5 stuck at 1
      - the same
      - 49.9 us
-     - 5.1 s
+     - 5.2 s
      - pass, 0x5FFD, memory 11 alone fails
+   * - BIST, ``u_capture`` port B read bit 5 stuck at 1
+     - the same
+     - 49.9 us
+     - 5.8 s
+     - pass, 0x7FF9, memory 0 alone fails
 
-The whole ``make handoff-runs`` took 13.8 s on four threads, and ``make
-handoff-runs-bad`` 12.5 s. At these speeds there was no reason to move any run
+The whole ``make handoff-runs`` took 20.7 s on four threads, and ``make
+handoff-runs-bad`` 12.0 s. At these speeds there was no reason to move any run
 to another simulator. With zero-delay cells a flop behind a deeper clock tree
-can take the value its neighbour has just launched, which is known to lose
-bits with these models in Icarus. No bit was lost here: the flush and the
-capture agree with the description and the RTL bit for bit.
+could take the value its neighbour has just launched. No bit was lost here:
+the flush and the capture agree with the description and the RTL bit for bit.
+For comparison, the flush bench also passed in Icarus Verilog 13 with the same
+models and netlist, in 13.7 s of compile and run against 0.8 s.
 
 Scan shift
 ~~~~~~~~~~
@@ -84,13 +90,16 @@ Run-Test/Idle with TCK stopped, then ``scan_en`` high and the tester clock on
 ``clk_core`` and ``adc_clk`` in phase. Each scan-in pad gets 64 cycles of
 ``0011`` and then a single one, placed three cycles later on each chain so that
 a crossed output shows. Every strobe after the chain's length is compared, and
-any X fails.
+any X fails. The bench then leaves test mode as the notes give it (clocks
+stopped, ``jtag_trst_n`` low, then ``rst_n`` with the functional clocks
+running) and reads ``CHIP_ID`` and ``STATUS`` over the host link.
 
 .. code-block:: text
 
    chain 0: scan-in adc_data[0], scan-out host_out_data[0], 845 flops and 4 lockups, walking one out after 845 cycles, 0 wrong and 0 unknown bits
    chain 1: scan-in adc_data[1], scan-out host_out_data[1], 845 flops and 0 lockups, walking one out after 845 cycles, 0 wrong and 0 unknown bits
    chain 2: scan-in adc_data[2], scan-out host_out_data[2], 844 flops and 0 lockups, walking one out after 844 cycles, 0 wrong and 0 unknown bits
+   after test mode: CHIP_ID 0x43414c31, STATUS 0x00000002
    SCAN SHIFT PASS: 8 chains, 957 shift cycles
 
 The description's length counts lockup latches as stages (849 on chain 0), but
@@ -197,10 +206,11 @@ passed in bit 1, the 13 pass bits in 14:2, running in bit 15), the integration
 notes and the TAP's RTL. The 5,144 active cycles are the specification's
 figure.
 
-The stuck-bit run forces one bit of a macro's ``A_DOUT`` (the model's read
-register with that bit replaced) for the memory named by ``+stuck_memory``.
-With ``u_twiddle`` bit 5 at 1 the status reads 0x5FFD, bit 13 and the all-pass
-bit clear. By hand we ran all 13 memories with bit 17 stuck at 0, and each
+The stuck-bit runs force one bit of a macro's ``A_DOUT`` (the model's read
+register with that bit replaced) for the memory named by ``+stuck_memory``,
+or of ``B_DOUT`` on the capture macro with ``+stuck_port=B``. With
+``u_twiddle`` bit 5 at 1 the status reads 0x5FFD, bit 13 and the all-pass bit
+clear, and with the capture macro's read port stuck it reads 0x7FF9. By hand we ran all 13 memories with bit 17 stuck at 0, and each
 cleared its own pass bit and no other (0x7FF9 for ``u_capture`` to 0x3FFD for
 ``u_window``).
 
@@ -257,8 +267,6 @@ Not checked
 - Timing. The cells are zero-delay and no SDF was read, so these runs prove
   function and order only.
 - The final views. Every figure is from the snapshot's netlist.
-- Leaving test mode (clocks stopped, TAP reset, ``rst_n``) and the functional
-  behaviour after a scan test.
-- A stuck bit on port B of the capture macro, and more than one capture per
-  load.
+- Function after leaving test mode beyond two register reads, and more than
+  one capture per load.
 - RTL register bits without a flop are not listed by name, only counted.

@@ -17,18 +17,7 @@ module bist_tb;
   always #4.255 clk_core = ~clk_core;
   always #10.0 adc_clk = ~adc_clk;
 
-  longint core_cycle = 0;
-  always @(posedge clk_core) core_cycle++;
-
-  host_model u_host (
-    .host_clk       (host_clk),
-    .rst_n          (rst_n),
-    .core_cycle     (core_cycle),
-    .host_in_data   (host_in_data),
-    .host_in_valid  (host_in_valid),
-    .host_out_data  (host_out_data),
-    .host_out_valid (host_out_valid)
-  );
+  `include "handoff_host.svh"
 
   // MEMORIES IN STATUS ORDER
   string memory_name [MEMORIES] = '{"u_capture", "u_bank_a0", "u_bank_a1", "u_bank_a2", "u_bank_a3", "u_bank_b0",
@@ -44,9 +33,10 @@ module bist_tb;
   // STUCK BIT
   // +stuck_memory=NAME +stuck_bit=N holds one bit of that macro's data output at +stuck_value (1 by
   // default). The force takes the model's read register with that bit replaced, so the other bits
-  // still read through. Port A is taken, which on the capture macro BIST both writes and reads.
+  // still read through. On the capture macro +stuck_port=B takes the read port instead of port A.
   int stuck_bit = 5;
   logic stuck_value = 1'b1;
+  string stuck_port = "A";
   logic [31:0] stuck_mask = '0;
 
   function automatic logic [31:0] stuck(logic [31:0] read_data);
@@ -56,7 +46,11 @@ module bist_tb;
   task automatic apply_stuck_bit(string name);
     stuck_mask = 32'd1 << stuck_bit;
     case (name)
-      "u_capture": force dut.\u_core/u_capture/u_sram .A_DOUT = stuck(dut.\u_core/u_capture/u_sram .i_SRAM_2P_behavioral_bm_bist.dr_a_r);
+      "u_capture":
+        if (stuck_port == "B")
+          force dut.\u_core/u_capture/u_sram .B_DOUT = stuck(dut.\u_core/u_capture/u_sram .i_SRAM_2P_behavioral_bm_bist.dr_b_r);
+        else
+          force dut.\u_core/u_capture/u_sram .A_DOUT = stuck(dut.\u_core/u_capture/u_sram .i_SRAM_2P_behavioral_bm_bist.dr_a_r);
       "u_bank_a0": force dut.\u_core/u_bank_a0/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a0/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
       "u_bank_a1": force dut.\u_core/u_bank_a1/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a1/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
       "u_bank_a2": force dut.\u_core/u_bank_a2/u_sram .A_DOUT = stuck(dut.\u_core/u_bank_a2/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
@@ -71,7 +65,7 @@ module bist_tb;
       "u_window": force dut.\u_core/u_window/u_sram .A_DOUT = stuck(dut.\u_core/u_window/u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r);
       default: $fatal(1, "FAIL: no memory %s", name);
     endcase
-    $display("stuck bit: %s A_DOUT[%0d] held at %b", name, stuck_bit, stuck_value);
+    $display("stuck bit: %s %s_DOUT[%0d] held at %b", name, name == "u_capture" ? stuck_port : "A", stuck_bit, stuck_value);
   endtask
 
   // BIST LENGTH
@@ -86,20 +80,6 @@ module bist_tb;
       if (active_first < 0) active_first = core_cycle;
     end
   end
-
-  // HOST
-  task automatic host_register(input logic [5:0] address, output logic [31:0] value);
-    int replies;
-    replies = u_host.replies.size();
-    u_host.queue_read(address);
-    fork
-      wait (u_host.replies.size() > replies);
-      #(20us);
-    join_any
-    disable fork;
-    if (u_host.replies.size() <= replies) $fatal(1, "FAIL: no reply to the read of register 0x%02h", address);
-    value = u_host.reply_value(u_host.replies[u_host.replies.size() - 1]);
-  endtask
 
   initial begin
     string stuck_memory;
@@ -116,6 +96,7 @@ module bist_tb;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_value=%b", stuck_value));
+    void'($value$plusargs("stuck_port=%s", stuck_port));
     if ($value$plusargs("stuck_memory=%s", stuck_memory)) begin
       if (memory_index(stuck_memory) < 0) $fatal(1, "FAIL: +stuck_memory=%s names no memory", stuck_memory);
       apply_stuck_bit(stuck_memory);

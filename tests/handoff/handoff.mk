@@ -9,9 +9,10 @@ STUCK_MEMORY ?= u_twiddle
 HANDOFF_RUN = tests/handoff/run.sh
 HANDOFF_CASES = tests/cases/handoff
 
-.PHONY: handoff-runs handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-runs-bad
+.PHONY: handoff-runs handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
+.PHONY: handoff-runs-bad
 
-handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck
+handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
 
 handoff-scan-shift:
 	$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_shift
@@ -25,6 +26,11 @@ handoff-bist:
 # One bit of one macro's read data held at 1: that memory's pass bit alone must clear.
 handoff-bist-stuck:
 	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist_stuck +stuck_memory=$(STUCK_MEMORY)
+
+# The capture memory's read port, which BIST reads beside port A
+handoff-bist-stuck-read-port:
+	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist_stuck_read_port \
+	  +stuck_memory=u_capture +stuck_port=B
 
 # BAD INPUTS
 # Each case must fail with the message that names its fault, so a run that cannot start does not

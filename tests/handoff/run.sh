@@ -46,6 +46,8 @@ case $run in
   shift)
     top=scan_shift_tb
     echo "$netlist" >> "$build/files.f"
+    echo "$root/tb/callanish_tb_pkg.sv" >> "$build/files.f"
+    echo "$root/tb/host_model.sv" >> "$build/files.f"
     echo "$here/scan_shift_tb.sv" >> "$build/files.f"
     ;;
   capture)
@@ -78,6 +80,6 @@ plusargs=()
 [ -f "$build/chains.args" ] && plusargs=($(cat "$build/chains.args"))
 "$simulator" "$top" "$build/files.f" "$build/run.log" "${plusargs[@]}" "$@"
 status=$?
-grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|SCAN|simulator)|FAIL' "$build/run.log"
+grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|after|SCAN|simulator)|FAIL' "$build/run.log"
 [ $status -eq 0 ] || die "$run run exited with $status, log $build/run.log"
 grep -qE '^(SCAN SHIFT|SCAN CAPTURE|BIST) PASS' "$build/run.log" || die "no pass line in $build/run.log"

@@ -13,6 +13,13 @@ module scan_shift_tb;
 
   callanish_chip dut (.*);
 
+  `include "handoff_host.svh"
+
+  // Functional clocks, for the run after test mode
+  bit functional = 0;
+  always #4.255 if (functional) clk_core = ~clk_core;
+  always #10.0 if (functional) adc_clk = ~adc_clk;
+
   // CHAIN DESCRIPTION
   int chains;
   int scan_in [MAX_CHAINS];
@@ -72,15 +79,18 @@ module scan_shift_tb;
 
   initial begin
     int first_one;
+    logic [31:0] chip_id;
+    logic [31:0] status;
     $timeformat(-9, 1, " ns", 0);
     read_plusargs();
     cycles = STRIPES + 8 + 3 * chains + longest + 16;
     if (cycles > MAX_CYCLES) $fatal(1, "FAIL: chains of %0d flops are longer than the bench allows", longest);
 
     // Power-up: both resets low, clocks stopped
-    {host_in_data, host_in_valid} = '0;
     #1 rst_n = 1'b0;
     #(4 * TCK_PERIOD) rst_n = 1'b1;
+    // The host listens again from the reset that ends test mode; the host pins carry scan data until then.
+    u_host.powered = 0;
     enter_test_mode();
     scan_en = 1'b1;
     #(SCAN_PERIOD);
@@ -106,6 +116,23 @@ module scan_shift_tb;
                chain, scan_in[chain], scan_out[chain], length[chain], lockups[chain], first_one, wrong, unknown);
       if (wrong != 0 || unknown != 0 || first_one != length[chain]) failures++;
     end
+    // LEAVING TEST MODE
+    // As the integration notes give it: clocks stopped, the TAP reset by jtag_trst_n, then rst_n with
+    // the functional clocks running. The chip must then answer on the host link as after power-up.
+    jtag_trst_n = 1'b0;
+    scan_en = 1'b0;
+    #(2 * TCK_PERIOD) rst_n = 1'b0;
+    functional = 1;
+    #(400ns) rst_n = 1'b1;
+    u_host.wait_first_edge();
+    host_register(6'h00, chip_id);
+    host_register(6'h02, status);
+    $display("after test mode: CHIP_ID 0x%08h, STATUS 0x%08h", chip_id, status);
+    if (chip_id !== 32'h43414C31 || status !== 32'h00000002 || u_host.framing_errors != 0) begin
+      $display("FAIL: after test mode CHIP_ID 0x%08h and STATUS 0x%08h, expected 0x43414c31 and 0x00000002", chip_id, status);
+      failures++;
+    end
+
     $display("shift cycles %0d, TCK cycles %0d, simulated time %0t", cycles, tck_cycles, $realtime);
     if (failures != 0) $fatal(1, "SCAN SHIFT FAIL: %0d of %0d chains", failures, chains);
     $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", chains, cycles);

@@ -3,7 +3,7 @@ Scan and BIST runs on the hand-off netlist
 
 We ran the hand-off netlist with the kit's own cell, pad and SRAM models
 through a scan flush, a scan capture checked flop by flop against the RTL,
-and the memory BIST through the TAP, once passing and once with a stuck bit.
+and the memory BIST through the TAP, passing and with a stuck bit.
 The figures below are from the snapshot's netlist of the layout of commit
 5cafe52, not from the final views, and are to be repeated on those.
 
@@ -102,7 +102,9 @@ running) and reads ``CHIP_ID`` and ``STATUS`` over the host link.
    after test mode: CHIP_ID 0x43414c31, STATUS 0x00000002
    SCAN SHIFT PASS: 8 chains, 957 shift cycles
 
-The description's length counts lockup latches as stages (849 on chain 0), but
+The chains are 845, 845 and six of 844 flops, within one flop of each other as
+the notes require. The description's length counts lockup latches as stages
+(849 on chain 0), but
 a lockup latch is open while the clock is low and adds no cycle. The walking
 one leaves chain 0 after 845 cycles, so the bench expects the length less the
 lockups, and a tester program must do the same.
@@ -210,9 +212,9 @@ The stuck-bit runs force one bit of a macro's ``A_DOUT`` (the model's read
 register with that bit replaced) for the memory named by ``+stuck_memory``,
 or of ``B_DOUT`` on the capture macro with ``+stuck_port=B``. With
 ``u_twiddle`` bit 5 at 1 the status reads 0x5FFD, bit 13 and the all-pass bit
-clear, and with the capture macro's read port stuck it reads 0x7FF9. By hand we ran all 13 memories with bit 17 stuck at 0, and each
-cleared its own pass bit and no other (0x7FF9 for ``u_capture`` to 0x3FFD for
-``u_window``).
+clear, and with the capture macro's read port stuck it reads 0x7FF9. By hand
+we ran all 13 memories with bit 17 stuck at 0, and each cleared its own pass
+bit and no other (0x7FF9 for ``u_capture`` to 0x3FFD for ``u_window``).
 
 Bad inputs
 ----------
@@ -244,8 +246,9 @@ message.
      - ``FAIL: missing netlist``
 
 The two swaps show why the bench checks both ways. Positions 100 and 101 are
-two bits of an enabled register that held its value at the capture, so the
-unload alone agreed with the wrongly loaded RTL. Positions 100 and 600 happened
+``u_estimator.outer_sum[7]`` and ``[8]``, a register with an enable that kept
+its value at this capture, so the unload alone agreed with the wrongly loaded
+RTL. Positions 100 and 600 happened
 to load the same bit, so only the unload showed them.
 
 Notes on the documents

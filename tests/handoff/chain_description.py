@@ -114,15 +114,10 @@ def rtl_path(name):
     return ".".join(parts)
 
 
-def escaped(name):
-    return "\\" + name + " "
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("description")
     parser.add_argument("--plusargs", help="file for the shift plusargs")
-    parser.add_argument("--cells", help="table of every chain flop: chain, load order, netlist name, RTL path")
     args = parser.parse_args()
 
     try:
@@ -135,14 +130,6 @@ def main():
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
             handle.write("\n".join(words) + "\n")
-    if args.cells:
-        with open(args.cells, "w") as handle:
-            handle.write("chain\tposition\tshift\tcell\trtl\n")
-            for chain in chains:
-                flops = chain.flops()
-                for order, (position, name, _) in enumerate(flops):
-                    # shift counts the cycles from the flop to the scan-out pin
-                    handle.write(f"{chain.number}\t{position}\t{len(flops) - 1 - order}\t{name}\t{rtl_path(name) or '-'}\n")
     summary = ", ".join(f"{chain.number}: {chain.length} ({len(chain.cells) - len(chain.flops())} lockups)" for chain in chains)
     print(f"chains {summary}")
     return 0

@@ -371,6 +371,7 @@ functional rate. The TAP only starts it and reads the result.
 - The host clears ``run`` and waits for ``STATUS.stopped``. A request made
   while the chip runs waits, and from that moment configuration writes and
   ``run`` are refused.
+- The board releases ``jtag_trst_n``, which it holds low in function.
 - Over the TAP, the program loads ``BIST_CONTROL`` and shifts a 1. BIST starts
   on the rising edge of that level and lasts for the cycle count given in the
   specification, *Clocks, resets and test*, section *Memory BIST*.

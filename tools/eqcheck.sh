@@ -1,8 +1,8 @@
 #!/bin/bash
-# Usage: eqcheck.sh PLACED_ODB FILE_LIST BUILD_DIR
+# Usage: eqcheck.sh PLACED_ODB|NETLIST FILE_LIST BUILD_DIR
 # PNR_RUN, REFERENCE_RUN, EQUIVALENCE_RUN, THREADS and optionally FARROW_TAPS come from tools.mk.
 set -u -o pipefail
-placed=${1:?placed database}
+placed=${1:?placed database or netlist}
 file_list=${2:?file list}
 : "${PNR_RUN:?not set}" "${REFERENCE_RUN:?not set}" "${EQUIVALENCE_RUN:?not set}"
 threads=${THREADS:-4}
@@ -62,9 +62,34 @@ for reference in reference reference_functional; do
 done
 
 # NETLISTS
-PLACED_ODB=$placed NETLIST=$inputs/placed.v FUNCTIONAL_NETLIST=$inputs/placed_functional.v \
-  $PNR_RUN "$tools/eqcheck_netlist.tcl" > "$work/out/netlist.log" 2>&1 \
-  || { tail -5 "$work/out/netlist.log"; die "netlist not written from $placed"; }
+# A database is written out by laypnr. A netlist, such as the hand-off view, loses its supply pads,
+# which have no Liberty function, and its functional copy also the host_out_data port, whose bits
+# stay as wires.
+if [[ $placed == *.v ]]; then
+  python3 - "$placed" "$inputs/placed.v" "$inputs/placed_functional.v" <<'COPY' > "$work/out/netlist.log" 2>&1 \
+    || { tail -5 "$work/out/netlist.log"; die "netlist not copied from $placed"; }
+import re, sys
+text, supplies = re.subn(r"^\s*sg13g2_IOPad(IOVdd|IOVss|Vdd|Vss)\s+\S+\s*\([^;]*\);\n", "", open(sys.argv[1]).read(),
+                         flags=re.M)
+if supplies == 0:
+    sys.exit("no supply pads")
+open(sys.argv[2], "w").write(text)
+header = re.match(r"(module\s+callanish_chip\s*\()([^)]*)(\);)", text)
+if not header:
+    sys.exit("no module callanish_chip header")
+ports = [port.strip() for port in header.group(2).split(",") if port.strip() != "host_out_data"]
+if len(ports) + 1 != len(header.group(2).split(",")):
+    sys.exit("no host_out_data port")
+body, count = re.subn(r"^(\s*)output(\s*\[7:0\]\s*host_out_data\s*;)", r"\1wire\2", text[header.end():], count=1, flags=re.M)
+if count != 1:
+    sys.exit("no host_out_data declaration")
+open(sys.argv[3], "w").write(header.group(1) + ",\n    ".join(ports) + header.group(3) + body)
+COPY
+else
+  PLACED_ODB=$placed NETLIST=$inputs/placed.v FUNCTIONAL_NETLIST=$inputs/placed_functional.v \
+    $PNR_RUN "$tools/eqcheck_netlist.tcl" > "$work/out/netlist.log" 2>&1 \
+    || { tail -5 "$work/out/netlist.log"; die "netlist not written from $placed"; }
+fi
 
 # JOBS
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused or failed run.

@@ -87,44 +87,24 @@ $(GDS): $(RESULTS)/6_final.gds flow/finish/device_fill.py flow/finish/metal_fill
 	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_5_dense_fill.log 2>&1
 
 # HAND-OFF VIEWS
-# Each view is written in a session of its own from the final database (flow/views.tcl).
+# The views are written from the sign-off database and the filled GDS that the decks passed, by a
+# make of their own (flow/views.mk). It knows no stage, so existing files given by FINAL_ODB and
+# FINAL_GDS rerun nothing. Only a missing one is built here first.
 VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_MODES = func scan_shift scan_capture bist
-VIEW_CORNERS = slow typ fast
-VIEW_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) FINAL_ODB=$(CURDIR)/$(RESULTS)/6_final.odb PROJECT_DIR=$(CURDIR) \
-  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,callanish.gds callanish.lef callanish.v \
-  $(foreach mode,$(VIEW_MODES),callanish_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),callanish_$(corner).spef callanish_$(corner).lib))
+FINAL_ODB = $(RESULTS)/callanish.odb
+FINAL_GDS = $(GDS)
+SIGNOFF_REPORT = build/signoff-all/report.json
+VIEWS_MAKE = $(MAKE) --no-print-directory -f flow/views.mk VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(FINAL_ODB) \
+  FINAL_GDS=$(FINAL_GDS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) THREADS=$(THREADS) FILE_LIST=$(FILE_LIST) FARROW_TAPS=$(FARROW_TAPS)
 
-views: $(VIEW_FILES)
+.PHONY: views-check views-check-bad
+views:
+	@test -e $(FINAL_GDS) || $(MAKE) --no-print-directory $(FINAL_GDS)
+	@test -e $(FINAL_ODB) || $(MAKE) --no-print-directory $(FINAL_ODB)
+	@$(VIEWS_MAKE) views
 
-$(VIEWS_DIR)/callanish.gds: $(GDS)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/callanish.lef: $(GDS) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEW_RUN) VIEW=lef $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1
-
-$(VIEWS_DIR)/callanish.v: $(GDS) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEW_RUN) VIEW=netlist $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/netlist.log 2>&1
-
-$(VIEWS_DIR)/callanish_%.sdc: $(GDS) flow/views.tcl $(CONSTRAINTS)
-	mkdir -p $(VIEWS_DIR)
-	$(VIEW_RUN) VIEW=sdc MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1
-
-$(VIEWS_DIR)/callanish_%.spef: $(GDS) flow/views.tcl flow/eco_wires.tcl
-	mkdir -p $(VIEWS_DIR)
-	$(VIEW_RUN) VIEW=spef CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/spef_$*.log 2>&1
-
-# The Liberty models are timed from the function constraints without their input drivers.
-$(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc flow/views.tcl flow/eco_wires.tcl
-	$(VIEW_RUN) VIEW=liberty CORNER=$* VIEW_SDC=$(CURDIR)/$< $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1
+views-check views-check-bad:
+	@$(VIEWS_MAKE) $@
 
 # SIGN-OFF DATABASE
 SIGNOFF_DB_RUN = openroad -exit -no_init

@@ -80,6 +80,6 @@ views-check:
 VIEWS_BAD_DIR = build/views-bad
 
 views-check-bad:
-	python3 scripts/views_damage.py --views $(VIEWS_DIR) --out $(VIEWS_BAD_DIR) --cases tests/cases/views \
-	  --check "$(VIEWS_CHECK) --report $(SIGNOFF_REPORT)" \
+	python3 scripts/views_damage.py --views $(VIEWS_DIR) --out $(VIEWS_BAD_DIR) --report $(SIGNOFF_REPORT) \
+	  --check "$(VIEWS_CHECK)" \
 	  --equivalence "$(MAKE) --no-print-directory -f flow/views.mk views-equivalence"

@@ -458,7 +458,7 @@ def check_sdc(args, report):
         raise Failure(f"{args.report}: missing section figures")
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        for mode in MODES:
+        for mode in args.modes.split(","):
             for corner in SLACK_CORNERS:
                 jobs[(mode, corner)] = pool.submit(sdc_session, args, mode, corner)
     rows = []
@@ -531,9 +531,12 @@ def check_liberty(args, ports):
     rows = []
     failures = []
     unchecked = []
+    models = {corner: model_arcs(os.path.join(args.views, f"callanish_{corner}.lib"), ports) for corner in CORNERS}
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        sessions = {corner: pool.submit(liberty_session, args, corner, ports) for corner in CORNERS}
     for corner in CORNERS:
-        arcs = model_arcs(os.path.join(args.views, f"callanish_{corner}.lib"), ports)
-        flat, bounded, clocks = liberty_session(args, corner, ports)
+        arcs = models[corner]
+        flat, bounded, clocks = sessions[corner].result()
         for key in sorted(set(arcs) | set(flat)):
             port, clock, kind = key
             period = clocks[budget_clock(port)]
@@ -568,6 +571,7 @@ def main():
     parser.add_argument("--only", default="lef,gds,netlist,spef,sdc,liberty")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--script", default="flow/views_check.tcl")
+    parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()

@@ -480,6 +480,8 @@ def check_sdc(args, report):
 def liberty_session(args, corner, ports):
     need_file(os.path.join(args.views, f"callanish_{corner}.lib"))
     sdc = need_file(os.path.join(args.views, "liberty_func.sdc"))
+    if re.search(r"^\s*set_driving_cell", open(sdc).read(), re.M):
+        raise Failure(f"{sdc}: the models' constraints keep set_driving_cell")
     paths_dir = os.path.join(args.work, f"paths_{corner}")
     os.makedirs(paths_dir, exist_ok=True)
     budgeted = [port for port in ports if budget_clock(port)]
@@ -626,7 +628,7 @@ def main():
             with open(table, "w") as stream:
                 stream.write("mode\tcorner\tcheck\tsignoff_ns\tviews_ns\tdifference_ns\tperiod_ns\n")
                 for row in rows:
-                    stream.write("\t".join(str(round(v, 4)) if isinstance(v, float) else v for v in row) + "\n")
+                    stream.write("\t".join(str(round(v, 6)) if isinstance(v, float) else v for v in row) + "\n")
             if failures:
                 raise Failure("; ".join(failures))
             worst = max(abs(row[5]) / row[6] for row in rows)
@@ -640,7 +642,7 @@ def main():
             with open(table, "w") as stream:
                 stream.write("corner\tport\tclock\tarc\tmodel_ns\tnetlist_ns\tdifference_ns\tperiod_ns\n")
                 for row in rows:
-                    stream.write("\t".join(str(round(v, 4)) if isinstance(v, float) else v for v in row) + "\n")
+                    stream.write("\t".join(str(round(v, 6)) if isinstance(v, float) else v for v in row) + "\n")
                 for row in unchecked:
                     stream.write("\t".join(str(round(v, 4)) if isinstance(v, float) else v for v in row)
                                  + "\tcrossing, no hold check in the constraints\n")

@@ -390,43 +390,73 @@ cleared and set again to repeat it.
 Hand-off views
 --------------
 
-``make views`` builds every view below from a clean checkout, running
-synthesis, the floorplan, placement with the scan chains, the clock trees,
-routing, the repair after routing and the GDS on the way. ``make gds`` stops at
-the GDS. The views are written from the final database to
-``build/flow/views``. None of them has been built yet.
+The views are written from the sign-off database and the filled GDS that the
+DRC and LVS decks passed, each in a session of its own, to ``build/flow/views``.
+``make views`` takes these two files from the flow's results folder, or from
+wherever ``FINAL_ODB`` and ``FINAL_GDS`` point, and reruns no stage when they
+exist. From a clean checkout it builds them first. ``make views-check`` reads
+every view back, and the record of a build names the commit of the layout that
+it was made from.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
-     - built by
+     - target
    * - GDS
-     - routed layout with the kit's seal ring and metal fill
-     - ``make gds``, ``make views``
-   * - LEF
-     - abstract of the whole chip
+     - ``callanish.gds``
+     - byte copy of the GDS that DRC and LVS passed, with the kit's seal ring
+       and fill
      - ``make views``
-   * - Liberty
-     - timing model of the chip, one per corner (slow, typical, fast), timed
-       from the function constraints
+   * - LEF
+     - ``callanish.lef``
+     - abstract of the whole chip: the 43 signal pins and the VDD, VSS, IOVDD
+       and IOVSS pins on the bond pads, every layer blocked
      - ``make views``
    * - netlist
-     - final netlist with the scan chains, lockup latches and repair buffers,
-       without fill and bond-pad cells
-     - ``make views``
-   * - SPEF
-     - extracted parasitics, one per corner
+     - ``callanish.v``
+     - final netlist with the scan chains, lockup latches, repair and hold
+       buffers, signal and supply pads and antenna diodes, without core fill,
+       pad fillers, corners and bond pads
      - ``make views``
    * - SDC
-     - one per mode (``func``, ``scan_shift``, ``scan_capture``, ``bist``)
+     - ``callanish_MODE.sdc``
+     - one per mode (``func``, ``scan_shift``, ``scan_capture``, ``bist``),
+       written flat with propagated clocks
+     - ``make views``
+   * - SPEF
+     - ``callanish_CORNER.spef``
+     - one per corner (slow, typ, fast), the extraction that sign-off runs, with
+       the capacitance scaled by 1.12 at slow and 0.88 at fast
+     - ``make views``
+   * - Liberty
+     - ``callanish_CORNER.lib``
+     - timing model per corner, each written with that corner alone loaded,
+       from the function constraints without ``set_driving_cell``
      - ``make views``
    * - chain description
+     - ``scan_chains.tsv`` in the flow's results folder
      - every chain cell in order with its clock tree, lockup latches marked
-       (``scan_chains.tsv`` in the flow's results folder)
-     - ``make place``, written when the chains are stitched
+     - ``make place``
    * - TAP description
+     - interface note, section *JTAG*
      - instructions, codes and data registers
-     - no target. The interface note, section *JTAG*, is the description, and
-       no separate file is built.
+     - none
+
+Note that the nets from the ports to the pads have no SPEF block. The
+extraction counts each pad's pin shapes as about 1.5 pF of wire, so the
+``extract_wires`` step of ``flow/eco_wires.tcl`` drops those blocks, and the
+timer takes the pads' pin capacitance from their Liberty alone. Sign-off's own
+extraction leaves the same nets out.
+
+The timing models give the host link's arcs against ``clk_core``, since
+``host_clk`` is generated inside the chip. Their output arcs leave out the 5%
+derates of the constraints, so the latest output times read about 5% earlier
+and the earliest about 5% later than the netlist with the SPEF gives them
+(0.5 ns on ``host_out_valid`` at the slow corner). The models also carry hold
+arcs from ``adc_data[7:1]`` into ``clk_core``, the scan inputs' paths to their
+chain heads, where the constraints bound a crossing by ``set_max_delay`` and
+check no hold. An integrator should cut those arcs as the chip's own
+constraints do.

@@ -180,8 +180,8 @@ database and ``callanish.gds`` from the results folder.
 Hand-off views
 --------------
 
-``make views`` writes each view in a session of its own from the final
-database (``flow/views.tcl``).
+``make views`` writes each view in a session of its own from the sign-off
+database and the filled GDS (``flow/views.tcl``, run by ``flow/views.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -197,23 +197,26 @@ database (``flow/views.tcl``).
      - ``write_abstract_lef`` with every used layer blocked
    * - netlist
      - ``callanish.v``
-     - ``write_verilog`` without fill cells, pad fillers and bond pads
+     - ``write_verilog`` without core fill, pad fillers, corners and bond pads
    * - constraints
      - ``callanish_MODE.sdc``
      - each mode's constraints with the tree built, written flat
    * - parasitics
      - ``callanish_CORNER.spef``
      - extraction with the kit's rules as for the routed repair, one session per
-       corner
+       corner, capacitance scaled for the corner
    * - timing models
      - ``callanish_CORNER.lib``
      - ``write_timing_model`` with one corner loaded, from the function
-       constraints without ``set_driving_cell``
+       constraints without ``set_driving_cell``, on that corner's SPEF
 
-The kit's extraction rules hold one (nominal) model, so the three SPEF files
-carry the same wires and differ only in name, and the port nets carry no
-parasitics, as in the routed repair. Sign-off extracts its own corner
-parasitics.
+The kit's extraction rules hold one (nominal) model. Each SPEF therefore holds
+the same wires, and its capacitance unit carries the corner: 1.12 pF at slow,
+1 pF at typical and 0.88 pF at fast, the scaling that sign-off applies to the
+same rules. The port nets carry no parasitics, as in the routed repair. The
+router's program cannot read the sign-off database, so openroad writes the
+views, and the timing models are written by the router's program from a DEF of
+that database, because openroad's own model has no arcs on the host link.
 
 Results
 -------

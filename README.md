@@ -56,9 +56,11 @@ density window of the filled GDS at 24.87% against the rule's 25%.
   scan, clock trees, routing, routed repair, seal ring and fill; timing,
   electrical, power and IR at both corners; LVS; the logic group.
 - Open: the rows of `signoff/pending`; the `record` figures.
-- Not rerun on the final layout: the hand-off views (`make views` wrote them on
-  an earlier layout of the same flow), and the whole sign-off as one
-  `make signoff` from a clean checkout (it was run as two runs on one layout).
+- Hand-off views: built and read back on the layout of 5cafe52
+  ([runs/handoff_views.rst](runs/handoff_views.rst)). Every slack of the views
+  equals sign-off's, and the netlist is proved equal to the RTL.
+- Not rerun on the final layout: the whole sign-off as one `make signoff` from
+  a clean checkout (it was run as two runs on one layout).
 - RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
   a report, a review or a failing test.
 
@@ -80,6 +82,7 @@ the equivalence proof and the early sign-off on the placed design.
     make signoff                   # every stage to GDS and views, own checks, whole sign-off run
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
+    make views-check               # read-back of every view; views-check-bad shows each fault rejected
     make -f checks/checks.mk checks   # the project's own checks
 
 ## Layout of the repository

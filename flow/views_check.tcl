@@ -1,8 +1,5 @@
 # VIEW READ-BACK
-# The timer reads the views' netlist with one corner's Liberty, one mode's SDC and that corner's
-# SPEF. CHECK is sdc (worst slacks of MODE at CORNER) or liberty (port arcs at CORNER, from the
-# constraints that the timing models were written with). Results are printed as lines that
-# scripts/views_check.py reads.
+# Results are printed as lines that scripts/views_check.py reads.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views $::env(VIEWS_DIR)

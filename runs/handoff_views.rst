@@ -16,7 +16,8 @@ commit.
    make views-check-bad FINAL_ODB=... FINAL_GDS=... SIGNOFF_REPORT=.../report.json
 
 ``make views`` took 34 s on four jobs in a fresh clone, with no flow stage run.
-``make views-check`` took 113 s, of which the equivalence jobs took 57 s.
+``make views-check`` took 113 s and 143 s in two runs, of which the equivalence
+jobs took about one minute. ``make views-check-bad`` took about 90 s.
 
 Results
 -------

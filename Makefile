@@ -142,9 +142,13 @@ include checks/checks.mk
 include tests/handoff/handoff.mk
 
 # SIGN-OFF
-# Every stage to the filled GDS and the hand-off views, then the whole sign-off run and the own
-# checks, which read its extraction. Both always run, and either failing fails the target.
+# Every stage to the filled GDS and the hand-off views, then the whole sign-off run, the own checks
+# (the skew check reads sign-off's extraction), the read-back of the views against sign-off's slacks
+# and the scan and BIST runs on the hand-off netlist. Each always runs, and any failing fails the
+# target.
 signoff: signoff_db views picture
 	status=0; $(SIGNOFF) -j 8 --out build/signoff-all || status=1; \
-	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=build/signoff-all || status=1; exit $$status
+	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=build/signoff-all || status=1; \
+	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=build/signoff-all/report.json || status=1; \
+	  $(MAKE) --no-print-directory handoff-runs || status=1; exit $$status
 

@@ -139,6 +139,7 @@ ci:
 include tools/equivalence.mk
 include flow/backend_targets.mk
 include checks/checks.mk
+include flow/handoff/handoff.mk
 
 # SIGN-OFF
 # Every stage to the filled GDS and the hand-off views, then the own checks and the whole sign-off

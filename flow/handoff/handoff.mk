@@ -7,9 +7,13 @@ HANDOFF_BUILD = build/handoff
 HANDOFF_DOC = doc/handoff
 HANDOFF_CASES = tests/cases/handoff
 HANDOFF_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
-HANDOFF_FILES = scan_chains.tsv
+HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
 
-.PHONY: handoff-files handoff-files-check handoff-files-bad
+# The STIL reader comes from the package index into a folder of its own under build.
+STIL_VENV = $(HANDOFF_BUILD)/stil-reader
+STIL_READER = Semi-ATE-STIL==0.3.2 lark==1.3.1
+
+.PHONY: handoff-files handoff-files-check handoff-files-bad handoff-stil-read handoff-chains-cut
 
 # Trace the chains of a layout into a table: $(1) layout, $(2) table, $(3) fault script or empty.
 define trace_chains
@@ -22,29 +26,64 @@ define trace_chains
 	@grep -E '^(chain|PASS)' $(2).log
 endef
 
+# Compare the committed copies in $(1) with the built ones.
+define compare_copies
+	@status=0; for file in $(HANDOFF_FILES); do \
+	  if [ ! -f $(HANDOFF_BUILD)/$$file ]; then echo "FAIL: $(HANDOFF_BUILD)/$$file was not built"; status=1; \
+	  elif [ ! -f $(1)/$$file ]; then echo "FAIL: $(1)/$$file is missing"; status=1; \
+	  elif ! cmp -s $(HANDOFF_BUILD)/$$file $(1)/$$file; then \
+	    echo "FAIL: $(1)/$$file differs from the built copy:"; \
+	    diff $(1)/$$file $(HANDOFF_BUILD)/$$file | head -6; status=1; \
+	  else echo "same: $(1)/$$file"; fi; \
+	done; exit $$status
+endef
+
 handoff-files:
 	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/scan_chains.tsv,)
+	python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv --source $(notdir $(FINAL_DEF)) \
+	  --output $(HANDOFF_BUILD)/callanish.stil
+	python3 flow/handoff/tap_icl.py --tap rtl/jtag_tap.sv --output $(HANDOFF_BUILD)/callanish_tap.icl
+
+# STIL READ-BACK
+$(STIL_VENV)/ready:
+	rm -rf $(STIL_VENV)
+	python3 -m venv $(STIL_VENV)
+	$(STIL_VENV)/bin/pip install -q $(STIL_READER)
+	touch $@
+
+handoff-stil-read: $(STIL_VENV)/ready
+	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
 
 # COMMITTED COPIES
-handoff-files-check: handoff-files
-	@status=0; for file in $(HANDOFF_FILES); do \
-	  if [ ! -f $(HANDOFF_DOC)/$$file ]; then echo "FAIL: $(HANDOFF_DOC)/$$file is missing"; status=1; \
-	  elif ! cmp -s $(HANDOFF_BUILD)/$$file $(HANDOFF_DOC)/$$file; then \
-	    echo "FAIL: $(HANDOFF_DOC)/$$file differs from the built copy:"; \
-	    diff $(HANDOFF_DOC)/$$file $(HANDOFF_BUILD)/$$file | head -6; status=1; \
-	  else echo "same: $(HANDOFF_DOC)/$$file"; fi; \
-	done; exit $$status
+handoff-files-check: handoff-files $(STIL_VENV)/ready
+	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
+	$(call compare_copies,$(HANDOFF_DOC))
 
 # BAD CASES
-# A layout with one chain cut must stop the trace with the chain and the last stage it reached.
-handoff-files-bad:
+# A layout with one chain cut must stop the trace with the chain and the last stage it reached. A
+# committed chain table that lost a row must fail the comparison, and a protocol with an undefined
+# waveform must fail the read-back. Each must fail with its own message, so a check that cannot run
+# does not count as a rejection.
+define expect_failure
 	@mkdir -p $(HANDOFF_BUILD)/bad
-	@if $(MAKE) --no-print-directory handoff-chains-cut > $(HANDOFF_BUILD)/bad/chain_cut.out 2>&1; then \
-	  echo "FAIL: the cut chain was traced"; exit 1; fi
-	@grep -q 'is broken after' $(HANDOFF_BUILD)/bad/chain_cut.out || { \
-	  tail -5 $(HANDOFF_BUILD)/bad/chain_cut.out; echo "FAIL: the cut chain failed without 'is broken after'"; exit 1; }
-	@echo "rejected chain_cut: $$(grep -m 1 '^FAIL: chain' $(HANDOFF_BUILD)/bad/chain_cut.out)"
+	@if $(2) > $(HANDOFF_BUILD)/bad/$(1).out 2>&1; then echo "FAIL: bad case $(1) passed"; exit 1; fi
+	@grep -q "$(strip $(3))" $(HANDOFF_BUILD)/bad/$(1).out || { tail -5 $(HANDOFF_BUILD)/bad/$(1).out; \
+	  echo "FAIL: bad case $(1) failed without '$(strip $(3))'"; exit 1; }
+	@echo "rejected $(1): $$(grep -m 1 '$(strip $(3))' $(HANDOFF_BUILD)/bad/$(1).out)"
+endef
 
-.PHONY: handoff-chains-cut
+handoff-files-bad: handoff-files $(STIL_VENV)/ready
+	$(call expect_failure,chain_cut,$(MAKE) --no-print-directory handoff-chains-cut,is broken after)
+	@rm -rf $(HANDOFF_BUILD)/bad/doc && mkdir -p $(HANDOFF_BUILD)/bad/doc
+	@cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_FILES)) $(HANDOFF_BUILD)/bad/doc
+	@sed -i '/^0\t5\t/d' $(HANDOFF_BUILD)/bad/doc/scan_chains.tsv
+	$(call expect_failure,stale_copy,$(MAKE) --no-print-directory handoff-compare-bad,scan_chains.tsv differs)
+	$(call expect_failure,undefined_waveform,\
+	  $(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_CASES)/undefined_waveform.stil,does not read back)
+
 handoff-chains-cut:
 	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/bad/chain_cut.tsv,$(CURDIR)/$(HANDOFF_CASES)/chain_cut.tcl)
+
+.PHONY: handoff-compare-bad
+handoff-compare-bad:
+	$(call compare_copies,$(HANDOFF_BUILD)/bad/doc)

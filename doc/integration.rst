@@ -430,3 +430,115 @@ the GDS. The views are written from the final database to
      - instructions, codes and data registers
      - no target. The interface note, section *JTAG*, is the description, and
        no separate file is built.
+
+Scan hand-off
+-------------
+
+The scan test is described by two generated files in ``doc/handoff``. The
+chain description ``scan_chains.tsv`` is traced in the final layout, and the
+STIL 1.0 protocol ``callanish.stil`` (IEEE 1450) is written from it and from
+the scan constraints. Patterns are generated from these files and the final
+netlist.
+
+.. list-table:: Chains in the final layout
+   :header-rows: 1
+
+   * - chain
+     - scan-in
+     - scan-out
+     - flops
+     - lockup latches
+     - shift clocks
+   * - 0
+     - ``adc_data[0]``
+     - ``host_out_data[0]``
+     - 845
+     - 4
+     - ``adc_clk``, ``clk_core``, ``link_clk``
+   * - 1
+     - ``adc_data[1]``
+     - ``host_out_data[1]``
+     - 845
+     - 0
+     - ``clk_core``
+   * - 2 to 7
+     - ``adc_data[i]``
+     - ``host_out_data[i]``
+     - 844 each
+     - 0
+     - ``clk_core``
+
+The chain description lists every stage from the scan-in pad to the scan-out
+pad with its instance name in the final netlist, its kind (flop or lockup
+latch), the clock that shifts it, the edge at which it captures or closes, and
+the root of its clock-tree branch. Its per-chain length counts the lockup
+latches. A lockup latch is open while its clock is low and passes the bit
+within the same cycle, so a chain needs one shift cycle per flop, and the STIL
+file lists the flops alone. In test mode ``link_clk`` carries ``clk_core`` and
+the falling-edge ADC flops take the rising edge of ``adc_clk``, so every stage
+shifts on a rising edge of one of the two tester clocks. No stage holds its bit
+inverted against the scan-in pin.
+
+The protocol runs ``clk_core`` and ``adc_clk`` together from one tester clock.
+The scan constraints time each input just after a rising edge and each output
+just before the next (specification, *Floorplan, pad ring and power*, section
+*Port budgets of the test modes*), so the rising edge is placed late in the
+cycle and each event sits in the middle of its window:
+
+.. list-table:: Tester cycles
+   :header-rows: 1
+
+   * - cycle
+     - period
+     - inputs change
+     - outputs strobed
+     - clock high
+   * - shift and capture
+     - 40 ns
+     - 0 ns
+     - 30 ns
+     - 35 to 37.5 ns (``clk_core``, ``adc_clk``)
+   * - TAP set-up
+     - 50 ns
+     - 0 ns
+     - not strobed
+     - 40 to 45 ns (``jtag_tck``)
+
+The high phase is shorter than the half period of the constraints. This is
+harmless, because every flop takes the rising edge and the lockup latches
+close on it.
+
+The macro ``test_setup`` brings the chip into test mode through the TAP with
+``clk_core`` and ``adc_clk`` stopped and ``scan_en`` low. It holds
+``jtag_trst_n`` low for three TAP cycles, loads the ``TEST_MODE`` instruction
+(``0100``, shifted least significant bit first), shifts a 1 into its one-bit
+data register and leaves the TAP in Run-Test/Idle with ``jtag_tck`` stopped.
+``load_unload`` holds ``scan_en`` high for one cycle before the first shift
+edge, and ``capture`` drives the data inputs with ``scan_en`` low and pulses
+both tester clocks once. ``jtag_trst_n`` stays high and ``sweep_sync`` low
+throughout.
+
+``make handoff-files`` writes all three hand-off files into
+``build/handoff`` from the layout in ``FINAL_DEF`` (by default the flow's
+``6_final.def``). ``make handoff-files-check`` rebuilds them, reads the STIL
+file back with a STIL reader from the package index, and runs a bench that
+applies the expanded ``test_setup`` vectors and then every instruction code of
+the ICL file to the TAP's RTL, checking that test mode comes on and that each
+data register has the stated length and capture value. It fails if a
+committed copy differs from the built one. The tracer stops on a chain that
+does not reach its scan-out pad, a fork and a stage reached twice.
+``make handoff-files-bad`` shows a cut chain, a stale committed copy, a
+protocol with an undefined waveform, a set-up with a wrong instruction code
+and a description with a wrong IDCODE rejected.
+
+TAP description
+---------------
+
+``doc/handoff/callanish_tap.icl`` describes the TAP in IEEE 1687 ICL. It is
+generated from the TAP's RTL and gives the 4-bit instruction register with its
+capture value, every instruction code, the IDCODE value, and each data register
+with its length, capture source and reset value, with the fields of
+``BIST_STATUS`` as aliases. The codes and registers are those of the interface
+note, section *JTAG*. The TAP has no boundary-scan register and the pads have
+no boundary cells, so no BSDL file applies, and the chip cannot take part in
+a board interconnect test.

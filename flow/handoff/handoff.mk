@@ -13,7 +13,7 @@ HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
 STIL_VENV = $(HANDOFF_BUILD)/stil-reader
 STIL_READER = Semi-ATE-STIL==0.3.2 lark==1.3.1
 
-.PHONY: handoff-files handoff-files-check handoff-files-bad handoff-stil-read handoff-chains-cut
+.PHONY: handoff-files handoff-files-check handoff-files-bad handoff-stil-read handoff-chains-cut handoff-tap-check
 
 # Trace the chains of a layout into a table: $(1) layout, $(2) table, $(3) fault script or empty.
 define trace_chains
@@ -54,9 +54,31 @@ $(STIL_VENV)/ready:
 handoff-stil-read: $(STIL_VENV)/ready
 	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
 
+# TAP BENCH
+# The STIL set-up vectors and every register of the ICL file are applied to the TAP's RTL:
+# $(1) STIL file, $(2) ICL file, $(3) folder.
+TAP_BENCH = $(HANDOFF_BUILD)/tap_bench/tb
+TAP_BENCH_SOURCES = rtl/jtag_tap.sv rtl/sync_2ff.sv tests/handoff/tap_description_tb.sv
+
+$(TAP_BENCH): $(TAP_BENCH_SOURCES)
+	verilator --binary --timing -Wall -Wno-fatal --timescale 1ns/1ps -j 2 --top-module tap_description_tb \
+	  --Mdir $(dir $@) -o tb $(TAP_BENCH_SOURCES) > $(HANDOFF_BUILD)/tap_bench.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BUILD)/tap_bench.log; exit 1; }
+
+define tap_bench
+	@mkdir -p $(3)
+	$(STIL_VENV)/bin/python tests/handoff/tap_vectors.py --stil $(1) --icl $(2) --folder $(3)
+	$(TAP_BENCH) +folder=$(3) $$(cat $(3)/plusargs) > $(3)/bench.log 2>&1; grep -E 'FAIL|passed' $(3)/bench.log
+	@grep -q '^tap_description: [0-9]* passed, 0 failed' $(3)/bench.log
+endef
+
+handoff-tap-check: $(STIL_VENV)/ready $(TAP_BENCH)
+	$(call tap_bench,$(HANDOFF_BUILD)/callanish.stil,$(HANDOFF_BUILD)/callanish_tap.icl,$(HANDOFF_BUILD)/tap_check)
+
 # COMMITTED COPIES
-handoff-files-check: handoff-files $(STIL_VENV)/ready
+handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
+	$(call tap_bench,$(HANDOFF_BUILD)/callanish.stil,$(HANDOFF_BUILD)/callanish_tap.icl,$(HANDOFF_BUILD)/tap_check)
 	$(call compare_copies,$(HANDOFF_DOC))
 
 # BAD CASES
@@ -72,7 +94,7 @@ define expect_failure
 	@echo "rejected $(1): $$(grep -m 1 '$(strip $(3))' $(HANDOFF_BUILD)/bad/$(1).out)"
 endef
 
-handoff-files-bad: handoff-files $(STIL_VENV)/ready
+handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call expect_failure,chain_cut,$(MAKE) --no-print-directory handoff-chains-cut,is broken after)
 	@rm -rf $(HANDOFF_BUILD)/bad/doc && mkdir -p $(HANDOFF_BUILD)/bad/doc
 	@cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_FILES)) $(HANDOFF_BUILD)/bad/doc
@@ -80,6 +102,22 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready
 	$(call expect_failure,stale_copy,$(MAKE) --no-print-directory handoff-compare-bad,scan_chains.tsv differs)
 	$(call expect_failure,undefined_waveform,\
 	  $(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_CASES)/undefined_waveform.stil,does not read back)
+	@sed 's|"jtag_tdi" = 1; "jtag_tck" = P; } // TEST_MODE bit 2|"jtag_tdi" = 0; "jtag_tck" = P; } // TEST_MODE bit 2|' \
+	  $(HANDOFF_BUILD)/callanish.stil > $(HANDOFF_BUILD)/bad/wrong_instruction.stil
+	@! cmp -s $(HANDOFF_BUILD)/callanish.stil $(HANDOFF_BUILD)/bad/wrong_instruction.stil
+	$(call expect_failure,wrong_instruction,$(MAKE) --no-print-directory handoff-tap-bad \
+	  BAD_STIL=$(HANDOFF_BUILD)/bad/wrong_instruction.stil BAD_ICL=$(HANDOFF_BUILD)/callanish_tap.icl,\
+	  FAIL test mode after test_setup)
+	@sed "s|CaptureSource 32'h1CA1A001;|CaptureSource 32'h1CA1A003;|" \
+	  $(HANDOFF_BUILD)/callanish_tap.icl > $(HANDOFF_BUILD)/bad/wrong_idcode.icl
+	@! cmp -s $(HANDOFF_BUILD)/callanish_tap.icl $(HANDOFF_BUILD)/bad/wrong_idcode.icl
+	$(call expect_failure,wrong_idcode,$(MAKE) --no-print-directory handoff-tap-bad \
+	  BAD_STIL=$(HANDOFF_BUILD)/callanish.stil BAD_ICL=$(HANDOFF_BUILD)/bad/wrong_idcode.icl,\
+	  FAIL capture of the register of code 1)
+
+.PHONY: handoff-tap-bad
+handoff-tap-bad:
+	$(call tap_bench,$(BAD_STIL),$(BAD_ICL),$(HANDOFF_BUILD)/bad/tap_$(notdir $(basename $(BAD_STIL)))_$(notdir $(basename $(BAD_ICL))))
 
 handoff-chains-cut:
 	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/bad/chain_cut.tsv,$(CURDIR)/$(HANDOFF_CASES)/chain_cut.tcl)

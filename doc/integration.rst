@@ -527,9 +527,9 @@ the ICL file to the TAP's RTL, checking that test mode comes on and that each
 data register has the stated length and capture value. It fails if a
 committed copy differs from the built one. The tracer stops on a chain that
 does not reach its scan-out pad, a fork and a stage reached twice.
-``make handoff-files-bad`` shows a cut chain, a stale committed copy, a
-protocol with an undefined waveform, a set-up with a wrong instruction code
-and a description with a wrong IDCODE rejected.
+``make handoff-files-bad`` shows a cut chain, a forked chain, a stale
+committed copy, a protocol with an undefined waveform, a set-up with a wrong
+instruction code and a description with a wrong IDCODE rejected.
 
 TAP description
 ---------------

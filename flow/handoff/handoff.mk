@@ -13,7 +13,7 @@ HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
 STIL_VENV = $(HANDOFF_BUILD)/stil-reader
 STIL_READER = Semi-ATE-STIL==0.3.2 lark==1.3.1
 
-.PHONY: handoff-files handoff-files-check handoff-files-bad handoff-stil-read handoff-chains-cut handoff-tap-check
+.PHONY: handoff-files handoff-files-check handoff-files-bad handoff-stil-read handoff-chains-bad handoff-tap-check
 
 # Trace the chains of a layout into a table: $(1) layout, $(2) table, $(3) fault script or empty.
 define trace_chains
@@ -82,10 +82,10 @@ handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call compare_copies,$(HANDOFF_DOC))
 
 # BAD CASES
-# A layout with one chain cut must stop the trace with the chain and the last stage it reached. A
-# committed chain table that lost a row must fail the comparison, and a protocol with an undefined
-# waveform must fail the read-back. Each must fail with its own message, so a check that cannot run
-# does not count as a rejection.
+# A layout with one chain cut or forked must stop the trace at the stage where the chain breaks. A
+# committed chain table that lost a row must fail the comparison, a protocol with an undefined
+# waveform the read-back, and a wrong instruction code or IDCODE the TAP bench. Each must fail with
+# its own message, so a check that cannot run does not count as a rejection.
 define expect_failure
 	@mkdir -p $(HANDOFF_BUILD)/bad
 	@if $(2) > $(HANDOFF_BUILD)/bad/$(1).out 2>&1; then echo "FAIL: bad case $(1) passed"; exit 1; fi
@@ -95,7 +95,8 @@ define expect_failure
 endef
 
 handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
-	$(call expect_failure,chain_cut,$(MAKE) --no-print-directory handoff-chains-cut,is broken after)
+	$(call expect_failure,chain_cut,$(MAKE) --no-print-directory handoff-chains-bad FAULT=chain_cut,is broken after)
+	$(call expect_failure,chain_fork,$(MAKE) --no-print-directory handoff-chains-bad FAULT=chain_fork,forks after)
 	@rm -rf $(HANDOFF_BUILD)/bad/doc && mkdir -p $(HANDOFF_BUILD)/bad/doc
 	@cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_FILES)) $(HANDOFF_BUILD)/bad/doc
 	@sed -i '/^0\t5\t/d' $(HANDOFF_BUILD)/bad/doc/scan_chains.tsv
@@ -119,8 +120,8 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 handoff-tap-bad:
 	$(call tap_bench,$(BAD_STIL),$(BAD_ICL),$(HANDOFF_BUILD)/bad/tap_$(notdir $(basename $(BAD_STIL)))_$(notdir $(basename $(BAD_ICL))))
 
-handoff-chains-cut:
-	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/bad/chain_cut.tsv,$(CURDIR)/$(HANDOFF_CASES)/chain_cut.tcl)
+handoff-chains-bad:
+	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/bad/$(FAULT).tsv,$(CURDIR)/$(HANDOFF_CASES)/$(FAULT).tcl)
 
 .PHONY: handoff-compare-bad
 handoff-compare-bad:

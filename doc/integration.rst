@@ -520,16 +520,20 @@ throughout.
 
 ``make handoff-files`` writes all three hand-off files into
 ``build/handoff`` from the layout in ``FINAL_DEF`` (by default the flow's
-``6_final.def``). ``make handoff-files-check`` rebuilds them, reads the STIL
-file back with a STIL reader from the package index, and runs a bench that
+``6_final.def``). ``make handoff-files-check`` rebuilds them, traces the
+chains a second time in a netlist written from the same layout with the scan
+checks' own reader and requires the same stages, clock-tree roots and
+inversions, reads the STIL file back with a STIL reader from the package
+index, and runs a bench that
 applies the expanded ``test_setup`` vectors and then every instruction code of
 the ICL file to the TAP's RTL, checking that test mode comes on and that each
 data register has the stated length and capture value. It fails if a
 committed copy differs from the built one. The tracer stops on a chain that
 does not reach its scan-out pad, a fork and a stage reached twice.
-``make handoff-files-bad`` shows a cut chain, a forked chain, a stale
-committed copy, a protocol with an undefined waveform, a set-up with a wrong
-instruction code and a description with a wrong IDCODE rejected.
+``make handoff-files-bad`` shows a cut chain, a forked chain, a chain table
+with a wrong clock-tree root, a stale committed copy, a protocol with an
+undefined waveform, a set-up with a wrong instruction code and a description
+with a wrong IDCODE rejected.
 
 TAP description
 ---------------

@@ -75,17 +75,30 @@ endef
 handoff-tap-check: $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call tap_bench,$(HANDOFF_BUILD)/callanish.stil,$(HANDOFF_BUILD)/callanish_tap.icl,$(HANDOFF_BUILD)/tap_check)
 
+# SECOND TRACE
+# The scan checks' own reader traces a netlist written from the same layout.
+HANDOFF_NETLIST = $(HANDOFF_BUILD)/netlist/chip.v
+
+define second_trace
+	@mkdir -p $(dir $(HANDOFF_NETLIST))
+	CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(HANDOFF_NETLIST) openroad -exit -no_init checks/def_netlist.tcl \
+	  > $(HANDOFF_NETLIST).log 2>&1 || { tail -5 $(HANDOFF_NETLIST).log; echo "FAIL: no netlist of $(FINAL_DEF)"; exit 1; }
+	python3 flow/handoff/chain_compare.py $(1) $(HANDOFF_NETLIST)
+endef
+
 # COMMITTED COPIES
 handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
+	$(call second_trace,$(HANDOFF_BUILD)/scan_chains.tsv)
 	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
 	$(call tap_bench,$(HANDOFF_BUILD)/callanish.stil,$(HANDOFF_BUILD)/callanish_tap.icl,$(HANDOFF_BUILD)/tap_check)
 	$(call compare_copies,$(HANDOFF_DOC))
 
 # BAD CASES
 # A layout with one chain cut or forked must stop the trace at the stage where the chain breaks. A
-# committed chain table that lost a row must fail the comparison, a protocol with an undefined
-# waveform the read-back, and a wrong instruction code or IDCODE the TAP bench. Each must fail with
-# its own message, so a check that cannot run does not count as a rejection.
+# chain table with a wrong clock-tree root must disagree with the second trace, a committed table
+# that lost a row must fail the comparison, a protocol with an undefined waveform the read-back,
+# and a wrong instruction code or IDCODE the TAP bench. Each must fail with its own message, so a
+# check that cannot run does not count as a rejection.
 define expect_failure
 	@mkdir -p $(HANDOFF_BUILD)/bad
 	@if $(2) > $(HANDOFF_BUILD)/bad/$(1).out 2>&1; then echo "FAIL: bad case $(1) passed"; exit 1; fi
@@ -100,6 +113,11 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	@rm -rf $(HANDOFF_BUILD)/bad/doc && mkdir -p $(HANDOFF_BUILD)/bad/doc
 	@cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_FILES)) $(HANDOFF_BUILD)/bad/doc
 	@sed -i '/^0\t5\t/d' $(HANDOFF_BUILD)/bad/doc/scan_chains.tsv
+	@sed 's|^\(0\t3\t[^\t]*\tflop\t[^\t]*\trise\t\).*|\1u_pad_jtag_tck/p2c|' $(HANDOFF_BUILD)/scan_chains.tsv \
+	  > $(HANDOFF_BUILD)/bad/wrong_tree.tsv
+	@! cmp -s $(HANDOFF_BUILD)/scan_chains.tsv $(HANDOFF_BUILD)/bad/wrong_tree.tsv
+	$(call expect_failure,wrong_tree,$(MAKE) --no-print-directory handoff-second-trace \
+	  TABLE=$(HANDOFF_BUILD)/bad/wrong_tree.tsv,chain 0 position 3: table)
 	$(call expect_failure,stale_copy,$(MAKE) --no-print-directory handoff-compare-bad,scan_chains.tsv differs)
 	$(call expect_failure,undefined_waveform,\
 	  $(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_CASES)/undefined_waveform.stil,does not read back)
@@ -116,7 +134,10 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	  BAD_STIL=$(HANDOFF_BUILD)/callanish.stil BAD_ICL=$(HANDOFF_BUILD)/bad/wrong_idcode.icl,\
 	  FAIL capture of the register of code 1)
 
-.PHONY: handoff-tap-bad
+.PHONY: handoff-second-trace handoff-tap-bad
+handoff-second-trace:
+	$(call second_trace,$(TABLE))
+
 handoff-tap-bad:
 	$(call tap_bench,$(BAD_STIL),$(BAD_ICL),$(HANDOFF_BUILD)/bad/tap_$(notdir $(basename $(BAD_STIL)))_$(notdir $(basename $(BAD_ICL))))
 

@@ -520,20 +520,25 @@ throughout.
 
 ``make handoff-files`` writes all three hand-off files into
 ``build/handoff`` from the layout in ``FINAL_DEF`` (by default the flow's
-``6_final.def``). ``make handoff-files-check`` rebuilds them, traces the
-chains a second time in a netlist written from the same layout with the scan
-checks' own reader and requires the same stages, clock-tree roots and
-inversions, reads the STIL file back with a STIL reader from the package
-index, and runs a bench that
-applies the expanded ``test_setup`` vectors and then every instruction code of
-the ICL file to the TAP's RTL, checking that test mode comes on and that each
-data register has the stated length and capture value. It fails if a
-committed copy differs from the built one. The tracer stops on a chain that
-does not reach its scan-out pad, a fork and a stage reached twice.
+``6_final.def``). The tracer stops on a chain that does not reach its
+scan-out pad, on a fork and on a stage reached twice.
+``make handoff-files-check`` rebuilds the files and fails unless:
+
+- a second trace, in a netlist written from the same layout and read by the
+  scan checks' own reader, gives the same stages, clock-tree roots and
+  inversions;
+- the STIL file reads back and expands in a STIL reader from the package
+  index;
+- a bench that applies the expanded ``test_setup`` vectors and then every
+  instruction code of the ICL file to the TAP's RTL sees test mode come on
+  and each data register with its stated length and capture value;
+- every committed copy matches the built one.
+
 ``make handoff-files-bad`` shows a cut chain, a forked chain, a chain table
 with a wrong clock-tree root, a stale committed copy, a protocol with an
 undefined waveform, a set-up with a wrong instruction code and a description
-with a wrong IDCODE rejected.
+with a wrong IDCODE rejected. No pattern generator has read the STIL file
+yet.
 
 TAP description
 ---------------
@@ -545,4 +550,5 @@ with its length, capture source and reset value, with the fields of
 ``BIST_STATUS`` as aliases. The codes and registers are those of the interface
 note, section *JTAG*. The TAP has no boundary-scan register and the pads have
 no boundary cells, so no BSDL file applies, and the chip cannot take part in
-a board interconnect test.
+a board interconnect test. No ICL reader has checked the file's syntax. Its
+contents are checked against the RTL by the bench above.

@@ -140,6 +140,7 @@ include tools/equivalence.mk
 include flow/backend_targets.mk
 include checks/checks.mk
 include tests/handoff/handoff.mk
+include flow/handoff/handoff.mk
 
 # SIGN-OFF
 # Every stage to the filled GDS and the hand-off views, then the whole sign-off run, the own checks

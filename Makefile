@@ -143,13 +143,14 @@ include tests/handoff/handoff.mk
 include flow/handoff/handoff.mk
 
 # SIGN-OFF
-# Every stage to the filled GDS and the hand-off views, then the whole sign-off run, the own checks
-# (the skew check reads sign-off's extraction), the read-back of the views against sign-off's slacks
-# and the scan and BIST runs on the hand-off netlist. Each always runs, and any failing fails the
+# Every stage to the filled GDS, the hand-off views and descriptions, then the whole sign-off run,
+# the own checks (the skew check reads sign-off's extraction), the read-back of the views against
+# sign-off's slacks, the descriptions' read-back and the scan and BIST runs on the hand-off netlist. Each always runs, and any failing fails the
 # target.
-signoff: signoff_db views picture
+signoff: signoff_db views picture handoff-files
 	status=0; $(SIGNOFF) -j 8 --out build/signoff-all || status=1; \
 	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=build/signoff-all || status=1; \
 	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=build/signoff-all/report.json || status=1; \
+	  $(MAKE) --no-print-directory handoff-files-check || status=1; \
 	  $(MAKE) --no-print-directory handoff-runs || status=1; exit $$status
 

@@ -541,9 +541,12 @@ cycle and each event sits in the middle of its window:
      - not strobed
      - 40 to 45 ns (``jtag_tck``)
 
-The high phase is shorter than the half period of the constraints. This is
-harmless, because every flop takes the rising edge and the lockup latches
-close on it.
+The high phase is shorter than the half period of the constraints. Every flop
+takes the rising edge and the lockup latches close on it. In sign-off's
+``scan_shift`` timing at the slow corner, the stage after each lockup latch is
+clocked 0.04 to 1.14 ns before the latch closes, so no latch needs to stay
+closed through the high phase. No timing run or pattern generator has used the
+tester waveform itself.
 
 The macro ``test_setup`` brings the chip into test mode through the TAP with
 ``clk_core`` and ``adc_clk`` stopped and ``scan_en`` low. It holds

@@ -10,3 +10,5 @@ backend_kept_muxes,eco,0.152,0,0.075,0,0,1863216,signoff 3 corners 4 modes,host 
 backend_hold_margin_005,eco,0.283,0,-0.005,0,0,,signoff 3 corners 4 modes,new netlist; one scan-in chain head short of hold at fast in scan modes
 backend_final,eco,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,hold margin 0.1 ns and hand padding; slack 84 of 84 electrical 37 of 37 clocks 50 of 50 pass; hold cells 5.1% of cell area
 final_signoff,signoff,0.197,0,0.107,0,,1871681,signoff 3 corners 4 modes,whole run: crossings (fixed after), routing top_layer on pad pins, record open; LVS 26 of 26; power 58.1 mW; IR 0.49%
+clean_signoff_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,make signoff in a clean checkout: same layout as b167655; drc fails only on the cleared M2Fil.h pending row (gap fill); skew on sign-off's SPEF 0.298/0.168/0.107/0.052 ns
+record_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,--record on the same build: SIGNOFF PASS 28 passed; runs/signoff.csv written

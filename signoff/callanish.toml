@@ -147,3 +147,18 @@ reason = "record_ready is low only while the core reset holds the estimator in I
 module = "mbist"
 text = ["default: begin"]
 reason = "the control state holds one of its 7 named states from reset on, and no transition gives the eighth code"
+
+# HAND-OFF DESCRIPTIONS
+# The chain description, the STIL protocol and the TAP description are committed, and make signoff
+# writes them again from the final layout and the TAP RTL before the run.
+[[rebuilt]]
+committed = "doc/handoff/scan_chains.tsv"
+built = "build/handoff/scan_chains.tsv"
+
+[[rebuilt]]
+committed = "doc/handoff/callanish.stil"
+built = "build/handoff/callanish.stil"
+
+[[rebuilt]]
+committed = "doc/handoff/callanish_tap.icl"
+built = "build/handoff/callanish_tap.icl"

@@ -367,13 +367,14 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 replaces those that a proof shows to change no output. The bench catches 26 of
-30 (the bar is 26) and 18 of 20 (the bar is 14). Two checks were added for
+30 (the bar is 26) and 17 of 20 (the bar is 14), in the whole sign-off run of
+commit dca38ac. Two checks were added for
 mutants that first survived: the whole record after BIST (a March C- that
 never reads leaves ones in the tables and gives exponent 3), and
 ``FFT_STATS`` against 11,352 and 10 (a turnaround counter stuck at 1). The
 power-up order above was needed before any mutant could be judged, since the
 ``tap`` run failed on the netlist that sign-off mutates with no mutant
-switched on. The six survivors change nothing that a run within the interface
+switched on. The seven survivors change nothing that a run within the interface
 note can see:
 
 .. list-table::
@@ -404,6 +405,11 @@ note can see:
    * - ``DRAIN`` match stuck at 1 for ``peak_bin``
      - loads ``peak_bin`` while the estimator is idle before its first
        transform, and the bin is always loaded again before it is used.
+   * - ``clear`` stuck at 0 for ``pending`` in ``estimator_multiplier``
+     - lets ``pending`` shift or load in the cycle of a stop, while
+       ``running`` and ``done`` are cleared as before. Every later product
+       starts with a ``start`` that loads ``pending`` again, and
+       ``product_word`` is read only on ``done``.
 
 Coverage over all ten runs is 99.0 % of lines (1,880 of 1,899) and 98.4 % of
 branches (776 of 789), against 90 % for each. Before the TAP pause scans, the

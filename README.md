@@ -16,51 +16,56 @@ SRAMs on a 3.84 x 1.83 mm die.
 
 ## Targets and results
 
-Figures come from commit b167655 (RTL as frozen at 1f5fb2d): the sign-off
-command's run `--only function,logic,timing,layout,project` and its run
-`--only drc,lvs` on the same layout, plus the project's own checks. The SRAM
-figures rest on the kit's Liberty views of the macros.
+Figures come from one `make signoff` in a clean checkout of commit dca38ac
+(RTL as frozen at 1f5fb2d), recorded in
+[runs/closure_signoff.rst](runs/closure_signoff.rst), and from the recording
+run on the same build. The routed database of that build is byte for byte the
+one of commit b167655. The SRAM figures rest on the kit's Liberty views of the
+macros.
 
 | target | required | measured | state |
 |---|---|---|---|
 | setup, every mode, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.197 ns (func and bist), +2.52 ns (scan) | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.107 ns | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.107 ns (scan), +0.110 ns (func and bist) | met |
 | electrical (slew, capacitance, fanout) | clean | 37 of 37 | met |
 | FFT cycles per sweep | <= 11,400 | 11,352 | met |
 | pass turnaround | <= 10 cycles | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | met |
-| BIST, all 13 SRAMs through the TAP | pass | pass, 5,320 cycles (bench and netlist runs) | met |
-| scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; shift simulation passes | met |
-| skew per domain | <= 0.6 ns | clk_core 0.295, link_clk 0.051, adc_clk 1.253, jtag_tck 1.301 ns (own check) | open |
+| BIST, all 13 SRAMs through the TAP | pass | pass; 5,144 cycles on the hand-off netlist, a stuck bit flags its memory alone | met |
+| scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass on the hand-off netlist | met |
+| skew per domain | <= 0.6 ns | clk_core 0.298, adc_clk 0.168, jtag_tck 0.107, link_clk 0.052 ns (own check, sign-off's extraction) | met |
 | hold buffers | < 10% of cell area | 5.14% | met |
 | core utilization | 52% | 52.4% placed, 54.2% after the tree and repair | met at floorplan |
+| die area | <= 7,060,000 um2 | 7,034,880 um2 | met |
 | static IR drop at workload power (2% at 1.25 x) | <= 1.6% | 0.49% at 58.1 mW | met |
-| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults; pad pins on TopMetal2 | open (tool) |
+| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, 0 um of signal wire on TopMetal1 and TopMetal2 | met |
 | LVS | clean | 26 of 26 | met |
-| DRC with seal ring and fill | clean | 3 of 4 items; one Metal2 density window at 24.87% against 25% | open |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | met |
+| DRC with seal ring and fill | clean | 3 of 3; worst Metal2 window 40.1% | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | met |
 | coverage | 90% lines and branches | 99.0% lines, 98.4% branches | met |
 | equivalence, crossings, gate simulation | pass | pass | met |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,156 at 5 taps | met |
 
-The design is **not signed off**: the whole sign-off run ends SIGNOFF FAIL on
-the rows of `signoff/pending`. These are the top-layer check on the pads' bond
-pins (a fault of the check, listed with a `tool:` reason), the figures record
-that waits for a clean run, the skew of the ADC and JTAG domains, and one Metal2
-density window of the filled GDS at 24.87% against the rule's 25%.
+The recording run, `signoff run signoff/callanish.toml --record` on that build,
+ended **SIGNOFF PASS** (28 passed) and wrote `runs/signoff.csv`. The release
+section below names the run that checks the record.
 
 ## Status
 
 - Closed: RTL, bench and reference model; constraints for `func`,
   `scan_shift`, `scan_capture` and `bist`; floorplan, pad ring, power grid,
   scan, clock trees, routing, routed repair, seal ring and fill; timing,
-  electrical, power and IR at both corners; LVS; the logic group.
-- Open: the rows of `signoff/pending`; the `record` figures.
-- Hand-off views: built and read back on the layout of 5cafe52
-  ([runs/handoff_views.rst](runs/handoff_views.rst)). Every slack of the views
-  equals sign-off's, and the netlist is proved equal to the RTL.
-- Not rerun on the final layout: the whole sign-off as one `make signoff` from
-  a clean checkout (it was run as two runs on one layout).
+  electrical, power and IR at all corners; DRC and LVS; the logic group; the
+  hand-off views with their read-back ([runs/handoff_views.rst](runs/handoff_views.rst)),
+  the chain description, STIL protocol and TAP description in `doc/handoff/`,
+  and the scan and BIST runs on the hand-off netlist
+  ([runs/handoff_scan_bist.rst](runs/handoff_scan_bist.rst)).
+- Open: nothing in `signoff/pending`.
+- Weaknesses found and not fixed: seven mutants survive (listed in the test
+  plan and in the sign-off report), the STIL cycle pulses the shift clocks
+  for 2.5 ns where the constraints time a 20 ns high phase, and no pattern
+  generator has read the file (see the integration notes), the TAP's `done` bit stays set from one BIST run
+  until the next starts.
 - RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
   a report, a review or a failing test.
 
@@ -79,12 +84,13 @@ It runs the bench, mutant and lock checks of the sign-off command, the unit
 benches, synthesis to placement, the floorplan check, the flow failure cases,
 the equivalence proof and the early sign-off on the placed design.
 
-    make signoff                   # every stage to GDS and views, own checks, whole sign-off run
+    make signoff                   # every stage to GDS, views and descriptions, whole sign-off run, own checks, read-backs, hand-off runs
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make views-check               # read-back of every view; views-check-bad shows each fault rejected
     make -f checks/checks.mk checks   # the project's own checks
     make handoff-runs              # scan shift, scan capture against the RTL and BIST on the hand-off netlist
+    make handoff-files-check       # chain description, STIL and TAP description rebuilt and read back
 
 ## Layout of the repository
 

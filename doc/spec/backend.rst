@@ -149,10 +149,14 @@ fit, so in the routed standard-cell areas between the SRAM rows it added only
 about 3% of Metal3. The 800 um windows there stayed at 21 to 25% on Metal1 to
 Metal5, under the local minimum of 25%. Our dense fill
 (``flow/finish/metal_fill.py``) then puts 1 um Metal:filler squares on a
-1.42 um grid into the room left on each layer, 0.42 um off all metal and
-filler (the rules' least width and spaces) and 1 um off TRANS. That brought the
-worst windows to between 25.7% (Metal2) and 33.3% (Metal5). It is the slowest
-step of the flow, about twelve minutes.
+1.42 um grid into the room left on Metal1 and Metal3 to Metal5, 0.42 um off all
+metal and filler (the rules' least width and spaces) and 1 um off TRANS.
+Metal2's vertical routes leave gaps too narrow for a square grid, so its room
+is cut into 5 um tiles 0.42 um apart (the filler's largest size and least
+space) and opened to the least width of 1 um. The worst windows then lie
+between 25.6% (Metal3) and 40.1% (Metal2), and every global density stays
+under its maximum of 60% (Metal4 is the highest, at 49.7%). The same tiles on
+the upper metals took them over that maximum.
 
 Sign-off reads an OpenROAD database, which the router's own database cannot
 serve, so ``make signoff_db`` writes ``callanish.odb`` from the final DEF with
@@ -174,8 +178,8 @@ database and ``callanish.gds`` from the results folder.
      - 1 minute
    * - kit's metal fill, Activ and GatPoly tiles
      - 2 and 2 minutes
-   * - dense metal fill
-     - 28 minutes (four passes on Metal2)
+   * - dense metal fill and Metal2 gap fill
+     - 9 minutes
 
 Hand-off views
 --------------
@@ -291,11 +295,7 @@ near them, and a skew count that includes it reads about 0.76 ns on
 
 Global routing ended with no edge over its track capacity and detailed routing
 with no violation and no antenna fault. Hold cells take 5.1% of the cell area.
-On the final GDS, with every fill in place, sign-off's LVS passed 26 of 26
-items and its DRC failed only the local Metal2 density in one 800 um window
-(24.87% against 25%, window (1600, 400) to (2400, 1200) um). Before the shifted
-Metal2 passes two windows were at 23.6% and 23.9%. The kit's bond pads against their I/O cells give 858
-Pad.fR markers, which sign-off notes and does not count. On an earlier layout
-of the same netlist, the layout group passed placement, grid, antenna, macros, power (57.8 mW) and IR drop (0.49%),
-and failed ``routing: top_layer``, because the chip's port pins lie on
-TopMetal2 over the bond pads while the limit for signal nets is Metal5.
+On the final GDS, with every fill in place, sign-off's DRC and LVS pass (3 of
+3 and 26 of 26 items). The kit's bond pads against their I/O cells give 858
+Pad.fR markers, which sign-off notes and does not count. No signal or clock
+wire lies on TopMetal1 or TopMetal2.

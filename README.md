@@ -61,11 +61,15 @@ section below names the run that checks the record.
   and the scan and BIST runs on the hand-off netlist
   ([runs/handoff_scan_bist.rst](runs/handoff_scan_bist.rst)).
 - Open: nothing in `signoff/pending`.
-- Weaknesses found and not fixed: seven mutants survive (listed in the test
-  plan and in the sign-off report), the STIL cycle pulses the shift clocks
-  for 2.5 ns where the constraints time a 20 ns high phase, and no pattern
-  generator has read the file (see the integration notes), the TAP's `done` bit stays set from one BIST run
-  until the next starts.
+- Weaknesses found and not fixed:
+  - Seven mutants survive, each with its reason in the test plan
+    (specification, *Verification*).
+  - The STIL cycle pulses the shift clocks for 2.5 ns where the constraints
+    time a 20 ns high phase, and no pattern generator has read the file (see
+    the integration notes, *Scan hand-off*).
+  - `BIST_STATUS.done` keeps the last run's result until the next run starts,
+    so a program that polls a second run at once can read the first result.
+    No run has tried a second BIST after one reset.
 - RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
   a report, a review or a failing test.
 

@@ -17,7 +17,7 @@ Positions count along each edge in the direction named in its table, and each
 signal pad is named after its port. The south order is the board's order carried over from the previous
 part, and we keep it fixed. Its 40 pads abut from corner to corner. The pads of
 the other edges are spread evenly with I/O fillers between them. The die of the
-released layout is 3,840 x 1,832 um (7,034,880 um2) inside its seal ring. The
+released layout is 3,840 x 1,832 um (7,034,880 um2), seal ring included. The
 die size and pad geometry are derived in the specification, section
 *Floorplan, pad ring and power*.
 

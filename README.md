@@ -73,6 +73,20 @@ section below names the run that checks the record.
 - RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
   a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0". The hand-off
+holds, all built by `make signoff` from that commit:
+
+- the GDS with seal ring and fill that DRC and LVS passed, the LEF abstract,
+  the final netlist, SPEF and Liberty at slow, typical and fast, and an SDC for
+  each of `func`, `scan_shift`, `scan_capture` and `bist` (`make views`, in
+  `build/flow/views`, not committed);
+- the chain description, the STIL protocol and the TAP description in ICL,
+  committed in `doc/handoff/` with their generators in `flow/handoff/`;
+- the integration notes, [doc/integration.rst](doc/integration.rst), with the
+  pad ring, power-up, clocks, test procedures and the views' make targets.
+
 ## Use
 
 Tools needed: the sign-off command `signoff` (it is the project's sign-off),

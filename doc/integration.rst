@@ -398,7 +398,8 @@ DRC and LVS decks passed, each in a session of its own, to ``build/flow/views``.
 wherever ``FINAL_ODB`` and ``FINAL_GDS`` point, and reruns no stage when they
 exist. From a clean checkout it builds them first. ``make views-check`` reads
 every view back, and the record of a build names the commit of the layout that
-it was made from.
+it was made from. The views of release 1.0 were built by ``make signoff`` from
+commit db22633.
 
 .. list-table::
    :header-rows: 1

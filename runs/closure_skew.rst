@@ -129,9 +129,9 @@ The four lockup latches read 2.507, 2.546 and 2.575 ns (``adc_clk``) and
 What was not done
 -----------------
 
-The issue asked for the trees to be changed (the inverted branches balanced
-and the latches given to the tree builder). Both were already so, and a delay
-of about 1.2 ns ahead of the rising groups, which the flow's SPEF would have
-asked for, would have put the same skew back in sign-off's timing the other
-way round. The check covers the slow corner alone. The fast corner and the test
+The trees were left as built. The inverted branches were already balanced
+against the rising ones and the latches were already ordinary sinks of their
+launching trees. A delay of about 1.2 ns ahead of the rising groups, which the
+flow's SPEF would have asked for, would have put the same skew back in
+sign-off's timing the other way round. The check covers the slow corner alone. The fast corner and the test
 modes are not measured by it.

@@ -4,29 +4,31 @@ Scan and BIST runs on the hand-off netlist
 We ran the hand-off netlist with the kit's own cell, pad and SRAM models
 through a scan flush, a scan capture checked flop by flop against the RTL,
 and the memory BIST through the TAP, passing and with a stuck bit.
-The figures below are from the snapshot's netlist of the layout of commit
-5cafe52, not from the final views, and are to be repeated on those.
+The runs were first made on a netlist of the layout of commit 5cafe52, and
+then again by ``make signoff`` in a clean checkout of the release commit
+db22633, on the views that it built from the same layout. Both gave the
+results below (the release run's lines are in ``runs/release_1_0.rst``); the
+wall times are those of the first runs.
 
 .. code-block:: text
 
-   make handoff-runs HANDOFF_NETLIST=/var/cache/callanish/snapshot/views_previous/callanish.v \
-     SCAN_DESCRIPTION=<chain description>
+   make handoff-runs      # defaults: build/flow/views/callanish.v, doc/handoff/scan_chains.tsv
 
-.. list-table:: Inputs
+.. list-table:: Inputs of the release run
    :header-rows: 1
 
    * - input
      - file
      - sha256 (first 16 digits)
    * - netlist
-     - the snapshot's ``views_previous/callanish.v``, identical to the netlist
-       written now from the snapshot's ``6_final.odb`` by the views script
-     - ``d52434d3876db1a8``
+     - ``build/flow/views/callanish.v`` of the release build. The first runs
+       used an earlier view of the same layout (``d52434d3876db1a8``), which
+       still held the four pad corner cells.
+     - ``20229685e84b1eab``
    * - chain description
-     - ``doc/handoff/scan_chains.tsv`` of the description branch at cc639dc.
-       The flow's stitching table (``bce0fee24a4b249c``) gives the same
-       results.
-     - ``96f21a9a8446cbe7``
+     - ``doc/handoff/scan_chains.tsv`` as committed in the release. The first
+       runs used its first version, whose rows are the same.
+     - ``de67140815365bbc``
    * - cell models
      - the kit's ``sg13g2_stdcell.v``, ``sg13g2_udp.v``, ``sg13g2_io.v`` and the
        two SRAM macros with their behavioural cores, ``FUNCTIONAL``
@@ -269,7 +271,6 @@ Not checked
 
 - Timing. The cells are zero-delay and no SDF was read, so these runs prove
   function and order only.
-- The final views. Every figure is from the snapshot's netlist.
 - Function after leaving test mode beyond two register reads, and more than
   one capture per load.
 - RTL register bits without a flop are not listed by name, only counted.

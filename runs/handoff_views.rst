@@ -1,13 +1,13 @@
 Hand-off views of the final layout
 ==================================
 
-The views were built from the final layout of commit 5cafe52: the sign-off
-database ``callanish.odb`` and the filled GDS ``callanish.gds`` that DRC and
-LVS passed. Every figure below comes from that layout. The database is the one
-that sign-off judged (its report lists the same SHA-256, ``20ffc4ff...``), and
-the sign-off figures are taken from that report. The views will be built again
-on the layout that is finally released, and this record then names that
-commit.
+The views were first built and checked on the layout of commit 5cafe52, and
+then again by ``make signoff`` in a clean checkout of the release commit
+db22633 (``runs/release_1_0.rst``), whose layout is the same database byte for
+byte. The figures below are those of the release build unless a line says
+otherwise. The views come from the sign-off database ``callanish.odb`` and the
+filled GDS ``callanish.gds`` that DRC and LVS passed, and the sign-off figures
+from that run's own report.
 
 .. code-block:: text
 

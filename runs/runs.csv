@@ -12,3 +12,4 @@ backend_final,eco,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,hold margi
 final_signoff,signoff,0.197,0,0.107,0,,1871681,signoff 3 corners 4 modes,whole run: crossings (fixed after), routing top_layer on pad pins, record open; LVS 26 of 26; power 58.1 mW; IR 0.49%
 clean_signoff_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,make signoff in a clean checkout: same layout as b167655; drc fails only on the cleared M2Fil.h pending row (gap fill); skew on sign-off's SPEF 0.298/0.168/0.107/0.052 ns
 record_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,--record on the same build: SIGNOFF PASS 28 passed; runs/signoff.csv written
+release_1_0_db22633,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,release: make signoff in a clean checkout SIGNOFF PASS 31 passed with record; own checks views-check handoff-files-check handoff-runs pass; --release SIGNOFF PASS

@@ -16,12 +16,13 @@ SRAMs on a 3.84 x 1.83 mm die.
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean checkout of commit dca38ac
-(RTL as frozen at 1f5fb2d), recorded in
-[runs/closure_signoff.rst](runs/closure_signoff.rst), and from the recording
-run on the same build. The routed database of that build is byte for byte the
-one of commit b167655. The SRAM figures rest on the kit's Liberty views of the
-macros.
+Figures come from the release run: one `make signoff` in a clean checkout of
+commit db22633 (RTL as frozen at 1f5fb2d), which ended SIGNOFF PASS with the
+record check passed and every own check passing
+([runs/release_1_0.rst](runs/release_1_0.rst)). The closure run before it is in
+[runs/closure_signoff.rst](runs/closure_signoff.rst). The routed database is
+byte for byte the one of commit b167655, and the layout picture shows it. The
+SRAM figures rest on the kit's Liberty views of the macros.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -46,9 +47,9 @@ macros.
 | equivalence, crossings, gate simulation | pass | pass | met |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,156 at 5 taps | met |
 
-The recording run, `signoff run signoff/callanish.toml --record` on that build,
-ended **SIGNOFF PASS** (28 passed) and wrote `runs/signoff.csv`. The release
-section below names the run that checks the record.
+The design is **signed off**: the recording run on the build of commit dca38ac
+gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run's
+`make signoff` gave SIGNOFF PASS with the record check passed.
 
 ## Status
 
@@ -75,8 +76,11 @@ section below names the run that checks the record.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0". The hand-off
-holds, all built by `make signoff` from that commit:
+Release 1.0 is commit db22633. In a clean checkout of it, `make signoff`
+ended SIGNOFF PASS with every own check, read-back and hand-off run passing,
+and `signoff run signoff/callanish.toml --release` then ended SIGNOFF PASS
+(31 passed), both recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+The hand-off holds, all built by `make signoff` from that commit:
 
 - the GDS with seal ring and fill that DRC and LVS passed, the LEF abstract,
   the final netlist, SPEF and Liberty at slow, typical and fast, and an SDC for

@@ -97,6 +97,9 @@ Tools needed: the sign-off command `signoff` (it is the project's sign-off),
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`,
 Verilator, Yosys, OpenROAD and KLayout, and the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
+`make handoff-files-check`, which `make signoff` runs, installs a STIL reader
+(Semi-ATE-STIL 0.3.2) from the Python package index into a virtual environment
+under `build/`.
 
 The test command is:
 

@@ -1,7 +1,17 @@
 # PORT CLOCKS
-create_clock -name clk_core -period $core_period [chip_ports clk_core]
-create_clock -name adc_clk -period $adc_period [chip_ports adc_clk]
-create_clock -name jtag_tck -period 50.0 [chip_ports jtag_tck]
+# In scan the tester's table gives every waveform. Its TCK keeps the board's period and half-period
+# high time, moved into the tester cycle.
+if {$test_mode} {
+  set scan_waveform [list $tester(scan_rise) $tester(scan_fall)]
+  create_clock -name clk_core -period $tester(scan_period) -waveform $scan_waveform [chip_ports clk_core]
+  create_clock -name adc_clk -period $tester(scan_period) -waveform $scan_waveform [chip_ports adc_clk]
+  create_clock -name jtag_tck -period $tester(tap_period) -waveform [list $tester(tck_rise) $tester(tck_fall)] \
+    [chip_ports jtag_tck]
+} else {
+  create_clock -name clk_core -period $core_period [chip_ports clk_core]
+  create_clock -name adc_clk -period $adc_period [chip_ports adc_clk]
+  create_clock -name jtag_tck -period 50.0 [chip_ports jtag_tck]
+}
 
 # LINK CLOCK
 # In function the divider's register feeds a kept buffer, and the clock is defined on its output

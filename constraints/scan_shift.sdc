@@ -6,9 +6,8 @@ if {![file exists $constraints_dir/pins.tcl]} {
 }
 source $constraints_dir/pins.tcl
 
-# The tester runs clk_core and adc_clk at 40 ns, in phase.
-set core_period 40.0
-set adc_period 40.0
+# The tester drives clk_core and adc_clk in phase, with the pulse of its scan cycle.
+source $constraints_dir/tester_timing.tcl
 set test_mode 1
 set scan_shift 1
 source $constraints_dir/clocks.tcl

@@ -52,49 +52,73 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # PORT BUDGETS OF THE SPECIFICATION
+# Function and BIST keep the board's JTAG windows. In scan the tester's timing table sets every
+# window: inputs forced 20 ns after the previous rising edge, outputs strobed 10 ns before the next
+# one, TMS and TDI forced 30 ns after the rising edge of TCK, and TDO strobed 5 ns before it.
 [[timing.port]]
 name = "jtag_tms"
+modes = ["func", "bist"]
 input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "jtag_tdi"
+modes = ["func", "bist"]
 input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "jtag_tdo"
+modes = ["func", "bist"]
 output_ns = [0.0, 15.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "jtag_tms"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [30.0, 30.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_tdi"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [30.0, 30.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "jtag_tdo"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [5.0, 5.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "adc_data*"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "host_in_*"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "host_out_*"
 modes = ["scan_shift", "scan_capture"]
-output_ns = [0.0, 10.0]
+output_ns = [10.0, 10.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "scan_en"
 modes = ["scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [20.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

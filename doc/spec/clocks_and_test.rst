@@ -21,11 +21,11 @@ Clocks
    * - ``clk_core``
      - pad ``u_pad_clk_core``
      - 8.51 ns
-     - 40 ns from the tester
+     - 40 ns from the tester, high from 20 to 30 ns
    * - ``adc_clk``
      - pad ``u_pad_adc_clk``
      - 20 ns
-     - 40 ns from the tester
+     - 40 ns from the tester, in phase with ``clk_core``
    * - ``adc_clk_fall``
      - ``adc_clk`` inverted
      - 20 ns
@@ -44,8 +44,8 @@ Clocks
      - ``adc_clk``
    * - ``jtag_tck``
      - pad ``u_pad_jtag_tck``
-     - 50 ns
-     - 50 ns, TAP idle
+     - 50 ns, high for 25 ns
+     - 50 ns from the tester, high from 20 to 45 ns, TAP idle in scan
 
 Clock cells
 ~~~~~~~~~~~
@@ -394,6 +394,71 @@ The TAP and the first stage of every synchronizer stay out of the chains, so
 no chain or lockup latch follows a first stage. The chains start
 at the ``p2c`` nets of ``u_pad_adc_data_0`` to ``_7``, which also enter the
 core as ``scan_in[7:0]``. The clock gate takes ``scan_en`` on its test pin.
+
+Tester timing
+-------------
+
+The tester applies every scan cycle and every TAP cycle with the timing below,
+in ns from the start of the cycle. Each clock is one pulse inside its cycle,
+and data forced in a cycle is taken by that cycle's rising edge. Outputs are
+strobed before the pulse, so each strobe sees what the previous pulse
+launched. The scan modes' constraints take their clock waveforms and port
+delays from this table, and the STIL protocol in the hand-off gives the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - period
+     - force
+     - strobe
+     - clock
+     - rise
+     - fall
+   * - scan
+     - 40 ns
+     - 0 ns
+     - 10 ns
+     - ``clk_core``, ``adc_clk``
+     - 20 ns
+     - 30 ns
+   * - TAP
+     - 50 ns
+     - 0 ns
+     - 15 ns
+     - ``jtag_tck``
+     - 20 ns
+     - 45 ns
+
+We derived the figures as follows.
+
+- The rising edge at 20 ns gives a forced input 20 ns to its first register.
+  In the constraints an input changes 20 ns after the previous rising edge.
+- At the slow corner the last ``host_out`` pin settles 11.7 ns after the
+  ``clk_core`` pin rises, and at the fast corner the first one changes 3.6 ns
+  after it. What a pulse launches is therefore valid from 8.3 ns before the
+  next cycle starts until 23.6 ns into it. The strobe at 10 ns leaves 18.3 ns
+  and 13.6 ns on either side. In the constraints an output is strobed 10 ns
+  before the next rising edge.
+- A lockup latch is closed while its own clock is high, so the high phase must
+  cover the difference between its tree and the next one, which is about a
+  nanosecond. The 10 ns high phase covers it many times over and leaves a
+  30 ns low phase for the latch to pass its bit.
+- TCK keeps the board's 50 ns period and 25 ns high phase, and its rising edge
+  comes 20 ns after TMS and TDI are forced. TDO leaves on the falling edge at
+  45 ns. At the slow corner it settles 7.2 ns after that edge, and at the fast
+  corner it changes no sooner than 2.4 ns after it, so it is valid from 2.2 ns
+  to 47.4 ns of the next cycle. The strobe at 15 ns leaves 12.8 ns after the
+  earliest valid time. In the constraints TMS and TDI change 30 ns after a
+  rising edge, and TDO is strobed 5 ns before one.
+
+The output delays come from sign-off's extraction of the release 1.0 layout.
+Function and BIST keep the board's TCK, rising at 0 ns and high for 25 ns,
+and its JTAG windows. The tester's TAP cycle is timed in the scan modes only,
+and its port budgets are limited to those modes. It keeps the board's period
+and high time, so the TDO flop on the falling edge sees the same half period in
+every mode.
 
 Pads
 ----

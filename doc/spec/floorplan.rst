@@ -119,7 +119,9 @@ Budgets
 Port budgets of the test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These budgets count from the clock edge at the pin.
+These budgets count from the clock edge at the pin. In the scan modes they
+follow the tester timing table of the specification, *Clocks, resets and
+test*, section *Tester timing*.
 
 .. list-table::
    :header-rows: 1
@@ -129,25 +131,33 @@ These budgets count from the clock edge at the pin.
      - clock
      - budget
    * - ``jtag_tms``, ``jtag_tdi``
-     - all
+     - function, BIST
      - ``jtag_tck`` rising
      - change no sooner than 0 ns, settle by 20 ns
    * - ``jtag_tdo``
-     - all
+     - function, BIST
      - ``jtag_tck`` (launched on the falling edge)
      - output delay 15 ns, hold 0 ns, 10 pF
+   * - ``jtag_tms``, ``jtag_tdi``
+     - scan shift, scan capture
+     - ``jtag_tck`` rising, tester TAP cycle
+     - change 30 ns after the edge
+   * - ``jtag_tdo``
+     - scan shift, scan capture
+     - ``jtag_tck`` rising, tester TAP cycle
+     - strobed 5 ns before the edge, 10 pF
    * - ``adc_data[13:0]``, ``host_in_*``, ``rst_n``
      - scan shift, scan capture
      - ``clk_core`` at 40 ns
-     - change no sooner than 0 ns, settle by 10 ns
+     - change 20 ns after the edge
    * - ``scan_en``
      - scan capture (held high in shift)
      - ``clk_core`` at 40 ns
-     - change no sooner than 0 ns, settle by 10 ns
+     - change 20 ns after the edge
    * - ``host_out_*``
      - scan shift, scan capture
      - ``clk_core`` at 40 ns
-     - output delay 10 ns, hold 0 ns, 10 pF
+     - strobed 10 ns before the edge, 10 pF
 
 Scan
 ~~~~

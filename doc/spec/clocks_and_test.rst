@@ -442,9 +442,11 @@ We derived the figures as follows.
   and 13.6 ns on either side. In the constraints an output is strobed 10 ns
   before the next rising edge.
 - A lockup latch is closed while its own clock is high, so the high phase must
-  cover the difference between its tree and the next one, which is about a
-  nanosecond. The 10 ns high phase covers it many times over and leaves a
-  30 ns low phase for the latch to pass its bit.
+  cover the difference between its tree and the next one. The four latches
+  join the ``adc_clk``, ``clk_core`` and ``link_clk`` trees, whose edges at the
+  latch and at the next flop differ by 0.2 to 0.8 ns at the slow corner. The
+  10 ns high phase covers that many times over and leaves a 30 ns low phase
+  for the latch to pass its bit.
 - TCK keeps the board's 50 ns period and 25 ns high phase, and its rising edge
   comes 20 ns after TMS and TDI are forced. TDO leaves on the falling edge at
   45 ns. At the slow corner it settles 7.2 ns after that edge, and at the fast

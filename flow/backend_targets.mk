@@ -54,6 +54,40 @@ $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
 	$(ECO_RUN) $(BACKEND_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
 
+# RELEASE 1.0 START
+# Release 1.1 is an ECO on the routed database of release 1.0. The 1.1 RTL and scan constraints
+# would give another layout, so that database is rebuilt from the release commit's own files in a
+# folder of its own, and must equal the release build byte for byte. The environment is cleared
+# for it, so that no variable of this make reaches the release's.
+START_COMMIT = db22633
+START_MD5 = 9e234182bf5efa8e8f432ec26a2fbab5
+START_DIR = build/start-1.0
+START_STAGE = build/flow/results/ihp-sg13g2/callanish/base/5_4_eco
+START_ODB = $(START_DIR)/5_4_eco.odb
+START_DEF = $(START_DIR)/5_4_eco.def
+START_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PDK="$$PDK" \
+  PYTHON_EXE="$$PYTHON_EXE"
+
+.PHONY: start
+start: $(START_ODB)
+
+$(START_DIR)/commit: FORCE
+	@mkdir -p $(START_DIR)
+	@echo "$(START_COMMIT) $(START_MD5)" | cmp -s - $@ || echo "$(START_COMMIT) $(START_MD5)" > $@
+
+$(START_ODB): $(START_DIR)/commit
+	rm -rf $(START_DIR)/src $(START_DIR)/src.tar $(START_ODB) $(START_DEF)
+	mkdir -p $(START_DIR)/src
+	git archive -o $(START_DIR)/src.tar $(START_COMMIT)
+	tar -xf $(START_DIR)/src.tar -C $(START_DIR)/src
+	$(START_ENV) make --no-print-directory -C $(START_DIR)/src $(START_STAGE).def > $(START_DIR)/make.log 2>&1 \
+	  || { tail -20 $(START_DIR)/make.log; echo "FAIL: the release 1.0 flow stopped"; exit 1; }
+	echo "$(START_MD5)  $(START_DIR)/src/$(START_STAGE).odb" | md5sum --check --quiet \
+	  || { echo "FAIL: the rebuilt 1.0 database differs from the release build"; exit 1; }
+	cp $(START_DIR)/src/$(START_STAGE).def $(START_DEF)
+	cp $(START_DIR)/src/$(START_STAGE).sdc $(START_DIR)/5_4_eco.sdc
+	cp $(START_DIR)/src/$(START_STAGE).odb $@
+
 # GDS
 # The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
 # is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in

@@ -8,6 +8,8 @@ HANDOFF_DOC = doc/handoff
 HANDOFF_CASES = tests/cases/handoff
 HANDOFF_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
 HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_SPEC ?= doc/spec/clocks_and_test.rst
 
 # The STIL reader comes from the package index into a folder of its own under build.
 STIL_VENV = $(HANDOFF_BUILD)/stil-reader
@@ -41,7 +43,7 @@ endef
 handoff-files:
 	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/scan_chains.tsv,)
 	python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv --source $(notdir $(FINAL_DEF)) \
-	  --output $(HANDOFF_BUILD)/callanish.stil
+	  --constraints $(HANDOFF_CONSTRAINTS) --spec $(HANDOFF_SPEC) --output $(HANDOFF_BUILD)/callanish.stil
 	python3 flow/handoff/tap_icl.py --tap rtl/jtag_tap.sv --output $(HANDOFF_BUILD)/callanish_tap.icl
 
 # STIL READ-BACK
@@ -97,8 +99,10 @@ handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 # A layout with one chain cut or forked must stop the trace at the stage where the chain breaks. A
 # chain table with a wrong clock-tree root must disagree with the second trace, a committed table
 # that lost a row must fail the comparison, a protocol with an undefined waveform the read-back,
-# and a wrong instruction code or IDCODE the TAP bench. Each must fail with its own message, so a
-# check that cannot run does not count as a rejection.
+# and a wrong instruction code or IDCODE the TAP bench. Scan constraints with a changed
+# clock waveform, TDO window or lost tester input, and a specification whose tester table differs,
+# must stop the protocol's generator. Each must fail with its own message, so a check that cannot
+# run does not count as a rejection.
 define expect_failure
 	@mkdir -p $(HANDOFF_BUILD)/bad
 	@if $(2) > $(HANDOFF_BUILD)/bad/$(1).out 2>&1; then echo "FAIL: bad case $(1) passed"; exit 1; fi
@@ -121,7 +125,7 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call expect_failure,stale_copy,$(MAKE) --no-print-directory handoff-compare-bad,scan_chains.tsv differs)
 	$(call expect_failure,undefined_waveform,\
 	  $(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_CASES)/undefined_waveform.stil,does not read back)
-	@sed 's|"jtag_tdi" = 1; "jtag_tck" = P; } // TEST_MODE bit 2|"jtag_tdi" = 0; "jtag_tck" = P; } // TEST_MODE bit 2|' \
+	@sed 's|"jtag_tdi" = 1;\(.*\) // TEST_MODE bit 2,|"jtag_tdi" = 0;\1 // TEST_MODE bit 2,|' \
 	  $(HANDOFF_BUILD)/callanish.stil > $(HANDOFF_BUILD)/bad/wrong_instruction.stil
 	@! cmp -s $(HANDOFF_BUILD)/callanish.stil $(HANDOFF_BUILD)/bad/wrong_instruction.stil
 	$(call expect_failure,wrong_instruction,$(MAKE) --no-print-directory handoff-tap-bad \
@@ -133,6 +137,30 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call expect_failure,wrong_idcode,$(MAKE) --no-print-directory handoff-tap-bad \
 	  BAD_STIL=$(HANDOFF_BUILD)/callanish.stil BAD_ICL=$(HANDOFF_BUILD)/bad/wrong_idcode.icl,\
 	  FAIL capture of the register of code 1)
+	$(call bad_constraints,scan_fall,clocks.tcl,s/ $$tester(scan_fall)\]/ 37.5]/)
+	$(call expect_failure,scan_fall,$(call generate_stil,$(HANDOFF_BUILD)/bad/scan_fall,$(HANDOFF_SPEC)),\
+	  clock clk_core has period 40 and waveform {20 37.5})
+	$(call bad_constraints,tdo_window,jtag.tcl,s/-min $$tap_output_delay/-min 0.0/)
+	$(call expect_failure,tdo_window,$(call generate_stil,$(HANDOFF_BUILD)/bad/tdo_window,$(HANDOFF_SPEC)),\
+	  jtag_tdo output delay -min is 0 ns)
+	$(call bad_constraints,tester_input_lost,scan_ports.tcl,s/host_in_valid rst_n}/host_in_valid}/)
+	$(call expect_failure,tester_input_lost,\
+	  $(call generate_stil,$(HANDOFF_BUILD)/bad/tester_input_lost,$(HANDOFF_SPEC)),rst_n input delay -max is missing)
+	@sed '/^Tester timing/,$$ s/^\( *- \)10 ns$$/\112.5 ns/' $(HANDOFF_SPEC) > $(HANDOFF_BUILD)/bad/spec_strobe.rst
+	@! cmp -s $(HANDOFF_SPEC) $(HANDOFF_BUILD)/bad/spec_strobe.rst
+	$(call expect_failure,spec_strobe,$(call generate_stil,$(HANDOFF_CONSTRAINTS),$(HANDOFF_BUILD)/bad/spec_strobe.rst),\
+	  Tester timing gives the scan strobe as 12.5 ns)
+
+# A copy of the constraints with one file changed: $(1) case, $(2) file, $(3) sed expression.
+define bad_constraints
+	@rm -rf $(HANDOFF_BUILD)/bad/$(1) && cp -r $(HANDOFF_CONSTRAINTS) $(HANDOFF_BUILD)/bad/$(1)
+	@sed -i '$(3)' $(HANDOFF_BUILD)/bad/$(1)/$(2)
+	@! cmp -s $(HANDOFF_CONSTRAINTS)/$(2) $(HANDOFF_BUILD)/bad/$(1)/$(2)
+endef
+
+# The protocol written from $(1) constraints and $(2) specification
+generate_stil = python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv \
+  --source $(notdir $(FINAL_DEF)) --constraints $(1) --spec $(2) --output $(HANDOFF_BUILD)/bad/$(notdir $(1)).stil
 
 .PHONY: handoff-second-trace handoff-tap-bad
 handoff-second-trace:

@@ -238,10 +238,3 @@ def split_top_level(text):
     parts.append(" ".join(current.split()))
     return parts
 
-
-# CONSTRAINTS
-def tcl_number(text, pattern, path):
-    match = re.search(pattern, text, re.M)
-    if not match:
-        raise SourceError(f"{path}: no match for {pattern}")
-    return float(match.group(1))

@@ -99,7 +99,7 @@ handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 # A layout with one chain cut or forked must stop the trace at the stage where the chain breaks. A
 # chain table with a wrong clock-tree root must disagree with the second trace, a committed table
 # that lost a row must fail the comparison, a protocol with an undefined waveform the read-back,
-# and a wrong instruction code or IDCODE the TAP bench. Scan constraints with a changed
+# and a wrong instruction code, IDCODE or TDO value the TAP bench. Scan constraints with a changed
 # clock waveform, TDO window or lost tester input, and a specification whose tester table differs,
 # must stop the protocol's generator. Each must fail with its own message, so a check that cannot
 # run does not count as a rejection.
@@ -137,6 +137,12 @@ handoff-files-bad: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call expect_failure,wrong_idcode,$(MAKE) --no-print-directory handoff-tap-bad \
 	  BAD_STIL=$(HANDOFF_BUILD)/callanish.stil BAD_ICL=$(HANDOFF_BUILD)/bad/wrong_idcode.icl,\
 	  FAIL capture of the register of code 1)
+	@sed 's|"jtag_tdo" = H; } // TEST_MODE bit 0,|"jtag_tdo" = L; } // TEST_MODE bit 0,|' \
+	  $(HANDOFF_BUILD)/callanish.stil > $(HANDOFF_BUILD)/bad/wrong_tdo.stil
+	@! cmp -s $(HANDOFF_BUILD)/callanish.stil $(HANDOFF_BUILD)/bad/wrong_tdo.stil
+	$(call expect_failure,wrong_tdo,$(MAKE) --no-print-directory handoff-tap-bad \
+	  BAD_STIL=$(HANDOFF_BUILD)/bad/wrong_tdo.stil BAD_ICL=$(HANDOFF_BUILD)/callanish_tap.icl,\
+	  FAIL TDO strobe of set-up vector)
 	$(call bad_constraints,scan_fall,clocks.tcl,s/ $$tester(scan_fall)\]/ 37.5]/)
 	$(call expect_failure,scan_fall,$(call generate_stil,$(HANDOFF_BUILD)/bad/scan_fall,$(HANDOFF_SPEC)),\
 	  clock clk_core has period 40 and waveform {20 37.5})

@@ -35,34 +35,40 @@ module tap_description_tb;
     end
   endtask
 
-  // STIL CYCLE
-  // Inputs change at the start of the cycle and TCK pulses at the protocol's times.
+  // TAP CYCLE
+  // Every TCK cycle of the bench, the set-up vectors' and its own, has the protocol's times: inputs
+  // change at the drive time, TDO is strobed before the rising edge, and the pulse follows.
+  real period_ns;
+  real force_ns;
+  real strobe_ns;
   real rise_ns;
   real fall_ns;
-  real period_ns;
-
-  task automatic stil_cycle(input logic trst_value, input logic pulse, input logic tms_value, input logic tdi_value);
-    trst_n = trst_value;
-    tms = tms_value;
-    tdi = tdi_value;
-    #(rise_ns);
-    if (pulse) tck = 1'b1;
-    #(fall_ns - rise_ns);
-    tck = 1'b0;
-    #(period_ns - fall_ns);
-  endtask
-
-  // BENCH CYCLE
-  // TDO is sampled just before the rising edge.
   logic tdo_sampled;
 
+  task automatic tap_cycle(input logic trst_value, input logic pulse, input logic tms_value, input logic tdi_value);
+    fork
+      begin
+        #(force_ns);
+        trst_n = trst_value;
+        tms = tms_value;
+        tdi = tdi_value;
+      end
+      begin
+        #(strobe_ns);
+        tdo_sampled = tdo;
+      end
+      begin
+        if (pulse) begin
+          #(rise_ns) tck = 1'b1;
+          #(fall_ns - rise_ns) tck = 1'b0;
+        end
+      end
+      #(period_ns);
+    join
+  endtask
+
   task automatic clock_cycle(input logic tms_value, input logic tdi_value);
-    tms = tms_value;
-    tdi = tdi_value;
-    #24;
-    tdo_sampled = tdo;
-    #1 tck = 1'b1;
-    #25 tck = 1'b0;
+    tap_cycle(1'b1, 1'b1, tms_value, tdi_value);
   endtask
 
   task automatic shift_instruction(input int length, input logic [31:0] code, output logic [31:0] captured);
@@ -106,11 +112,15 @@ module tap_description_tb;
     int register_count;
     int ir_length;
     int ir_capture;
+    int period_ps;
+    int force_ps;
+    int strobe_ps;
     int rise_ps;
     int fall_ps;
-    int period_ps;
     int handle;
     logic [3:0] vector;
+    logic compare;
+    logic expected;
     logic [31:0] code;
     logic [31:0] length;
     logic [31:0] known;
@@ -120,14 +130,17 @@ module tap_description_tb;
 
     if (!$value$plusargs("folder=%s", folder) || !$value$plusargs("setup_count=%d", setup_count)
         || !$value$plusargs("register_count=%d", register_count) || !$value$plusargs("ir_length=%d", ir_length)
-        || !$value$plusargs("ir_capture=%d", ir_capture) || !$value$plusargs("rise_ps=%d", rise_ps)
-        || !$value$plusargs("fall_ps=%d", fall_ps) || !$value$plusargs("period_ps=%d", period_ps)) begin
+        || !$value$plusargs("ir_capture=%d", ir_capture) || !$value$plusargs("period_ps=%d", period_ps)
+        || !$value$plusargs("force_ps=%d", force_ps) || !$value$plusargs("strobe_ps=%d", strobe_ps)
+        || !$value$plusargs("rise_ps=%d", rise_ps) || !$value$plusargs("fall_ps=%d", fall_ps)) begin
       $display("FAIL: missing plusargs");
       $finish;
     end
+    period_ns = period_ps / 1000.0;
+    force_ns = force_ps / 1000.0;
+    strobe_ns = strobe_ps / 1000.0;
     rise_ns = rise_ps / 1000.0;
     fall_ns = fall_ps / 1000.0;
-    period_ns = period_ps / 1000.0;
 
     // SET-UP VECTORS
     handle = $fopen({folder, "/setup.vec"}, "r");
@@ -136,12 +149,13 @@ module tap_description_tb;
       $finish;
     end
     for (int i = 0; i < setup_count; i++) begin
-      if ($fscanf(handle, "%b\n", vector) != 1) begin
+      if ($fscanf(handle, "%b %b %b\n", vector, compare, expected) != 3) begin
         $display("FAIL: set-up vector %0d unreadable", i);
         failed++;
         break;
       end
-      stil_cycle(vector[3], vector[2], vector[1], vector[0]);
+      tap_cycle(vector[3], vector[2], vector[1], vector[0]);
+      if (compare) check($sformatf("TDO strobe of set-up vector %0d", i), {31'd0, tdo_sampled}, {31'd0, expected});
     end
     $fclose(handle);
     check("test mode after test_setup", {31'd0, test_mode_request}, 32'd1);

@@ -1,16 +1,11 @@
 import argparse
-import contextlib
-import io
 import os
 import re
 import sys
 import tempfile
 
-try:
-    from Semi_ATE.STIL.parsers.STILDumpCompiler import STILDumpCompiler
-except ImportError as error:
-    print(f"FAIL: no STIL reader ({error})")
-    sys.exit(1)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stil_timing import TimingError, compile_stil, cycle_figures, waveform_tables  # noqa: E402
 
 STOPPED = ["clk_core", "adc_clk", "scan_en"]
 
@@ -24,26 +19,21 @@ def fail(message):
 # The reader expands the set-up pattern with its macro, so the vectors are those a tester would apply.
 def setup_vectors(stil_path):
     with tempfile.TemporaryDirectory() as folder:
-        messages = io.StringIO()
-        with contextlib.redirect_stdout(messages), contextlib.redirect_stderr(messages):
-            compiler = STILDumpCompiler(stil_path, expanding_procs=True, is_scan_mem_available=True,
-                                        out_folder=folder)
-            compiler.compile()
-        if compiler.err_line != -1:
-            print(messages.getvalue().strip())
-            fail(f"{stil_path} does not expand")
+        try:
+            tables = waveform_tables(compile_stil(stil_path, folder))
+            figures = cycle_figures(tables, "tap_cycle")
+        except TimingError as error:
+            fail(error)
         dumps = [name for name in os.listdir(folder) if name.endswith(".pattern_block")]
         if len(dumps) != 1:
             fail(f"{stil_path} expands to {len(dumps)} patterns, expected the set-up pattern alone")
         with open(os.path.join(folder, dumps[0])) as handle:
             block = handle.read()
-        with open(os.path.join(folder, "timing.txt")) as handle:
-            timing = handle.read()
 
     order = re.search(r"^# SIGNALS_ORDER\|(.*)$", block, re.M)
     if not order:
         fail("the expanded pattern names no signal order")
-    signals = [name.strip('"') for name in order.group(1).split("+")]
+    signals = [name.strip('"') for name in order.group(1).rstrip("|").split("+")]
     vectors = []
     for line in block.splitlines():
         fields = line.split("|")
@@ -55,7 +45,9 @@ def setup_vectors(stil_path):
     if not vectors:
         fail("the set-up pattern has no vectors")
 
+    # Each row: jtag_trst_n, TCK pulse, TMS and TDI, then whether TDO is compared and its value.
     rows = []
+    strobes = 0
     for number, vector in enumerate(vectors):
         for name in STOPPED:
             if vector[name] != "0":
@@ -65,24 +57,19 @@ def setup_vectors(stil_path):
             if vector[name] not in allowed:
                 fail(f"set-up vector {number} drives {name} with '{vector[name]}'")
             bits.append("1" if vector[name] in "1P" else "0")
-        rows.append("".join(bits))
+        tdo = vector["jtag_tdo"]
+        if tdo not in "XLH":
+            fail(f"set-up vector {number} compares jtag_tdo with '{tdo}'")
+        strobes += tdo != "X"
+        rows.append(f"{''.join(bits)} {int(tdo != 'X')} {int(tdo == 'H')}")
 
-    # TCK edges, which must follow the input changes within the cycle
-    events = re.search(r'"tap_cycle" \| "jtag_tck" \| P \| D:0fs \| U:(\d+)fs \| D:(\d+)fs', timing)
-    if not events:
-        fail("no TCK pulse in the TAP cycle")
-    rise, fall = (int(value) / 1e6 for value in events.groups())
+    # The TAP pins must change at the cycle's drive time and TCK pulse after it.
     for name in ("jtag_tms", "jtag_tdi", "jtag_trst_n"):
         for state in "01":
-            if not re.search(rf'"tap_cycle" \| "{name}" \| {state} \| [DU]:0fs \|', timing):
-                fail(f"{name} does not change at the start of the TAP cycle")
-    period = re.search(r'WaveformTable "tap_cycle"\s*\{\s*Period \'([\d.]+)ns\'', open(stil_path).read())
-    if not period:
-        fail("no period of the TAP cycle")
-    period = float(period.group(1))
-    if not 0 < rise < fall < period:
-        fail(f"TCK pulse {rise} to {fall} ns does not fit a {period} ns cycle after the inputs")
-    return rows, (rise, fall, period)
+            events = tables["tap_cycle"]["signals"].get(name, {}).get(state)
+            if events is None or len(events) != 1 or events[0][1] != figures["force"]:
+                fail(f"{name} does not change at the drive time of the TAP cycle")
+    return rows, strobes, figures
 
 
 # DATA REGISTERS FROM THE ICL FILE
@@ -124,7 +111,7 @@ def main():
     parser.add_argument("--folder", required=True)
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
-    setup, (rise, fall, period) = setup_vectors(args.stil)
+    setup, strobes, figures = setup_vectors(args.stil)
     rows, ir_length, ir_capture = registers(args.icl)
     with open(os.path.join(args.folder, "setup.vec"), "w") as handle:
         handle.write("\n".join(setup) + "\n")
@@ -132,9 +119,9 @@ def main():
         handle.write("\n".join(rows) + "\n")
     with open(os.path.join(args.folder, "plusargs"), "w") as handle:
         handle.write(f"+setup_count={len(setup)} +register_count={len(rows)} +ir_length={ir_length} "
-                     f"+ir_capture={ir_capture} +rise_ps={round(rise * 1000)} +fall_ps={round(fall * 1000)} "
-                     f"+period_ps={round(period * 1000)}\n")
-    print(f"{len(setup)} set-up vectors, {len(rows)} instruction codes")
+                     f"+ir_capture={ir_capture} " + " ".join(f"+{figure}_ps={round(value * 1000)}"
+                                                             for figure, value in figures.items()) + "\n")
+    print(f"{len(setup)} set-up vectors with {strobes} TDO strobes, {len(rows)} instruction codes")
 
 
 if __name__ == "__main__":

@@ -127,7 +127,7 @@ module bist_tb;
     // 2. BIST_CONTROL, shift a 1
     // The notes do not say when jtag_trst_n is released; the board holds it low, so it is driven high here.
     jtag_trst_n = 1'b1;
-    #(TCK_PERIOD);
+    #(tap_period);
     load_instruction(4'b0101);
     write_data(32'h1, 1, captured);
     request_cycle = core_cycle;

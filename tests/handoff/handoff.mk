@@ -9,15 +9,21 @@ STUCK_MEMORY ?= u_twiddle
 HANDOFF_RUN = tests/handoff/run.sh
 HANDOFF_CASES = tests/cases/handoff
 
+# The scan runs take their tester cycles from the protocol, through the STIL reader that the
+# descriptions' read-back installs.
+SCAN_PROTOCOL ?= doc/handoff/callanish.stil
+STIL_READER_PYTHON = $(HANDOFF_BUILD)/stil-reader/bin/python
+export SCAN_PROTOCOL STIL_READER_PYTHON
+
 .PHONY: handoff-runs handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
 .PHONY: handoff-runs-bad
 
 handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
 
-handoff-scan-shift:
+handoff-scan-shift: $(HANDOFF_BUILD)/stil-reader/ready
 	$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_shift
 
-handoff-scan-capture:
+handoff-scan-capture: $(HANDOFF_BUILD)/stil-reader/ready
 	$(HANDOFF_RUN) capture $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_capture +seed=$(HANDOFF_SEED)
 
 handoff-bist:
@@ -49,7 +55,7 @@ define mutated
 	python3 tests/handoff/mutate_description.py $(SCAN_DESCRIPTION) $(HANDOFF_CASES)/$(1).txt $(HANDOFF_BUILD)/bad/$(1).tsv
 endef
 
-handoff-runs-bad:
+handoff-runs-bad: $(HANDOFF_BUILD)/stil-reader/ready
 	$(call mutated,chain_length_off_by_one)
 	$(call handoff_reject,chain_length_off_by_one,$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) \
 	  $(HANDOFF_BUILD)/bad/chain_length_off_by_one.tsv $(HANDOFF_BUILD)/bad/shift_length,SCAN SHIFT FAIL: 1 of 8)
@@ -61,5 +67,10 @@ handoff-runs-bad:
 	  $(HANDOFF_BUILD)/bad/cells_swapped_apart.tsv $(HANDOFF_BUILD)/bad/capture_apart +seed=$(HANDOFF_SEED),FAIL unloaded state)
 	$(call handoff_reject,bist_wrong_status,$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) \
 	  $(HANDOFF_BUILD)/bad/bist_status $$(cat $(HANDOFF_CASES)/bist_wrong_status.args),BIST FAIL)
+	@sed "/WaveformTable \"scan_cycle\"/,/^  }/ s/'[0-9.]*ns' \([LHT]\)/'39.9ns' \1/g" $(SCAN_PROTOCOL) \
+	  > $(HANDOFF_BUILD)/bad/strobe_after_pulse.stil
+	@! cmp -s $(SCAN_PROTOCOL) $(HANDOFF_BUILD)/bad/strobe_after_pulse.stil
+	$(call handoff_reject,strobe_after_pulse,SCAN_PROTOCOL=$(HANDOFF_BUILD)/bad/strobe_after_pulse.stil \
+	  $(HANDOFF_RUN) shift $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bad/shift_strobe,force < strobe < rise)
 	$(call handoff_reject,netlist_missing,$(HANDOFF_RUN) shift $(HANDOFF_BUILD)/bad/no_such_netlist.v \
 	  $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bad/shift_missing,FAIL: missing netlist)

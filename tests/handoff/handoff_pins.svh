@@ -1,7 +1,41 @@
 // Chip pins and the TAP steps shared by the hand-off benches.
 
-  localparam real SCAN_PERIOD = 40.0;
-  localparam real TCK_PERIOD = 50.0;
+  // TESTER CYCLES
+  // The scan runs take the scan and TAP cycles of the STIL protocol from their plusargs. The BIST
+  // run keeps these figures and drives TCK as a board does, half a period high, with TMS and TDI
+  // changing on the falling edge and TDO taken just before the rising one.
+  real scan_period = 0.0;
+  real scan_force = 0.0;
+  real scan_strobe = 0.0;
+  real scan_rise = 0.0;
+  real scan_fall = 0.0;
+  real tap_period = 50.0;
+  real tap_force = 0.0;
+  real tap_strobe = 24.0;
+  real tap_rise = 25.0;
+  real tap_fall = 50.0;
+
+  function automatic real cycle_figure(string name);
+    int picoseconds;
+    if (!$value$plusargs({name, "_ps=%d"}, picoseconds)) $fatal(1, "FAIL: no +%s_ps", name);
+    return picoseconds / 1000.0;
+  endfunction
+
+  task automatic read_tester_cycles();
+    scan_period = cycle_figure("scan_period");
+    scan_force = cycle_figure("scan_force");
+    scan_strobe = cycle_figure("scan_strobe");
+    scan_rise = cycle_figure("scan_rise");
+    scan_fall = cycle_figure("scan_fall");
+    tap_period = cycle_figure("tap_period");
+    tap_force = cycle_figure("tap_force");
+    tap_strobe = cycle_figure("tap_strobe");
+    tap_rise = cycle_figure("tap_rise");
+    tap_fall = cycle_figure("tap_fall");
+    $display("scan cycle %0.1f ns: force %0.1f, strobe %0.1f, pulse %0.1f to %0.1f; TAP cycle %0.1f ns: force %0.1f, strobe %0.1f, pulse %0.1f to %0.1f",
+             scan_period, scan_force, scan_strobe, scan_rise, scan_fall, tap_period, tap_force, tap_strobe, tap_rise,
+             tap_fall);
+  endtask
 
   // CHIP PINS
   logic        clk_core = 1'b0;
@@ -21,17 +55,57 @@
   wire         jtag_tdo;
   logic        jtag_trst_n = 1'b0;
 
+  // SCAN CYCLE
+  // The ADC pins and scan_en change at the drive time, and the host outputs are strobed before the
+  // pulse, so a strobe sees what the previous cycle's pulse shifted out.
+  longint scan_pulses = 0;
+
+  task automatic scan_cycle(input logic [13:0] adc_value, input logic enable, input bit pulse,
+                            output logic [7:0] strobed);
+    logic [7:0] seen;
+    fork
+      begin
+        #(scan_force);
+        adc_data = adc_value;
+        scan_en = enable;
+      end
+      begin
+        #(scan_strobe);
+        seen = host_out_data;
+      end
+      begin
+        if (pulse) begin
+          #(scan_rise) {clk_core, adc_clk} = 2'b11;
+          #(scan_fall - scan_rise) {clk_core, adc_clk} = 2'b00;
+        end
+      end
+      #(scan_period);
+    join
+    strobed = seen;
+    if (pulse) scan_pulses++;
+  endtask
+
   // JTAG
-  // TMS and TDI change with the falling edge, and TDO is taken just before the rising edge.
   logic tdo_sampled;
   longint tck_cycles = 0;
 
   task automatic tck_cycle(input logic tms, input logic tdi);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    #(TCK_PERIOD / 2 - 1.0) tdo_sampled = jtag_tdo;
-    #1.0 jtag_tck = 1'b1;
-    #(TCK_PERIOD / 2) jtag_tck = 1'b0;
+    fork
+      begin
+        #(tap_force);
+        jtag_tms = tms;
+        jtag_tdi = tdi;
+      end
+      begin
+        #(tap_strobe);
+        tdo_sampled = jtag_tdo;
+      end
+      begin
+        #(tap_rise) jtag_tck = 1'b1;
+        #(tap_fall - tap_rise) jtag_tck = 1'b0;
+      end
+      #(tap_period);
+    join
     tck_cycles++;
   endtask
 

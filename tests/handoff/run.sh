@@ -26,17 +26,26 @@ done
 [ -f "$description" ] || die "missing chain description $description"
 command -v python3 > /dev/null || die "python3 not found"
 mkdir -p "$build" || die "cannot make $build"
-rm -f "$build/run.log" "$build/chains.args"
+rm -f "$build/run.log" "$build/chains.args" "$build/tester.args"
 build=$(cd "$build" && pwd)
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 echo "netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16)" > "$build/inputs.txt"
 echo "chain description $description, sha256 $(sha256sum "$description" | cut -c1-16)" >> "$build/inputs.txt"
 
-# CHAINS
+# CHAINS AND TESTER CYCLES
+# The scan runs apply the scan and TAP cycles of the STIL protocol, as its reader gives them.
 if [ "$run" != bist ]; then
   python3 "$here/chain_description.py" "$description" --plusargs "$build/chains.args" > "$build/chains.log" 2>&1 \
     || { cat "$build/chains.log"; die "chain description not read"; }
   cat "$build/chains.log"
+  protocol=${SCAN_PROTOCOL:-$root/doc/handoff/callanish.stil}
+  reader=${STIL_READER_PYTHON:-$root/build/handoff/stil-reader/bin/python}
+  [ -f "$protocol" ] || die "missing STIL protocol $protocol"
+  [ -x "$reader" ] || die "no STIL reader at $reader"
+  echo "STIL protocol $protocol, sha256 $(sha256sum "$protocol" | cut -c1-16)" >> "$build/inputs.txt"
+  "$reader" "$here/stil_timing.py" "$protocol" --plusargs "$build/tester.args" > "$build/tester.log" 2>&1 \
+    || { cat "$build/tester.log"; die "tester cycles not read from $protocol"; }
+  cat "$build/tester.log"
 fi
 
 # FILE LIST
@@ -78,6 +87,7 @@ esac
 # SIMULATION
 plusargs=()
 [ -f "$build/chains.args" ] && plusargs=($(cat "$build/chains.args"))
+[ -f "$build/tester.args" ] && plusargs+=($(cat "$build/tester.args"))
 "$simulator" "$top" "$build/files.f" "$build/run.log" "${plusargs[@]}" "$@"
 status=$?
 grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|after|SCAN|simulator)|FAIL' "$build/run.log"

@@ -51,20 +51,19 @@ module scan_capture_tb;
   endtask
 
   // TESTER CYCLE
-  // Outputs are strobed with the clock low, before the edge, so strobe k sees the flop k places from
-  // the scan-out pin after a capture.
+  // Outputs are strobed before the pulse, so strobe k of the unload sees the flop k places from the
+  // scan-out pin after a capture.
   logic [MAX_CHAINS-1:0] load_bits [MAX_CYCLES];
   logic [MAX_CHAINS-1:0] unload_bits [MAX_CYCLES];
-  int scan_cycles = 0;
 
-  task automatic tester_cycle(input logic [MAX_CHAINS-1:0] scan_data, output logic [MAX_CHAINS-1:0] strobed);
-    for (int chain = 0; chain < chains; chain++) begin
-      adc_data[scan_in[chain]] = scan_data[chain];
-      strobed[chain] = host_out_data[scan_out[chain]];
-    end
-    #(SCAN_PERIOD / 2) {clk_core, adc_clk} = 2'b11;
-    #(SCAN_PERIOD / 2) {clk_core, adc_clk} = 2'b00;
-    scan_cycles++;
+  task automatic tester_cycle(input logic [MAX_CHAINS-1:0] scan_data, input logic enable, input bit pulse,
+                              output logic [MAX_CHAINS-1:0] strobed);
+    logic [13:0] value;
+    logic [7:0] seen;
+    value = adc_data;
+    for (int chain = 0; chain < chains; chain++) value[scan_in[chain]] = scan_data[chain];
+    scan_cycle(value, enable, pulse, seen);
+    for (int chain = 0; chain < chains; chain++) strobed[chain] = seen[scan_out[chain]];
   endtask
 
   // The flop `shift` places from the scan-out pin holds the bit applied that many cycles after the
@@ -105,6 +104,7 @@ module scan_capture_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     read_plusargs();
+    read_tester_cycles();
     hook_table();
     if (UNCOMPARED > UNCOMPARED_LIMIT)
       $fatal(1, "FAIL: %0d chain flops have no RTL register, more than the %0d allowed", UNCOMPARED, UNCOMPARED_LIMIT);
@@ -119,7 +119,7 @@ module scan_capture_tb;
     fill_memories();
     copy_memories();
     #1 rst_n = 1'b0;
-    #(4 * TCK_PERIOD);
+    #(4 * tap_period);
 
     // Reset state: every scan flop of the kit resets to 0, so this also checks each register's polarity.
     netlist_read(netlist_loaded);
@@ -130,17 +130,17 @@ module scan_capture_tb;
     rst_n = 1'b1;
 
     // Test mode through the TAP, as for the flush
-    #(2 * TCK_PERIOD) jtag_trst_n = 1'b1;
-    #(TCK_PERIOD);
+    #(2 * tap_period) jtag_trst_n = 1'b1;
+    #(tap_period);
     load_instruction(4'b0100);
     write_data(32'h1, 1, captured);
 
     // LOAD
-    scan_en = 1'b1;
-    #(SCAN_PERIOD);
+    // As load_unload gives it: scan_en high for one cycle without a pulse, then the shift cycles.
+    tester_cycle('0, 1'b1, 1'b0, strobed);
     for (int cycle = 0; cycle < longest; cycle++) begin
       load_bits[cycle] = MAX_CHAINS'($urandom);
-      tester_cycle(load_bits[cycle], strobed);
+      tester_cycle(load_bits[cycle], 1'b1, 1'b1, strobed);
     end
     for (int i = 0; i < COMPARED; i++) predicted[i] = loaded_value(hook_chain[i], hook_shift[i]);
 
@@ -153,18 +153,14 @@ module scan_capture_tb;
     copy_memories();
 
     // CAPTURE
-    #(SCAN_PERIOD / 4) scan_en = 1'b0;
-    #(SCAN_PERIOD / 4);
-    #(SCAN_PERIOD / 4) {clk_core, adc_clk} = 2'b11;
-    #(SCAN_PERIOD / 2) {clk_core, adc_clk} = 2'b00;
-    #(SCAN_PERIOD / 4);
+    // One cycle with scan_en low, as the capture procedure gives it
+    tester_cycle('0, 1'b0, 1'b1, strobed);
     rtl_read(rtl_next);
     netlist_read(netlist_next);
-    scan_en = 1'b1;
-    #(SCAN_PERIOD / 2);
 
     // UNLOAD
-    for (int cycle = 0; cycle < longest; cycle++) tester_cycle('0, unload_bits[cycle]);
+    tester_cycle('0, 1'b1, 1'b0, strobed);
+    for (int cycle = 0; cycle < longest; cycle++) tester_cycle('0, 1'b1, 1'b1, unload_bits[cycle]);
 
     // A capture that changed few flops would prove little about the description.
     changed = 0;
@@ -177,7 +173,7 @@ module scan_capture_tb;
     failures += compare("captured state in the netlist against the RTL", netlist_next, rtl_next, 0);
     failures += compare("unloaded state against the RTL", netlist_next, rtl_next, 1);
     $display("capture: %0d flops compared, %0d chain flops without an RTL register, seed %0d", COMPARED, UNCOMPARED, seed);
-    $display("scan cycles %0d (load %0d, capture 1, unload %0d), TCK cycles %0d, simulated time %0t", scan_cycles + 1,
+    $display("scan pulses %0d (load %0d, capture 1, unload %0d), TCK cycles %0d, simulated time %0t", scan_pulses,
              longest, longest, tck_cycles, $realtime);
     if (failures != 0) $fatal(1, "SCAN CAPTURE FAIL: %0d differences", failures);
     $display("SCAN CAPTURE PASS: %0d flops", COMPARED);

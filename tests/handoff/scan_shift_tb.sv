@@ -51,18 +51,18 @@ module scan_shift_tb;
   endfunction
 
   // SHIFT
-  // The tester clock drives clk_core and adc_clk in phase. Inputs change with the falling edge, and
-  // outputs are strobed just before it.
+  // The tester clock drives clk_core and adc_clk in phase, in the protocol's scan cycle.
   logic [MAX_CHAINS-1:0] observed [MAX_CYCLES];
   int cycles;
 
   task automatic shift(int count);
+    logic [13:0] value;
+    logic [7:0] strobed;
     for (int cycle = 0; cycle < count; cycle++) begin
-      for (int chain = 0; chain < chains; chain++) adc_data[scan_in[chain]] = pattern_bit(chain, cycle);
-      #(SCAN_PERIOD / 2) {clk_core, adc_clk} = 2'b11;
-      #(SCAN_PERIOD / 2 - 1.0);
-      for (int chain = 0; chain < chains; chain++) observed[cycle][chain] = host_out_data[scan_out[chain]];
-      #1.0 {clk_core, adc_clk} = 2'b00;
+      value = adc_data;
+      for (int chain = 0; chain < chains; chain++) value[scan_in[chain]] = pattern_bit(chain, cycle);
+      scan_cycle(value, 1'b1, 1'b1, strobed);
+      for (int chain = 0; chain < chains; chain++) observed[cycle][chain] = strobed[scan_out[chain]];
     end
   endtask
 
@@ -71,32 +71,34 @@ module scan_shift_tb;
   // set, the TAP left in Run-Test/Idle, then the tester clock.
   task automatic enter_test_mode();
     logic [31:0] captured;
-    #(2 * TCK_PERIOD) jtag_trst_n = 1'b1;
-    #(TCK_PERIOD);
+    #(2 * tap_period) jtag_trst_n = 1'b1;
+    #(tap_period);
     load_instruction(4'b0100);
     write_data(32'h1, 1, captured);
   endtask
 
   initial begin
     int first_one;
+    logic [7:0] strobed;
     logic [31:0] chip_id;
     logic [31:0] status;
     $timeformat(-9, 1, " ns", 0);
     read_plusargs();
+    read_tester_cycles();
     cycles = STRIPES + 8 + 3 * chains + longest + 16;
     if (cycles > MAX_CYCLES) $fatal(1, "FAIL: chains of %0d flops are longer than the bench allows", longest);
 
     // Power-up: both resets low, clocks stopped
     #1 rst_n = 1'b0;
-    #(4 * TCK_PERIOD) rst_n = 1'b1;
+    #(4 * tap_period) rst_n = 1'b1;
     // The host listens again from the reset that ends test mode; the host pins carry scan data until then.
     u_host.powered = 0;
     enter_test_mode();
-    scan_en = 1'b1;
-    #(SCAN_PERIOD);
+    scan_cycle(adc_data, 1'b1, 1'b0, strobed);
     shift(cycles);
 
-    // The bit applied in cycle k leaves the chain's last flop after the edge of cycle k + length - 1.
+    // The bit applied in cycle k reaches the chain's last flop at the pulse of cycle k + length - 1,
+    // and the strobe of the next cycle sees it.
     for (int chain = 0; chain < chains; chain++) begin
       int wrong;
       int unknown;
@@ -105,9 +107,9 @@ module scan_shift_tb;
       first_one = -1;
       for (int cycle = 0; cycle < cycles; cycle++) begin
         logic expected;
-        expected = cycle >= length[chain] - 1 ? pattern_bit(chain, cycle - length[chain] + 1) : 1'bx;
+        expected = cycle >= length[chain] ? pattern_bit(chain, cycle - length[chain]) : 1'bx;
         if (cycle >= STRIPES + length[chain] && observed[cycle][chain] === 1'b1 && first_one < 0)
-          first_one = cycle - (STRIPES + 8 + 3 * chain) + 1;
+          first_one = cycle - (STRIPES + 8 + 3 * chain);
         if (expected === 1'bx) continue;
         if (observed[cycle][chain] === 1'bx || observed[cycle][chain] === 1'bz) unknown++;
         else if (observed[cycle][chain] !== expected) wrong++;
@@ -121,7 +123,7 @@ module scan_shift_tb;
     // the functional clocks running. The chip must then answer on the host link as after power-up.
     jtag_trst_n = 1'b0;
     scan_en = 1'b0;
-    #(2 * TCK_PERIOD) rst_n = 1'b0;
+    #(2 * tap_period) rst_n = 1'b0;
     functional = 1;
     #(400ns) rst_n = 1'b1;
     u_host.wait_first_edge();
@@ -133,7 +135,8 @@ module scan_shift_tb;
       failures++;
     end
 
-    $display("shift cycles %0d, TCK cycles %0d, simulated time %0t", cycles, tck_cycles, $realtime);
+    $display("shift cycles %0d, scan pulses %0d, TCK cycles %0d, simulated time %0t", cycles, scan_pulses, tck_cycles,
+             $realtime);
     if (failures != 0) $fatal(1, "SCAN SHIFT FAIL: %0d of %0d chains", failures, chains);
     $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", chains, cycles);
     $finish;

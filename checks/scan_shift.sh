@@ -8,12 +8,29 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 die() { echo "FAIL: $*"; exit 1; }
 
-for tool in openroad verilator python3 yosys; do
+for tool in openroad verilator python3 yosys tclsh; do
   command -v $tool > /dev/null || die "$tool not found"
 done
 [ -f "$layout" ] || die "missing layout $layout"
 [ -z "$fault" ] || [ -f "$fault" ] || die "missing fault script $fault"
 mkdir -p "$build" || die "cannot make $build"
+
+# TESTER CYCLES
+# The bench applies the scan and TAP cycles of the tester timing table, as the scan constraints do.
+table=$here/../constraints/tester_timing.tcl
+[ -f "$table" ] || die "missing tester timing table $table"
+tester=$(TESTER_TABLE=$table tclsh <<'EOF_TCL'
+set keys {scan_period scan_force scan_strobe scan_rise scan_fall tap_period tap_force tap_strobe tck_rise tck_fall}
+if {[catch {
+  source $env(TESTER_TABLE)
+  puts [lmap key $keys {string cat +${key}_ps= [expr {round($tester($key) * 1000)}]}]
+} message]} {
+  puts stderr $message
+  exit 1
+}
+EOF_TCL
+) || die "tester timing table not read from $table"
+echo "tester cycles: $tester"
 
 # NETLIST FROM THE LAYOUT
 CHECK_DEF=$layout CHECK_NETLIST=$build/chip.v CHECK_FAULT=$fault \
@@ -43,7 +60,7 @@ timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASS
   "${models[@]}" "$build/chip.v" "$here/scan_shift_tb.sv" > "$build/verilator.log" 2>&1 \
   || { grep -m 5 '%Error' "$build/verilator.log"; die "bench did not build"; }
 
-timeout 300 "$build/obj/scan_shift_tb" $(cat "$build/plusargs") +verilator+rand+reset+2 > "$build/run.log" 2>&1
+timeout 300 "$build/obj/scan_shift_tb" $(cat "$build/plusargs") $tester +verilator+rand+reset+2 > "$build/run.log" 2>&1
 status=$?
 grep -E '^chain|SCAN|FAIL' "$build/run.log"
 [ $status -eq 0 ] || die "scan shift simulation exited with $status"

@@ -7,8 +7,6 @@ module scan_shift_tb;
   localparam int MAX_CYCLES = 4096;
   localparam int MARKER_START = 9;
   localparam int MARKER_BITS = 12;
-  localparam real SCAN_PERIOD = 40.0;
-  localparam real TCK_PERIOD = 50.0;
 
   // CHIP PINS
   logic        clk_core = 1'b0;
@@ -64,12 +62,38 @@ module scan_shift_tb;
     return cycle[1];
   endfunction
 
+  // TESTER CYCLES
+  // Figures of the tester timing table, in ns from the start of each cycle
+  real scan_period;
+  real scan_force;
+  real scan_strobe;
+  real scan_rise;
+  real scan_fall;
+  real tap_period;
+  real tap_force;
+  real tck_rise;
+  real tck_fall;
+
+  function automatic real table_figure(string name);
+    int picoseconds;
+    if (!$value$plusargs({name, "_ps=%d"}, picoseconds)) $fatal(1, "FAIL: no +%s_ps", name);
+    return picoseconds / 1000.0;
+  endfunction
+
   // JTAG
   task automatic tck_cycle(logic tms, logic tdi);
-    jtag_tms = tms;
-    jtag_tdi = tdi;
-    #(TCK_PERIOD / 2) jtag_tck = 1'b1;
-    #(TCK_PERIOD / 2) jtag_tck = 1'b0;
+    fork
+      begin
+        #(tap_force);
+        jtag_tms = tms;
+        jtag_tdi = tdi;
+      end
+      begin
+        #(tck_rise) jtag_tck = 1'b1;
+        #(tck_fall - tck_rise) jtag_tck = 1'b0;
+      end
+      #(tap_period);
+    join
   endtask
 
   task automatic shift_register(logic [31:0] value, int bits);
@@ -79,8 +103,8 @@ module scan_shift_tb;
   endtask
 
   task automatic enter_test_mode();
-    #(2 * TCK_PERIOD) jtag_trst_n = 1'b1;
-    #(TCK_PERIOD);
+    #(2 * tap_period) jtag_trst_n = 1'b1;
+    #(tap_period);
     for (int i = 0; i < 5; i++) tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);                 // run-test/idle
     tck_cycle(1'b1, 1'b0);                 // select-DR
@@ -98,29 +122,41 @@ module scan_shift_tb;
   endtask
 
   // SHIFT
+  // Inputs change at the drive time and the outputs are strobed before the pulse, so the strobe of
+  // cycle k sees what the pulses before it shifted out.
   logic [CHAINS-1:0] observed [MAX_CYCLES];
 
   task automatic shift(int count);
     for (int cycle = 1; cycle <= count; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        adc_data[chain] = pattern_bit(chain, cycle);
-      end
-      #(SCAN_PERIOD / 2);
-      clk_core = 1'b1;
-      adc_clk = 1'b1;
-      #(SCAN_PERIOD / 2 - 1.0);
-      clk_core = 1'b0;
-      adc_clk = 1'b0;
-      #1.0;
-      observed[cycle] = host_out_data;
+      fork
+        begin
+          #(scan_force);
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            adc_data[chain] = pattern_bit(chain, cycle);
+          end
+        end
+        begin
+          #(scan_strobe);
+          observed[cycle] = host_out_data;
+        end
+        begin
+          #(scan_rise);
+          clk_core = 1'b1;
+          adc_clk = 1'b1;
+          #(scan_fall - scan_rise);
+          clk_core = 1'b0;
+          adc_clk = 1'b0;
+        end
+        #(scan_period);
+      join
     end
   endtask
 
-  // After edge k the chain's last flop holds the bit applied before edge k - length + 1.
+  // Before the pulse of cycle k the chain's last flop holds the bit applied in cycle k - length.
   function automatic int mismatches(int chain, int delay);
     int count = 0;
-    for (int cycle = delay; cycle <= cycles; cycle++) begin
-      if (observed[cycle][chain] !== (pattern_bit(chain, cycle - delay + 1) ^ parity[chain][0])) begin
+    for (int cycle = delay + 1; cycle <= cycles; cycle++) begin
+      if (observed[cycle][chain] !== (pattern_bit(chain, cycle - delay) ^ parity[chain][0])) begin
         count++;
       end
     end
@@ -129,6 +165,15 @@ module scan_shift_tb;
 
   initial begin
     int failures = 0;
+    scan_period = table_figure("scan_period");
+    scan_force = table_figure("scan_force");
+    scan_strobe = table_figure("scan_strobe");
+    scan_rise = table_figure("scan_rise");
+    scan_fall = table_figure("scan_fall");
+    tap_period = table_figure("tap_period");
+    tap_force = table_figure("tap_force");
+    tck_rise = table_figure("tck_rise");
+    tck_fall = table_figure("tck_fall");
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
@@ -145,7 +190,7 @@ module scan_shift_tb;
     enter_test_mode();
     rst_n = 1'b1;
     scan_en = 1'b1;
-    #(SCAN_PERIOD);
+    #(scan_period);
     shift(cycles);
 
     for (int chain = 0; chain < CHAINS; chain++) begin

@@ -519,10 +519,10 @@ shifts on a rising edge of one of the two tester clocks. No stage holds its bit
 inverted against the scan-in pin.
 
 The protocol runs ``clk_core`` and ``adc_clk`` together from one tester clock.
-The scan constraints time each input just after a rising edge and each output
-just before the next (specification, *Floorplan, pad ring and power*, section
-*Port budgets of the test modes*), so the rising edge is placed late in the
-cycle and each event sits in the middle of its window:
+Its cycles are those of the tester timing table (specification, *Clocks,
+resets and test*, section *Tester timing*). The scan constraints take their
+clock waveforms and port delays from the same table, so sign-off's
+``scan_shift`` and ``scan_capture`` timing is that of the tester:
 
 .. list-table:: Tester cycles
    :header-rows: 1
@@ -535,26 +535,29 @@ cycle and each event sits in the middle of its window:
    * - shift and capture
      - 40 ns
      - 0 ns
-     - 30 ns
-     - 35 to 37.5 ns (``clk_core``, ``adc_clk``)
+     - 10 ns
+     - 20 to 30 ns (``clk_core``, ``adc_clk``)
    * - TAP set-up
      - 50 ns
      - 0 ns
-     - not strobed
-     - 40 to 45 ns (``jtag_tck``)
+     - 15 ns (``jtag_tdo``)
+     - 20 to 45 ns (``jtag_tck``)
 
-The high phase is shorter than the half period of the constraints. Every flop
-takes the rising edge and the lockup latches close on it. In sign-off's
-``scan_shift`` timing at the slow corner, the stage after each lockup latch is
-clocked 0.04 to 1.14 ns before the latch closes, so no latch needs to stay
-closed through the high phase. No timing run or pattern generator has used the
-tester waveform itself.
+Outputs are strobed before the pulse, so a strobe sees what the previous
+cycle's pulse launched. The first shift cycle of ``load_unload`` strobes the
+bit that capture left in the last stage of each chain, and ``capture`` strobes
+the outputs of the loaded state before its pulse. ``jtag_tdo`` changes on the
+falling edge of ``jtag_tck``, so a bit that one TAP cycle places on it is
+strobed in the next.
 
 The macro ``test_setup`` brings the chip into test mode through the TAP with
 ``clk_core`` and ``adc_clk`` stopped and ``scan_en`` low. It holds
 ``jtag_trst_n`` low for three TAP cycles, loads the ``TEST_MODE`` instruction
 (``0100``, shifted least significant bit first), shifts a 1 into its one-bit
 data register and leaves the TAP in Run-Test/Idle with ``jtag_tck`` stopped.
+It compares ``jtag_tdo`` with the instruction register's capture value
+(``0001``, least significant bit first) in the four cycles that shift the
+instruction in, and leaves it unstrobed elsewhere.
 ``load_unload`` holds ``scan_en`` high for one cycle before the first shift
 edge, and ``capture`` drives the data inputs with ``scan_en`` low and pulses
 both tester clocks once. ``jtag_trst_n`` stays high and ``sweep_sync`` low
@@ -563,7 +566,12 @@ throughout.
 ``make handoff-files`` writes all three hand-off files into
 ``build/handoff`` from the layout in ``FINAL_DEF`` (by default the flow's
 ``6_final.def``). The tracer stops on a chain that does not reach its
-scan-out pad, on a fork and on a stage reached twice.
+scan-out pad, on a fork and on a stage reached twice. The STIL generator
+stops unless the specification's tester timing table, the one in the
+constraints and both scan modes' constraints agree. It runs each scan SDC with
+the pieces that it sources in a Tcl interpreter whose SDC commands only record,
+and compares every clock's period and waveform and the input or output delay
+of every port that the tester drives or strobes with the table.
 ``make handoff-files-check`` rebuilds the files and fails unless:
 
 - a second trace, in a netlist written from the same layout and read by the
@@ -571,16 +579,19 @@ scan-out pad, on a fork and on a stage reached twice.
   inversions;
 - the STIL file reads back and expands in a STIL reader from the package
   index;
-- a bench that applies the expanded ``test_setup`` vectors and then every
-  instruction code of the ICL file to the TAP's RTL sees test mode come on
-  and each data register with its stated length and capture value;
+- a bench that applies the expanded ``test_setup`` vectors at the times of
+  the TAP cycle and then every instruction code of the ICL file to the TAP's
+  RTL sees each strobed ``jtag_tdo`` value, test mode come on and each data
+  register with its stated length and capture value;
 - every committed copy matches the built one.
 
 ``make handoff-files-bad`` shows a cut chain, a forked chain, a chain table
 with a wrong clock-tree root, a stale committed copy, a protocol with an
-undefined waveform, a set-up with a wrong instruction code and a description
-with a wrong IDCODE rejected. No pattern generator has read the STIL file
-yet.
+undefined waveform, a set-up with a wrong instruction code or a wrong
+``jtag_tdo`` value, a description with a wrong IDCODE, scan constraints with a
+changed clock waveform, ``jtag_tdo`` window or lost tester input, and a
+specification whose tester table differs rejected. No pattern generator has
+read the STIL file yet.
 
 TAP description
 ---------------

@@ -62,6 +62,29 @@ def sweep(crossings, delay, start_tooth, theta=0.0, seed=1, noise=NOISE):
                 teeth=crossings, delay=delay, start_tooth=start_tooth, theta=theta)
 
 
+# Noise-free sweep at a constant rate, its teeth an even number of samples apart from sample FIRST_CROSSING.
+# Every marker pulse is centred on a sample, so every point, midpoints included, falls on a sample and the
+# Farrow filter returns that target sample itself.
+def linear_sweep(crossings, spacing, delay, start_tooth, theta=0.0):
+    if spacing % 2:
+        raise ValueError("tooth spacing must be even")
+    t = np.arange(SWEEP_SAMPLES, dtype=float)
+    position = (t - FIRST_CROSSING) / spacing
+
+    optical_cycles = (start_tooth + position) * delay
+    target = TARGET_AMPLITUDE * np.cos(2.0 * np.pi * optical_cycles + theta)
+
+    times = FIRST_CROSSING + spacing * np.arange(crossings, dtype=float)
+    assert times[-1] + 8 < SWEEP_SAMPLES
+    marker = np.zeros(SWEEP_SAMPLES)
+    for time in times:
+        near = slice(int(time) - 6, int(time) + 8)
+        marker[near] += MARKER_AMPLITUDE * np.exp(-0.5 * ((t[near] - time) / MARKER_WIDTH) ** 2)
+
+    return dict(target=to_word(target), marker=to_word(marker), crossings=times,
+                teeth=crossings, delay=delay, start_tooth=start_tooth, theta=theta)
+
+
 # Sample pair words as the ADC bus carries them: marker in bits 27:14, target in bits 13:0
 def pair_words(scene):
     return [(int(m) << 14) | int(t) for t, m in zip(scene["target"], scene["marker"])]

@@ -5,8 +5,9 @@ module callanish_tb;
 
   import callanish_tb_pkg::*;
 
-  localparam int SLOTS = 8;
-  localparam int WINDOWS = 3;
+  localparam int SLOTS = 9;
+  localparam int WINDOWS = 4;
+  localparam int LAST_BIN_SLOT = 8;
   localparam real ADC_PERIOD_NS = 20.0;
   localparam int SWEEP_CYCLES = 23500;
   localparam int FFT_CYCLES_LIMIT = 11400;
@@ -1265,6 +1266,34 @@ module callanish_tb;
   endtask
 
   // ========================================================================
+  // RUN 10: TONE ON THE LAST BIN WRITTEN
+  // The flat window leaves bin 1,023 as the only searched bin that is not zero, and pass 11 writes it
+  // last. The peak search still holds zero in the first cycles after transform_done, so a no_peak taken
+  // before the search has drained shows in the record.
+  task automatic test_last_bin();
+    logic [127:0] wanted;
+    logic [31:0] value;
+    int entry;
+
+    // The case record has a peak on bin 1,023 exactly
+    wanted = case_records[LAST_BIN_SLOT];
+    check(wanted[19] == 1'b0 && wanted[79:56] == 24'(1023 << 10) && wanted[47:32] == 16'd1024,
+          $sformatf("last bin: case record %032h has no peak on bin 1,023", wanted));
+
+    power_on();
+    setup_slot(LAST_BIN_SLOT);
+    start_run();
+    entry = adc.play(LAST_BIN_SLOT);
+    expect_record(entry, LAST_BIN_SLOT, 0);
+    wait_sweep_end(entry);
+    wait_records(SWEEP_CYCLES);
+    read_status(value);
+    check(value[15:8] == 8'h00, $sformatf("last bin: flags %02h after the sweep", value[15:8]));
+    stop_run();
+    expect_register(SWEEP_COUNT, 32'h1, 32'hFFFF_FFFF, "last bin sweep count");
+  endtask
+
+  // ========================================================================
   // MAIN
   int watchdog_cycles = 1500000;
 
@@ -1299,6 +1328,7 @@ module callanish_tb;
       "bist":       test_bist();
       "restart":    test_restart();
       "link_start": test_link_start();
+      "last_bin":   test_last_bin();
       default:      check(0, $sformatf("unknown test %s", test));
     endcase
     wait_cycles(100);

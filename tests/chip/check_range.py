@@ -30,6 +30,15 @@ def main():
         passed += ok
         failed += not ok
 
+    # The linear slot's only searched bin that is not zero is bin 1,023
+    bins, exponent = make_cases.slot_transform(make_cases.LINEAR_SLOT)
+    searched = [k for k in range(1, 1024) if bins[k] != (0, 0)]
+    ok = searched == [1023]
+    print(f"slot {make_cases.LINEAR_SLOT}: searched bins not zero {searched[:8]}{' ...' if len(searched) > 8 else ''}"
+          f" of {len(searched)}, exponent {exponent} {'ok' if ok else 'FAIL'}")
+    passed += ok
+    failed += not ok
+
     # Committed files equal the generator's output
     expected = [int.from_bytes(make_cases.slot_record(n), "little") for n in range(len(make_cases.SLOTS))]
     with open(os.path.join(make_cases.CASES, "records.hex")) as handle:

@@ -112,10 +112,28 @@ models on the capture words and builds the records with the host model.
      - 800
      - 1,600
      - 287.43, 702.90
+   * - 8
+     - 1,024
+     - 2,048, flat
+     - 1,023.00
+
+Slot 8 is a linear sweep with no noise on either channel. Its 1,025 teeth are
+8 samples apart from sample 40, and each marker pulse is centred on a sample,
+so every point, the midpoints included, falls on a sample and the Farrow
+filter returns that target sample itself. Its delay x is 1,023/1,024, which
+puts the tone exactly on bin 1,023. It runs under a flat window table with
+0xFFFF in every coefficient, so each point is four times its target sample.
+Its transform, with exponent 11, is exactly zero in every searched bin except
+bin 1,023. This is the spectrum that the ``last_bin`` run needs (see *Mutants
+and coverage*). The same sweep under the Hann window leaks into bin 1,022, 6
+counts of noise on its target leave 70 searched bins that are not zero, and
+the chirped scene of the other slots at the same delay leaves 947.
 
 The files are ``sweeps.hex`` (10,000 sample pairs a slot), ``records.hex``,
-``slots.hex`` (teeth, window length, ``INTERP_GAIN``, ``START_TOOTH`` and
-``THRESHOLD`` of each slot), ``twiddle.hex`` and ``windows.hex``. The model
+``slots.hex`` (teeth, window length, ``INTERP_GAIN``, ``START_TOOTH``,
+``THRESHOLD`` and window table of each slot), ``twiddle.hex`` and
+``windows.hex`` (Hann for 2,048, 2,000 and 1,600 points, then the flat
+table). The model
 flags the word two samples after the ``sweep_sync`` edge as the sweep start.
 The chip's flag may land a sample earlier or later, which shifts every marker
 time and every target index of the sweep alike and leaves the record
@@ -126,8 +144,10 @@ sweep.
 its own formulas: the bin position must lie within 0.01 bin of 1,024 x and the
 range within 0.01 cycles of n0 x, with the teeth counted right and no flag
 set. This catches interpolation bias for windows shorter than 2,048 points,
-which the ``INTERP_GAIN`` correction removes. It also checks that the
-committed records equal the chain's output.
+which the ``INTERP_GAIN`` correction removes. For slot 8 it also checks that
+bin 1,023 is the only searched bin of the transform that is not zero. With the
+Hann window in its place this check fails on bins 1,022 and 1,023. It also
+checks that the committed records equal the chain's output.
 
 .. list-table:: Chain against the simulated delay
    :header-rows: 1
@@ -138,8 +158,8 @@ committed records equal the chain's output.
      - range error (cycles)
    * - 0
      - 1,024
-     - +0.0001
-     - +0.00021
+     - -0.0009
+     - -0.00004
    * - 1
      - 1,024
      - -0.0004
@@ -167,7 +187,11 @@ committed records equal the chain's output.
    * - 7
      - 1,000
      - -0.0002
-     - -0.00010
+     - -0.00034
+   * - 8
+     - 1,024
+     - +0.0000
+     - +0.00000
 
 Runs
 ~~~~
@@ -276,6 +300,14 @@ variable without an initial value at random.
        whole. ``host_clk`` is low in reset.
      - S5
      - reset and start-up
+   * - ``+test=last_bin``
+     - Loads the flat window table and plays the linear sweep of slot 8, whose
+       only searched bin that is not zero is bin 1,023, the last that pass 11
+       writes. The record is the case record: a peak at bin 1,023 with no
+       ``no_peak`` flag. The run also checks that the case record says so,
+       and that ``STATUS`` shows no flag after the sweep.
+     - none
+     - range record, table formats
 
 Readings of the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,6 +330,9 @@ The bench takes these readings where the interface note leaves a choice:
   specification's marker detector rules say. The bench runs a sweep on past
   that index only after its 1,024th tooth, where no later sample changes a
   point.
+- A window table may hold any coefficients. The interface note gives the
+  Hann values that the host writes for a length L, and the ``last_bin`` run
+  loads a flat table (0xFFFF in every coefficient) in the same way.
 - Idle samples between two ``sweep_sync`` edges while running are a sweep
   with no teeth. Its record has teeth 0, exponent 0, the ``no_peak`` flag and
   zero position, phase and range. The bench expects it wherever it plays a
@@ -306,7 +341,7 @@ The bench takes these readings where the interface note leaves a choice:
 Results
 ~~~~~~~
 
-All ten runs pass on the RTL and together take 6.3 s of simulation in
+All eleven runs pass on the RTL and together take 5.1 s of simulation in
 Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
 
 .. list-table::
@@ -337,10 +372,13 @@ Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
      - 112
      - pass
    * - ``restart``
-     - 51
+     - 55
      - pass
    * - ``link_start``
      - 29
+     - pass
+   * - ``last_bin``
+     - 26
      - pass
 
 .. list-table:: Figures of the workload and BIST runs
@@ -367,15 +405,32 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 replaces those that a proof shows to change no output. The bench catches 26 of
-30 (the bar is 26) and 17 of 20 (the bar is 14), in the whole sign-off run of
-commit dca38ac. Two checks were added for
-mutants that first survived: the whole record after BIST (a March C- that
-never reads leaves ones in the tables and gives exponent 3), and
-``FFT_STATS`` against 11,352 and 10 (a turnaround counter stuck at 1). The
-power-up order above was needed before any mutant could be judged, since the
-``tap`` run failed on the netlist that sign-off mutates with no mutant
-switched on. The seven survivors change nothing that a run within the interface
-note can see:
+30 (the bar is 26) and 18 of 20 (the bar is 14) in the bench and mutant checks
+of commit 667c009. The whole sign-off run of commit dca38ac, before the
+``last_bin`` run, caught 26 and 17. Three checks were added for mutants that
+first survived: the whole record after BIST (a March C- that never reads
+leaves ones in the tables and gives exponent 3), ``FFT_STATS`` against 11,352
+and 10 (a turnaround counter stuck at 1), and the ``last_bin`` run described
+below. The power-up order above was needed before any mutant could be judged,
+since the ``tap`` run failed on the netlist that sign-off mutates with no
+mutant switched on.
+
+The ``last_bin`` run answers the mutant that holds ``drain_count == 3'd0`` at 1
+in the logic of ``record_flags``, so that ``no_peak`` is set in any drain cycle
+in which the peak search still holds zero. Butterfly n of pass 11 writes the
+searched bin whose 10 bits are those of n reversed, one butterfly a cycle, so
+the last four searched bins written are 255, 767, 511 and 1,023, in that order. ``transform_done``
+comes one cycle after the last snoop point, and a point reaches the search
+result six cycles after its snoop. In the first of the six drain cycles the
+result therefore holds every bin but those four, and bin 1,023 arrives in the
+fifth (drain count 1). The mutant shows only on a transform whose searched bins
+are all zero except some of these four, and slot 8 is such a transform: its
+only searched bin that is not zero is bin 1,023. With the mutant applied by
+hand to a copy of the RTL, the run fails with ``no_peak`` set in an otherwise
+exact record, and the other ten runs pass. Taking ``no_peak`` at drain count 2
+fails the run as well, and at drain count 1 it passes, which confirms the
+timing above. The six survivors change nothing that a run within the
+interface note can see:
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +453,6 @@ note can see:
    * - ``mismatch`` of one BIST compare never reset
      - the core clock runs during reset, so the flop is cleared by its next
        edge while ``fail`` is still held in reset.
-   * - ``drain_count == 0`` stuck at 1 for the ``no_peak`` flag
-     - sets ``no_peak`` only if the peak search is still zero in the first
-       drain cycles and not at the last, which needs a spectrum whose only
-       nonzero bins are the last ones written.
    * - ``DRAIN`` match stuck at 1 for ``peak_bin``
      - loads ``peak_bin`` while the estimator is idle before its first
        transform, and the bin is always loaded again before it is used.
@@ -411,19 +462,20 @@ note can see:
        starts with a ``start`` that loads ``pending`` again, and
        ``product_word`` is read only on ``done``.
 
-Coverage over all ten runs is 99.0 % of lines (1,880 of 1,899) and 98.4 % of
-branches (776 of 789), against 90 % for each. Before the TAP pause scans, the
-clipped and stretched sweep and the overflow run it was 98.1 % and 95.2 %. Two
-points are excluded in the sign-off configuration with their reasons: the
-estimator waiting for ``record_ready``, which only reset holds low, and the
-unused eighth code of the BIST control state. What is not reached:
+Coverage over all eleven runs is 99.4 % of lines (1,896 of 1,908) and 98.9 %
+of branches (785 of 794), against 90 % for each, in the coverage check of
+commit 667c009. Before the TAP pause scans, the clipped and stretched sweep
+and the overflow run it was 98.1 % and 95.2 %. Two points are excluded in the
+sign-off configuration with their reasons: the estimator waiting for
+``record_ready``, which only reset holds low, and the unused eighth code of the
+BIST control state. What is not reached:
 
 - the carry and borrow of the range integer and a range below zero
   (``estimator``),
 - the limits of the interpolated offset, before and after the window-length
   correction (``estimator``),
-- the midpoint placed without its next marker, for tooth intervals over 256
-  samples, and the 1,024th tooth reached from there (``resampler``),
+- the 1,024th tooth reached after a midpoint placed without its next marker,
+  for a tooth interval over 256 samples (``resampler``),
 - the estimator's state default, which no transition reaches but which shares
   its text with a reachable default, so it is not excluded.
 

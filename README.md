@@ -63,7 +63,7 @@ gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run's
   ([runs/handoff_scan_bist.rst](runs/handoff_scan_bist.rst)).
 - Open: nothing in `signoff/pending`.
 - Weaknesses found and not fixed:
-  - Seven mutants survive, each with its reason in the test plan
+  - Six mutants survive, each with its reason in the test plan
     (specification, *Verification*).
   - The STIL cycle pulses the shift clocks for 2.5 ns where the constraints
     time a 20 ns high phase, and no pattern generator has read the file (see

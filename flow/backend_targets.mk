@@ -88,6 +88,16 @@ $(START_ODB): $(START_DIR)/commit
 	cp $(START_DIR)/src/$(START_STAGE).sdc $(START_DIR)/5_4_eco.sdc
 	cp $(START_DIR)/src/$(START_STAGE).odb $@
 
+# Sign-off's frozen check reads the start as an OpenROAD database written from its DEF.
+START_SIGNOFF_ODB = $(START_DIR)/start.odb
+
+$(START_SIGNOFF_ODB): $(START_ODB) flow/finish/signoff_db.tcl
+	FINAL_DEF=$(CURDIR)/$(START_DEF) SIGNOFF_ODB=$(CURDIR)/$@ $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl \
+	  > $(START_DIR)/start_db.log 2>&1 || { tail -5 $(START_DIR)/start_db.log; exit 1; }
+
+# The function ECO starts from the rebuilt database.
+ECO_START_ODB = $(START_ODB)
+
 # GDS
 # The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
 # is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in

@@ -85,7 +85,8 @@
       "+test=tap +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
       "+test=restart",
-      "+test=link_start"
+      "+test=link_start",
+      "+test=bist_again"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1265,6 +1265,129 @@ module callanish_tb;
   endtask
 
   // ========================================================================
+  // RUN 10: BIST REQUESTED AGAIN DURING A SWEEP
+  // March C- takes ten accesses a word over 512 words, so no run ends sooner after it starts.
+  localparam int MARCH_CYCLES = 10 * 512;
+  localparam int AGAIN_STUCK_MEMORY = 6;        // u_bank_b1
+  localparam int AGAIN_STUCK_BIT = 17;
+  localparam logic [15:0] ALL_PASSED = 16'h7FFF;
+
+  task automatic test_bist_again();
+    logic [15:0] status;
+    logic [15:0] expected;
+    logic [31:0] captured;
+    logic [31:0] value;
+    longint start;
+    longint raise_cycle = -1;
+    longint stop_cycle = -1;
+    longint done_cycle = -1;
+    longint first_capture = -1;
+    bit     raised = 0;
+    bit     done = 0;
+    int     reads = 0;
+    int     waiting_reads = 0;
+    int     entry;
+
+    // Slot 0's registers without its tables, which BIST clears
+    power_on();
+    configure(THRESHOLD, slot_config[0 * 8 + 4]);
+    configure(WINDOW_LENGTH, slot_config[0 * 8 + 1]);
+    configure(INTERP_GAIN, slot_config[0 * 8 + 2]);
+    configure(START_TOOTH, slot_config[0 * 8 + 3]);
+
+    // Each 1P memory has the fault model, found by its own name
+    for (int memory = 1; memory < MEMORIES; memory++)
+      check(fault_models[memory] == 1,
+            $sformatf("BIST again: %0d fault models at %s, expected 1", fault_models[memory], memory_name(memory)));
+    check(fault_models_unplaced == 0, $sformatf("BIST again: %0d fault models outside the memories", fault_models_unplaced));
+
+    // First run to its end
+    bist_request(1);
+    start = jtag.update_cycle;
+    do begin
+      bist_status(status);
+    end while (!status[0] && core_cycle - start < 20000);
+    check(status[14:0] == ALL_PASSED[14:0], $sformatf("BIST again: first run ends with status %04h", status));
+    bist_status(status);
+    check(status == ALL_PASSED, $sformatf("BIST again: first run then reads %04h, expected %04h", status, ALL_PASSED));
+    tables_valid = 0;
+
+    // A sweep with the request level still high
+    start_run();
+    entry = adc.play(0);
+    wait_sweep_start(entry);
+    wait_cycles(2000);
+    bist_request(0);
+
+    fork
+      // TAP: the raise, then BIST_STATUS from its first capture on
+      begin
+        bist_level = 1;
+        jtag.shift(0, 32'h1, 1, captured, 0);
+        check(captured[0] == 1'b0, "BIST again: BIST_CONTROL captured 1 after the level was lowered");
+        jtag.shift(1, {28'd0, IR_BIST_STATUS}, 4, captured, 0);
+        check(captured[3:0] == 4'b0001, $sformatf("tap: instruction register captured %04b", captured[3:0]));
+
+        // The raise's Update-DR comes at the falling edge after that scan returns, so it is read here
+        raise_cycle = jtag.update_cycle;
+        raised = 1;
+        while (!done && core_cycle - raise_cycle < 4 * SWEEP_CYCLES) begin
+          jtag.shift(0, 32'd0, 16, captured, 0);
+          status = captured[15:0];
+          reads++;
+          if (reads == 1)
+            first_capture = jtag.capture_cycle - raise_cycle;
+          if (!status[0]) begin
+            waiting_reads++;
+            check(status == 16'h8000,
+                  $sformatf("BIST again: read %0d, captured %0d cycles after the request, gives %04h, expected 8000 (running alone)",
+                            reads, jtag.capture_cycle - raise_cycle, status));
+          end else if (stop_cycle < 0 || jtag.capture_cycle - stop_cycle < MARCH_CYCLES) begin
+            check(0, $sformatf("BIST again: read %0d, captured %0d cycles after the request and %s, gives done with %04h before the second run can end",
+                               reads, jtag.capture_cycle - raise_cycle,
+                               stop_cycle < 0 || jtag.capture_cycle < stop_cycle ? "before the stop" :
+                                 $sformatf("%0d after the stop", jtag.capture_cycle - stop_cycle),
+                               status));
+          end else begin
+            done = 1;
+            done_cycle = jtag.capture_cycle;
+          end
+        end
+        check(done, $sformatf("BIST again: no done within %0d cycles of the request (last read %04h)", 4 * SWEEP_CYCLES, status));
+      end
+
+      // Host: the fault, then the stop that lets the run start
+      begin
+        wait (raised);
+        wait_cycles(200);
+        stuck_mask = 32'h1 << AGAIN_STUCK_BIT;
+        stuck_memory = AGAIN_STUCK_MEMORY;
+        wait_cycles(1500);
+        read_status(value);
+        check(value[RUNNING] && value[CAPTURE_ON], $sformatf("BIST again: the sweep stopped for the request (STATUS %08h)", value));
+        write_register(CONTROL, 32'h0);
+        stop_cycle = core_cycle;
+      end
+    join
+
+    // The second run's result, then running low
+    expected = ALL_PASSED & ~(16'h1 << (2 + AGAIN_STUCK_MEMORY)) & ~16'h2;
+    $display("BIST again: first capture %0d cycles after the request, %0d reads, %0d waiting, done %0d cycles after the request and %0d after the stop, status %04h",
+             first_capture, reads, waiting_reads, done_cycle - raise_cycle, done_cycle - stop_cycle, status);
+    check(first_capture * period_ns <= 12.0 * 50.0,
+          $sformatf("BIST again: first capture %0d cycles after the request, later than the TAP allows", first_capture));
+    check(status[14:0] == expected[14:0],
+          $sformatf("BIST again: second run gives %04h, expected %04h with %s failing alone", status, expected,
+                    memory_name(AGAIN_STUCK_MEMORY)));
+    jtag.shift(0, 32'd0, 16, captured, 0);
+    check(captured[15:0] == expected, $sformatf("BIST again: next read %04h, expected %04h", captured[15:0], expected));
+    stuck_memory = -1;
+
+    bist_request(0);
+    expect_register(STATUS, 32'h0000_0002, 32'h3F, "BIST again end");
+  endtask
+
+  // ========================================================================
   // MAIN
   int watchdog_cycles = 1500000;
 
@@ -1299,6 +1422,7 @@ module callanish_tb;
       "bist":       test_bist();
       "restart":    test_restart();
       "link_start": test_link_start();
+      "bist_again": test_bist_again();
       default:      check(0, $sformatf("unknown test %s", test));
     endcase
     wait_cycles(100);

@@ -20,6 +20,7 @@ module jtag_driver (
   int         errors = 0;
   realtime    last_fall = -1.0;
   longint     update_cycle = -1;    // core cycle of the falling TCK edge in the last Update-DR
+  longint     capture_cycle = -1;   // core cycle of the rising TCK edge in the last Capture-DR
 
   initial begin
     jtag_tck = 1'b0;
@@ -44,6 +45,8 @@ module jtag_driver (
         errors++;
         $display("CHECK FAIL tap: TDO %b outside a shift state (%s) at cycle %0d", jtag_tdo, state.name(), core_cycle);
       end
+      if (state == CAPTURE_DR)
+        capture_cycle = core_cycle;
       state = next_state(state, jtag_tms);
     end
   end
@@ -110,8 +113,10 @@ module jtag_driver (
     repeat (cycles) step(1'b0, 1'b0, unused);
   endtask
 
-  // Shift from Run-Test/Idle through a register and back, returning the captured bits
-  task automatic shift(input bit instruction, input logic [31:0] data, input int length, output logic [31:0] captured);
+  // Shift from Run-Test/Idle or an Update state through a register and back to Run-Test/Idle, returning
+  // the captured bits. With to_idle clear it stops in Update, so the next scan follows at once.
+  task automatic shift(input bit instruction, input logic [31:0] data, input int length, output logic [31:0] captured,
+                       input bit to_idle = 1'b1);
     logic bit_out;
     if (state == RESET)
       step(1'b0, 1'b0, bit_out);
@@ -126,7 +131,8 @@ module jtag_driver (
       captured[i] = bit_out;
     end
     step(1'b1, 1'b0, bit_out);
-    step(1'b0, 1'b0, bit_out);
+    if (to_idle)
+      step(1'b0, 1'b0, bit_out);
   endtask
 
   // The same scan with a stop in Pause after pause_at bits; after the last bit it leaves Exit2 for Update

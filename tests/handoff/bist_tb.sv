@@ -81,11 +81,149 @@ module bist_tb;
     end
   end
 
+  // CHAINED SCANS
+  // A scan from Run-Test/Idle or an Update state that stops in Update, so that the next one follows at
+  // once. capture_cycle is the core cycle of its capture edge.
+  longint capture_cycle = -1;
+
+  task automatic scan_on(input bit instruction, input logic [31:0] value, input int bits, output logic [31:0] captured);
+    tck_cycle(1'b1, 1'b0);
+    if (instruction) tck_cycle(1'b1, 1'b0);
+    tck_cycle(1'b0, 1'b0);
+    fork
+      tck_cycle(1'b0, 1'b0);
+      #(TCK_PERIOD / 2) capture_cycle = core_cycle;
+    join
+    captured = '0;
+    for (int i = 0; i < bits; i++) begin
+      tck_cycle(i == bits - 1, value[i]);
+      captured[i] = tdo_sampled;
+    end
+    tck_cycle(1'b1, 1'b0);
+  endtask
+
+  // SECOND REQUEST
+  // With +again the first run passes with no fault, processing starts, and the level is lowered and
+  // raised. BIST_STATUS is then read from the first capture that the TAP allows, the stuck bit is
+  // applied while the request waits, and processing stops. Every read must show running alone until
+  // the second run ends with the stuck memory's pass bit clear.
+  localparam int MARCH_CYCLES = 10 * 512;
+  localparam int MAX_AGAIN_CYCLES = 60000;
+
+  task automatic second_request(input string stuck_memory, input logic [15:0] expected);
+    logic [31:0] status;
+    logic [31:0] captured;
+    logic [15:0] bist_status;
+    longint raise_cycle;
+    longint stop_cycle = -1;
+    longint first_capture = -1;
+    longint done_cycle = -1;
+    longint active_before;
+    bit raised = 0;
+    bit done = 0;
+    int polls;
+    int reads = 0;
+    int waiting = 0;
+
+    // Processing on, and a sweep started
+    u_host.queue_write(6'h01, '{32'h1});
+    u_host.wait_sent();
+    polls = 0;
+    do begin
+      host_register(6'h02, status);
+      polls++;
+    end while ((status[0] !== 1'b1 || status[2] !== 1'b1) && polls < 20);
+    $display("STATUS with processing on 0x%08h after %0d reads", status, polls);
+    if (status[0] !== 1'b1 || status[2] !== 1'b1) $fatal(1, "FAIL: processing did not start (0x%08h)", status);
+    sweep_sync = 1'b1;
+    #(200ns) sweep_sync = 1'b0;
+    #(2us);
+    active_before = active_cycles;
+
+    // Level lowered and raised, then BIST_STATUS at once
+    load_instruction(4'b0101);
+    write_data(32'h0, 1, captured);
+    scan_on(1'b0, 32'h1, 1, captured);
+    raise_cycle = core_cycle;
+    scan_on(1'b1, {28'd0, 4'b0110}, 4, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      $display("FAIL: instruction register captured %b, not 0001", captured[3:0]);
+      failures++;
+    end
+
+    fork
+      begin
+        raised = 1;
+        while (!done && core_cycle - raise_cycle < MAX_AGAIN_CYCLES) begin
+          scan_on(1'b0, 32'h0, 16, captured);
+          bist_status = captured[15:0];
+          reads++;
+          if (reads == 1) first_capture = capture_cycle - raise_cycle;
+          if (bist_status[0] !== 1'b1) begin
+            waiting++;
+            if (bist_status !== 16'h8000) begin
+              $display("FAIL: BIST_STATUS read %0d, captured %0d core cycles after the request, gives 0x%04h, expected 0x8000 (running alone)",
+                       reads, capture_cycle - raise_cycle, bist_status);
+              failures++;
+            end
+          end else if (stop_cycle < 0 || capture_cycle - stop_cycle < MARCH_CYCLES) begin
+            $display("FAIL: BIST_STATUS read %0d, captured %0d core cycles after the request and %s, gives done with 0x%04h before the second run can end",
+                     reads, capture_cycle - raise_cycle,
+                     stop_cycle < 0 || capture_cycle < stop_cycle ? "before the stop" : $sformatf("%0d after the stop", capture_cycle - stop_cycle),
+                     bist_status);
+            failures++;
+          end else begin
+            done = 1;
+            done_cycle = capture_cycle;
+          end
+        end
+      end
+      begin
+        wait (raised);
+        #(2us);
+        apply_stuck_bit(stuck_memory);
+        #(10us);
+        host_register(6'h02, status);
+        $display("STATUS with the request waiting 0x%08h", status);
+        if (status[0] !== 1'b1 || status[2] !== 1'b1) begin
+          $display("FAIL: processing stopped for the waiting request (0x%08h)", status);
+          failures++;
+        end
+        u_host.queue_write(6'h01, '{32'h0});
+        u_host.wait_sent();
+        stop_cycle = core_cycle;
+      end
+    join
+
+    $display("BIST_STATUS 0x%04h after %0d reads (%0d waiting), first capture %0d core cycles after the request, done %0d after the stop, BIST state active for %0d cycles in the second run",
+             bist_status, reads, waiting, first_capture, done_cycle - stop_cycle, active_cycles - active_before);
+    if (!done) $fatal(1, "FAIL: no done within %0d core cycles of the second request", MAX_AGAIN_CYCLES);
+    if (first_capture * 8.51 > 12 * TCK_PERIOD) begin
+      $display("FAIL: first capture %0d core cycles after the request, later than the TAP allows", first_capture);
+      failures++;
+    end
+    if (bist_status[14:0] !== expected[14:0]) begin
+      $display("FAIL: second run gives 0x%04h, expected 0x%04h", bist_status, expected);
+      failures++;
+    end
+    scan_on(1'b0, 32'h0, 16, captured);
+    if (captured[15:0] !== expected) begin
+      $display("FAIL: BIST_STATUS after the second run 0x%04h, expected 0x%04h", captured[15:0], expected);
+      failures++;
+    end
+    if (active_cycles - active_before != ACTIVE_CYCLES) begin
+      $display("FAIL: second run active for %0d cycles, the specification gives %0d", active_cycles - active_before, ACTIVE_CYCLES);
+      failures++;
+    end
+  endtask
+
   initial begin
     string stuck_memory;
     string expect_fail;
     int failing;
+    bit again;
     logic [15:0] expected;
+    logic [15:0] first_expected;
     logic [31:0] status;
     logic [31:0] captured;
     logic [15:0] bist_status;
@@ -97,16 +235,19 @@ module bist_tb;
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_value=%b", stuck_value));
     void'($value$plusargs("stuck_port=%s", stuck_port));
+    again = $test$plusargs("again");
     if ($value$plusargs("stuck_memory=%s", stuck_memory)) begin
       if (memory_index(stuck_memory) < 0) $fatal(1, "FAIL: +stuck_memory=%s names no memory", stuck_memory);
-      apply_stuck_bit(stuck_memory);
+      if (!again) apply_stuck_bit(stuck_memory);
     end
+    if (again && stuck_memory == "") $fatal(1, "FAIL: +again needs +stuck_memory");
     // The memory expected to fail is the stuck one, unless +expect_fail names another or "none".
     expect_fail = stuck_memory;
     void'($value$plusargs("expect_fail=%s", expect_fail));
     failing = expect_fail == "" || expect_fail == "none" ? -1 : memory_index(expect_fail);
     if (expect_fail != "" && expect_fail != "none" && failing < 0) $fatal(1, "FAIL: +expect_fail=%s names no memory", expect_fail);
     expected = failing < 0 ? ALL_PASS : ALL_PASS & ~(16'd1 << (2 + failing)) & ~16'd2;
+    first_expected = again ? ALL_PASS : expected;
 
     // Power-up: rst_n and jtag_trst_n low with the clocks running
     #1 rst_n = 1'b0;
@@ -149,8 +290,8 @@ module bist_tb;
     $display("BIST_STATUS 0x%04h after %0d reads, %0d core cycles after the request, BIST state active for %0d cycles from cycle %0d",
              captured[15:0], polls, done_cycle - request_cycle, active_cycles, active_first);
     if (captured[0] !== 1'b1) $fatal(1, "FAIL: done not set after %0d reads", polls);
-    if (captured[15:0] !== expected) begin
-      $display("FAIL: BIST_STATUS 0x%04h, expected 0x%04h", captured[15:0], expected);
+    if (captured[15:0] !== first_expected) begin
+      $display("FAIL: BIST_STATUS 0x%04h, expected 0x%04h", captured[15:0], first_expected);
       failures++;
     end
     for (int i = 0; i < MEMORIES; i++)
@@ -158,6 +299,11 @@ module bist_tb;
     if (active_cycles != ACTIVE_CYCLES) begin
       $display("FAIL: BIST active for %0d cycles, the specification gives %0d", active_cycles, ACTIVE_CYCLES);
       failures++;
+    end
+
+    if (again) begin
+      second_request(stuck_memory, expected);
+      bist_status = expected;
     end
 
     // 4. BIST_CONTROL, shift a 0, then the board holds jtag_trst_n low

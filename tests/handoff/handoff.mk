@@ -10,9 +10,11 @@ HANDOFF_RUN = tests/handoff/run.sh
 HANDOFF_CASES = tests/cases/handoff
 
 .PHONY: handoff-runs handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
+.PHONY: handoff-bist-again
 .PHONY: handoff-runs-bad
 
-handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port
+handoff-runs: handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port \
+  handoff-bist-again
 
 handoff-scan-shift:
 	$(HANDOFF_RUN) shift $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/scan_shift
@@ -31,6 +33,11 @@ handoff-bist-stuck:
 handoff-bist-stuck-read-port:
 	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist_stuck_read_port \
 	  +stuck_memory=u_capture +stuck_port=B
+
+# A second request while processing runs, with the bit stuck only from its wait on: no read may show
+# done before the second run ends, and then that memory's pass bit alone is clear.
+handoff-bist-again:
+	$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bist_again +again +stuck_memory=$(STUCK_MEMORY)
 
 # BAD INPUTS
 # Each case must fail with the message that names its fault, so a run that cannot start does not
@@ -61,5 +68,7 @@ handoff-runs-bad:
 	  $(HANDOFF_BUILD)/bad/cells_swapped_apart.tsv $(HANDOFF_BUILD)/bad/capture_apart +seed=$(HANDOFF_SEED),FAIL unloaded state)
 	$(call handoff_reject,bist_wrong_status,$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) \
 	  $(HANDOFF_BUILD)/bad/bist_status $$(cat $(HANDOFF_CASES)/bist_wrong_status.args),BIST FAIL)
+	$(call handoff_reject,bist_again_wrong_status,$(HANDOFF_RUN) bist $(HANDOFF_NETLIST) $(SCAN_DESCRIPTION) \
+	  $(HANDOFF_BUILD)/bad/bist_again_status $$(cat $(HANDOFF_CASES)/bist_again_wrong_status.args),FAIL: second run gives)
 	$(call handoff_reject,netlist_missing,$(HANDOFF_RUN) shift $(HANDOFF_BUILD)/bad/no_such_netlist.v \
 	  $(SCAN_DESCRIPTION) $(HANDOFF_BUILD)/bad/shift_missing,FAIL: missing netlist)

@@ -86,6 +86,7 @@
       "+test=bist",
       "+test=restart",
       "+test=link_start",
+      "+test=last_bin",
       "+test=bist_again"
     ]
   },

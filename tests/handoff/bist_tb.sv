@@ -92,7 +92,7 @@ module bist_tb;
     tck_cycle(1'b0, 1'b0);
     fork
       tck_cycle(1'b0, 1'b0);
-      #(TCK_PERIOD / 2) capture_cycle = core_cycle;
+      #(tap_rise) capture_cycle = core_cycle;
     join
     captured = '0;
     for (int i = 0; i < bits; i++) begin
@@ -198,7 +198,7 @@ module bist_tb;
     $display("BIST_STATUS 0x%04h after %0d reads (%0d waiting), first capture %0d core cycles after the request, done %0d after the stop, BIST state active for %0d cycles in the second run",
              bist_status, reads, waiting, first_capture, done_cycle - stop_cycle, active_cycles - active_before);
     if (!done) $fatal(1, "FAIL: no done within %0d core cycles of the second request", MAX_AGAIN_CYCLES);
-    if (first_capture * 8.51 > 12 * TCK_PERIOD) begin
+    if (first_capture * 8.51 > 12 * tap_period) begin
       $display("FAIL: first capture %0d core cycles after the request, later than the TAP allows", first_capture);
       failures++;
     end
@@ -268,7 +268,7 @@ module bist_tb;
     // 2. BIST_CONTROL, shift a 1
     // The notes do not say when jtag_trst_n is released; the board holds it low, so it is driven high here.
     jtag_trst_n = 1'b1;
-    #(TCK_PERIOD);
+    #(tap_period);
     load_instruction(4'b0101);
     write_data(32'h1, 1, captured);
     request_cycle = core_cycle;

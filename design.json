@@ -86,7 +86,8 @@
       "+test=bist",
       "+test=restart",
       "+test=link_start",
-      "+test=last_bin"
+      "+test=last_bin",
+      "+test=bist_again"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, and
 again later by a second reading. Each row below is a case that was worked
 through the plan and broke it, with the fix that went into the specification
 and the test or run that shows it is gone. Rows R1 to R8 come from the first
-review, rows S1 to S5 from the second.
+review, rows S1 to S5 from the second. Rows E1 to E5 come from a reading of
+the release 1.1 work order (the BIST status ECO and the tester waveform)
+against the released files.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +144,50 @@ review, rows S1 to S5 from the second.
        released, and is then started by a glitch-free clock gate. Its first
        edge is the first usable link cycle.
      - bench run sending a packet from the first edge after reset
+   * - E1
+     - Release 1.1 edits the RTL and the scan and TAP constraints in place.
+       The tree, routing and repair stages read every mode's constraints, so
+       a 1.1 checkout builds a routed database other than the 1.0 one, and
+       the ECO has no true start.
+     - high
+     - The start database is rebuilt from the release 1.0 commit's own
+       files in a folder of its own and checked against the MD5 of the
+       release build. Only the ECO stage reads the 1.1 netlist and
+       constraints.
+     - ``make start``, which fails on a different MD5
+   * - E2
+     - A ``[frozen]`` start that names the router's database cannot be read
+       by sign-off.
+     - medium
+     - The start is the 1.0 layout's DEF, written beside the rebuilt
+       database.
+     - sign-off's frozen check in the release 1.1 run
+   * - E3
+     - New cells need free sites, so the ECO removes fillers, and each is a
+       removed start cell. A resized cell can move its neighbours at
+       legalization.
+     - medium
+     - Repair is limited to inserted buffers, every start cell is locked
+       while new cells are placed, and removed fillers and swept gates are
+       named in ``except`` with their reason.
+     - sign-off's frozen check in the release 1.1 run
+   * - E4
+     - The planned failing test raised the second BIST request with the chip
+       stopped. The first status capture comes about eleven TCK edges after
+       the request, and by then 1.0 has started the run and shows running, so
+       the test passes on the 1.0 RTL.
+     - high
+     - The test raises the second request while a sweep runs, polls status
+       from the earliest capture that the TAP allows, and forces a stuck bit
+       in one memory during the second run only.
+     - bench run ``bist_again``, seen to fail on the 1.0 RTL
+   * - E5
+     - The shared TAP constraints serve every mode. With the tester's TCK
+       (high 40 to 45 ns of 50) in them, function mode would time TDO from a
+       falling edge 20 ns later than the board's 50% TCK gives, and a 12 ns
+       TDO path would pass sign-off and fail on the board.
+     - high
+     - Function and BIST keep the board's TCK and JTAG windows. The tester's
+       TAP cycle is timed in the scan modes only, with budgets limited to
+       them, and its TCK keeps the board's period and high time.
+     - sign-off's timing and port budgets in every mode

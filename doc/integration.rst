@@ -376,11 +376,23 @@ functional rate. The TAP only starts it and reads the result.
 - Over the TAP, the program loads ``BIST_CONTROL`` and shifts a 1. BIST starts
   on the rising edge of that level and lasts for the cycle count given in the
   specification, *Clocks, resets and test*, section *Memory BIST*.
-- It loads ``BIST_STATUS`` and reads it until ``done`` is set. A pass reads
-  ``0x7FFF``. Otherwise bits 14:2 give the pass bit of each memory, in the
-  order of the memory table in the specification, section *SRAM wrappers*.
+- It loads ``BIST_STATUS`` and reads it until ``done`` is set. Every read
+  from the request on shows ``running`` set and ``done`` clear until the run
+  that this request started has ended, including the time a request waits
+  for the chip to stop. A pass reads ``0x7FFF``. Otherwise bits 14:2 give the
+  pass bit of each memory, in the order of the memory table in the
+  specification, section *SRAM wrappers*.
 - It loads ``BIST_CONTROL`` and shifts a 0. Another run needs the level
   cleared first. The board then holds ``jtag_trst_n`` low again.
+
+A second run follows the same steps. Its request clears ``done`` at once, so
+the first run's result is never read as the second's. A request raised while
+a run goes on lets that run finish, drops its result and starts the next run
+after it. The interface note, section *BIST status*, gives what each capture
+reads from the request to the result. Release 1.0 kept the previous result in
+``BIST_STATUS`` while a new request waited for the chip to stop, so a program
+written for it must not take ``done`` as the new result before ``running``
+has been seen.
 
 A BIST run leaves both tables invalid, and ``STATUS.tables_valid`` stays clear
 until the host has written the window and twiddle tables again in full (steps

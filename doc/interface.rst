@@ -399,3 +399,61 @@ Test mode is on only while the instruction is ``TEST_MODE`` and its data bit is
 set. BIST starts on a rising edge of the request level, seen in the core clock
 domain, if the chip is stopped. The request must be cleared before another BIST
 can start. Test-Logic-Reset clears the request and the test mode bit.
+
+BIST status
+~~~~~~~~~~~
+
+``BIST_STATUS`` captures the state of the core through a two-flop
+synchronizer on ``jtag_tck``, so every bit reaches the register two TCK
+rising edges after it changes in the core. The pass bits read 0 while done
+is 0. Running is high while a request waits for the chip to stop and while a
+run goes on.
+
+The request level rises at the TCK rising edge U that leaves Update-DR of
+``BIST_CONTROL``. The core sees it within four ``clk_core`` cycles, less than
+one TCK cycle. The table gives what a Capture-DR of ``BIST_STATUS`` at edge
+U+n reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture at
+     - done
+     - all passed
+     - pass bits
+     - running
+   * - U+1 and earlier
+     - as before the request
+     - as before the request
+     - as before the request
+     - as before the request
+   * - U+2 until two edges after the run ends
+     - 0
+     - 0
+     - 0
+     - 1
+   * - from two edges after the run ends
+     - 1
+     - result
+     - result
+     - 1 for at most two more edges, then 0
+
+Loading ``BIST_STATUS`` takes an instruction scan after the update, so the
+first capture is at U+12 at the earliest. Every read after a request
+therefore shows no done until the run that this request started has ended.
+The run lasts 5,144 ``clk_core`` cycles from its start.
+
+- A request made while a sweep runs waits until the chip is stopped. It reads
+  running and no done all that time, and the run starts as soon as the chip
+  is stopped.
+- A request made while a run goes on (the level lowered and raised again)
+  lets that run finish but drops its result. The second run starts once the
+  first has released the clock, and done rises only at the end of the second.
+- Lowering the level while a request waits withdraws it. Done stays 0 and
+  running falls.
+- ``jtag_trst_n`` and Test-Logic-Reset clear the level, so a waiting request
+  is withdrawn. A run in progress goes on and loads its result. The
+  synchronizer clears too, and reads 0 for two TCK edges after the reset ends.
+- ``rst_n`` clears done, the pass bits and running, and ends a run. A level
+  still high when the reset ends starts nothing until it is lowered and raised
+  again.

@@ -237,17 +237,17 @@ The BIST status register reads as follows:
    * - bits
      - field
    * - 0
-     - done: a run has ended since the last start
+     - done: the run that the last request started has ended
    * - 1
      - all 13 memories passed (0 unless done)
    * - 14:2
      - pass of each memory in the BIST order of the memory table (0 unless
        done)
    * - 15
-     - running
+     - running: a request waits for the chip to stop, or a run goes on
 
-Running and done come from core registers (running is the BIST state
-registered once, ``bist_running``) through a two-flop synchronizer on
+Running and done come from core registers (running is the request or the
+BIST state registered once, ``bist_running``) through a two-flop synchronizer on
 ``jtag_tck``. The pass bits are read directly and masked by the synchronized
 done bit. The core changes them only at the end of a run, when done rises, and
 holds them through the next run, so they are steady whenever the TAP can
@@ -287,6 +287,18 @@ nothing. A TAP reset only lowers the level, which is never a start.
 The processing condition is the host link's ``stopped`` term without its two
 BIST inputs, formed in ``callanish_core``, since ``stopped`` itself is low while
 BIST is requested.
+
+Result
+~~~~~~
+
+``result_valid`` (done) clears in the cycle that sets ``bist_request``, so a
+request that waits for the chip to stop never shows an earlier result. At the
+end of the drain phase the pass bits are loaded and ``result_valid`` is set,
+unless a newer request already waits. That run's result is then dropped, and
+done rises at the end of the run that the newer request starts. The pass bits
+change only as done rises, which is what lets the TAP take them under its
+synchronized done flag. The register ``bist_running`` that the TAP reads is
+``bist_active`` or ``bist_request``, so it is high from the request on.
 
 Sequence
 ~~~~~~~~

@@ -30,6 +30,7 @@ module callanish_core #(
   logic        test_mode_request;
   logic        bist_request_level;
   logic        bist_active;
+  logic        bist_request;              // waiting for the chip to stop
   logic        bist_running;              // registered copy for the TAP's synchronizer
   logic        bist_result_valid;
   logic [12:0] bist_result_pass;
@@ -56,12 +57,13 @@ module callanish_core #(
   logic link_rst_n;
   logic adc_rst_n;
 
-  // The TAP synchronizes the BIST state, so it must see one flop and no decode.
+  // The TAP synchronizes the BIST state, so it must see one flop and no decode. A request that waits
+  // for the chip to stop already reads as running.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_running <= 1'b0;
     end else begin
-      bist_running <= bist_active;
+      bist_running <= bist_active | bist_request;
     end
   end
 
@@ -430,7 +432,6 @@ module callanish_core #(
   logic [8:0]  table_address;
   logic [31:0] table_data;
   logic        link_idle;
-  logic        bist_request;
   logic        bist_done;
 
   host_link u_host_link (

@@ -263,14 +263,20 @@ module mbist (
   end
 
   // RESULT
-  // The pass bits change only when a run ends, so the TAP can sample them under the synchronized valid flag.
+  // Done clears as soon as a request is seen, even one that waits for the chip to stop, and a run that
+  // ends with a newer request waiting leaves it clear. The pass bits change only as done rises, so the
+  // TAP can sample them under the synchronized valid flag.
+  logic request_seen;
+
+  assign request_seen = request_synced & ~request_previous;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_pass <= '0;
-    end else if (start) begin
+    end else if (request_seen) begin
       result_valid <= 1'b0;
-    end else if ((state == DRAIN) && (wait_count == 3'd0)) begin
+    end else if ((state == DRAIN) && (wait_count == 3'd0) && !bist_request) begin
       result_valid <= 1'b1;
       result_pass <= ~fail;
     end

@@ -138,6 +138,7 @@ ci:
 # OTHER TARGETS
 include tools/equivalence.mk
 include flow/backend_targets.mk
+include flow/eco_function.mk
 include checks/checks.mk
 include tests/handoff/handoff.mk
 include flow/handoff/handoff.mk

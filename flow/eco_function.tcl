@@ -405,6 +405,15 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+set largest_move 0.0
+foreach inst $new_cells {
+  lassign [dict get $positions $inst] x y
+  lassign [centre $inst] final_x final_y
+  set move [expr {hypot($final_x - $x, $final_y - $y) / [$block getDbUnitsPerMicron]}]
+  if {$move > $largest_move} {
+    set largest_move $move
+  }
+}
 step_done "placement"
 
 # ROUTING
@@ -429,8 +438,9 @@ route_changed_nets $start_pins
 step_done "routing"
 
 # REPAIR
-# Setup and hold in every mode on extracted wires. Start cells are held as they are, so the repair
-# can only add buffers and size the new cells.
+# Limits, setup and hold in every mode on extracted wires. Start cells are held as they are, so the
+# repair can only add buffers and size the new cells. The limits keep no margin: with the routed
+# repair's 20% on loads and 40% on slews, a start net that passes sign-off got a buffer too.
 extract_wires $::env(RESULTS_DIR)/5_5_eco_function.spef
 set slacks_patched [scene_slacks]
 set registers_patched [register_slacks]
@@ -446,6 +456,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -hold_missed_only -sequence buffer -skip_buffer_removal -skip_last_gasp -skip_placing_again
 
@@ -609,6 +620,7 @@ puts $report [format "%-34s %8s" item count]
 foreach {item count} [list \
   "registers patched" [llength $register_insts] \
   "cone cells added" [llength $cone_cells] \
+  "largest cone cell move (um)" [format %.1f $largest_move] \
   "repair buffers added" [llength $repair_cells] \
   "new cells resized by repair" [llength $resized_cells] \
   "gates swept" [dict size $swept_cells] \

@@ -3,7 +3,7 @@
 # with placement and clock_tree kept, and it rejects a name that matches no change.
 
 [frozen]
-reason = "the function ECO gave the BIST status registers new fan-in cones of 43 cells, and these 21 gates of the old cones then drove nothing and were removed"
+reason = "the function ECO added 44 cells for the new fan-in cones of the BIST status registers, and these 21 gates of the old cones then drove nothing and were removed"
 except = [
   "_52503_",
   "_52504_",

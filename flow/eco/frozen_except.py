@@ -24,7 +24,7 @@ def main(changes_path, output_path):
         sys.exit(f"{changes_path}: {added} cells added and {len(swept)} gates swept, expected some of both")
 
     lines = [HEADER, "[frozen]"]
-    reason = (f"the function ECO gave the BIST status registers new fan-in cones of {added} cells, "
+    reason = (f"the function ECO added {added} cells for the new fan-in cones of the BIST status registers, "
               f"and these {len(swept)} gates of the old cones then drove nothing and were removed")
     lines.append("reason = " + json.dumps(reason))
     lines.append("except = [")

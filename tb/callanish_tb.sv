@@ -1144,7 +1144,11 @@ module callanish_tb;
       $display("BIST round %0d: status %04h after about %0d cycles", round, status, core_cycle - start);
       if (round == 0)
         $display("FIGURE bist_cycles %0d", core_cycle - start);
-      check(status == 16'h7FFF, $sformatf("BIST %0d: status %04h, expected done and all 13 passing", round, status));
+      check(status[14:0] == 15'h7FFF, $sformatf("BIST %0d: status %04h, expected done and all 13 passing", round, status));
+
+      // Running may read 1 for two TCK edges after done, while ports and clock are released
+      bist_status(status);
+      check(status == 16'h7FFF, $sformatf("BIST %0d: next status %04h, expected 7fff with running low", round, status));
       tables_valid = 0;
       expect_register(STATUS, 32'h0000_0002, status_mask(), $sformatf("BIST %0d end", round));
 

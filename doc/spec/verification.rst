@@ -44,6 +44,11 @@ Bench structure
        ``rst_n``, ``jtag_trst_n`` and ``scan_en`` (low), and holds the tests,
        the expected state (configuration count, sweep count, table validity)
        and the record checker.
+   * - ``sram_1p_model``
+     - stands in for the one-port SRAM macro around the kit's model. Each of
+       the 12 instances finds its memory by its own instance name, and holds
+       the read data bits that the bench names at 1 in one named memory. The
+       ``bist_again`` run fails if any memory lacks it.
 
 The record checker compares every record with the next expected one, all 16
 bytes, and fails on a record that nobody expected. The expected bytes are the
@@ -280,8 +285,10 @@ variable without an initial value at random.
    * - ``+test=bist``
      - Two BIST runs through the TAP, each with done, all 13 memories passing,
        the tables marked invalid, and no second run while the request level
-       stays high. The record after BIST is the no-peak record of zero
-       tables, and a reload gives the exact record again.
+       stays high. The first read with done may still show running, and the
+       read after it must give 0x7FFF with running low. The record after BIST
+       is the no-peak record of zero tables, and a reload gives the exact
+       record again.
      - R2, R3, S4
      - JTAG, tables
    * - ``+test=restart``
@@ -308,6 +315,19 @@ variable without an initial value at random.
        and that ``STATUS`` shows no flag after the sweep.
      - none
      - range record, table formats
+   * - ``+test=bist_again``
+     - Ends one BIST with 0x7FFF, starts a sweep with the request level still
+       high, then lowers and raises it. ``BIST_STATUS`` is read from the first
+       Capture-DR that the TAP allows after the raise, 67 core cycles later,
+       and then back to back. The host stops the sweep about 1,800 cycles
+       after the raise. Read data bit 17 of ``u_bank_b1`` is held at 1 from
+       before the stop until the result has been read. Every read before done
+       must give 0x8000 (running alone), and a done captured sooner than the
+       5,120 March C- cycles after the stop fails. The second run must end
+       with 0x7EFD (``u_bank_b1`` failing alone), and the next read must give
+       the same with running low.
+     - R2
+     - JTAG, BIST status
 
 Readings of the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +361,13 @@ The bench takes these readings where the interface note leaves a choice:
 Results
 ~~~~~~~
 
-All eleven runs pass on the RTL and together take 5.1 s of simulation in
-Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
+All twelve runs pass on the RTL of release 1.1 and together take 4.9 s of
+simulation in Verilator (sign-off's ``rtl_simulation_s``), against a budget
+of 40 s. On the release 1.0 RTL the ``bist_again`` run fails with 16 of its
+130 checks. Its first read, 67 cycles after the raise, gives done with
+0x7FFF, the first run's result, and so do the next 15 reads, the last of them
+16 cycles after the stop. The second run then ends with 0x7EFD as it should.
+The other eleven runs pass on both.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +394,7 @@ Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
      - 61
      - pass
    * - ``bist``
-     - 112
+     - 116
      - pass
    * - ``restart``
      - 55
@@ -379,6 +404,9 @@ Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
      - pass
    * - ``last_bin``
      - 26
+     - pass
+   * - ``bist_again``
+     - 130
      - pass
 
 .. list-table:: Figures of the workload and BIST runs
@@ -402,6 +430,9 @@ Verilator (sign-off's ``rtl_simulation_s``), against a budget of 40 s.
 
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
+
+The mutant and coverage figures below were measured over the eleven runs
+before ``bist_again`` was added, and have not been taken again since.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 replaces those that a proof shows to change no output. The bench catches 26 of
@@ -462,13 +493,13 @@ interface note can see:
        starts with a ``start`` that loads ``pending`` again, and
        ``product_word`` is read only on ``done``.
 
-Coverage over all eleven runs is 99.4 % of lines (1,896 of 1,908) and 98.9 %
-of branches (785 of 794), against 90 % for each, in the coverage check of
-commit 667c009. Before the TAP pause scans, the clipped and stretched sweep
-and the overflow run it was 98.1 % and 95.2 %. Two points are excluded in the
-sign-off configuration with their reasons: the estimator waiting for
-``record_ready``, which only reset holds low, and the unused eighth code of the
-BIST control state. What is not reached:
+Coverage over the eleven runs before ``bist_again`` is 99.4 % of lines (1,896
+of 1,908) and 98.9 % of branches (785 of 794), against 90 % for each, in the
+coverage check of commit 667c009. Before the TAP pause scans, the clipped and
+stretched sweep and the overflow run it was 98.1 % and 95.2 %. Two points are
+excluded in the sign-off configuration with their reasons: the estimator
+waiting for ``record_ready``, which only reset holds low, and the unused
+eighth code of the BIST control state. What is not reached:
 
 - the carry and borrow of the range integer and a range below zero
   (``estimator``),

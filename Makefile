@@ -148,7 +148,7 @@ include flow/handoff/handoff.mk
 # the own checks (the skew check reads sign-off's extraction), the read-back of the views against
 # sign-off's slacks, the descriptions' read-back and the scan and BIST runs on the hand-off netlist. Each always runs, and any failing fails the
 # target.
-signoff: signoff_db views picture handoff-files
+signoff: eco-patch eco_function $(START_SIGNOFF_ODB) signoff_db views picture handoff-files
 	status=0; $(SIGNOFF) -j 8 --out build/signoff-all || status=1; \
 	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=build/signoff-all || status=1; \
 	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=build/signoff-all/report.json || status=1; \

@@ -98,8 +98,21 @@ $(START_SIGNOFF_ODB): $(START_ODB) flow/finish/signoff_db.tcl
 # The function ECO starts from the rebuilt database.
 ECO_START_ODB = $(START_ODB)
 
+# ECO PATCH
+# The RTL change of release 1.1 stands in eco/ as a patch on the release 1.0 RTL. It is applied to
+# a copy of the release's RTL, and the result must equal rtl/, which synthesis reads.
+ECO_PATCH = eco/release_1_1_rtl.patch
+
+.PHONY: eco-patch
+eco-patch: $(START_ODB)
+	rm -rf build/eco-patch && mkdir -p build/eco-patch
+	tar -xf $(START_DIR)/src.tar -C build/eco-patch rtl
+	patch -s -p1 -d build/eco-patch < $(ECO_PATCH)
+	diff -r build/eco-patch/rtl rtl
+	@echo "PASS: rtl/ is the release 1.0 RTL with $(ECO_PATCH) applied"
+
 # GDS
-# The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
+# The layout of the function ECO is streamed with the kit's seal ring at the die edge, then the kit's metal fill
 # is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in
 # place of the kit's much slower step for those layers. Our dense metal fill (flow/finish/metal_fill.py)
 # then fills what room the kit's metal fill leaves. The seal ring cell takes its width along y, so
@@ -110,12 +123,12 @@ GDS = $(RESULTS)/callanish.gds
 
 gds: $(GDS)
 
-$(STAMPS)/gds: FORCE
-	@scripts/content_stamp $@ $(RESULTS)/5_4_eco.odb flow/backend.mk tools/backend.mk
+$(STAMPS)/gds: $(RESULTS)/5_5_eco_function.def FORCE
+	@scripts/content_stamp $@ $(RESULTS)/5_5_eco_function.odb flow/backend.mk tools/backend.mk
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_4_eco.def
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_5_eco_function.def
+	cp $(RESULTS)/5_5_eco_function.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_5_eco_function.sdc $(RESULTS)/6_1_fill.sdc
 	$(BACKEND_FLOW) do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \

@@ -25,7 +25,7 @@ ECO_FUNCTION_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/open
 .PHONY: eco_function eco_function_except eco_function-cases
 eco_function: $(ECO_FUNCTION_EXCEPT)
 
-$(STAMPS)/eco_function: $(NETLIST) FORCE
+$(STAMPS)/eco_function: $(NETLIST) $(ECO_START_ODB) FORCE
 	@scripts/content_stamp $@ $(ECO_START_ODB) $(NETLIST) $(ECO_REGISTERS) $(ECO_FUNCTION_SCRIPTS) $(CONSTRAINTS)
 
 # Each step's output is removed first and must be there again after it, so that a step that stops

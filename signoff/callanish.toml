@@ -1,4 +1,4 @@
-include = ["signoff/callanish.limits.toml", "signoff/logic.toml"]
+include = ["signoff/callanish.limits.toml", "signoff/logic.toml", "signoff/eco_function_except.toml"]
 design = "design.json"
 
 patience = 2
@@ -7,6 +7,14 @@ patience = 2
 synth = "build/synth/callanish.v"
 odb = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"
 gds = "build/flow/results/ihp-sg13g2/callanish/base/callanish.gds"
+
+# RELEASE 1.0 LAYOUT
+# Release 1.1 is a function ECO on the routed 1.0 database, rebuilt by make start from the release
+# commit. Its sign-off database is the start. Only the nets of the patched cones are routed again,
+# so the logic and the wires are not kept. The swept gates are named in the generated include.
+[frozen]
+start = "build/start-1.0/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # DECKS
 # The extra rules are left out, as at a release of a design over 10,000 cells.
@@ -189,3 +197,8 @@ built = "build/handoff/callanish.stil"
 [[rebuilt]]
 committed = "doc/handoff/callanish_tap.icl"
 built = "build/handoff/callanish_tap.icl"
+
+# The frozen check's exceptions are written by the function ECO and committed.
+[[rebuilt]]
+committed = "signoff/eco_function_except.toml"
+built = "build/flow/reports/ihp-sg13g2/callanish/base/5_5_eco_function_except.toml"

@@ -129,7 +129,8 @@ $(STAMPS)/gds: $(RESULTS)/5_5_eco_function.def FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_5_eco_function.def
 	cp $(RESULTS)/5_5_eco_function.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_5_eco_function.sdc $(RESULTS)/6_1_fill.sdc
-	$(BACKEND_FLOW) do-6_final.sdc do-6_report
+	cp $(RESULTS)/5_5_eco_function.sdc $(RESULTS)/6_final.sdc
+	$(BACKEND_FLOW) do-6_report
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
 	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1

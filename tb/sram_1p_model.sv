@@ -1,9 +1,7 @@
 // Single-port 512x32 SRAM model with a stuck read data bit for the chip bench's BIST runs.
 `timescale 1ns/1ps
 
-module RM_IHPSG13_1P_512x32_c2_bm_bist
-  import callanish_tb_pkg::*;
-(
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
@@ -22,6 +20,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist
   input  logic [31:0] A_BIST_DIN,
   input  logic [31:0] A_BIST_BM
 );
+
+  import callanish_tb_pkg::*;
 
   // PLACE
   int memory = -1;

@@ -65,14 +65,39 @@ gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run's
 - Weaknesses found and not fixed:
   - Six mutants survive, each with its reason in the test plan
     (specification, *Verification*).
-  - The STIL cycle pulses the shift clocks for 2.5 ns where the constraints
-    time a 20 ns high phase, and no pattern generator has read the file (see
-    the integration notes, *Scan hand-off*).
-  - `BIST_STATUS.done` keeps the last run's result until the next run starts,
-    so a program that polls a second run at once can read the first result.
-    No run has tried a second BIST after one reset.
-- RTL freeze is at commit 1f5fb2d. After it an RTL change needs a reason from
-  a report, a review or a failing test.
+  - No pattern generator has read the STIL file. Its cycles are those of the
+    tester timing table, which sign-off times in the scan modes.
+  - The chain description's length counts the lockup latches (849 on chain
+    0), while a chain shifts in as many cycles as it has flops (845).
+  - The function ECO's router moved 9 nets whose pins did not change,
+    including two `clk_core` leaf nets ([runs/eco_function.rst](runs/eco_function.rst)).
+  - The `bist_again` runs take the stuck bit from a model of the one-port
+    SRAM that the bench names. Sign-off's gate simulation uses the same
+    model, and the hand-off BIST run forces the bit in the netlist.
+- RTL freeze is at commit 1f5fb2d. The one change after it, the BIST status
+  fix of release 1.1, came from a review finding and a failing test.
+
+## Release 1.1
+
+Release 1.1 fixes `BIST_STATUS`, which in 1.0 kept the previous run's done
+and pass bits while a new request waited for the chip to stop, and gives the
+scan constraints and the STIL protocol one tester timing table
+(specification, *Clocks, resets and test*, section *Tester timing*). It is
+built as a function ECO on the routed 1.0 database:
+
+- `make start` rebuilds the routed 1.0 database from commit db22633's own
+  files and checks its MD5 against the release build.
+- The RTL change stands in `eco/` as a patch on the 1.0 RTL, and `make
+  eco-patch` checks that it gives `rtl/`.
+- `make eco_function` patches the new fan-in cones of the 15 changed BIST
+  status registers into that database, sweeps the dead gates, places the new
+  cells with every other cell locked and routes only the touched nets again.
+  The seal ring, fill and GDS follow as before.
+- Sign-off's frozen table holds ports, pins, pin order, outline, placement
+  and clock tree to the 1.0 layout, and equivalence proves the patched layout
+  against the resynthesized 1.1 netlist.
+
+Release 1.0 stays buildable from its commit.
 
 ## Release 1.0
 

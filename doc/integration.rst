@@ -411,7 +411,8 @@ wherever ``FINAL_ODB`` and ``FINAL_GDS`` point, and reruns no stage when they
 exist. From a clean checkout it builds them first. ``make views-check`` reads
 every view back, and the record of a build names the commit of the layout that
 it was made from. The views of release 1.0 were built by ``make signoff`` from
-commit db22633.
+commit db22633, and those of release 1.1 from commit 3e9d32a, whose layout is
+the function ECO on the 1.0 layout.
 
 .. list-table::
    :header-rows: 1

@@ -91,6 +91,38 @@ have no routed wire, so their blocks are dropped from the SPEF before the timer
 reads it (``flow/eco_wires.tcl``), and they carry the pads' Liberty pin
 capacitance alone, as at sign-off.
 
+Function ECO
+------------
+
+Release 1.1 changes the next state of 15 registers (the BIST status fix) and
+is built on the routed database of release 1.0, not by a new synthesis and
+placement. ``make start`` rebuilds that database from the release commit's
+own files in ``build/start-1.0``, with a cleared environment, and stops unless
+its MD5 equals the release build's (``9e234182bf5e``). The 1.1 RTL and scan
+constraints would give another layout, which is why the start is not built
+from the tree. The RTL change also stands in ``eco/`` as a patch on the 1.0
+RTL, and ``make eco-patch`` checks that it gives ``rtl/``.
+
+``make eco_function`` (``flow/eco_cones.tcl``, ``flow/eco_function.tcl``)
+then works on that database:
+
+- It takes the registers of ``flow/eco/registers.txt``, finds each by name in
+  the synthesized 1.1 netlist and in the database, and traces its fan-in cone
+  back to register outputs, pads, macros and tie cells.
+- It copies each cone into the database, joins its leaves to the nets of the
+  same-named drivers, moves the register's D pin onto it, and removes the old
+  gates that then drive nothing.
+- With every start cell locked, it places the new cells on free sites. Fillers
+  under them are removed, every other filler keeps its name and place, and
+  the gaps get new fill cells.
+- It routes again only the nets whose pins changed, repairs loads and
+  timing in every mode with inserted buffers alone, and stops if a start cell
+  moved or changed master.
+
+The seal ring, fill and GDS then follow from its database as before. The
+stage writes the frozen check's exceptions (the swept gates), which are
+committed in ``signoff/eco_function_except.toml``.
+
 Routing
 -------
 

@@ -14,3 +14,4 @@ clean_signoff_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 mode
 record_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,--record on the same build: SIGNOFF PASS 28 passed; runs/signoff.csv written
 release_1_0_db22633,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,release: make signoff in a clean checkout SIGNOFF PASS 31 passed with record; own checks views-check handoff-files-check handoff-runs pass; --release SIGNOFF PASS
 eco_function_1_1,eco,0.197,0,0.107,,0,1871840,signoff 3 corners 4 modes,function ECO of the BIST status registers on the 1.0 routed database: 44 cells added 21 gates swept 0 moved 126 nets rerouted (9 untouched); equiv rtl frozen slack electrical routing antenna clocks crossings pass
+release_1_1_3e9d32a,signoff,0.197,0,0.110,0,0,1871840,signoff 3 corners 4 modes,release 1.1: make signoff in a clean checkout SIGNOFF PASS 32 passed with frozen lock and record; own checks views-check handoff-files-check handoff-runs pass

@@ -437,7 +437,11 @@ before ``bist_again`` was added, and have not been taken again since.
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 replaces those that a proof shows to change no output. The bench catches 26 of
 30 (the bar is 26) and 18 of 20 (the bar is 14) in the bench and mutant checks
-of commit 667c009. The whole sign-off run of commit dca38ac, before the
+of commit 667c009. With the 1.1 RTL the draw changed, and the release 1.1 run
+(commit 3e9d32a, twelve runs) caught 26 of 30 and 19 of 20, with 99.4 % of
+lines and 98.9 % of branches covered. Its five survivors are the Horner bit,
+``word_wanted``, ``released``, ``mismatch`` and the ``DRAIN`` match of the
+table below. The multiplier's ``pending`` was not drawn in that run. The whole sign-off run of commit dca38ac, before the
 ``last_bin`` run, caught 26 and 17. Three checks were added for mutants that
 first survived: the whole record after BIST (a March C- that never reads
 leaves ones in the tables and gives exponent 3), ``FFT_STATS`` against 11,352

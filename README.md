@@ -9,32 +9,32 @@ its phase by CORDIC and sends one 16-byte range record per sweep over an 8-bit
 host link. A JTAG TAP sets up scan and runs March C- BIST on all 13 SRAMs.
 
 The chip is one flat level, `callanish` (top `callanish_chip` with 65 pads,
-core `callanish_core`), in IHP SG13G2 at 117.5 MHz: 32,156 logic cells and 13
+core `callanish_core`), in IHP SG13G2 at 117.5 MHz: 32,242 logic cells and 13
 SRAMs on a 3.84 x 1.83 mm die.
 
 ![Final layout](runs/callanish.png)
 
 ## Targets and results
 
-Figures come from the release run: one `make signoff` in a clean checkout of
-commit db22633 (RTL as frozen at 1f5fb2d), which ended SIGNOFF PASS with the
-record check passed and every own check passing
-([runs/release_1_0.rst](runs/release_1_0.rst)). The closure run before it is in
-[runs/closure_signoff.rst](runs/closure_signoff.rst). The routed database is
-byte for byte the one of commit b167655, and the layout picture shows it. The
-SRAM figures rest on the kit's Liberty views of the macros.
+Figures come from the release 1.1 run: one `make signoff` in a clean checkout
+of commit 3e9d32a, which ended SIGNOFF PASS with the frozen, lock and record
+checks passed and every own check passing
+([runs/release_1_1.rst](runs/release_1_1.rst)). Its layout is the function ECO
+on the routed 1.0 layout ([runs/eco_function.rst](runs/eco_function.rst)), and
+the layout picture shows it. The SRAM figures rest on the kit's Liberty views
+of the macros.
 
 | target | required | measured | state |
 |---|---|---|---|
-| setup, every mode, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.197 ns (func and bist), +2.52 ns (scan) | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.107 ns (scan), +0.110 ns (func and bist) | met |
+| setup, every mode, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.197 ns (func and bist), +6.50 ns (scan, tester waveforms) | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.110 ns (every mode) | met |
 | electrical (slew, capacitance, fanout) | clean | 37 of 37 | met |
 | FFT cycles per sweep | <= 11,400 | 11,352 | met |
 | pass turnaround | <= 10 cycles | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | met |
-| BIST, all 13 SRAMs through the TAP | pass | pass; 5,144 cycles on the hand-off netlist, a stuck bit flags its memory alone | met |
+| BIST, all 13 SRAMs through the TAP | pass | pass; 5,144 cycles on the hand-off netlist, a stuck bit flags its memory alone, a second request reads no done until its own run ends | met |
 | scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass on the hand-off netlist | met |
-| skew per domain | <= 0.6 ns | clk_core 0.298, adc_clk 0.168, jtag_tck 0.107, link_clk 0.052 ns (own check, sign-off's extraction) | met |
+| skew per domain | <= 0.6 ns | clk_core 0.303, adc_clk 0.168, jtag_tck 0.107, link_clk 0.052 ns (own check, sign-off's extraction) | met |
 | hold buffers | < 10% of cell area | 5.14% | met |
 | core utilization | 52% | 52.4% placed, 54.2% after the tree and repair | met at floorplan |
 | die area | <= 7,060,000 um2 | 7,034,880 um2 | met |
@@ -42,14 +42,13 @@ SRAM figures rest on the kit's Liberty views of the macros.
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, 0 um of signal wire on TopMetal1 and TopMetal2 | met |
 | LVS | clean | 26 of 26 | met |
 | DRC with seal ring and fill | clean | 3 of 3; worst Metal2 window 40.1% | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | met |
-| coverage | 90% lines and branches | 99.0% lines, 98.4% branches | met |
-| equivalence, crossings, gate simulation | pass | pass | met |
-| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,156 at 5 taps | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | met |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | met |
+| equivalence (patched layout against the 1.1 netlist), frozen against 1.0, crossings, gate simulation | pass | pass | met |
+| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,242 at 5 taps (1.1 synthesis; the layout keeps 1.0's cells) | met |
 
-The design is **signed off**: the recording run on the build of commit dca38ac
-gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run's
-`make signoff` gave SIGNOFF PASS with the record check passed.
+The design is **signed off**: the release 1.1 `make signoff` gave SIGNOFF
+PASS with the record check passed against the figures of release 1.0.
 
 ## Status
 
@@ -63,8 +62,8 @@ gave SIGNOFF PASS and wrote `runs/signoff.csv`, and the release run's
   ([runs/handoff_scan_bist.rst](runs/handoff_scan_bist.rst)).
 - Open: nothing in `signoff/pending`.
 - Weaknesses found and not fixed:
-  - Six mutants survive, each with its reason in the test plan
-    (specification, *Verification*).
+  - Five mutants survive in the 1.1 draw, each with its reason in the test
+    plan (specification, *Verification*).
   - No pattern generator has read the STIL file. Its cycles are those of the
     tester timing table, which sign-off times in the scan modes.
   - The chain description's length counts the lockup latches (849 on chain

@@ -122,7 +122,10 @@ listed in the test plan.
 Not run
 -------
 
-- ``signoff run --release`` with ``--record`` was started on the same build
-  after ``make signoff``. Its outcome is given in the README.
+- Sign-off refuses ``--release`` and ``--record`` in one run, so both ran
+  on the same build after ``make signoff``, each in a folder of its own.
+  ``signoff run signoff/callanish.toml --release`` ended ``SIGNOFF PASS
+  callanish: 32 passed``, and the ``--record`` run ended SIGNOFF PASS (31
+  passed) and wrote ``runs/signoff.csv``.
 - No pattern generator or tester has read the STIL file.
 - Our lockup and TDO slacks were not read again on the 1.1 extraction.

@@ -48,7 +48,9 @@ of the macros.
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,242 at 5 taps (1.1 synthesis; the layout keeps 1.0's cells) | met |
 
 The design is **signed off**: the release 1.1 `make signoff` gave SIGNOFF
-PASS with the record check passed against the figures of release 1.0.
+PASS with the record check passed against the figures of release 1.0, and on
+the same build `signoff run signoff/callanish.toml --release` gave SIGNOFF
+PASS (32 passed). A `--record` run then wrote `runs/signoff.csv`.
 
 ## Status
 

@@ -7,6 +7,12 @@ SHELL = /bin/bash
 # up in its place is left alone.
 $(shell test -e build || test -L build || mkdir build)
 
+# SPEED GRADE
+# One layout is built at the 125 MHz grade and signed off at both grades. Scripts that read the mode
+# SDCs without a grade file of their own take the grade from SPEED_GRADE.
+FLOW_GRADE = 125
+export SPEED_GRADE = $(FLOW_GRADE)
+
 FILE_LIST ?= rtl/files.f
 FARROW_TAPS ?=
 SYNTH_DIR = build/synth

@@ -5,8 +5,8 @@ if {![file exists $constraints_dir/pins.tcl]} {
   set constraints_dir constraints
 }
 source $constraints_dir/pins.tcl
+source $constraints_dir/grade.tcl
 
-set core_period 8.51
 set adc_period 20.0
 set test_mode 0
 source $constraints_dir/clocks.tcl

@@ -11,6 +11,6 @@ foreach {launch capture} {
   jtag_tck clk_core
   clk_core jtag_tck
 } {
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -4,7 +4,7 @@ set host_inputs [chip_ports {host_in_data* host_in_valid}]
 set_input_delay -clock host_clk -max 15.0 $host_inputs
 set_input_delay -clock host_clk -min 0.0 $host_inputs
 
-# Outputs are valid 12 ns after the edge at the pin, so 34.04 - 12 ns is left to the host.
+# Outputs are valid 12 ns after the edge at the pin, and the rest of the period is the host's.
 set host_outputs [chip_ports {host_out_data* host_out_valid}]
-set_output_delay -clock host_clk -max 22.04 $host_outputs
+set_output_delay -clock host_clk -max $host_output_delay $host_outputs
 set_output_delay -clock host_clk -min 0.0 $host_outputs

@@ -18,5 +18,5 @@ set_output_delay -clock clk_core -min $tester_output_delay $tester_outputs
 
 # sweep_sync still enters its synchronizer, which the chain only passes through.
 set_input_delay 0.0 -clock adc_clk [chip_ports sweep_sync]
-set_max_delay 8.51 -ignore_clock_latency -from [chip_ports sweep_sync]
+set_max_delay $core_period -ignore_clock_latency -from [chip_ports sweep_sync]
 set_false_path -hold -from [chip_ports sweep_sync]

@@ -5,6 +5,7 @@ if {![file exists $constraints_dir/pins.tcl]} {
   set constraints_dir constraints
 }
 source $constraints_dir/pins.tcl
+source $constraints_dir/grade.tcl
 
 # The tester drives clk_core and adc_clk in phase, with the pulse of its scan cycle.
 source $constraints_dir/tester_timing.tcl
@@ -29,6 +30,6 @@ source $constraints_dir/jtag.tcl
 # jtag_tck stays asynchronous to the tester clocks, and the TAP is idle in scan. Its crossings to the
 # core keep the bound of function and no hold check.
 foreach {launch capture} {jtag_tck clk_core clk_core jtag_tck} {
-  set_max_delay 8.51 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

@@ -24,19 +24,19 @@ extra_rules = false
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_117p5.tcl", "constraints/func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["constraints/grade_117p5.tcl", "constraints/scan_shift.sdc"]
 
 [[mode]]
 name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
+sdc = ["constraints/grade_117p5.tcl", "constraints/scan_capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/grade_117p5.tcl", "constraints/bist.sdc"]
 
 # CORNERS
 # The pads' Liberty comes with every corner of the kit.

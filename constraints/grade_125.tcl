@@ -1,0 +1,3 @@
+# SPEED GRADE 125 MHZ
+set ::speed_grade 125
+set ::core_period 8.0

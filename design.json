@@ -100,6 +100,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_117p5.tcl",
       "constraints/func.sdc"
     ]
   },

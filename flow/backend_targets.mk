@@ -55,10 +55,11 @@ $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
 	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_DEF=$@ $(PNR_RUN) flow/write_def.tcl > /dev/null
 
 # RELEASE 1.0 START
-# Release 1.1 is an ECO on the routed database of release 1.0. The 1.1 RTL and scan constraints
-# would give another layout, so that database is rebuilt from the release commit's own files in a
-# folder of its own, and must equal the release build byte for byte. The environment is cleared
-# for it, so that no variable of this make reaches the release's.
+# Release 1.0 fixed the pads, pins and core outline that later releases keep, and the function ECO
+# starts from its routed database. The current RTL and constraints would give another layout, so
+# that database is rebuilt from the release commit's own files in a folder of its own, and must
+# equal the release build byte for byte. The environment is cleared for it, so that no variable of
+# this make reaches the release's.
 START_COMMIT = db22633
 START_MD5 = 9e234182bf5efa8e8f432ec26a2fbab5
 START_DIR = build/start-1.0
@@ -112,7 +113,7 @@ eco-patch: $(START_ODB)
 	@echo "PASS: rtl/ is the release 1.0 RTL with $(ECO_PATCH) applied"
 
 # GDS
-# The layout of the function ECO is streamed with the kit's seal ring at the die edge, then the kit's metal fill
+# The routed layout is streamed with the kit's seal ring at the die edge, then the kit's metal fill
 # is added inside it, and our own Activ and GatPoly fill in tiles (flow/finish/device_fill.py) in
 # place of the kit's much slower step for those layers. Our dense metal fill (flow/finish/metal_fill.py)
 # then fills what room the kit's metal fill leaves. The seal ring cell takes its width along y, so
@@ -123,14 +124,13 @@ GDS = $(RESULTS)/callanish.gds
 
 gds: $(GDS)
 
-$(STAMPS)/gds: $(RESULTS)/5_5_eco_function.def FORCE
-	@scripts/content_stamp $@ $(RESULTS)/5_5_eco_function.odb flow/backend.mk tools/backend.mk
+$(STAMPS)/gds: $(RESULTS)/5_4_eco.def FORCE
+	@scripts/content_stamp $@ $(RESULTS)/5_4_eco.odb flow/backend.mk tools/backend.mk
 
-$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_5_eco_function.def
-	cp $(RESULTS)/5_5_eco_function.odb $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_5_eco_function.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/5_5_eco_function.sdc $(RESULTS)/6_final.sdc
-	$(BACKEND_FLOW) do-6_report
+$(RESULTS)/6_final.gds: $(STAMPS)/gds $(RESULTS)/5_4_eco.def
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
+	$(BACKEND_FLOW) do-6_final.sdc do-6_report
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
 	  -rd output=$(CURDIR)/$(RESULTS)/sealring.gds > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_2_sealring.log 2>&1

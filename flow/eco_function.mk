@@ -13,10 +13,11 @@ ECO_FUNCTION_SCRIPTS = flow/eco_cones.tcl flow/eco_function.tcl flow/eco_wires.t
   flow/cts_clocks.tcl flow/cts_timing.tcl flow/eco/frozen_except.py flow/eco_function.mk flow/config.mk \
   flow/backend.mk tools/backend.mk
 
-# The repair aims at margins that the released layout meets in every mode (worst setup 0.27 ns and
-# hold 0.097 ns on the router's extraction), so that it changes nothing where the patch and the
-# constraints of the tree cost no slack.
-ECO_FUNCTION_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+# The start is a 117.5 MHz layout, so the stage reads that grade's constraints. The repair aims at
+# margins that the released layout meets in every mode (worst setup 0.27 ns and hold 0.097 ns on
+# the router's extraction), so that it changes nothing where the patch and the constraints of the
+# tree cost no slack.
+ECO_FUNCTION_RUN = SPEED_GRADE=117p5 ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   ECO_SETUP_MARGIN=0.25 ECO_HOLD_MARGIN=0.05 ECO_START_ODB=$(abspath $(ECO_START_ODB)) \
   ECO_NETLIST=$(abspath $(NETLIST)) ECO_REGISTERS=$(abspath $(ECO_REGISTERS)) ECO_CONES=$(abspath $(ECO_CONES)) \
   ECO_FUNCTION_ODB=$(abspath $(ECO_FUNCTION).odb) ECO_FUNCTION_REPORT=$(abspath $(REPORTS)/5_5_eco_function.txt) \
@@ -42,10 +43,7 @@ $(ECO_FUNCTION).def: $(STAMPS)/eco_function
 $(ECO_FUNCTION_EXCEPT): $(ECO_FUNCTION).def flow/eco/frozen_except.py
 	python3 flow/eco/frozen_except.py $(ECO_FUNCTION_CHANGES) $@
 
-# The exceptions are committed for the ECO's sign-off configuration, which compares them with the
-# built ones.
 eco_function_except: $(ECO_FUNCTION_EXCEPT)
-	cp $< signoff/eco_function_except.toml
 
 # BAD INPUTS
 # A listed register missing from the netlist or from the layout must stop the stage.

@@ -1,0 +1,28 @@
+include = ["signoff/callanish_125.limits.toml", "signoff/logic.toml", "signoff/chip.toml"]
+design = "designs/callanish_125.json"
+
+# RELEASE 1.0 PINS
+# Both speed grades are one layout, built anew in release 2.0 on the die of release 1.0. The pads,
+# their pins and order and the core outline are kept against the 1.0 layout that make start
+# rebuilds, which release 1.1 kept too. Placement, tree and wires are new.
+[frozen]
+start = "build/start-1.0/start.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_125.tcl", "constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/grade_125.tcl", "constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/grade_125.tcl", "constraints/scan_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/grade_125.tcl", "constraints/bist.sdc"]
+

@@ -14,7 +14,10 @@ module bist_tb;
   callanish_chip dut (.*);
 
   // FUNCTIONAL CLOCKS
-  always #4.255 clk_core = ~clk_core;
+  initial begin
+    read_core_period();
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
   always #10.0 adc_clk = ~adc_clk;
 
   `include "handoff_host.svh"
@@ -198,7 +201,7 @@ module bist_tb;
     $display("BIST_STATUS 0x%04h after %0d reads (%0d waiting), first capture %0d core cycles after the request, done %0d after the stop, BIST state active for %0d cycles in the second run",
              bist_status, reads, waiting, first_capture, done_cycle - stop_cycle, active_cycles - active_before);
     if (!done) $fatal(1, "FAIL: no done within %0d core cycles of the second request", MAX_AGAIN_CYCLES);
-    if (first_capture * 8.51 > 12 * tap_period) begin
+    if (first_capture * core_period > 12 * tap_period) begin
       $display("FAIL: first capture %0d core cycles after the request, later than the TAP allows", first_capture);
       failures++;
     end

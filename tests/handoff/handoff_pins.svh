@@ -37,6 +37,17 @@
              tap_fall);
   endtask
 
+  // CORE CLOCK PERIOD
+  // Each run names its grade's period in +period_ns. There is no default, so a run that leaves it
+  // out stops rather than assume a grade.
+  real core_period = 0.0;
+
+  task automatic read_core_period();
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    $display("core period %0.3f ns", core_period);
+  endtask
+
   // CHIP PINS
   logic        clk_core = 1'b0;
   logic        adc_clk = 1'b0;

@@ -31,6 +31,8 @@ build=$(cd "$build" && pwd)
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 echo "netlist $netlist, sha256 $(sha256sum "$netlist" | cut -c1-16)" > "$build/inputs.txt"
 echo "chain description $description, sha256 $(sha256sum "$description" | cut -c1-16)" >> "$build/inputs.txt"
+period=$(printf '%s\n' "$@" | sed -n 's/^+period_ns=//p' | tail -1)
+echo "core period ${period:-not given} ns" >> "$build/inputs.txt"
 
 # CHAINS AND TESTER CYCLES
 # The scan runs apply the scan and TAP cycles of the STIL protocol, as its reader gives them.

@@ -17,7 +17,10 @@ module scan_shift_tb;
 
   // Functional clocks, for the run after test mode
   bit functional = 0;
-  always #4.255 if (functional) clk_core = ~clk_core;
+  initial begin
+    read_core_period();
+    forever #(core_period / 2) if (functional) clk_core = ~clk_core;
+  end
   always #10.0 if (functional) adc_clk = ~adc_clk;
 
   // CHAIN DESCRIPTION

@@ -4,6 +4,8 @@ export THREADS
 CHECK_BUILD ?= build/checks
 RESULTS ?= build/flow/results/ihp-sg13g2/callanish/base
 CASES = tests/cases/checks
+GRADES ?= 117p5 125
+check_period = $(shell sed -n 's/^set ::core_period //p' constraints/grade_$(1).tcl)
 
 SYNTH_NETLIST ?= build/synth/callanish.v
 PLACED_LAYOUT ?= $(RESULTS)/3_place.def
@@ -18,6 +20,7 @@ HOLD_NAMES ?= hold*
 HOLD_BEFORE ?=
 
 .PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
+.PHONY: $(foreach grade,$(GRADES),check-reset-known-$(grade))
 
 checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
 
@@ -26,9 +29,12 @@ check-scan-shift:
 	checks/scan_shift.sh $(SCAN_LAYOUT) $(CHECK_BUILD)/scan_shift
 
 # RESET WITH FOUR STATES
-check-reset-known:
-	checks/reset_known.sh $(CHECK_BUILD)/reset_rtl rtl
-	checks/reset_known.sh $(CHECK_BUILD)/reset_synth netlist $(SYNTH_NETLIST)
+# The RTL and the synthesized netlist at each speed grade, with rst_n held for that grade's minimum
+check-reset-known: $(foreach grade,$(GRADES),check-reset-known-$(grade))
+
+$(addprefix check-reset-known-,$(GRADES)): check-reset-known-%:
+	checks/reset_known.sh $(CHECK_BUILD)/$*/reset_rtl rtl +period_ns=$(call check_period,$*)
+	checks/reset_known.sh $(CHECK_BUILD)/$*/reset_synth netlist $(SYNTH_NETLIST) +period_ns=$(call check_period,$*)
 
 # CLOCK SKEW
 check-clock-skew:
@@ -72,7 +78,8 @@ checks-bad:
 	$(call reject,scan_chain_cut,checks/scan_shift.sh $(PLACED_LAYOUT) $(CHECK_BUILD)/bad/scan_chain_cut \
 	  $(CASES)/scan_chain_cut.tcl,is broken after)
 	$(call reject,reset_unknown_chip,checks/reset_known.sh $(CHECK_BUILD)/bad/reset_unknown_chip netlist \
-	  $(CASES)/reset_unknown_chip.v,host_out_valid is x)
+	  $(CASES)/reset_unknown_chip.v +period_ns=$(call check_period,125),host_out_valid is x)
+	$(call reject,reset_no_period,checks/reset_known.sh $(CHECK_BUILD)/bad/reset_no_period rtl,FAIL: no +period_ns)
 	$(call accept,skew_balanced,checks/clock_skew.sh $(CASES)/skew_balanced.def $(CASES)/skew_case.sdc)
 	$(call reject,skew_unbalanced,checks/clock_skew.sh $(CASES)/skew_unbalanced.def $(CASES)/skew_case.sdc,\
 	  FAIL: clk skew)

@@ -20,9 +20,11 @@ case $source in
   rtl)
     [ -f "$root/rtl/files.f" ] || die "missing rtl/files.f"
     design=($(grep -v '^\s*\(#\|//\|$\)' "$root/rtl/files.f" | sed "s|^|$root/|"))
+    shift 2
     ;;
   netlist)
     design=(${3:?netlist file})
+    shift 3
     ;;
   *)
     die "unknown source $source"
@@ -34,8 +36,9 @@ done
 printf '%s\n' "${models[@]}" "${design[@]}" "$here/reset_known_tb.sv" > "$build/files.f"
 
 # FOUR-STATE RUN
-"$root/tools/four_state_sim.sh" reset_known_tb "$build/files.f" "$build/run.log"
+# The remaining words are the bench's plusargs, the core period among them.
+"$root/tools/four_state_sim.sh" reset_known_tb "$build/files.f" "$build/run.log" "$@"
 status=$?
-grep -E 'samples|FAIL|RESET|ERROR|Time:' "$build/run.log" | head -12
+grep -E 'core period|samples|FAIL|RESET|ERROR|Time:' "$build/run.log" | head -12
 [ $status -eq 0 ] || die "four-state run of the $source exited with $status (log $build/run.log)"
 grep -q '^RESET PASS' "$build/run.log" || die "no RESET PASS line in $build/run.log"

@@ -3,10 +3,8 @@
 
 module reset_known_tb;
 
-  localparam real CORE_PERIOD = 8.51;
   localparam real ADC_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
-  localparam real RESET_NS = 400.0;        // over the 136 ns minimum of rst_n
   localparam real TRST_NS = 200.0;         // over the 100 ns minimum of jtag_trst_n
   localparam real SETTLE_NS = 1000.0;
   localparam real WATCH_NS = 4000.0;
@@ -48,8 +46,23 @@ module reset_known_tb;
     .jtag_trst_n    (jtag_trst_n)
   );
 
-  // CLOCKS
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // CLOCKS AND RESET LENGTH
+  // The period comes from +period_ns, and a run without it stops rather than assume a grade. rst_n
+  // is held for the minimum of that grade, 16 core cycles and at least four ADC cycles,
+  // rounded up to 0.1 ns (136.2 ns at 8.51 ns, 128 ns at 8.0 ns).
+  real core_period = 0.0;
+  real reset_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    reset_ns = 16.0 * core_period;
+    if (reset_ns < 4.0 * ADC_PERIOD) reset_ns = 4.0 * ADC_PERIOD;
+    reset_ns = $ceil(10.0 * reset_ns - 1.0e-6) / 10.0;
+    $display("core period %0.3f ns, rst_n low for %0.1f ns", core_period, reset_ns);
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
+
   always #(ADC_PERIOD / 2) adc_clk = ~adc_clk;
   always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
 
@@ -86,15 +99,19 @@ module reset_known_tb;
 
   // Both resets fall after time zero, so that every asynchronous reset sees an edge before the first clock.
   initial begin
+    realtime released;
     #1.0;
     rst_n = 1'b0;
     jtag_trst_n = 1'b0;
-    #(TRST_NS) jtag_trst_n = 1'b1;
-    #(RESET_NS - TRST_NS) rst_n = 1'b1;
+    fork
+      #(reset_ns) rst_n = 1'b1;
+      #(TRST_NS) jtag_trst_n = 1'b1;
+    join
+    released = $realtime;
     #(SETTLE_NS) watching = 1'b1;
     #(WATCH_NS) watching = 1'b0;
     $display("%0d samples from %0.0f ns to %0.0f ns, %0d unknown, %0d host_clk edges", samples,
-             RESET_NS + SETTLE_NS, RESET_NS + SETTLE_NS + WATCH_NS, unknown, host_clock_edges);
+             released + SETTLE_NS, released + SETTLE_NS + WATCH_NS, unknown, host_clock_edges);
     // A running link clock shows that the chip left reset, so a quiet chip cannot pass.
     if (samples == 0 || unknown != 0 || host_clock_edges == 0) begin
       $error("RESET FAIL: control outputs unknown after reset");

@@ -6,12 +6,18 @@ VFLAGS := --binary --timing --assert -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME -Wn
   -DFUNCTIONAL --timescale 1ns/1ps $(ROOT)/tests/unit/infra/kit_models.vlt
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
+# SPEED GRADES
+# The benches whose result depends on the core clock against adc_clk run at each grade's period.
+GRADES := 117p5 125
+period = $(shell sed -n 's/^set ::core_period //p' $(ROOT)/constraints/grade_$(1).tcl)
+
 DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv
 # The reset synchronizer's bypass is a kit multiplexer
 CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv \
   $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
 
 .PHONY: all test marker capture capture_random front_end cases clean
+.PHONY: $(foreach run,capture capture_random front_end,$(addprefix $(run)-,$(GRADES)))
 
 all: test
 
@@ -37,21 +43,27 @@ $(BUILD)/capture_random/Vtb_capture: tb_capture.sv test_sram_2p.sv $(CAPTURE_RTL
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/capture_random --top-module tb_capture -o Vtb_capture $^ > $(BUILD)/capture_random.build.log 2>&1 || (cat $(BUILD)/capture_random.build.log; false)
 
-capture: $(BUILD)/capture/Vtb_capture
-	$< +verilator+seed+21 | tee $(BUILD)/capture.log
-	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture.log
+capture: $(addprefix capture-,$(GRADES))
 
-capture_random: $(BUILD)/capture_random/Vtb_capture
-	$< +verilator+seed+22 | tee $(BUILD)/capture_random.log
-	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_random.log
+$(addprefix capture-,$(GRADES)): capture-%: $(BUILD)/capture/Vtb_capture
+	$< +period_ns=$(call period,$*) +verilator+seed+21 | tee $(BUILD)/capture_$*.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_$*.log
+
+capture_random: $(addprefix capture_random-,$(GRADES))
+
+$(addprefix capture_random-,$(GRADES)): capture_random-%: $(BUILD)/capture_random/Vtb_capture
+	$< +period_ns=$(call period,$*) +verilator+seed+22 | tee $(BUILD)/capture_random_$*.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/capture_random_$*.log
 
 $(BUILD)/front_end/Vtb_front_end: tb_front_end.sv test_sram_2p.sv $(CAPTURE_RTL) $(DETECTOR_RTL) $(ROOT)/rtl/sync_2ff.sv
 	@mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/front_end --top-module tb_front_end -o Vtb_front_end $^ > $(BUILD)/front_end.build.log 2>&1 || (cat $(BUILD)/front_end.build.log; false)
 
-front_end: $(BUILD)/front_end/Vtb_front_end
-	$< +case=$(CASES)/front_end_case.hex +verilator+seed+31 | tee $(BUILD)/front_end.log
-	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/front_end.log
+front_end: $(addprefix front_end-,$(GRADES))
+
+$(addprefix front_end-,$(GRADES)): front_end-%: $(BUILD)/front_end/Vtb_front_end
+	$< +period_ns=$(call period,$*) +case=$(CASES)/front_end_case.hex +verilator+seed+31 | tee $(BUILD)/front_end_$*.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/front_end_$*.log
 
 clean:
 	rm -rf $(BUILD)

@@ -12,7 +12,19 @@ module tb_capture;
   logic core_rst_n;
   logic adc_rst_n;
 
-  always #4.255 clk = ~clk;
+  // The core period comes from +period_ns, with no default, so a run always names its grade.
+  real core_period = 0.0;
+  real reset_ns;                           // rst_n minimum, 16 core and four ADC cycles
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    reset_ns = 16.0 * core_period;
+    if (reset_ns < 80.0) reset_ns = 80.0;
+    reset_ns = $ceil(10.0 * reset_ns - 1.0e-6) / 10.0;
+    forever #(core_period / 2) clk = ~clk;
+  end
+
   initial begin
     #3.3;
     forever #10 adc_clk = ~adc_clk;
@@ -311,7 +323,7 @@ module tb_capture;
     start_session();
     wait_for("capture_on", capture_on, 1'b1, 40, on_max);
     words_before = words_taken;
-    cycles(7050);
+    cycles(int'($ceil(3 * 1000 * 20.0 / core_period)));
     expected_words = 3000 - 1000;
     if (words_taken - words_before < expected_words) fail($sformatf("only %0d words in three sweeps", words_taken - words_before));
     if (overflow_events != 0) fail("overflow at full rate");
@@ -411,11 +423,11 @@ module tb_capture;
     // rst_n in mid-traffic for its minimum length, then a restart
     for (int i = 0; i < 4; i++) begin
       cycles(500 + int'($urandom_range(2000)));
-      skew = 0.93 * $urandom_range(9);
+      skew = 0.11 * core_period * $urandom_range(9);
       #(skew);
       pin_rst_n = 1'b0;
       run = 1'b0;
-      #136;
+      #(reset_ns);
       pin_rst_n = 1'b1;
       cycles(4);
       if (!idle) fail("not idle after rst_n");

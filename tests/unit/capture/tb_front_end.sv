@@ -13,7 +13,15 @@ module tb_front_end;
   logic core_rst_n;
   logic adc_rst_n;
 
-  always #4.255 clk = ~clk;
+  // The core period comes from +period_ns, with no default, so a run always names its grade.
+  real core_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    forever #(core_period / 2) clk = ~clk;
+  end
+
   initial begin
     #7.1;
     forever #10 adc_clk = ~adc_clk;

@@ -20,6 +20,13 @@ CHIP_RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 OWN_RTL := sram_1p_512x32 sram_2p_256x32 clock_gate clock_mux sync_2ff reset_sync clock_reset jtag_tap \
 	mbist mbist_compare callanish_core callanish_chip
 
+# SPEED GRADES
+# The benches whose result depends on the core clock against adc_clk run at each grade's period.
+GRADES := 117p5 125
+period = $(shell sed -n 's/^set ::core_period //p' $(ROOT)/constraints/grade_$(1).tcl)
+LOGS := $(words lint tap mbist mbist_fault_twiddle mbist_fault_capture $(addprefix clocks_,$(GRADES)) \
+  $(addprefix chip_,$(GRADES)))
+
 FAULT_1P := tb_mbist.u_twiddle.u_sram.i_SRAM_1P_behavioral_bm_bist
 FAULT_2P := tb_mbist.u_capture.u_sram.i_SRAM_2P_behavioral_bm_bist
 
@@ -31,13 +38,15 @@ test: $(BUILD)/tap/tb $(BUILD)/clocks/tb $(BUILD)/mbist/tb $(BUILD)/mbist_faulty
 	  && echo "lint: 1 passed, 0 failed" >> $(BUILD)/lint.log || echo "lint: 0 passed, 1 failed" >> $(BUILD)/lint.log
 	@tail -1 $(BUILD)/lint.log
 	@$(BUILD)/tap/tb | tee $(BUILD)/tap.log | grep -E 'FAIL|passed'
-	@$(BUILD)/clocks/tb | tee $(BUILD)/clocks.log | grep -E 'FAIL|passed|release'
+	@$(foreach grade,$(GRADES),$(BUILD)/clocks/tb +period_ns=$(call period,$(grade)) | tee $(BUILD)/clocks_$(grade).log \
+	  | grep -E 'FAIL|passed|release';)
 	@$(BUILD)/mbist/tb | tee $(BUILD)/mbist.log | grep -E 'FAIL|passed|BIST run'
 	@$(BUILD)/mbist_faulty/tb +memory_fault=$(FAULT_1P) +expect_fail=11 | tee $(BUILD)/mbist_fault_twiddle.log | grep -E 'FAIL|passed'
 	@$(BUILD)/mbist_faulty/tb +memory_fault=$(FAULT_2P) +expect_fail=0 | tee $(BUILD)/mbist_fault_capture.log | grep -E 'FAIL|passed'
-	@$(BUILD)/chip/tb | tee $(BUILD)/chip.log | grep -E 'FAIL|passed|BIST done'
+	@$(foreach grade,$(GRADES),$(BUILD)/chip/tb +period_ns=$(call period,$(grade)) | tee $(BUILD)/chip_$(grade).log \
+	  | grep -E 'FAIL|passed|BIST done';)
 	@cat $(BUILD)/*.log | sed -n 's/^[a-z_]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' \
-	  | awk '{p += $$1; f += $$2; n++} END {if (n != 7) f++; print p " passed, " f " failed"; exit (f != 0)}'
+	  | awk '{p += $$1; f += $$2; n++} END {if (n != $(LOGS)) f++; print p " passed, " f " failed"; exit (f != 0)}'
 
 # The whole chip with every unit present. Warnings in other units' files are reported, not fatal.
 lint:

@@ -19,7 +19,14 @@ module tb_chip;
   wire         jtag_tdo;
   logic        jtag_trst_n = 1'b1;
 
-  always #4.255 clk_core = ~clk_core;
+  // The core period comes from +period_ns, with no default, so a run always names its grade.
+  real core_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
   always #10.0 adc_clk = ~adc_clk;
 
   callanish_chip u_chip (

@@ -17,7 +17,18 @@ module tb_clock_reset;
   logic link_rst_n;
   logic adc_rst_n;
 
-  always #4.255 clk_core = ~clk_core;
+  // The core period comes from +period_ns, with no default, so a run always names its grade.
+  real core_period = 0.0;
+  real reset_ns;                           // rst_n minimum, 16 core and four ADC cycles
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    reset_ns = 16.0 * core_period;
+    if (reset_ns < 80.0) reset_ns = 80.0;
+    reset_ns = $ceil(10.0 * reset_ns - 1.0e-6) / 10.0;
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
   always #10.0 adc_clk = ~adc_clk;
 
   clock_reset u_clock_reset (
@@ -124,7 +135,7 @@ module tb_clock_reset;
     #1 check("core reset asserted at once", {31'd0, core_rst_n}, 0);
     check("link reset asserted at once", {31'd0, link_rst_n}, 0);
     check("adc reset asserted at once", {31'd0, adc_rst_n}, 0);
-    #135;
+    #(reset_ns - 1);
     check("host clock low in reset", {31'd0, host_clk}, 0);
     check("no host clock edge in reset", host_edges, 0);
 

@@ -4,7 +4,7 @@ module tb_resampler;
 
   parameter int FARROW_TAPS = 4;
 
-  localparam int CORE_PERIOD = 8510;
+  localparam int ADC_PERIOD = 20000;
   localparam int MAX_WORDS = 1 << 17;
   localparam int MAX_EVENTS = 1 << 14;
   localparam int MAX_RECORDS = 1 << 15;
@@ -17,7 +17,17 @@ module tb_resampler;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #(CORE_PERIOD / 2) clk = ~clk;
+  // The core period comes from +period_ns, with no default, so a run always names its grade. The
+  // ADC word rate of the sources follows from it.
+  int core_period = 0;                     // ps
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "FAIL: no +period_ns, the core clock period of the run's speed grade");
+    core_period = int'(period_ns * 1000.0);
+    forever #(core_period / 2) clk = ~clk;
+  end
 
   // DEVICE UNDER TEST
   logic        clear;
@@ -186,10 +196,10 @@ module tb_resampler;
       end
       quiet++;
 
-      // ADC at 50 of 117.5 MHz, marker read at most 255 words ahead of the target
-      rate += 100;
-      if (rate >= 235) begin
-        rate -= 235;
+      // One ADC word every 20 ns, marker read at most 255 words ahead of the target
+      rate += core_period;
+      if (rate >= ADC_PERIOD) begin
+        rate -= ADC_PERIOD;
         if (written < word_count) begin
           written++;
         end
@@ -315,7 +325,7 @@ module tb_resampler;
         target_valid = 1'b0;
         event_valid = 1'b0;
         if (by_reset) begin
-          #(CORE_PERIOD / 3);
+          #(core_period / 3);
           rst_n = 1'b0;
           #1;
           check(!target_ready && !event_ready && !point_valid && !sweep_end_valid && !window_enable,

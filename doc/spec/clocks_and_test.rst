@@ -20,7 +20,7 @@ Clocks
      - in test mode
    * - ``clk_core``
      - pad ``u_pad_clk_core``
-     - 8.51 ns
+     - 8.51 ns or 8.0 ns, by speed grade
      - 40 ns from the tester, high from 20 to 30 ns
    * - ``adc_clk``
      - pad ``u_pad_adc_clk``
@@ -32,11 +32,11 @@ Clocks
      - ``adc_clk`` itself
    * - ``link_clk``
      - divider register, core/4
-     - 34.04 ns
+     - 4 core periods
      - ``clk_core``
    * - ``host_clk``
      - ``link_clk`` through a clock gate, to pad ``u_pad_host_clk``
-     - 34.04 ns
+     - 4 core periods
      - follows ``link_clk``
    * - capture port A
      - ``adc_clk``, or ``clk_core`` while BIST runs
@@ -117,6 +117,82 @@ released. The gate latches it while ``link_clk`` is low, so ``host_clk``
 starts with a full high phase and never shows a runt pulse. When ``rst_n``
 falls, the enable and the divider clear at once. A high phase in progress can
 be cut short, and ``host_clk`` then stays low.
+
+Speed grades
+------------
+
+The chip has two speed grades, 117.5 MHz and 125 MHz. They are the same
+layout, built with the 125 MHz constraints and signed off once at each core
+clock rate, so only the constraints and the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 117.5 MHz
+     - 125 MHz
+   * - ``clk_core`` period in ``func`` and ``bist``
+     - 8.51 ns
+     - 8.0 ns
+   * - ``link_clk`` and ``host_clk`` period
+     - 34.04 ns
+     - 32.0 ns
+   * - host output delay
+     - 22.04 ns
+     - 20.0 ns
+   * - 5 kHz sweep
+     - 23,500 cycles
+     - 25,000 cycles
+   * - FFT cycles, pass turnaround, record latency
+     - at most 11,400, 10 and 23,500 cycles
+     - at most 11,400, 10 and 23,500 cycles
+   * - power at the workload
+     - 58.1 mW, measured in release 1.1
+     - 61.8 mW, estimate
+   * - static IR drop at workload power (limit 1.6%)
+     - 0.49%, measured in release 1.1
+     - about 0.52%, estimate
+   * - grade file
+     - ``constraints/grade_117p5.tcl``
+     - ``constraints/grade_125.tcl``
+   * - sign-off level
+     - ``callanish``
+     - ``callanish_125``
+
+We derived the figures as follows.
+
+- The grade sets the core period alone. ``link_clk`` divides ``clk_core`` by
+  4, so the link and host periods are four core periods.
+- Host outputs must be valid 12 ns after the ``host_clk`` edge at the pin, and
+  the host has the rest of the link cycle. The output delay in the constraints
+  is therefore the link period less 12 ns.
+- Every crossing between asynchronous clocks, and the wire from ``rst_n`` and
+  ``sweep_sync`` to its first register, is bounded by one core period. These
+  bounds tighten with the grade as well.
+- A 5 kHz sweep lasts 200 us. The FFT, turnaround and latency bounds are
+  counted in core cycles and stay the same at both grades, which leaves the
+  125 MHz grade more cycles in each sweep.
+- ``adc_clk`` (20 ns), ``jtag_tck`` (50 ns) and the tester cycles (40 ns and
+  50 ns) do not depend on the core clock, nor do the ADC and host input
+  windows. The uncertainty (0.25 ns setup, 0.05 ns hold), the 5% OCV and the
+  corners are the same at both grades.
+- Power at the workload was measured at 117.5 MHz in release 1.1. For 125 MHz
+  we scale it with the clock, 58.1 x 125 / 117.5 = 61.8 mW, and the static IR
+  drop with it. This is an upper estimate, because the sample rate and the work
+  of a sweep do not change with the clock. Both 125 MHz figures stand as
+  estimates until the 125 MHz sign-off measures them. The IR-drop limit is
+  1.6% at workload power (2% at 1.25 times that power) for both grades.
+
+The constraints take their numbers from the grade files. Each sets
+``::core_period``, and ``constraints/grade.tcl``, which every mode's SDC
+reads, derives the link period and the host output delay from it. Each
+sign-off configuration reads its grade file ahead of the mode SDCs. Where no
+grade file was read, as in the flow and the hand-off views, the grade is taken
+from ``SPEED_GRADE`` (``117p5`` or ``125``), which the Makefile sets to
+``125``. The timing limits of each grade are the specification's limits of its
+sign-off level, ``callanish`` (``signoff/callanish.limits.toml``) and
+``callanish_125`` (``signoff/callanish_125.limits.toml``). They differ only in
+the core, link and host periods and the host output window.
 
 Resets
 ------
@@ -329,8 +405,8 @@ Sequence
      - 4
      - ``bist_clock_select`` low, then a one-cycle ``bist_done``
 
-``bist_active`` is high for 5,144 cycles (43.8 us at 8.51 ns), as measured in
-the bench. The wrappers register ``bist_enable`` like the access signals, and it
+``bist_active`` is high for 5,144 cycles, as measured in the bench (43.8 us at
+8.51 ns and 41.2 us at 8.0 ns). The wrappers register ``bist_enable`` like the access signals, and it
 changes at least four cycles away from any access, while every functional
 enable is low.
 

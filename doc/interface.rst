@@ -103,10 +103,11 @@ Reset and start-up
 ------------------
 
 ``rst_n`` is asserted asynchronously and released separately in each clock
-domain. It must be held low for at least 16 cycles of ``clk_core`` and 4 cycles
-of ``adc_clk`` (the longer of 136 ns and 80 ns, so 136 ns), with both clocks
-running. ``host_clk`` stays low while ``rst_n`` is low and for a short time
-after it rises. The host must not drive ``host_in_valid`` high before it has
+domain. It must be held low for at least 16 cycles of ``clk_core`` and four
+cycles of ``adc_clk``, with both clocks running. The core cycles are the longer
+of the two, so the minimum is 136.2 ns at 117.5 MHz and 128 ns at 125 MHz.
+``host_clk`` stays low while ``rst_n`` is low and for a short time after it
+rises. The host must not drive ``host_in_valid`` high before it has
 seen the first rising edge after reset. It may drive its first byte right
 after that edge, and the chip takes it at the next one.
 

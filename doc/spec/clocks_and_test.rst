@@ -244,13 +244,14 @@ through its enable because the divider holds ``link_clk`` low in reset. A
 reset only has to reach every flop of its tree and exceed the flops' minimum
 reset pulse width, a few nanoseconds.
 
-We keep the figures of the interface note as the chip's minimum: ``rst_n`` low
-for 136 ns (16 ``clk_core`` cycles and 4 ``adc_clk`` cycles) with both clocks
-running, and ``jtag_trst_n`` low for 100 ns. The clock and reset bench asserts
-``rst_n`` for 136 ns from a random phase of both clocks and in mid-traffic, and
-checks that all three domain resets go low at once, that they are released in
-order, and that no ``host_clk`` edge appears while either the core or the link
-reset is low.
+We keep the figures of the interface note as the chip's minimum. ``rst_n`` is
+held low for 16 ``clk_core`` cycles and at least four ``adc_clk`` cycles with
+both clocks running, which is 136.2 ns at 117.5 MHz and 128 ns at 125 MHz.
+``jtag_trst_n`` is held low for 100 ns. The clock and reset bench runs
+``clk_core`` at 8.51 ns and asserts ``rst_n`` for 136 ns from a random phase of
+both clocks and in mid-traffic. It checks that all three domain resets go low
+at once, that they are released in order, and that no ``host_clk`` edge
+appears while either the core or the link reset is low.
 
 Test access port
 ----------------

@@ -247,8 +247,9 @@ variable without an initial value at random.
      - R6, S1
      - range record, table formats
    * - ``+test=resets`` (seeds 7 and 19)
-     - From a random start state: ``rst_n`` alone at its minimum length in
-       mid-sweep and mid-reply, with the TAP left in BYPASS and found so after;
+     - From a random start state: ``rst_n`` alone at its minimum length (16
+       core periods and 0.1 ns, so 136.26 ns at 8.51 ns and 128.1 ns at
+       8.0 ns) in mid-sweep and mid-reply, with the TAP left in BYPASS and found so after;
        ``rst_n`` in each of the four core cycles of a link transfer; ``rst_n``
        in each of eight core cycles after a BIST request, with no BIST after
        it; ``jtag_trst_n`` alone in each of eight core cycles after a request

@@ -38,12 +38,12 @@ Ports
    * - ``host_clk``
      - out
      -
-     - link clock, core clock divided by 4 (29.375 MHz), held low while the
-       link is in reset
+     - link clock, core clock divided by 4 (29.375 MHz or 31.25 MHz), held
+       low while the link is in reset
    * - ``clk_core``
      - in
      -
-     - 117.5 MHz core clock
+     - core clock, 117.5 MHz or 125 MHz by speed grade
    * - ``rst_n``
      - in
      - async
@@ -69,6 +69,10 @@ Ports
      - async
      - TAP reset, active low. It must be held low on the board whenever the
        TAP is not in use.
+
+The chip has two speed grades, 117.5 MHz and 125 MHz. They differ only in the
+``clk_core`` frequency, and with it that of ``host_clk`` and the minimum
+``rst_n`` length. Every other figure in this note holds for both.
 
 Timing at the pins
 ------------------

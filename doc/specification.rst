@@ -8,8 +8,9 @@ swept laser passes. For every laser sweep the chip resamples the target onto a
 uniform optical-frequency axis, two points per tooth, windows it, transforms it
 with a 2,048-point block-floating-point FFT, finds and interpolates the peak,
 takes its phase, and sends one 16-byte range record over the host link. The
-chip is built in IHP SG13G2 with the kit's standard cells, SRAMs and I/O cells,
-at 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C).
+chip is built in IHP SG13G2 with the kit's standard cells, SRAMs and I/O cells.
+One layout is signed off at two speed grades, 117.5 MHz (8.51 ns) and 125 MHz
+(8.0 ns), at the slow corner (1.08 V, 125 C).
 
 What is seen at the pins and registers is in the interface note. This document
 gives the design behind them: units, pipelines, memories, number formats,

@@ -19,6 +19,12 @@ global routing therefore sees scan and BIST hold as well as function setup.
 Each constraint file is read with ``clock_tree_built`` set, so the port budgets
 follow the tree's mean arrival.
 
+The stages take the 125 MHz constraints, since the Makefile sets
+``SPEED_GRADE`` to ``125``, and the same layout is signed off at both speed
+grades (*Clocks, resets and test*, section *Speed grades*). The slacks and
+margins in this note were measured on the layouts of releases 1.0 and 1.1,
+which were built and signed off at 117.5 MHz.
+
 Clock trees
 -----------
 
@@ -259,8 +265,8 @@ Results
 
 The figures below are sign-off's (``signoff run signoff/callanish.toml --only
 slack,electrical,clocks``) on the final layout of the five-tap netlist, with
-sign-off's own extraction. Timing passed 84 of 84 items, electrical 37 of 37
-and clocks 50 of 50.
+sign-off's own extraction. They are figures of release 1.0 at 117.5 MHz. Timing
+passed 84 of 84 items, electrical 37 of 37 and clocks 50 of 50.
 
 .. list-table:: Worst slack by mode and corner (ns)
    :header-rows: 1

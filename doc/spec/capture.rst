@@ -93,20 +93,20 @@ pointer. It makes at most one read a cycle on port B.
   the four-entry target buffer counting reads in flight.
 * When both can read, they take turns.
 
-Read data arrives three cycles after the read. A marker word goes to a
-register and is shown for one cycle on ``marker_valid``, five cycles after the
-cycle in which the reader chose it. A target word goes into the target buffer,
-whose head drives ``target_valid``. ``read_pointer_gray`` is the Gray code of
-the target pointer, registered one cycle after the read is issued. The macro
-reads the word 8.5 ns after that, while the ADC side needs at least three
+Read data arrives three cycles after the read. A marker word goes to a register
+and is shown for one cycle on ``marker_valid``, five cycles after the cycle in
+which the reader chose it. A target word goes into the target buffer, whose
+head drives ``target_valid``. ``read_pointer_gray`` is the Gray code of the
+target pointer, registered one cycle after the read is issued. The macro reads
+the word one core cycle after that, while the ADC side needs at least three
 ``adc_clk`` edges to see the new pointer and write the freed word.
 
-Port B serves 100 million of its 117.5 million cycles a second in steady state,
-50 million for each stream. Turn-taking guarantees each stream half of the
-cycles in which both want to read, and a stream alone can read every cycle
-(the target stream about four reads in five, limited by its buffer). In the unit
-bench at 50 MSPS with the target taken at full rate the FIFO never held more
-than one unread word.
+Port B serves 100 million of its 117.5 or 125 million cycles a second in steady
+state, 50 million for each stream. Turn-taking guarantees each stream half of
+the cycles in which both want to read, and a stream alone can read every cycle
+(the target stream about four reads in five, limited by its buffer). In the
+unit bench at 50 MSPS with the target taken at full rate the FIFO never held
+more than one unread word.
 
 The marker stream runs at most 255 words ahead of the target stream. Since the
 resampler waits for the next tooth event before it takes target samples past
@@ -179,10 +179,10 @@ pointer that is changing in more than one bit.
      -
 
 ``capture_reset_busy`` is high from step 1 to step 7. In the unit bench a
-handshake took 21 to 28 core cycles (179 to 238 ns) counted from the request
-pulse, and a stop was idle after at most 28 cycles. The ADC side is held in
-reset from step 3 to step 6, at least five ``adc_clk`` cycles, which covers its
-two-stage write pipeline and two-stage Gray pipeline.
+handshake took 21 to 28 core cycles (179 to 238 ns at 8.51 ns) counted from the
+request pulse, and a stop was idle after at most 28 cycles. The ADC side is
+held in reset from step 3 to step 6, at least five ``adc_clk`` cycles, which
+covers its two-stage write pipeline and two-stage Gray pipeline.
 
 The read pointer Gray code may jump to zero in step 2 before the ADC side has
 seen the request, so for up to three ``adc_clk`` cycles the ADC side can see a

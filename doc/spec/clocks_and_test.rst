@@ -407,9 +407,9 @@ Sequence
      - ``bist_clock_select`` low, then a one-cycle ``bist_done``
 
 ``bist_active`` is high for 5,144 cycles, as measured in the bench (43.8 us at
-8.51 ns and 41.2 us at 8.0 ns). The wrappers register ``bist_enable`` like the access signals, and it
-changes at least four cycles away from any access, while every functional
-enable is low.
+8.51 ns and 41.2 us at 8.0 ns). The wrappers register ``bist_enable`` like the
+access signals, and it changes at least four cycles away from any access, while
+every functional enable is low.
 
 Compare
 ~~~~~~~

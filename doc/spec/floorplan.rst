@@ -98,8 +98,9 @@ Budgets
 
 - SRAM read. ``DOUT`` is valid 6.4 ns after the clock at the slow corner,
   6.7 ns with the 5% derate. With 0.25 ns of uncertainty and the register's
-  setup (about 0.36 ns for ``sg13g2_sdfrbp_1``), about 1.2 ns is left for wire
-  and skew, so each wrapper's ``DOUT`` register sits within 100 um of its pins.
+  setup (about 0.36 ns for ``sg13g2_sdfrbp_1``), about 1.2 ns at 8.51 ns and
+  0.7 ns at 8.0 ns are left for wire and skew, so each wrapper's ``DOUT``
+  register sits within 100 um of its pins.
 - ADC capture. The input transition at the pad is taken as 0.5 ns (the
   ``sg13g2_buf_4`` driver into the 0.22 pF pad). The input pad then takes
   0.13 ns rising and 0.82 ns falling at the slow corner, by the I/O Liberty.
@@ -107,11 +108,12 @@ Budgets
   window. Captured on the opposite edge, the clock may lag the data by at most
   about 0.5 ns and lead it by about 5 ns. The falling branch (pad, inverter and
   test-mode mux) lags by about 1.5 ns, so its data need delay cells for hold.
-- Host link. ``host_clk`` is ``link_clk`` (34.04 ns) forwarded through the
-  clock gate and a 30 mA pad, which takes about 5.0 ns into 10 pF at the slow
-  corner. Inputs settle 15 ns after the edge at the pin, which leaves about
-  18 ns after the pad for the capture. Outputs must be valid 12 ns after the
-  edge at the pin, so the output delay is 34.04 - 12 = 22.04 ns.
+- Host link. ``host_clk`` is ``link_clk`` (34.04 ns, or 32.0 ns at 125 MHz)
+  forwarded through the clock gate and a 30 mA pad, which takes about 5.0 ns
+  into 10 pF at the slow corner. Inputs settle 15 ns after the edge at the pin,
+  which leaves about 18 ns after the pad for the capture at 117.5 MHz and about
+  16 ns at 125 MHz. Outputs must be valid 12 ns after the edge at the pin, so
+  the output delay is the link period less 12 ns, 22.04 ns or 20.0 ns.
 - Turnaround. The FFT turnaround from last read to last write is 10 cycles
   (bank input register and read, ``DOUT`` register, transit, add, pre-add, two
   multiply stages, post-add, transit, write).

@@ -56,14 +56,14 @@ on a common edge does. The divided clock arrives later than ``clk_core``, so
 this direction has hold margin by construction.
 
 The other direction is moved off the shared edge on purpose. The send register
-changes two core cycles after a link edge, so the output register never
-samples a value that changes at its own edge. On silicon this keeps the late
-divided clock from racing the core launch. In simulation it avoids a
-scheduling race, because the divided clock is an event after ``clk_core`` and
-would see a value changed at the shared edge. The send step is ``link_strobe``
-delayed by two core registers in the transmitter. Static timing still checks
-both transfers as single-cycle paths of 8.51 ns, which is pessimistic by three
-core cycles for the input register and two for the send register.
+changes two core cycles after a link edge, so the output register never samples
+a value that changes at its own edge. On silicon this keeps the late divided
+clock from racing the core launch. In simulation it avoids a scheduling race,
+because the divided clock is an event after ``clk_core`` and would see a value
+changed at the shared edge. The send step is ``link_strobe`` delayed by two
+core registers in the transmitter. Static timing still checks both transfers as
+single-cycle paths of one core period, which is pessimistic by three core
+cycles for the input register and two for the send register.
 
 Receiver
 ~~~~~~~~
@@ -219,8 +219,8 @@ header into the input register:
 A record handed over at core edge t is in the output register at the first
 link edge at or after t plus three core cycles, when the link is free. A reply
 and a record of 5 and 16 link cycles keep the link busy for at most 21 link
-cycles, far below the 5,875 link cycles of a sweep, so ``record_overrun`` is a
-fault condition.
+cycles, far below the 5,875 link cycles of a sweep (6,250 at 125 MHz), so
+``record_overrun`` is a fault condition.
 
 Resets
 ~~~~~~

@@ -232,15 +232,16 @@ That is the bound above.
 Throughput
 ~~~~~~~~~~
 
-The shift register takes one sample a cycle. A tooth costs about five cycles
-in which the register does not move (two issues, the event pop and the bound
+The shift register takes one sample a cycle. A tooth costs about five cycles in
+which the register does not move (two issues, the event pop and the bound
 refresh after each change). At the worst case of 1,024 teeth in 10,000 samples
-that is about 15,200 cycles of the 23,500 in a sweep, while the samples arrive
-over all 23,500. The four output slots limit issue to four points per 2N + 7
-cycles, one every 4.75 cycles for 6 taps. A stall of the point stream stops
-issue once the slots are full, and then the target stream. The capture FIFO
-covers that for about 2.35 cycles per free word. In the bench a 200-cycle stall
-in a 1,024-tooth sweep caused no overflow.
+that is about 15,200 cycles of the 23,500 in a sweep at 117.5 MHz (25,000 at
+125 MHz), while the samples arrive over the whole sweep. The four output slots
+limit issue to four points per 2N + 7 cycles, one every 4.75 cycles for 6 taps.
+A stall of the point stream stops issue once the slots are full, and then the
+target stream. The capture FIFO covers that for about 2.35 cycles per free word
+(2.5 at 125 MHz). In the bench a 200-cycle stall in a 1,024-tooth sweep caused
+no overflow.
 
 Pipeline
 --------

@@ -201,10 +201,12 @@ checks that the committed records equal the chain's output.
 Runs
 ~~~~
 
-Sign-off runs the bench once per entry below, from the repository root, with
-``+period_ns=8.51`` added last. The random start state comes from Verilator's
-``+verilator+rand+reset+2``, which sets every flop, memory word and bench
-variable without an initial value at random.
+Sign-off runs the bench once per entry below at each speed grade, from the
+repository root, with the grade's core period added last: ``+period_ns=8.51``
+from ``design.json`` for ``callanish`` and ``+period_ns=8.0`` from
+``designs/callanish_125.json`` for ``callanish_125``. The random start state
+comes from Verilator's ``+verilator+rand+reset+2``, which sets every flop,
+memory word and bench variable without an initial value at random.
 
 .. list-table::
    :header-rows: 1
@@ -362,13 +364,13 @@ The bench takes these readings where the interface note leaves a choice:
 Results
 ~~~~~~~
 
-All twelve runs pass on the RTL of release 1.1 and together take 4.9 s of
-simulation in Verilator (sign-off's ``rtl_simulation_s``), against a budget
-of 40 s. On the release 1.0 RTL the ``bist_again`` run fails with 16 of its
-130 checks. Its first read, 67 cycles after the raise, gives done with
-0x7FFF, the first run's result, and so do the next 15 reads, the last of them
-16 cycles after the stop. The second run then ends with 0x7EFD as it should.
-The other eleven runs pass on both.
+The results below were taken at 8.51 ns. All twelve runs pass on the RTL of
+release 1.1 and together take 4.9 s of simulation in Verilator (sign-off's
+``rtl_simulation_s``), against a budget of 40 s. On the release 1.0 RTL the
+``bist_again`` run fails with 16 of its 130 checks. Its first read, 67 cycles
+after the raise, gives done with 0x7FFF, the first run's result, and so do the
+next 15 reads, the last of them 16 cycles after the stop. The second run then
+ends with 0x7EFD as it should. The other eleven runs pass on both.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +412,7 @@ The other eleven runs pass on both.
      - 130
      - pass
 
-.. list-table:: Figures of the workload and BIST runs
+.. list-table:: Figures of the workload and BIST runs at 8.51 ns
    :header-rows: 1
 
    * - figure

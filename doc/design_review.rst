@@ -191,3 +191,84 @@ against the released files.
        TAP cycle is timed in the scan modes only, with budgets limited to
        them, and its TCK keeps the board's period and high time.
      - sign-off's timing and port budgets in every mode
+
+Release 2.0 plan
+----------------
+
+The plan of release 2.0, which signs off the same layout at 125 MHz as well as
+at 117.5 MHz, was read against the requirements, the 125 MHz limits, the
+locked chip bench and the released files by two independent readings. Rows F1
+to F5 are what they found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The hand-off BIST bench toggles ``clk_core`` every 4.255 ns and checks
+       the first ``BIST_STATUS`` capture as its cycle count times 8.51 ns
+       against 12 TAP cycles. At 8.0 ns that capture comes 71 core cycles, about
+       570 ns, after the request, which the bench counts as 604 ns and fails
+       against 600 ns on a correct netlist. The four-state reset check has the
+       same period typed in.
+     - medium
+     - Both benches take the core period as a plusarg, compare cycle counts
+       times the run's period, and run at both grades.
+     - ``make handoff-runs`` and the reset check of the project checks
+       (``check-reset-known``), each at 8.51 ns and 8.0 ns
+   * - F2
+     - Chain 0's head, ``u_capture/bist_a_read_data[31]``, is clocked by
+       ``clk_core`` through the write clock mux in ``bist``. Its path from
+       ``adc_data[0]`` to the SCD pin is under the one-period crossing bound,
+       and at 8.0 ns the 3.25 ns left after the 4.5 ns input delay and the
+       uncertainty must hold the falling pad (0.83 ns), the wire, the scan
+       hold cell and the setup. Release 1.1 had a few tenths of a nanosecond
+       to spare at 8.51 ns. The register must stay within 100 um of the SRAM,
+       and a retiming flop on ``clk_core`` is the same path under the same
+       bound.
+     - medium
+     - Open. Either the eight ``adc_data`` to chain-head SCD paths in ``func``
+       and ``bist`` get an exception of their own with a written reason (the
+       scan enable is held low in these modes by case analysis, as the
+       equivalence proof assumes, and the paths are timed in ``scan_shift``
+       at the tester cycle), or chain 0 is stitched so that its head is not
+       behind the mux. The one-period bound stays on every real crossing.
+     - sign-off's exceptions and slack of ``callanish_125`` in ``func`` and
+       ``bist``; ``scan_shift`` slack on the eight ends
+   * - F3
+     - The plan projected every path at its 1.1 slack less 0.51 ns. Paths on
+       ``link_clk``, the host inputs among them, lose four times that,
+       2.04 ns. Their 1.1 worst of +6.21 ns leaves +4.17 ns, but the flat
+       projection could have hidden a link path between +0.7 and +2.0 ns.
+     - low
+     - Slack is projected by path class: ``clk_core`` paths and one-period
+       crossing bounds lose 0.51 ns, half-cycle paths 0.255 ns, ``link_clk``
+       paths 2.04 ns, and ADC and scan-mode paths nothing.
+     - the placed-timing table by path class, projection beside measurement
+       (``runs/release_2_0.rst``)
+   * - F4
+     - The specification fixed ``rst_n`` low for 136 ns, 16 ``clk_core``
+       cycles at 8.51 ns. The locked bench holds the reset for 16 core periods
+       and 0.1 ns, so at 8.0 ns it tests 128.1 ns, below the stated minimum,
+       while every reset must be tested at its minimum length.
+     - low
+     - The specification and the interface note give the minimum per grade,
+       16 ``clk_core`` cycles and at least four ``adc_clk`` cycles, which is
+       136.2 ns at 117.5 MHz and 128 ns at 125 MHz.
+     - the chip bench's ``resets`` runs at 8.0 ns; the per-grade minimum in
+       *Clocks, resets and test*, section *Minimum lengths*
+   * - F5
+     - The locked bench for release 2.0 carries a pending list with the single
+       row ``*``, which the released bench did not have and which would let
+       any open item of the bench stand.
+     - low
+     - The project keeps one list of open items, ``signoff/pending``, and adds
+       none to ``tb/``. The release needs that list empty, with every bench run
+       passing at both grades.
+     - ``signoff/pending`` at the release of ``callanish`` and
+       ``callanish_125``

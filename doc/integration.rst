@@ -190,6 +190,35 @@ taken into the ``adc_clk`` domain through a two-flop synchronizer, so we hold
 it high and then low for at least two ``adc_clk`` cycles each. A level that is
 already high when ``rst_n`` rises does not count as a sweep start.
 
+Speed grades
+------------
+
+Release 2.0 adds a 125 MHz speed grade to the 117.5 MHz part. Both grades are
+the same die in the same package, with the same pad ring, pin order, supplies
+and power-up sequence, so a part of either grade fits a board made for release
+1.x. The board supplies ``clk_core`` at the rate of the grade, and ``host_clk``
+follows at a quarter of it. The minimum ``rst_n`` length also depends on the
+grade (interface note, section *Reset and start-up*). Every other pin budget is
+the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core`` period
+     - constraints, one per mode
+   * - 117.5 MHz
+     - 8.51 ns
+     - ``callanish_MODE.sdc``
+   * - 125 MHz
+     - 8.0 ns
+     - ``callanish_125_MODE.sdc``
+
+The layout is one, so the GDS, LEF, Liberty, netlist and SPEF are common to
+both grades, and only the constraints differ. The chip is timed with the set
+of its grade. Memory BIST runs at speed at the grade's core period, 8.51 ns or
+8.0 ns, and takes the same number of core cycles at both.
+
 I/O timing and loads
 --------------------
 
@@ -366,8 +395,8 @@ scan-inserted netlist and the chain description below.
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs March C- on all 13 SRAMs at once with ``clk_core`` at its
-functional rate. The TAP only starts it and reads the result.
+BIST runs March C- on all 13 SRAMs at once with ``clk_core`` at the core
+period of the grade. The TAP only starts it and reads the result.
 
 - The host clears ``run`` and waits for ``STATUS.stopped``. A request made
   while the chip runs waits, and from that moment configuration writes and
@@ -438,9 +467,9 @@ the function ECO on the 1.0 layout.
        pad fillers, corners and bond pads
      - ``make views``
    * - SDC
-     - ``callanish_MODE.sdc``
-     - one per mode (``func``, ``scan_shift``, ``scan_capture``, ``bist``),
-       written flat with propagated clocks
+     - ``callanish_MODE.sdc``, ``callanish_125_MODE.sdc``
+     - one per mode (``func``, ``scan_shift``, ``scan_capture``, ``bist``) and
+       speed grade, 117.5 MHz and 125 MHz, written flat with propagated clocks
      - ``make views``
    * - SPEF
      - ``callanish_CORNER.spef``

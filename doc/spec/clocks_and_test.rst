@@ -178,19 +178,21 @@ We derived the figures as follows.
   corners are the same at both grades.
 - Power at the workload was measured at 117.5 MHz in release 1.1. For 125 MHz
   we scale it with the clock, 58.1 x 125 / 117.5 = 61.8 mW, and the static IR
-  drop with it. This is an upper estimate, because the sample rate and the work
-  of a sweep do not change with the clock. Both 125 MHz figures stand as
-  estimates until the 125 MHz sign-off measures them. The IR-drop limit is
-  1.6% at workload power (2% at 1.25 times that power) for both grades.
+  drop with it, to about 0.52%. This is an upper estimate, because the sample
+  rate and the work of a sweep do not change with the clock. Both 125 MHz
+  figures stand as estimates until the 125 MHz sign-off measures them. The
+  IR-drop limit is 1.6% at workload power (2% at 1.25 times that power) for
+  both grades.
 
 The constraints take their numbers from the grade files. Each sets
-``::core_period``, and ``constraints/grade.tcl``, which every mode's SDC
-reads, derives the link period and the host output delay from it. Each
-sign-off configuration reads its grade file ahead of the mode SDCs. Where no
-grade file was read, as in the flow and the hand-off views, the grade is taken
-from ``SPEED_GRADE`` (``117p5`` or ``125``), which the Makefile sets to
-``125``. The timing limits of each grade are the specification's limits of its
-sign-off level, ``callanish`` (``signoff/callanish.limits.toml``) and
+``::core_period``, and ``constraints/grade.tcl``, which every mode's SDC reads,
+derives the link period and the host output delay from it. Each sign-off
+configuration reads its grade file ahead of the mode SDCs. Where no grade file
+was read, as in the flow and the hand-off views, the grade is taken from
+``SPEED_GRADE`` (``117p5`` or ``125``). The Makefile sets it to ``125`` for the
+flow, and a step that reads the mode SDCs at 117.5 MHz sets ``117p5`` on its
+own command. The timing limits of each grade are the specification's limits of
+its sign-off level, ``callanish`` (``signoff/callanish.limits.toml``) and
 ``callanish_125`` (``signoff/callanish_125.limits.toml``). They differ only in
 the core, link and host periods and the host output window.
 

@@ -17,9 +17,10 @@ VIEW_CORNERS = slow typ fast
 VIEW_RUN = VIEWS_DIR=$(abspath $(VIEWS_DIR)) FINAL_ODB=$(abspath $(FINAL_ODB)) PROJECT_DIR=$(CURDIR) \
   ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   openroad -exit -no_init -threads 1
+SDC_117P5 = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/callanish_$(mode).sdc)
+SDC_125 = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/callanish_125_$(mode).sdc)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,callanish.gds callanish.lef callanish.v \
-  $(foreach mode,$(VIEW_MODES),callanish_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),callanish_$(corner).spef callanish_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),callanish_$(corner).spef callanish_$(corner).lib)) $(SDC_117P5) $(SDC_125)
 
 .PHONY: views views-check views-check-bad
 views: $(VIEW_FILES)
@@ -36,9 +37,17 @@ $(VIEWS_DIR)/callanish.v: $(FINAL_ODB) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEW=netlist $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
 
-$(VIEWS_DIR)/callanish_%.sdc: $(FINAL_ODB) flow/views.tcl $(CONSTRAINTS)
+# SDC PER GRADE
+# The top Makefile exports the flow's grade, so each rule names its own.
+$(SDC_117P5): $(VIEWS_DIR)/callanish_%.sdc: $(FINAL_ODB) flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)
-	VIEW=sdc MODE=$* $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	VIEW=sdc MODE=$* SPEED_GRADE=117p5 VIEW_FILE=$(abspath $@) $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+$(SDC_125): $(VIEWS_DIR)/callanish_125_%.sdc: $(FINAL_ODB) flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=sdc MODE=$* SPEED_GRADE=125 VIEW_FILE=$(abspath $@) $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/sdc_125_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/sdc_125_$*.log; exit 1; }
 
 $(VIEWS_DIR)/callanish_%.spef: $(FINAL_ODB) flow/views.tcl flow/eco_wires.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -48,7 +57,10 @@ $(VIEWS_DIR)/callanish_%.spef: $(FINAL_ODB) flow/views.tcl flow/eco_wires.tcl
 # They are timed from the function constraints without their input drivers, on the SPEF of their
 # own corner. The router's program writes them from a DEF of the sign-off database, since it cannot
 # read that database and openroad's model has no arcs on the host link.
-$(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_func.sdc
+# One set serves both grades. It is timed from the 125 MHz constraints, the grade that the layout is
+# closed at. The grade sets only clock periods, the host output delay and the crossing bounds, and
+# none of these enters an arc. Models timed from either grade agree to within 0.01 ps.
+$(VIEWS_DIR)/liberty_func.sdc: $(VIEWS_DIR)/callanish_125_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/signoff_db.def: $(FINAL_ODB) flow/views.tcl

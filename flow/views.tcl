@@ -1,5 +1,6 @@
 # HAND-OFF VIEWS
-# One view per session, named by VIEW: lef, netlist, sdc (MODE), spef (CORNER), def or liberty (CORNER).
+# One view per session, named by VIEW: lef, netlist, sdc (MODE, SPEED_GRADE and VIEW_FILE), spef (CORNER),
+# def or liberty (CORNER).
 # A Liberty model is written with one corner loaded, since with several the fast model takes the
 # slow corner's clock-to-output figures.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -68,7 +69,8 @@ switch $view {
   }
   sdc {
     source $::env(PROJECT_DIR)/constraints/$::env(MODE).sdc
-    write_sdc -map_hpins $out/callanish_$::env(MODE).sdc
+    puts "speed grade $::speed_grade, clk_core period $::core_period ns"
+    write_sdc -map_hpins $::env(VIEW_FILE)
   }
   spef {
     source $::env(PROJECT_DIR)/flow/eco_wires.tcl

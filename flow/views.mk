@@ -6,6 +6,7 @@ VIEWS_DIR ?= build/flow/views
 FINAL_ODB ?= build/flow/results/ihp-sg13g2/callanish/base/callanish.odb
 FINAL_GDS ?= build/flow/results/ihp-sg13g2/callanish/base/callanish.gds
 SIGNOFF_REPORT ?= build/signoff-all/report.json
+SIGNOFF_REPORT_125 ?= build/signoff-all-125/report.json
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # VIEWS
@@ -74,9 +75,10 @@ $(VIEWS_DIR)/callanish_%.lib: $(VIEWS_DIR)/liberty_func.sdc $(VIEWS_DIR)/callani
 
 # READ-BACK
 # Each view is read back and compared with the database and sign-off report it came from: the LEF
-# and netlist against the interface note, the GDS against its source, each SDC's slacks against
-# sign-off's, each timing model's port arcs against the netlist and SPEF, and the netlist against
-# the RTL by the equivalence jobs. Both parts always run, and either failing fails the target.
+# and netlist against the interface note, the GDS against its source, each grade's SDCs' slacks
+# against that grade's sign-off, each timing model's port arcs against the netlist and SPEF, and the
+# netlist against the RTL by the equivalence jobs. Both parts always run, and either failing fails
+# the target.
 FILE_LIST ?= rtl/files.f
 VIEWS_CHECK_DIR = build/views-check
 VIEWS_CHECK = python3 scripts/views_check.py --gds $(FINAL_GDS) --jobs $(THREADS)
@@ -84,7 +86,8 @@ VIEWS_CHECK = python3 scripts/views_check.py --gds $(FINAL_GDS) --jobs $(THREADS
 include tools/equivalence.mk
 
 views-check:
-	status=0; $(VIEWS_CHECK) --views $(VIEWS_DIR) --report $(SIGNOFF_REPORT) --work $(VIEWS_CHECK_DIR) || status=1; \
+	status=0; $(VIEWS_CHECK) --views $(VIEWS_DIR) --report $(SIGNOFF_REPORT) --report-125 $(SIGNOFF_REPORT_125) \
+	  --work $(VIEWS_CHECK_DIR) || status=1; \
 	  $(MAKE) --no-print-directory -f flow/views.mk views-equivalence || status=1; exit $$status
 
 # DAMAGED VIEWS
@@ -93,5 +96,6 @@ VIEWS_BAD_DIR = build/views-bad
 
 views-check-bad:
 	python3 scripts/views_damage.py --views $(VIEWS_DIR) --out $(VIEWS_BAD_DIR) --report $(SIGNOFF_REPORT) \
+	  --report-125 $(SIGNOFF_REPORT_125) \
 	  --check "$(VIEWS_CHECK)" \
 	  --equivalence "$(MAKE) --no-print-directory -f flow/views.mk views-equivalence"

@@ -14,6 +14,11 @@ SLACK_CORNERS = ["slow", "fast"]
 CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 TOLERANCE = 0.02  # of the clock period
 
+# Speed grades with the name that their mode SDCs start with
+GRADES = {"117p5": "callanish", "125": "callanish_125"}
+MODEL_GRADE = "125"
+PERIOD_MODES = ["func", "bist"]  # modes whose clk_core runs at the grade's period
+
 # Ports that the interface note budgets, with the clock that each budget counts from
 BUDGETS = [
     (r"adc_data\[\d+\]", "adc_clk"),
@@ -438,41 +443,78 @@ def run_timer(args, name, environment, log):
     return text, clocks
 
 
-def sdc_session(args, mode, corner):
-    sdc = need_file(os.path.join(args.views, f"callanish_{mode}.sdc"))
+def grade_period(args, grade):
+    path = os.path.join(args.constraints, f"grade_{grade}.tcl")
+    periods = re.findall(r"^set ::core_period ([\d.]+)\s*$", open(need_file(path)).read(), re.M)
+    if len(periods) != 1:
+        raise Failure(f"{path}: no single core period")
+    return float(periods[0])
+
+
+def crossing_bounds(path):
+    """Values of the SDC's set_max_delay commands between two clocks."""
+    bounds = []
+    for command in open(path).read().replace("\\\n", " ").splitlines():
+        words = command.split()
+        if words[:1] == ["set_max_delay"] and "-from [get_clocks" in command and "-to [get_clocks" in command:
+            try:
+                bounds.append(float(words[-1]))
+            except ValueError:
+                raise Failure(f"{path}: unparsed bound {' '.join(words)[:120]!r}")
+    return bounds
+
+
+def sdc_session(args, grade, mode, corner):
+    name = f"{GRADES[grade]}_{mode}.sdc"
+    sdc = need_file(os.path.join(args.views, name))
     need_file(os.path.join(args.views, f"callanish_{corner}.spef"))
     need_file(os.path.join(args.views, "callanish.v"))
-    log = os.path.join(args.work, f"sdc_{mode}_{corner}.log")
-    text, clocks = run_timer(args, f"SDC {mode} {corner}",
+    log = os.path.join(args.work, f"sdc_{GRADES[grade]}_{mode}_{corner}.log")
+    text, clocks = run_timer(args, f"SDC {name} {corner}",
                              {"CHECK": "sdc", "CORNER": corner, "CHECK_SDC": os.path.abspath(sdc),
                               "VIEWS_DIR": os.path.abspath(args.views)}, log)
     slack = re.search(r"^slack setup (\S+) hold (\S+)", text, re.M)
     if not slack or "clk_core" not in clocks:
-        raise Failure(f"SDC {mode} {corner}: no slack or clk_core period in {log}")
+        raise Failure(f"SDC {name} {corner}: no slack or clk_core period in {log}")
     return float(slack.group(1)) * 1e9, float(slack.group(2)) * 1e9, clocks["clk_core"]
 
 
-def check_sdc(args, report):
+def check_sdc(args, grade, path):
+    try:
+        report = json.load(open(need_file(path)))
+    except ValueError as error:
+        raise Failure(f"{path}: unparsed: {error}")
     figures = report.get("figures")
     if not isinstance(figures, dict):
-        raise Failure(f"{args.report}: missing section figures")
+        raise Failure(f"{path}: missing section figures")
+    core_period = grade_period(args, grade)
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for mode in args.modes.split(","):
             for corner in SLACK_CORNERS:
-                jobs[(mode, corner)] = pool.submit(sdc_session, args, mode, corner)
+                jobs[(mode, corner)] = pool.submit(sdc_session, args, grade, mode, corner)
     rows = []
     failures = []
     for (mode, corner), job in jobs.items():
         setup, hold, period = job.result()
+        name = f"{GRADES[grade]}_{mode}.sdc"
+        if mode in PERIOD_MODES and abs(period - core_period) > 1e-6:
+            raise Failure(f"{name} times clk_core at {period:g} ns, the {grade} grade at {core_period:g} ns")
+        # The scan modes keep the tester's period, so their grade shows only in the crossing bounds,
+        # which move the scan slacks by less than the tolerance.
+        bounds = crossing_bounds(os.path.join(args.views, name))
+        wrong = sorted({bound for bound in bounds if abs(bound - core_period) > 1e-6})
+        if not bounds or wrong:
+            raise Failure(f"{name} bounds its clock crossings at {wrong or 'no value'} ns, "
+                          f"the {grade} grade at {core_period:g} ns")
         for check, value in (("setup", setup), ("hold", hold)):
             key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
             if key not in figures:
-                raise Failure(f"{args.report}: no figure {key}")
+                raise Failure(f"{path}: no figure {key}")
             difference = value - figures[key]
             rows.append((mode, corner, check, figures[key], value, difference, period))
             if abs(difference) > TOLERANCE * period:
-                failures.append(f"{key} is {value:.4f} from the views, {figures[key]:.4f} at sign-off "
+                failures.append(f"{name}: {key} is {value:.4f} from the views, {figures[key]:.4f} at sign-off "
                                 f"({difference:+.4f} ns, limit {TOLERANCE * period:.3f})")
     return rows, failures
 
@@ -490,6 +532,10 @@ def liberty_session(args, corner, ports):
                              {"CHECK": "liberty", "CORNER": corner, "CHECK_SDC": os.path.abspath(sdc),
                               "VIEWS_DIR": os.path.abspath(args.views), "CHECK_DIR": os.path.abspath(paths_dir),
                               "BUDGET_PORTS": " ".join(budgeted)}, log)
+    core_period = grade_period(args, MODEL_GRADE)
+    if abs(clocks.get("clk_core", 0) - core_period) > 1e-6:
+        raise Failure(f"{sdc}: the models' constraints time clk_core at {clocks.get('clk_core')} ns, "
+                      f"the {MODEL_GRADE} grade at {core_period:g} ns")
     model_log = os.path.join(args.work, f"model_{corner}.log")
     model_text, _ = run_timer(args, f"Liberty {corner} model",
                               {"CHECK": "model", "CORNER": corner,
@@ -566,7 +612,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--gds", required=True, help="the GDS that the views were copied from")
-    parser.add_argument("--report", required=True, help="sign-off report of the same layout")
+    parser.add_argument("--report", required=True, help="sign-off report of the same layout at 117.5 MHz")
+    parser.add_argument("--report-125", required=True, help="sign-off report of the same layout at 125 MHz")
+    parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--integration", default="doc/integration.rst")
     parser.add_argument("--work", required=True)
@@ -617,23 +665,25 @@ def main():
         for corner in CORNERS:
             verdict(f"spef {corner}", lambda: check_spef(os.path.join(args.views, f"callanish_{corner}.spef"), corner))
 
+    # SDC PER GRADE
+    # Each grade's SDCs are read back against the sign-off report of that grade.
+    def sdc(grade, report, table):
+        rows, failures = check_sdc(args, grade, report)
+        with open(table, "w") as stream:
+            stream.write("mode\tcorner\tcheck\tsignoff_ns\tviews_ns\tdifference_ns\tperiod_ns\n")
+            for row in rows:
+                stream.write("\t".join(str(round(v, 6)) if isinstance(v, float) else v for v in row) + "\n")
+        if failures:
+            raise Failure("; ".join(failures))
+        worst = max(abs(row[5]) / row[6] for row in rows)
+        return (f"{len(rows)} slacks of {GRADES[grade]}_*.sdc within {100 * worst:.2f}% of the period of "
+                f"sign-off's in {report} (table {table})")
+
     if "sdc" in only:
-        def sdc():
-            try:
-                report = json.load(open(need_file(args.report)))
-            except ValueError as error:
-                raise Failure(f"{args.report}: unparsed: {error}")
-            rows, failures = check_sdc(args, report)
-            table = os.path.join(args.work, "slack.tsv")
-            with open(table, "w") as stream:
-                stream.write("mode\tcorner\tcheck\tsignoff_ns\tviews_ns\tdifference_ns\tperiod_ns\n")
-                for row in rows:
-                    stream.write("\t".join(str(round(v, 6)) if isinstance(v, float) else v for v in row) + "\n")
-            if failures:
-                raise Failure("; ".join(failures))
-            worst = max(abs(row[5]) / row[6] for row in rows)
-            return f"{len(rows)} slacks within {100 * worst:.2f}% of the period of sign-off's (table {table})"
-        verdict("sdc", sdc)
+        reports = {"117p5": args.report, "125": args.report_125}
+        tables = {"117p5": "slack.tsv", "125": "slack_125.tsv"}
+        for grade in GRADES:
+            verdict(f"sdc {grade}", lambda: sdc(grade, reports[grade], os.path.join(args.work, tables[grade])))
 
     if "liberty" in only:
         def liberty():

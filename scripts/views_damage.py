@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 VIEW_FILES = ["callanish.gds", "callanish.lef", "callanish.v", "liberty_func.sdc"] + \
-    [f"callanish_{mode}.sdc" for mode in ("func", "scan_shift", "scan_capture", "bist")] + \
+    [f"{grade}_{mode}.sdc" for grade in ("callanish", "callanish_125")
+     for mode in ("func", "scan_shift", "scan_capture", "bist")] + \
     [f"callanish_{corner}.{kind}" for corner in ("slow", "typ", "fast") for kind in ("spef", "lib")]
 
 
@@ -87,6 +88,10 @@ def header_only(text):
     return text[:text.index("*D_NET")]
 
 
+def without_drivers(text):
+    return "".join(line for line in text.splitlines(True) if not line.startswith("set_driving_cell"))
+
+
 def drop_figure(source, target, figure):
     report = json.load(open(source))
     if figure not in report.get("figures", {}):
@@ -94,6 +99,8 @@ def drop_figure(source, target, figure):
     del report["figures"][figure]
     json.dump(report, open(target, "w"), indent=1)
 
+
+ADC_DELAY = "set_input_delay 4.5000 -clock [get_clocks {adc_clk}] -clock_fall -max -add_delay [get_ports {adc_data[6]}]"
 
 # CASES
 # name, checks to run, damage, expected message
@@ -119,13 +126,25 @@ CASES = [
      "expected 0.88 PF for the fast corner"),
     ("spef_no_nets", "spef", ("callanish_typ.spef", header_only), "missing section *D_NET"),
     ("sdc_input_delay", "sdc --modes func",
-     ("callanish_func.sdc", replace_once("set_input_delay 4.5000 -clock [get_clocks {adc_clk}] -clock_fall -max -add_delay [get_ports {adc_data[6]}]",
-                                         "set_input_delay 5.0000 -clock [get_clocks {adc_clk}] -clock_fall -max -add_delay [get_ports {adc_data[6]}]")),
-     "setup_slack_func_slow_1p08V_125C_ns is"),
+     ("callanish_func.sdc", replace_once(ADC_DELAY, ADC_DELAY.replace("4.5000", "5.0000"))),
+     "callanish_func.sdc: setup_slack_func_slow_1p08V_125C_ns is"),
     ("sdc_unparsed", "sdc --modes scan_shift",
-     ("callanish_scan_shift.sdc", lambda t: t + "set_clock_jitter 0.1 [all_clocks]\n"), "SDC scan_shift"),
+     ("callanish_scan_shift.sdc", lambda t: t + "set_clock_jitter 0.1 [all_clocks]\n"), "SDC callanish_scan_shift.sdc"),
     ("sdc_timeout", "sdc --modes bist --timeout 2", None, "timed out after 2 s"),
-    ("report_no_figure", "sdc --modes func", "report", "no figure hold_slack_func_fast_1p32V_m40C_ns"),
+    ("report_no_figure", "sdc --modes func", ("report", "hold_slack_func_fast_1p32V_m40C_ns"),
+     "no figure hold_slack_func_fast_1p32V_m40C_ns"),
+    ("sdc_125_input_delay", "sdc --modes func",
+     ("callanish_125_func.sdc", replace_once(ADC_DELAY, ADC_DELAY.replace("4.5000", "5.0000"))),
+     "callanish_125_func.sdc: setup_slack_func_slow_1p08V_125C_ns is"),
+    ("sdc_125_grade", "sdc --modes bist", ("callanish_125_bist.sdc", "callanish_bist.sdc"),
+     "callanish_125_bist.sdc times clk_core at 8.51 ns"),
+    ("sdc_125_scan_grade", "sdc --modes scan_shift", ("callanish_125_scan_shift.sdc", "callanish_scan_shift.sdc"),
+     "callanish_125_scan_shift.sdc bounds its clock crossings at [8.51] ns"),
+    ("sdc_125_missing", "sdc --modes scan_capture", ("callanish_125_scan_capture.sdc", "remove"),
+     "callanish_125_scan_capture.sdc"),
+    ("report_125_no_figure", "sdc --modes scan_shift", ("report_125", "setup_slack_scan_shift_slow_1p08V_125C_ns"),
+     "no figure setup_slack_scan_shift_slow_1p08V_125C_ns"),
+    ("report_125_missing", "sdc --modes func", ("report_125", None), "report_125.json"),
     ("liberty_arc", "liberty", ("callanish_slow.lib", raise_first_setup("adc_data[0]", 2.0)),
      "adc_data[0] setup_rising against adc_clk"),
     ("liberty_no_clock", "liberty", ("callanish_typ.lib", unrelate("host_in_valid")),
@@ -135,6 +154,8 @@ CASES = [
     ("liberty_driver", "liberty",
      ("liberty_func.sdc", lambda t: t + "set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} [get_ports {jtag_tdi}]\n"),
      "keep set_driving_cell"),
+    ("liberty_grade", "liberty", ("liberty_func.sdc", "callanish_func.sdc"),
+     "the models' constraints time clk_core at 8.51 ns"),
     ("liberty_unparsed", "liberty", ("callanish_slow.lib", replace_once("  cell (", "  cell ! (")), "unparsed"),
     ("netlist_equivalence", "equivalence",
      ("callanish.v", swap_pad_inputs("u_pad_host_out_valid", "u_pad_host_out_data_0")), "FAIL functional: exit"),
@@ -145,8 +166,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--check", required=True, help="read-back command without --views, --work and --only")
+    parser.add_argument("--check", required=True,
+                        help="read-back command without --views, --work, --only and the reports")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--report-125", required=True)
     parser.add_argument("--equivalence", required=True, help="equivalence command, given VIEWS_DIR and a folder")
     parser.add_argument("--only", default="")
     args = parser.parse_args()
@@ -158,6 +181,25 @@ def main():
             return 1
 
     passed = failed = 0
+
+    # UNDAMAGED COPY
+    # Both grades' SDCs must read back against their reports as they are, so that a rejected SDC
+    # or report case below is rejected for its own fault.
+    if not args.only:
+        control = os.path.join(args.out, "undamaged")
+        shutil.rmtree(control, ignore_errors=True)
+        command = shlex.split(args.check) + ["--report", args.report, "--report-125", args.report_125,
+                                            "--views", args.views, "--work", f"{control}/work", "--only", "sdc"]
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        os.makedirs(control, exist_ok=True)
+        open(os.path.join(control, "output.txt"), "w").write(result.stdout)
+        if result.returncode == 0:
+            passed += 1
+            print("ACCEPTED undamaged SDCs of both grades")
+        else:
+            failed += 1
+            print(f"NOT ACCEPTED undamaged SDCs: exit {result.returncode}; see {control}/output.txt")
+
     for name, checks, damage, expected in CASES:
         if args.only and name not in args.only.split(","):
             continue
@@ -166,10 +208,12 @@ def main():
         os.makedirs(case)
         for view in VIEW_FILES:
             os.symlink(os.path.abspath(os.path.join(args.views, view)), os.path.join(case, view))
-        report = args.report
-        if damage == "report":
-            report = os.path.join(case, "report.json")
-            drop_figure(args.report, report, "hold_slack_func_fast_1p32V_m40C_ns")
+        reports = {"report": args.report, "report_125": args.report_125}
+        if damage is not None and damage[0] in reports:
+            kind, figure = damage
+            reports[kind] = os.path.join(case, f"{kind}.json")
+            if figure is not None:
+                drop_figure(getattr(args, kind), reports[kind], figure)
         elif damage is not None:
             view, change = damage
             path = os.path.join(case, view)
@@ -179,13 +223,18 @@ def main():
                 os.remove(path)
                 with open(os.path.join(args.views, view), "rb") as source, open(path, "wb") as target:
                     target.write(source.read(1 << 20))
+            elif isinstance(change, str):
+                os.remove(path)
+                text = open(os.path.join(args.views, change)).read()
+                open(path, "w").write(without_drivers(text) if view == "liberty_func.sdc" else text)
             else:
                 edit(path, change)
 
         if checks == "equivalence":
             command = shlex.split(args.equivalence) + [f"VIEWS_DIR={case}", f"VIEWS_EQUIVALENCE_DIR={case}/eq"]
         else:
-            command = shlex.split(args.check) + ["--report", report, "--views", case, "--work", f"{case}/work",
+            command = shlex.split(args.check) + ["--report", reports["report"], "--report-125", reports["report_125"],
+                                                 "--views", case, "--work", f"{case}/work",
                                                  "--only"] + shlex.split(checks)
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         output = result.stdout

@@ -13,13 +13,16 @@ ROUTED_LAYOUT ?= $(RESULTS)/6_final.def
 # The skew check reads sign-off's own slow-corner extraction. The flow's stock SPEF counts each
 # pad's pin shapes as 1.5 pF of wire on the clock ports, which sign-off's timing does not see.
 SIGNOFF_OUT ?= build/signoff-all
+SIGNOFF_OUT_125 ?= build/signoff-all-125
 ROUTED_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ROUTED_SPEF_125 ?= $(SIGNOFF_OUT_125)/parasitics/slow_1p08V_125C.spef
 SCAN_LAYOUT ?= $(firstword $(wildcard $(ROUTED_LAYOUT)) $(PLACED_LAYOUT))
 SKEW_SDC ?= constraints/func.sdc
 HOLD_NAMES ?= hold*
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
+.PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance \
+  $(addprefix check-clock-skew-,$(GRADES))
 .PHONY: $(foreach grade,$(GRADES),check-reset-known-$(grade))
 
 checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
@@ -37,9 +40,19 @@ $(addprefix check-reset-known-,$(GRADES)): check-reset-known-%:
 	checks/reset_known.sh $(CHECK_BUILD)/$*/reset_synth netlist $(SYNTH_NETLIST) +period_ns=$(call check_period,$*)
 
 # CLOCK SKEW
-check-clock-skew:
-	@mkdir -p $(CHECK_BUILD)/skew
-	SKEW_REPORT=$(CHECK_BUILD)/skew/sinks.tsv checks/clock_skew.sh $(ROUTED_LAYOUT) $(SKEW_SDC) $(ROUTED_SPEF)
+# Each grade's sign-off run is checked with its own extraction and constraints. The hold-buffer
+# area and the chain balance below are figures of the one routed layout, so they run once.
+skew_spef_117p5 = $(ROUTED_SPEF)
+skew_spef_125 = $(ROUTED_SPEF_125)
+skew_folder_117p5 = $(CHECK_BUILD)/skew
+skew_folder_125 = $(CHECK_BUILD)/skew_125
+
+check-clock-skew: $(addprefix check-clock-skew-,$(GRADES))
+
+$(addprefix check-clock-skew-,$(GRADES)): check-clock-skew-%:
+	@mkdir -p $(skew_folder_$*)
+	SPEED_GRADE=$* SKEW_REPORT=$(skew_folder_$*)/sinks.tsv checks/clock_skew.sh $(ROUTED_LAYOUT) $(SKEW_SDC) \
+	  $(skew_spef_$*)
 
 # HOLD BUFFER AREA
 check-hold-area:
@@ -83,6 +96,9 @@ checks-bad:
 	$(call accept,skew_balanced,checks/clock_skew.sh $(CASES)/skew_balanced.def $(CASES)/skew_case.sdc)
 	$(call reject,skew_unbalanced,checks/clock_skew.sh $(CASES)/skew_unbalanced.def $(CASES)/skew_case.sdc,\
 	  FAIL: clk skew)
+	$(call reject,skew_no_signoff_125,$(MAKE) --no-print-directory -f checks/checks.mk check-clock-skew-125 \
+	  ROUTED_LAYOUT=$(CASES)/skew_balanced.def SIGNOFF_OUT_125=$(CHECK_BUILD)/bad/no_signoff,\
+	  missing parasitics $(CHECK_BUILD)/bad/no_signoff/)
 	$(call accept,hold_light,python3 checks/hold_area.py $(CASES)/hold_light.def)
 	$(call reject,hold_heavy,python3 checks/hold_area.py $(CASES)/hold_heavy.def,FAIL: hold buffers take)
 	$(call reject,hold_heavy_unnamed,python3 checks/hold_area.py $(CASES)/hold_heavy_unnamed.def \

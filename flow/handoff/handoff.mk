@@ -11,6 +11,10 @@ HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_SPEC ?= doc/spec/clocks_and_test.rst
 
+# The scan constraints are read at the flow's grade. The tester cycle does not depend on the grade,
+# so the chain table and the protocol come out the same bytes at 117p5.
+HANDOFF_GRADE = 125
+
 # The STIL reader comes from the package index into a folder of its own under build.
 STIL_VENV = $(HANDOFF_BUILD)/stil-reader
 STIL_READER = Semi-ATE-STIL==0.3.2 lark==1.3.1
@@ -22,8 +26,8 @@ define trace_chains
 	@test -f $(1) || { echo "FAIL: missing final layout $(1)"; exit 1; }
 	@mkdir -p $(dir $(2))
 	@rm -f $(2)
-	HANDOFF_DEF=$(1) HANDOFF_SDC=constraints/scan_shift.sdc SCAN_CHAINS=$(HANDOFF_CHAINS) HANDOFF_CHAINS=$(2) \
-	  HANDOFF_FAULT=$(3) timeout 1200 openroad -exit -no_init flow/handoff/scan_chains.tcl > $(2).log 2>&1 \
+	SPEED_GRADE=$(HANDOFF_GRADE) HANDOFF_DEF=$(1) HANDOFF_SDC=constraints/scan_shift.sdc SCAN_CHAINS=$(HANDOFF_CHAINS) \
+	  HANDOFF_CHAINS=$(2) HANDOFF_FAULT=$(3) timeout 1200 openroad -exit -no_init flow/handoff/scan_chains.tcl > $(2).log 2>&1 \
 	  || { grep -E '^(fault|FAIL|Error)' $(2).log || tail -5 $(2).log; echo "FAIL: chain trace of $(1)"; exit 1; }
 	@grep -E '^(chain|PASS)' $(2).log
 endef
@@ -42,8 +46,9 @@ endef
 
 handoff-files:
 	$(call trace_chains,$(FINAL_DEF),$(HANDOFF_BUILD)/scan_chains.tsv,)
-	python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv --source $(notdir $(FINAL_DEF)) \
-	  --constraints $(HANDOFF_CONSTRAINTS) --spec $(HANDOFF_SPEC) --output $(HANDOFF_BUILD)/callanish.stil
+	SPEED_GRADE=$(HANDOFF_GRADE) python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv \
+	  --source $(notdir $(FINAL_DEF)) --constraints $(HANDOFF_CONSTRAINTS) --spec $(HANDOFF_SPEC) \
+	  --output $(HANDOFF_BUILD)/callanish.stil
 	python3 flow/handoff/tap_icl.py --tap rtl/jtag_tap.sv --output $(HANDOFF_BUILD)/callanish_tap.icl
 
 # STIL READ-BACK
@@ -165,7 +170,7 @@ define bad_constraints
 endef
 
 # The protocol written from $(1) constraints and $(2) specification
-generate_stil = python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv \
+generate_stil = SPEED_GRADE=$(HANDOFF_GRADE) python3 flow/handoff/stil.py --chains $(HANDOFF_BUILD)/scan_chains.tsv \
   --source $(notdir $(FINAL_DEF)) --constraints $(1) --spec $(2) --output $(HANDOFF_BUILD)/bad/$(notdir $(1)).stil
 
 .PHONY: handoff-second-trace handoff-tap-bad

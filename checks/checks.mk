@@ -21,8 +21,7 @@ SKEW_SDC ?= constraints/func.sdc
 HOLD_NAMES ?= hold*
 HOLD_BEFORE ?=
 
-.PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance \
-  $(addprefix check-clock-skew-,$(GRADES))
+.PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
 .PHONY: $(foreach grade,$(GRADES),check-reset-known-$(grade))
 
 checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
@@ -47,6 +46,7 @@ skew_spef_125 = $(ROUTED_SPEF_125)
 skew_folder_117p5 = $(CHECK_BUILD)/skew
 skew_folder_125 = $(CHECK_BUILD)/skew_125
 
+.PHONY: $(addprefix check-clock-skew-,$(GRADES))
 check-clock-skew: $(addprefix check-clock-skew-,$(GRADES))
 
 $(addprefix check-clock-skew-,$(GRADES)): check-clock-skew-%:

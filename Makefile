@@ -120,7 +120,7 @@ CI_LOGS = build/ci-logs
 # The bench runs at both grades, and the mutants and coverage at 117.5 MHz. The layout is built at
 # 125 MHz, so its early run reads that grade.
 ci-signoff:
-	$(SIGNOFF_125) --only lock,design,bench --out build/signoff-ci-125
+	$(SIGNOFF_125) --only lock,design,bench -j 8 --out build/signoff-ci-125
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-early: $(RESULTS)/3_place.def
@@ -157,14 +157,19 @@ include flow/handoff/handoff.mk
 # Every stage to the filled GDS, the hand-off views and descriptions, then the whole sign-off run of
 # each speed grade on the same layout, the own checks (the skew check reads each run's extraction),
 # the read-back of the views against each grade's slacks, the descriptions' read-back and the scan
-# and BIST runs on the hand-off netlist. Each always runs, and any failing fails the target.
+# and BIST runs on the hand-off netlist. The two sign-off runs go side by side. Each step always
+# runs, and any failing fails the target.
 SIGNOFF_OUT = build/signoff-all
 SIGNOFF_OUT_125 = build/signoff-all-125
 
 signoff: $(START_SIGNOFF_ODB) signoff_db views picture handoff-files
-	status=0; $(SIGNOFF) -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	  $(SIGNOFF_125) -j 8 --out $(SIGNOFF_OUT_125) || status=1; \
-	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	status=0; \
+	  $(SIGNOFF) -j 7 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & first=$$!; \
+	  $(SIGNOFF_125) -j 7 --out $(SIGNOFF_OUT_125) > $(SIGNOFF_OUT_125).log 2>&1 & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_125).log; \
+	  $(MAKE) --no-print-directory -f checks/checks.mk checks SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    SIGNOFF_OUT_125=$(SIGNOFF_OUT_125) || status=1; \
+	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	    SIGNOFF_REPORT_125=$(SIGNOFF_OUT_125)/report.json || status=1; \
 	  $(MAKE) --no-print-directory handoff-files-check || status=1; \
 	  $(MAKE) --no-print-directory handoff-runs || status=1; exit $$status

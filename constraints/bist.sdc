@@ -26,4 +26,3 @@ source $constraints_dir/host.tcl
 source $constraints_dir/jtag.tcl
 source $constraints_dir/async_inputs.tcl
 source $constraints_dir/crossings.tcl
-source $constraints_dir/scan_in_ends.tcl

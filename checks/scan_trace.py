@@ -27,9 +27,13 @@ def clock_pin(cell):
 
 
 def clock_root(netlist, instance):
-    """The pin that drives a register's clock, looking back through buffers only."""
+    """The pin that drives a register's clock, looking back through the tree's buffers and inverters.
+
+    The tree builder may use inverter pairs. An odd count turns the clock over, and the root then
+    carries a mark, so that it differs from the tree that the timer reports."""
     cell, pins = netlist.instances[instance]
     net = pins.get(clock_pin(cell))
+    inversions = 0
     for _ in range(64):
         if net is None:
             return "unconnected"
@@ -38,12 +42,18 @@ def clock_root(netlist, instance):
             return f"undriven {net}"
         source, pin = driver
         if source is None:
-            return pin
+            root = pin
+            break
         source_cell, source_pins = netlist.instances[source]
-        if kind_of(source_cell) != "buffer" or SCAN_OUT.search(source):
-            return f"{source}/{pin}"
+        kind = kind_of(source_cell)
+        if kind not in ("buffer", "inverter") or SCAN_OUT.search(source):
+            root = f"{source}/{pin}"
+            break
+        inversions += kind == "inverter"
         net = source_pins.get("A")
-    raise CheckError(f"clock of {instance} passes more than 64 buffers")
+    else:
+        raise CheckError(f"clock of {instance} passes more than 64 buffers and inverters")
+    return root if inversions % 2 == 0 else f"{root} inverted"
 
 
 def scan_loads(netlist, net, parity, visited):

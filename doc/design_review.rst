@@ -232,14 +232,20 @@ to F5 are what they found.
        and a retiming flop on ``clk_core`` is the same path under the same
        bound.
      - medium
-     - Open. Either the eight ``adc_data`` to chain-head SCD paths in ``func``
-       and ``bist`` get an exception of their own with a written reason (the
-       scan enable is held low in these modes by case analysis, as the
-       equivalence proof assumes, and the paths are timed in ``scan_shift``
-       at the tester cycle), or chain 0 is stitched so that its head is not
-       behind the mux. The one-period bound stays on every real crossing.
-     - sign-off's exceptions and slack of ``callanish_125`` in ``func`` and
-       ``bist``; ``scan_shift`` slack on the eight ends
+     - No exception and no restitching. An exception of their own was tried
+       first, and sign-off's constrained check refused it, because a false
+       path leaves the ``adc_clk`` to ``clk_core`` crossing unbounded. The
+       1.1 ends were slow because of hold cells that the 1.0 repair had added
+       for the scan timing of 1.0 (1.47 ns on the worst end). Under the tester
+       timing table the 2.0 repair adds hold cells only to chain 0's head,
+       which in ``func`` runs on ``adc_clk`` behind the write clock mux and
+       must hold the ADC input's 0.8 ns minimum. The head is now
+       ``u_capture/a_address_q[1]``. All eight ends meet the one-period bound
+       at 8.0 ns: chain 0's head by +0.33 ns in ``bist``, the other seven by
+       +1.09 ns or more.
+     - slack of ``callanish_125`` in ``func`` and ``bist`` and of both
+       levels in ``scan_shift``, with the eight ends by name in
+       ``runs/release_2_0.rst``
    * - F3
      - The plan projected every path at its 1.1 slack less 0.51 ns. Paths on
        ``link_clk``, the host inputs among them, lose four times that,

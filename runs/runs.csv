@@ -15,3 +15,6 @@ record_dca38ac,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,--rec
 release_1_0_db22633,signoff,0.197,0,0.107,0,0,1871681,signoff 3 corners 4 modes,release: make signoff in a clean checkout SIGNOFF PASS 31 passed with record; own checks views-check handoff-files-check handoff-runs pass; --release SIGNOFF PASS
 eco_function_1_1,eco,0.197,0,0.107,,0,1871840,signoff 3 corners 4 modes,function ECO of the BIST status registers on the 1.0 routed database: 44 cells added 21 gates swept 0 moved 126 nets rerouted (9 untouched); equiv rtl frozen slack electrical routing antenna clocks crossings pass
 release_1_1_3e9d32a,signoff,0.197,0,0.110,0,0,1871840,signoff 3 corners 4 modes,release 1.1: make signoff in a clean checkout SIGNOFF PASS 32 passed with frozen lock and record; own checks views-check handoff-files-check handoff-runs pass
+placed_125,place,0.150,0,,,,,estimate func slow at 8.0 ns,2.0 placement with the 125 MHz constraints; ideal clocks; worst class the bank SRAM read; scan-in ends +0.871 ns
+scan_in_false_path_125,signoff,0.320,0,0.113,0,0,,signoff 3 corners 4 modes both grades,2.0 layout built with a false path on the eight scan-in ends; constrained and exceptions fail (crossing left unbounded); exception removed
+record_2_0_9d99dd2,signoff,0.275,0,0.102,0,0,1877098,signoff 3 corners 4 modes both grades,--record runs: callanish SIGNOFF PASS setup +0.785 ns at 8.51; callanish_125 SIGNOFF PASS setup +0.275 ns at 8.0; hold +0.102; power 57.79 / 60.51 mW; IR 0.489 / 0.513%

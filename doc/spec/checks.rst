@@ -40,7 +40,8 @@ that names the fault.
 ``make -f checks/checks.mk checks`` runs the five, and ``make -f
 checks/checks.mk checks-bad`` runs every bad case and the good cases beside them.
 The layouts are taken from the flow's results folder, and ``ROUTED_LAYOUT``,
-``ROUTED_SPEF``, ``HOLD_BEFORE`` and ``HOLD_NAMES`` can point elsewhere.
+``ROUTED_SPEF``, ``ROUTED_SPEF_125``, ``HOLD_BEFORE`` and ``HOLD_NAMES`` can point
+elsewhere.
 
 Chain trace
 ~~~~~~~~~~~
@@ -77,7 +78,8 @@ Reset with four states
 
 The four-state simulator runs the chip from an all-unknown start. Both resets
 fall 1 ns after time zero, so every asynchronous reset sees an edge. ``rst_n``
-is low for 400 ns and ``jtag_trst_n`` for 200 ns, with ``clk_core``,
+is low for the grade's minimum (136.2 ns at 8.51 ns, 128.0 ns at 8.0 ns) and
+``jtag_trst_n`` for 200 ns, with ``clk_core``,
 ``adc_clk`` and ``jtag_tck`` running. From 1 us after ``rst_n`` rises, for 4 us,
 ``host_out_valid``, ``host_clk``, ``jtag_tdo`` and all of ``host_out_data``
 (with valid low or high) are sampled at every falling edge of ``clk_core``. One
@@ -104,8 +106,9 @@ edge that launched it. The ADC's falling-edge group, fed through an inverter,
 is thus counted with its rising group, and the JTAG TDO flop with the other
 TAP flops. The skew of a clock is the largest insertion less the smallest, and
 the generated ``link_clk`` is a domain of its own. A clock pin that no clock
-reaches fails. The insertion of every sink is written to
-``build/checks/skew/sinks.tsv``.
+reaches fails. The check runs on each grade's sign-off extraction, and the
+insertion of every sink is written to ``build/checks/skew/sinks.tsv`` (117.5 MHz)
+and ``build/checks/skew_125/sinks.tsv`` (125 MHz).
 
 The SDC's 5% late derate applies to every arrival, so the figures are about 5%
 above those without derate. Without a SPEF the script estimates parasitics from

@@ -147,11 +147,11 @@ clock rate, so only the constraints and the figures below differ.
      - at most 11,400, 10 and 23,500 cycles
      - at most 11,400, 10 and 23,500 cycles
    * - power at the workload
-     - 58.1 mW, measured in release 1.1
-     - 61.8 mW, estimate
+     - 57.8 mW
+     - 60.5 mW
    * - static IR drop at workload power (limit 1.6%)
-     - 0.49%, measured in release 1.1
-     - about 0.52%, estimate
+     - 0.49%
+     - 0.51%
    * - grade file
      - ``constraints/grade_117p5.tcl``
      - ``constraints/grade_125.tcl``
@@ -176,11 +176,10 @@ We derived the figures as follows.
   50 ns) do not depend on the core clock, nor do the ADC and host input
   windows. The uncertainty (0.25 ns setup, 0.05 ns hold), the 5% OCV and the
   corners are the same at both grades.
-- Power at the workload was measured at 117.5 MHz in release 1.1. For 125 MHz
-  we scale it with the clock, 58.1 x 125 / 117.5 = 61.8 mW, and the static IR
-  drop with it, to about 0.52%. This is an upper estimate, because the sample
-  rate and the work of a sweep do not change with the clock. Both 125 MHz
-  figures stand as estimates until the 125 MHz sign-off measures them. The
+- Power and IR drop are sign-off's figures on the 2.0 layout at each grade's
+  workload. Scaling release 1.1's 58.1 mW with the clock gave 61.8 mW and
+  about 0.52% for 125 MHz. The measured 60.5 mW is lower, because the sample
+  rate and the work of a sweep do not change with the clock. The
   IR-drop limit is 1.6% at workload power (2% at 1.25 times that power) for
   both grades.
 

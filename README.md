@@ -9,78 +9,99 @@ its phase by CORDIC and sends one 16-byte range record per sweep over an 8-bit
 host link. A JTAG TAP sets up scan and runs March C- BIST on all 13 SRAMs.
 
 The chip is one flat level, `callanish` (top `callanish_chip` with 65 pads,
-core `callanish_core`), in IHP SG13G2 at 117.5 MHz: 32,242 logic cells and 13
-SRAMs on a 3.84 x 1.83 mm die.
+core `callanish_core`), in IHP SG13G2: 32,354 logic cells and 13 SRAMs on a
+3.84 x 1.83 mm die. It comes in two speed grades, 117.5 MHz and 125 MHz, which
+are one layout signed off twice, as `callanish` and `callanish_125`.
 
 ![Final layout](runs/callanish.png)
 
 ## Targets and results
 
-Figures come from the release 1.1 run: one `make signoff` in a clean checkout
-of commit 3e9d32a, which ended SIGNOFF PASS with the frozen, lock and record
-checks passed and every own check passing
-([runs/release_1_1.rst](runs/release_1_1.rst)). Its layout is the function ECO
-on the routed 1.0 layout ([runs/eco_function.rst](runs/eco_function.rst)), and
-the layout picture shows it. The SRAM figures rest on the kit's Liberty views
-of the macros.
+Figures come from the release 2.0 layout, built at 125 MHz: two `--record`
+runs of the sign-off command on the build of commit 9d99dd2, one for each
+grade, both SIGNOFF PASS with 31 passed, and the own checks and read-backs on
+that build ([runs/release_2_0.rst](runs/release_2_0.rst)). The release commit
+e9cb922 holds the same files. The layout picture shows this layout.
 
-| target | required | measured | state |
-|---|---|---|---|
-| setup, every mode, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.197 ns (func and bist), +6.50 ns (scan, tester waveforms) | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.110 ns (every mode) | met |
-| electrical (slew, capacitance, fanout) | clean | 37 of 37 | met |
-| FFT cycles per sweep | <= 11,400 | 11,352 | met |
-| pass turnaround | <= 10 cycles | 10 | met |
-| record latency after the sweep | <= 23,500 cycles | 11,704 | met |
-| BIST, all 13 SRAMs through the TAP | pass | pass; 5,144 cycles on the hand-off netlist, a stuck bit flags its memory alone, a second request reads no done until its own run ends | met |
-| scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass on the hand-off netlist | met |
-| skew per domain | <= 0.6 ns | clk_core 0.303, adc_clk 0.168, jtag_tck 0.107, link_clk 0.052 ns (own check, sign-off's extraction) | met |
-| hold buffers | < 10% of cell area | 5.14% | met |
-| core utilization | 52% | 52.4% placed, 54.2% after the tree and repair | met at floorplan |
-| die area | <= 7,060,000 um2 | 7,034,880 um2 | met |
-| static IR drop at workload power (2% at 1.25 x) | <= 1.6% | 0.49% at 58.1 mW | met |
-| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, 0 um of signal wire on TopMetal1 and TopMetal2 | met |
-| LVS | clean | 26 of 26 | met |
-| DRC with seal ring and fill | clean | 3 of 3; worst Metal2 window 40.1% | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | met |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | met |
-| equivalence (patched layout against the 1.1 netlist), frozen against 1.0, crossings, gate simulation | pass | pass | met |
-| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,242 at 5 taps (1.1 synthesis; the layout keeps 1.0's cells) | met |
+| target | required | 117.5 MHz (`callanish`) | 125 MHz (`callanish_125`) | state |
+|---|---|---|---|---|
+| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.785 ns | +0.275 ns | met |
+| setup, scan modes, tester cycle | >= 0 | +6.668 ns | +6.158 ns | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.102 ns | +0.102 ns | met |
+| electrical (slew, capacitance, fanout) | clean | 37 of 37 | 37 of 37 | met |
+| FFT cycles per sweep | <= 11,400 | 11,352 | 11,352 | met |
+| pass turnaround | <= 10 cycles | 10 | 10 | met |
+| record latency after the sweep | <= 23,500 cycles | 11,704 | 11,647 | met |
+| BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, two-run sequence too | pass at 8.0 ns, two-run sequence too | met |
+| scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass | same layout | met |
+| skew per domain | <= 0.6 ns | clk_core 0.220, adc_clk 0.233, jtag_tck 0.110, link_clk 0.024 ns | same | met |
+| hold buffers | < 10% of cell area | 5.39% | same layout | met |
+| core utilization | 52% | 54.3% after the tree and repair | same layout | met at floorplan |
+| die area | <= 7,060,000 um2 | 7,034,880 um2 | same | met |
+| static IR drop at workload power | <= 1.6% | 0.489% at 57.79 mW | 0.513% at 60.51 mW | met |
+| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, no signal wire on TopMetal1 and TopMetal2 | same layout | met |
+| LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
+| pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | met |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | same | met |
+| equivalence, crossings, gate simulation | pass | pass | pass | met |
+| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,354 at 5 taps | same netlist | met |
 
-The design is **signed off**: the release 1.1 `make signoff` gave SIGNOFF
-PASS with the record check passed against the figures of release 1.0, and on
-the same build `signoff run signoff/callanish.toml --release` gave SIGNOFF
-PASS (32 passed). A `--record` run then wrote `runs/signoff.csv`.
+The clean-checkout `make signoff` and the `--release` runs of release 2.0 are
+recorded under *Release 2.0* below.
 
 ## Status
 
 - Closed: RTL, bench and reference model; constraints for `func`,
-  `scan_shift`, `scan_capture` and `bist`; floorplan, pad ring, power grid,
-  scan, clock trees, routing, routed repair, seal ring and fill; timing,
-  electrical, power and IR at all corners; DRC and LVS; the logic group; the
-  hand-off views with their read-back ([runs/handoff_views.rst](runs/handoff_views.rst)),
+  `scan_shift`, `scan_capture` and `bist` at both grades; floorplan, pad ring,
+  power grid, scan, clock trees, routing, routed repair, seal ring and fill;
+  timing, electrical, power and IR at all corners and both grades; DRC and
+  LVS; the logic group; the hand-off views with an SDC set for each grade,
   the chain description, STIL protocol and TAP description in `doc/handoff/`,
-  and the scan and BIST runs on the hand-off netlist
-  ([runs/handoff_scan_bist.rst](runs/handoff_scan_bist.rst)).
+  and the scan and BIST runs on the hand-off netlist at both grades.
 - Open: nothing in `signoff/pending`.
 - Weaknesses found and not fixed:
-  - Five mutants survive in the 1.1 draw, each with its reason in the test
-    plan (specification, *Verification*).
+  - Five mutants survive, each with its reason in the test plan
+    (specification, *Verification*).
   - No pattern generator has read the STIL file. Its cycles are those of the
     tester timing table, which sign-off times in the scan modes.
   - The chain description's length counts the lockup latches (849 on chain
     0), while a chain shifts in as many cycles as it has flops (845).
-  - The function ECO's router moved 9 nets whose pins did not change,
-    including two `clk_core` leaf nets ([runs/eco_function.rst](runs/eco_function.rst)).
   - The `bist_again` runs take the stuck bit from a model of the one-port
     SRAM that the bench names. Sign-off's gate simulation uses the same
     model, and the hand-off BIST run forces the bit in the netlist.
+  - The hand-off BIST bench's TAP latency check counts the bench's own TCK
+    pulses, so it tests the bench's polling pace more than the netlist.
+  - Chain 0's head keeps 1.5 ns of hold cells for the ADC input window in
+    `func`, and is the scan-in end with the least setup margin at 125 MHz
+    (+0.33 ns in `bist`).
 - RTL freeze is at commit 1f5fb2d. The one change after it, the BIST status
   fix of release 1.1, came from a review finding and a failing test.
 
+## Release 2.0
+
+Release 2.0 adds the 125 MHz grade (specification, *Clocks, resets and test*,
+section *Speed grades*). The die, pads, pin order and core outline of 1.0
+stay, and the chip is placed, clocked and routed anew at 125 MHz:
+
+- One set of mode SDCs serves both grades. `constraints/grade_117p5.tcl` and
+  `constraints/grade_125.tcl` set the core period, and every derived figure
+  follows from it. At 117.5 MHz the SDCs that sign-off writes equal release
+  1.1's byte for byte.
+- `signoff/callanish.toml` and `signoff/callanish_125.toml` share
+  `signoff/chip.toml` and read their grade file ahead of each mode.
+  `make signoff` builds once and runs both side by side.
+- The hand-off views hold `callanish_<mode>.sdc` for 117.5 MHz and
+  `callanish_125_<mode>.sdc` for 125 MHz. GDS, LEF, Liberty, netlist and SPEF
+  are common.
+- The BIST and reset checks take the period from `+period_ns` and run at
+  both grades.
+- The function ECO of 1.1 stays as a stage (`make eco_function`), and
+  release 1.1 stays buildable from commit 3e9d32a.
+
 ## Release 1.1
 
-Release 1.1 fixes `BIST_STATUS`, which in 1.0 kept the previous run's done
+Release 1.1 is commit 3e9d32a. It fixes `BIST_STATUS`, which in 1.0 kept the previous run's done
 and pass bits while a new request waited for the chip to stop, and gives the
 scan constraints and the STIL protocol one tester timing table
 (specification, *Clocks, resets and test*, section *Tester timing*). It is
@@ -131,11 +152,13 @@ The test command is:
 
     make ci
 
-It runs the bench, mutant and lock checks of the sign-off command, the unit
-benches, synthesis to placement, the floorplan check, the flow failure cases,
-the equivalence proof and the early sign-off on the placed design.
+It runs the bench and lock checks of the sign-off command at both grades and
+the mutants and coverage at 117.5 MHz, the unit benches at both grades,
+synthesis to placement, the floorplan check, the flow failure cases, the
+equivalence proof and the early sign-off of the 125 MHz grade on the placed
+design.
 
-    make signoff                   # every stage to GDS, views and descriptions, whole sign-off run, own checks, read-backs, hand-off runs
+    make signoff                   # every stage to GDS, views and descriptions, whole sign-off run of each grade, own checks, read-backs, hand-off runs
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make views-check               # read-back of every view; views-check-bad shows each fault rejected
@@ -150,10 +173,10 @@ the equivalence proof and the early sign-off on the placed design.
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `tb/` | chip testbench; `tests/unit/` unit benches; `tests/handoff/` gate-level runs on the hand-off netlist; `tests/cases/` generated vectors and bad inputs |
 | `model/` | bit-exact reference model and case generators |
-| `constraints/` | one SDC per mode and their shared parts |
+| `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
 | `flow/` | floorplan, pads, power grid, scan, clock tree, routing, ECO and finishing stages |
 | `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains |
-| `signoff/` | sign-off configuration, locked limits and pending rows |
+| `signoff/` | sign-off configuration of each grade, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table (`runs/runs.csv`) and run records |
 | `tools/` | tool-specific scripts and the tool versions |

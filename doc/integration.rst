@@ -217,7 +217,8 @@ the same at both.
 The layout is one, so the GDS, LEF, Liberty, netlist and SPEF are common to
 both grades, and only the constraints differ. The chip is timed with the set
 of its grade. Memory BIST runs at speed at the grade's core period, 8.51 ns or
-8.0 ns, and takes the same number of core cycles at both.
+8.0 ns. The march itself takes 5,144 core cycles at both, and the wait from
+the request through the TAP's synchronizers differs by a few core cycles.
 
 I/O timing and loads
 --------------------
@@ -440,8 +441,9 @@ wherever ``FINAL_ODB`` and ``FINAL_GDS`` point, and reruns no stage when they
 exist. From a clean checkout it builds them first. ``make views-check`` reads
 every view back, and the record of a build names the commit of the layout that
 it was made from. The views of release 1.0 were built by ``make signoff`` from
-commit db22633, and those of release 1.1 from commit 3e9d32a, whose layout is
-the function ECO on the 1.0 layout.
+commit db22633, those of release 1.1 from commit 3e9d32a, whose layout is the
+function ECO on the 1.0 layout, and those of release 2.0 from commit e9cb922,
+whose layout is new and serves both speed grades.
 
 .. list-table::
    :header-rows: 1

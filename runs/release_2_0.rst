@@ -327,6 +327,9 @@ Not run
 
 - The clean-checkout ``make signoff`` and the ``--release`` runs are recorded
   in the README once they end.
+- Three unit benches run at 117.5 MHz only: the marker detector, the BIST
+  controller and the host link. Each counts cycles of one clock, or of
+  clocks with a fixed ratio, so the period does not enter their checks.
 - No pattern generator read the STIL file.
 - The lockup latch and TDO slacks were read from sign-off's reports only, not
   by the separate script of the tester timing record.

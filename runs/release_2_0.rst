@@ -16,6 +16,39 @@ this record, and from the own checks and read-backs on that build. Both ended:
    SIGNOFF PASS callanish: 31 passed; not applicable: levels, faults, record
    SIGNOFF PASS callanish_125: 31 passed; not applicable: levels, faults, record
 
+Clean run and release
+---------------------
+
+In a fresh clone of e9cb922 with an empty build folder, ``make signoff``
+rebuilt the 1.0 start and checked its MD5, ran the full flow to the filled
+GDS, the views and descriptions, both sign-off runs side by side, the own
+checks at both grades, ``views-check``, ``handoff-files-check`` and
+``handoff-runs``, and ended with status 0 after 65 minutes (CI ran beside it
+for 17 of them). The sign-off runs ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 177 s
+   PASS  slack        84 of 84 items passed, 1133 s
+   PASS  mutants      2 of 2 items passed, 1925 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS callanish: 32 passed; not applicable: levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 184 s
+   PASS  slack        84 of 84 items passed, 1353 s
+   PASS  mutants      2 of 2 items passed, 1953 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS callanish_125: 32 passed; not applicable: levels, faults
+
+Its routed DEF has the same MD5 as the development build's, and every figure
+of both reports equals those of the record runs. On the same build
+``signoff run signoff/callanish.toml --release`` and ``signoff run
+signoff/callanish_125.toml --release`` each ended SIGNOFF PASS (32 passed).
+CI on a fresh clone of e9cb922 passed its 7 steps in 16 min 50 s, with the
+clean run beside it.
+
 What changed
 ------------
 
@@ -325,8 +358,6 @@ Hand-off
 Not run
 -------
 
-- The clean-checkout ``make signoff`` and the ``--release`` runs are recorded
-  in the README once they end.
 - Three unit benches run at 117.5 MHz only: the marker detector, the BIST
   controller and the host link. Each counts cycles of one clock, or of
   clocks with a fixed ratio, so the period does not enter their checks.

@@ -18,3 +18,4 @@ release_1_1_3e9d32a,signoff,0.197,0,0.110,0,0,1871840,signoff 3 corners 4 modes,
 placed_125,place,0.150,0,,,,,estimate func slow at 8.0 ns,2.0 placement with the 125 MHz constraints; ideal clocks; worst class the bank SRAM read; scan-in ends +0.871 ns
 scan_in_false_path_125,signoff,0.320,0,0.113,0,0,,signoff 3 corners 4 modes both grades,2.0 layout built with a false path on the eight scan-in ends; constrained and exceptions fail (crossing left unbounded); exception removed
 record_2_0_9d99dd2,signoff,0.275,0,0.102,0,0,1877098,signoff 3 corners 4 modes both grades,--record runs: callanish SIGNOFF PASS setup +0.785 ns at 8.51; callanish_125 SIGNOFF PASS setup +0.275 ns at 8.0; hold +0.102; power 57.79 / 60.51 mW; IR 0.489 / 0.513%
+release_2_0_e9cb922,signoff,0.275,0,0.102,0,0,1877098,signoff 3 corners 4 modes both grades,release 2.0: make signoff in a clean checkout SIGNOFF PASS 32 passed for callanish and callanish_125 with frozen lock and record; own checks views-check handoff-files-check handoff-runs pass; --release SIGNOFF PASS for both

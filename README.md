@@ -47,8 +47,11 @@ e9cb922 holds the same files. The layout picture shows this layout.
 | equivalence, crossings, gate simulation | pass | pass | pass | met |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,354 at 5 taps | same netlist | met |
 
-The clean-checkout `make signoff` and the `--release` runs of release 2.0 are
-recorded under *Release 2.0* below.
+Both grades are **signed off**. In a clean checkout of the release commit
+e9cb922, `make signoff` gave SIGNOFF PASS (32 passed, frozen, lock and record
+included) for `callanish` and for `callanish_125`, with the same figures as
+above and every own check, read-back and hand-off run passing. On that build
+`signoff run ... --release` then gave SIGNOFF PASS (32 passed) for both.
 
 ## Status
 
@@ -80,7 +83,7 @@ recorded under *Release 2.0* below.
 
 ## Release 2.0
 
-Release 2.0 adds the 125 MHz grade (specification, *Clocks, resets and test*,
+Release 2.0 is commit e9cb922. It adds the 125 MHz grade (specification, *Clocks, resets and test*,
 section *Speed grades*). The die, pads, pin order and core outline of 1.0
 stay, and the chip is placed, clocked and routed anew at 125 MHz:
 

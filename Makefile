@@ -117,11 +117,13 @@ SIGNOFF_125 = signoff run signoff/callanish_125.toml
 CI_STEPS = ci-signoff unit place check flow-cases equivalence ci-early
 CI_LOGS = build/ci-logs
 
-# The bench runs at both grades, and the mutants and coverage at 117.5 MHz. The layout is built at
-# 125 MHz, so its early run reads that grade.
+# The bench runs at both grades, and the mutants and coverage at 117.5 MHz. The two runs go side by
+# side to keep CI within its time. The layout is built at 125 MHz, so its early run reads that grade.
 ci-signoff:
-	$(SIGNOFF_125) --only lock,design,bench -j 8 --out build/signoff-ci-125
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	status=0; \
+	  $(SIGNOFF_125) --only lock,design,bench -j 4 --out build/signoff-ci-125 > build/signoff-ci-125.log 2>&1 & other=$$!; \
+	  $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci || status=1; \
+	  wait $$other || status=1; cat build/signoff-ci-125.log; exit $$status
 
 ci-early: $(RESULTS)/3_place.def
 	$(SIGNOFF_125) --early $(RESULTS)/3_place.def --out build/signoff-early

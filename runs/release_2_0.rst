@@ -47,7 +47,8 @@ of both reports equals those of the record runs. On the same build
 ``signoff run signoff/callanish.toml --release`` and ``signoff run
 signoff/callanish_125.toml --release`` each ended SIGNOFF PASS (32 passed).
 CI on a fresh clone of e9cb922 passed its 7 steps in 16 min 50 s, with the
-clean run beside it.
+clean run beside it, and in 18 min 36 s alone on a later clone. Its two bench
+runs then went side by side, and CI on commit bb300fe passed in 11 min 53 s.
 
 What changed
 ------------

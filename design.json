@@ -9,6 +9,7 @@
     "rtl/sram_1p_512x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/clock_reset.sv",
+    "rtl/revision_id.sv",
     "rtl/jtag_tap.sv",
     "rtl/mbist_compare.sv",
     "rtl/mbist.sv",

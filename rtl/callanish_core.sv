@@ -35,6 +35,12 @@ module callanish_core #(
   logic        bist_result_valid;
   logic [12:0] bist_result_pass;
 
+  logic [3:0]  revision;
+
+  revision_id u_revision_id (
+    .revision (revision)
+  );
+
   jtag_tap u_jtag_tap (
     .jtag_tck          (jtag_tck),
     .jtag_tms          (jtag_tms),
@@ -45,7 +51,8 @@ module callanish_core #(
     .bist_request      (bist_request_level),
     .bist_running      (bist_running),
     .bist_result_valid (bist_result_valid),
-    .bist_result_pass  (bist_result_pass)
+    .bist_result_pass  (bist_result_pass),
+    .revision          (revision)
   );
 
   // CLOCKS AND RESETS

@@ -11,10 +11,11 @@ module jtag_tap (
 
   input  logic        bist_running,       // core domain
   input  logic        bist_result_valid,  // core domain, qualifies bist_result_pass
-  input  logic [12:0] bist_result_pass    // core domain, stable while bist_result_valid is high
+  input  logic [12:0] bist_result_pass,   // core domain, stable while bist_result_valid is high
+  input  logic [3:0]  revision            // IDCODE version, from the revision cells
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1CA1_A001;
+  localparam logic [27:0] IDCODE_PART = 28'hCA1_A001;  // part number and manufacturer
 
   localparam logic [3:0] INSTRUCTION_IDCODE = 4'b0001;
   localparam logic [3:0] INSTRUCTION_TEST_MODE = 4'b0100;
@@ -134,7 +135,7 @@ module jtag_tap (
       data_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        data_shift <= IDCODE_VALUE;
+        data_shift <= {revision, IDCODE_PART};
       end else if (select_test_mode) begin
         data_shift <= {31'd0, test_mode_bit};
       end else if (select_bist_control) begin

@@ -65,11 +65,13 @@ handoff-stil-read: $(STIL_VENV)/ready
 # The STIL set-up vectors and every register of the ICL file are applied to the TAP's RTL:
 # $(1) STIL file, $(2) ICL file, $(3) folder.
 TAP_BENCH = $(HANDOFF_BUILD)/tap_bench/tb
-TAP_BENCH_SOURCES = rtl/jtag_tap.sv rtl/sync_2ff.sv tests/handoff/tap_description_tb.sv
+TAP_BENCH_SOURCES = rtl/revision_id.sv rtl/jtag_tap.sv rtl/sync_2ff.sv tests/handoff/tap_description_tb.sv
+TAP_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 $(TAP_BENCH): $(TAP_BENCH_SOURCES)
-	verilator --binary --timing -Wall -Wno-fatal --timescale 1ns/1ps -j 2 --top-module tap_description_tb \
-	  --Mdir $(dir $@) -o tb $(TAP_BENCH_SOURCES) > $(HANDOFF_BUILD)/tap_bench.log 2>&1 \
+	verilator --binary --timing -Wall -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 2 --top-module tap_description_tb \
+	  --Mdir $(dir $@) -o tb tests/unit/infra/kit_models.vlt $(TAP_CELL_MODELS) $(TAP_BENCH_SOURCES) > $(HANDOFF_BUILD)/tap_bench.log 2>&1 \
 	  || { tail -20 $(HANDOFF_BUILD)/tap_bench.log; exit 1; }
 
 define tap_bench

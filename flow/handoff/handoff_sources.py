@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -104,6 +105,24 @@ def read_chains(path):
     return chains
 
 
+# REVISION CELLS
+def revision_value(path):
+    """The version that the revision cells give: each bit's net joins its tie-high or its tie-low cell."""
+    text = strip_comments(read(path))
+    width_match = re.search(r"output\s+logic\s*\[(\d+):0\]\s*revision", text)
+    if not width_match:
+        raise SourceError(f"no revision output in {path}")
+    width = int(width_match.group(1)) + 1
+    bits = {}
+    for cell, pin, bit in re.findall(r"sg13g2_tie(hi|lo)\s+\w+\s*\(\s*\.(L_HI|L_LO)\s*\(\s*revision\[(\d+)\]\s*\)\s*\)", text):
+        if int(bit) in bits:
+            raise SourceError(f"revision bit {bit} joins two cells in {path}")
+        bits[int(bit)] = 1 if cell == "hi" else 0
+    if sorted(bits) != list(range(width)):
+        raise SourceError(f"revision bits {sorted(bits)} of {width} are on tie cells in {path}")
+    return sum(value << bit for bit, value in bits.items()), width
+
+
 # TAP RTL
 def tap_description(path):
     """Instruction register, instructions and data registers of the TAP as its RTL builds them."""
@@ -133,10 +152,16 @@ def tap_description(path):
     if not reset or reset.group(1) not in codes:
         raise SourceError(f"no reset instruction in {path}")
 
-    idcode_literal = re.search(r"localparam\s+logic\s*\[\d+:0\]\s*IDCODE_VALUE\s*=\s*([^;]+);", text)
-    if not idcode_literal:
-        raise SourceError(f"no IDCODE_VALUE in {path}")
-    idcode, idcode_width = verilog_number(idcode_literal.group(1))
+    # IDCODE: the version field comes from the revision cells, the rest from the TAP
+    part_literal = re.search(r"localparam\s+logic\s*\[\d+:0\]\s*IDCODE_PART\s*=\s*([^;]+);", text)
+    if not part_literal:
+        raise SourceError(f"no IDCODE_PART in {path}")
+    part, part_width = verilog_number(part_literal.group(1))
+    if not re.search(r"data_shift\s*<=\s*\{\s*revision\s*,\s*IDCODE_PART\s*\}\s*;", text):
+        raise SourceError(f"IDCODE is not captured as {{revision, IDCODE_PART}} in {path}")
+    revision, revision_width = revision_value(os.path.join(os.path.dirname(path), "revision_id.sv"))
+    idcode = (revision << part_width) | part
+    idcode_width = part_width + revision_width
 
     # Each instruction selects its data register through a select_* signal.
     selects = {}

@@ -13,6 +13,12 @@ module tap_description_tb;
   int passed = 0;
   int failed = 0;
 
+  logic [3:0] revision;
+
+  revision_id u_revision_id (
+    .revision (revision)
+  );
+
   jtag_tap u_tap (
     .jtag_tck          (tck),
     .jtag_tms          (tms),
@@ -23,7 +29,8 @@ module tap_description_tb;
     .bist_request      (bist_request),
     .bist_running      (1'b0),
     .bist_result_valid (1'b0),
-    .bist_result_pass  (13'd0)
+    .bist_result_pass  (13'd0),
+    .revision          (revision)
   );
 
   task automatic check(input string name, input logic [31:0] seen, input logic [31:0] expected);

@@ -13,11 +13,11 @@ FAULTY_MODELS := $(BUILD)/faulty/faulty_1p_behavioral.v $(BUILD)/faulty/faulty_2
 
 VERILATE := verilator --binary --timing -Wall -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 2 $(HERE)/kit_models.vlt
 
-TAP_RTL := $(addprefix $(ROOT)/rtl/,jtag_tap.sv sync_2ff.sv)
+TAP_RTL := $(addprefix $(ROOT)/rtl/,revision_id.sv jtag_tap.sv sync_2ff.sv)
 CLOCK_RTL := $(addprefix $(ROOT)/rtl/,clock_reset.sv reset_sync.sv clock_gate.sv clock_mux.sv)
 BIST_RTL := $(addprefix $(ROOT)/rtl/,mbist.sv mbist_compare.sv sync_2ff.sv sram_1p_512x32.sv sram_2p_256x32.sv clock_mux.sv)
 CHIP_RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
-OWN_RTL := sram_1p_512x32 sram_2p_256x32 clock_gate clock_mux sync_2ff reset_sync clock_reset jtag_tap \
+OWN_RTL := sram_1p_512x32 sram_2p_256x32 clock_gate clock_mux sync_2ff reset_sync clock_reset revision_id jtag_tap \
 	mbist mbist_compare callanish_core callanish_chip
 
 # SPEED GRADES
@@ -57,7 +57,7 @@ lint:
 	  && ! grep -E '^%Warning' $(BUILD)/lint.txt | grep -qE 'rtl/($(shell echo $(OWN_RTL) | tr ' ' '|'))\.sv'
 
 $(BUILD)/tap/tb: $(TAP_RTL) tb_jtag_tap.sv
-	$(VERILATE) --top-module tb_jtag_tap --Mdir $(BUILD)/tap -o tb $(TAP_RTL) tb_jtag_tap.sv
+	$(VERILATE) --top-module tb_jtag_tap --Mdir $(BUILD)/tap -o tb $(CELL_MODELS) $(TAP_RTL) tb_jtag_tap.sv
 
 $(BUILD)/clocks/tb: $(CLOCK_RTL) tb_clock_reset.sv
 	$(VERILATE) --top-module tb_clock_reset --Mdir $(BUILD)/clocks -o tb $(CLOCK_RTL) $(CELL_MODELS) \

@@ -16,6 +16,12 @@ module tb_jtag_tap;
   int passed = 0;
   int failed = 0;
 
+  logic [3:0] revision;
+
+  revision_id u_revision_id (
+    .revision (revision)
+  );
+
   jtag_tap u_tap (
     .jtag_tck          (tck),
     .jtag_tms          (tms),
@@ -26,7 +32,8 @@ module tb_jtag_tap;
     .bist_request      (bist_request),
     .bist_running      (bist_running),
     .bist_result_valid (bist_result_valid),
-    .bist_result_pass  (bist_result_pass)
+    .bist_result_pass  (bist_result_pass),
+    .revision          (revision)
   );
 
   task automatic check(input string name, input logic [31:0] seen, input logic [31:0] expected);

@@ -12,6 +12,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_UM = 230.0
 CHAINS = 8
+REVISION_REACH_UM = 40.0
 
 SOUTH = (['iovdd_0'] + [f'adc_data_{i}' for i in range(7)] + ['adc_clk']
          + [f'adc_data_{i}' for i in range(7, 14)] + ['iovss_0', 'vdd_0', 'vss_0', 'iovdd_1']
@@ -168,6 +169,27 @@ def main():
     tap = [c for c in open(chains_path).read().splitlines() if '/u_jtag_tap/' in c.replace('\\', '')]
     check('chain ends and TAP', not bad_tails and not tap,
           f'{len(bad_tails)} chains end on a synchronizer first stage, {len(tap)} TAP flops in chains')
+
+    # REVISION CELLS
+    # Each bit's tie-high and tie-low cells abut in one row, next to the TAP's capture register of
+    # the bit, so that a metal change can move the bit's net from one to the other.
+    problems = []
+    for bit in range(4):
+        high = components.get(f'u_core/u_revision_id/u_bit_{bit}_high')
+        low = components.get(f'u_core/u_revision_id/u_bit_{bit}_low')
+        capture = [c for n, c in components.items()
+                   if re.fullmatch(rf'u_core/u_jtag_tap/data_shift\[{28 + bit}\]\S*', n)]
+        if not high or not low or high[0] != 'sg13g2_tiehi' or low[0] != 'sg13g2_tielo' or len(capture) != 1:
+            problems.append(f'bit {bit}: cells or capture register missing')
+            continue
+        left, right = sorted([high, low], key=lambda c: c[1])
+        if left[2] != right[2] or abs(left[1] + sizes[left[0]][0] - right[1]) > 1e-3:
+            problems.append(f'bit {bit}: cells at ({high[1]:.2f}, {high[2]:.2f}) and ({low[1]:.2f}, {low[2]:.2f}) do not abut')
+        reach = abs(left[1] - capture[0][1]) + abs(left[2] - capture[0][2])
+        if reach > REVISION_REACH_UM:
+            problems.append(f'bit {bit}: {reach:.1f} um from its capture register')
+    check('revision cells', not problems,
+          '; '.join(problems) if problems else f'4 pairs abut, each within {REVISION_REACH_UM:.0f} um of its capture register')
 
     print(f'{len(failures)} failed' if failures else 'all layout checks passed')
     return 1 if failures else 0

@@ -47,7 +47,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_check.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export SCAN_CHAINS = 8
 # The TAP and every synchronizer's first stage stay out of the chains.
 export SCAN_EXCLUDE = */u_jtag_tap/* *_sync/meta* *_sync/stage*

@@ -67,3 +67,26 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Floorplan: $kept kept cells marked dont_touch"
+
+# REVISION CELLS
+# The tie repair below would give each revision bit a new tie cell at its reader and leave the
+# pair's cells loose, so the cells and their nets are kept as they are.
+set revision_cells 0
+set revision_nets 0
+foreach inst [$block getInsts] {
+  if {![string match "u_core/u_revision_id/u_bit_*" [string map {\\ {}} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  incr revision_cells
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    $net setDoNotTouch 1
+    if {[llength [$net getITerms]] > 1} {
+      incr revision_nets
+    }
+  }
+}
+if {$revision_cells != 8 || $revision_nets != 4} {
+  utl::error FLW 5 "Floorplan: $revision_cells revision cells and $revision_nets nets kept, expected 8 cells and 4 nets with a reader"
+}
+utl::report "Floorplan: $revision_cells revision cells and $revision_nets nets marked dont_touch"

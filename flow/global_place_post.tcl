@@ -1,0 +1,6 @@
+# AFTER GLOBAL PLACEMENT
+# SRAM read registers go to their pins before the chains are stitched by place. The revision cells
+# follow their readers, and the spare clusters come last, outside the chains.
+source $::env(PROJECT_DIR)/flow/sram_readers.tcl
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/revision_place.tcl

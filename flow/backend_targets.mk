@@ -8,7 +8,7 @@ REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/callanish/base
 .PHONY: cts route route_timing eco gds views picture signoff_db
 
 # CLOCK TREES
-CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
+CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.tcl cts_repair.tcl cts_host_outputs.tcl cts_sram_clocks.tcl cts_edge_groups.tcl cts_clocks.tcl cts_timing.tcl) tools/backend.mk
 
 cts: $(RESULTS)/4_cts.def
 

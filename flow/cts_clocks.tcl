@@ -86,8 +86,33 @@ foreach corner $corners {
 }
 
 # SRAM CLOCKS
-# A macro's clock should arrive no later than the registers that take its read data, which the
-# wrappers place straight behind DOUT.
+# A macro's clock should arrive no later than the registers that its read data reaches, through
+# buffers and logic, on the same port (A or B).
+proc sram_reader_latency {macro port clock corner} {
+  set outputs {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    if {[string match "${port}_*" [get_property $pin lib_pin_name]]} {
+      lappend outputs $pin
+    }
+  }
+  if {![llength $outputs]} {
+    return ""
+  }
+  set earliest ""
+  foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $endpoint]
+    if {![get_property $cell is_sequential] || [macro $cell]} continue
+    foreach clock_pin [get_pins -of_objects $cell] {
+      if {![get_property $clock_pin is_clock]} continue
+      set latency [clock_pin_latency $clock_pin $clock rise $corner]
+      if {$latency ne "" && ($earliest eq "" || $latency < $earliest)} {
+        set earliest $latency
+      }
+    }
+  }
+  return $earliest
+}
+
 puts $report ""
 puts $report [format "%-10s %-44s %8s %8s %8s" corner macro_clock_pin latency earliest_reader margin]
 set ::sram_clock_margin_worst 1e9
@@ -99,22 +124,9 @@ foreach corner $corners {
       if {![regexp {\((\S+) \^\) r [0-9]} $arrivals -> clock]} continue
       set latency [clock_pin_latency $clock_pin $clock rise $corner]
       if {$latency eq ""} continue
-      set readers {}
-      set loads {}
-      foreach output [get_pins -of_objects $macro -filter "direction == output"] {
-        lappend loads {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-      }
-      foreach reader [lsort -unique [lmap load $loads { get_full_name [get_cells -of_objects $load] }]] {
-        foreach reader_pin [get_pins -of_objects [get_cells $reader]] {
-          if {![get_property $reader_pin is_clock]} continue
-          set reader_latency [clock_pin_latency $reader_pin $clock rise $corner]
-          if {$reader_latency ne ""} {
-            lappend readers $reader_latency
-          }
-        }
-      }
-      if {![llength $readers]} continue
-      set earliest [tcl::mathfunc::min {*}$readers]
+      set port [lindex [split [get_property $clock_pin lib_pin_name] _] 0]
+      set earliest [sram_reader_latency $macro $port $clock $corner]
+      if {$earliest eq ""} continue
       set margin [expr {$earliest - $latency}]
       set ::sram_clock_margin_worst [expr {min($::sram_clock_margin_worst, $margin)}]
       puts $report [format "%-10s %-44s %8.3f %8.3f %8.3f" $corner [get_full_name $clock_pin] $latency $earliest $margin]

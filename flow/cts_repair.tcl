@@ -8,6 +8,7 @@ source $::env(PROJECT_DIR)/flow/cts_timing.tcl
 # HAND BALANCING
 source $::env(PROJECT_DIR)/flow/cts_edge_groups.tcl
 source $::env(PROJECT_DIR)/flow/cts_host_outputs.tcl
+source $::env(PROJECT_DIR)/flow/cts_sram_clocks.tcl
 detailed_placement
 estimate_parasitics -placement
 

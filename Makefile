@@ -65,7 +65,8 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan $(NETLIST)
 
 # PLACEMENT
 # Global placement, scan chains stitched by placement, repair and detailed placement.
-PLACE_SCRIPTS = $(addprefix flow/,config.mk global_place_post.tcl sram_readers.tcl scan_stitch.tcl revision_place.tcl constraint_check.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,config.mk global_place_post.tcl sram_readers.tcl scan_stitch.tcl revision_place.tcl spare_cells.tcl \
+  constraint_check.tcl)
 
 place: $(RESULTS)/3_place.def
 
@@ -86,6 +87,7 @@ check: $(RESULTS)/3_place.def
 	python3 checks/layout_check.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/scan_chains.tsv
 	sh tests/layout_check/test_bad_case.sh
 	sh tests/layout_check/test_revision_apart.sh $(RESULTS)/3_place.def $(RESULTS)/scan_chains.tsv
+	$(MAKE) --no-print-directory spare-report spare-report-bad
 	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR_RUN) flow/placed_timing.tcl > $(FLOW_DIR)/placed_timing.txt
 	grep -E '^(wns|tns|worst)' $(FLOW_DIR)/placed_timing.txt
 
@@ -152,6 +154,7 @@ ci:
 include tools/equivalence.mk
 include flow/backend_targets.mk
 include flow/eco_function.mk
+include flow/spares.mk
 include checks/checks.mk
 include tests/handoff/handoff.mk
 include flow/handoff/handoff.mk

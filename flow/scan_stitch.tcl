@@ -136,6 +136,3 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 utl::report "Scan: $total flops in $chain_count chains, $lockups lockup latches"
-
-set ::constraint_stage global_place
-source $::env(PROJECT_DIR)/flow/constraint_check.tcl

@@ -1,6 +1,11 @@
 include = ["signoff/callanish_125.limits.toml", "signoff/logic.toml", "signoff/chip.toml"]
 design = "designs/callanish_125.json"
 
+[files]
+synth = "build/synth/callanish.v"
+odb = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"
+gds = "build/flow/results/ihp-sg13g2/callanish/base/callanish.gds"
+
 # RELEASE 1.0 PINS
 # Both speed grades are one layout, built anew in release 2.0 on the die of release 1.0. The pads,
 # their pins and order and the core outline are kept against the 1.0 layout that make start

@@ -1,10 +1,5 @@
 patience = 2
 
-[files]
-synth = "build/synth/callanish.v"
-odb = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"
-gds = "build/flow/results/ihp-sg13g2/callanish/base/callanish.gds"
-
 # DECKS
 # The extra rules are left out, as at a release of a design over 10,000 cells.
 [decks]

@@ -106,6 +106,11 @@ module tb_jtag_tap;
     shift_data(32, 32'h0, data_out);
     check("idcode after reset", data_out, 32'h1CA1A001);
 
+    // IDCODE FIELDS
+    // The version comes from the revision cells, so a metal change of revision_id alone moves it.
+    check("idcode version from the revision cells", {28'd0, data_out[31:28]}, {28'd0, revision});
+    check("idcode part and manufacturer", {4'd0, data_out[27:0]}, 32'h0CA1_A001);
+
     // INSTRUCTION CAPTURE
     shift_instruction(4'b1111, instruction_out);
     check("instruction capture", {28'd0, instruction_out}, 32'h1);

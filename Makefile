@@ -155,6 +155,7 @@ include tools/equivalence.mk
 include flow/backend_targets.mk
 include flow/eco_function.mk
 include flow/spares.mk
+include eco/trial.mk
 include checks/checks.mk
 include tests/handoff/handoff.mk
 include flow/handoff/handoff.mk

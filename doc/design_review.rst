@@ -278,3 +278,79 @@ to F5 are what they found.
        passing at both grades.
      - ``signoff/pending`` at the release of ``callanish`` and
        ``callanish_125``
+
+Release 2.1 plan
+----------------
+
+The release 2.1 plan (spare cells, a metal-programmable revision and a
+metal-only ECO stage) was read against the requirements, the whole plan, the
+kit's Liberty and the sign-off command's notes on frozen checks, structure and
+spares. Rows G1 to G5 are what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The spare stage marks about 100 ``sg13g2_sdfrbp_1`` spares
+       ``dont_touch`` after global placement. The tree builder then stops
+       (ODB-0370) on the first of them, and in ``make eco_metal`` the database
+       refuses to connect a pin of a ``dont_touch`` instance.
+     - high
+     - Spare gates, ties and diodes are ``dont_touch``, spare flops are not.
+       The metal-ECO stage clears ``dont_touch`` on the spares that it uses,
+       and on the tie nets that it changes, before it reconnects them.
+     - the 2.1 flow through the tree with 99 spare flops in; the trial's
+       reconnections (``runs/metal_eco_trial.rst``)
+   * - G2
+     - The trial uses a spare flop whose clock and reset are tied. The leaves
+       of the tree and the repaired reset nets hold up to 8 loads, the
+       Liberty fanout limit, so the nearest leaf takes a ninth and fails the
+       electrical check, and a metal change cannot add a clock buffer.
+     - medium
+     - Each spare flop is a counted, balanced sink of the ``clk_core`` tree,
+       with its reset on the core domain's reset and D, SCD and SCE tied low,
+       so a metal change joins only D and Q.
+     - the clock-tree report of the 2.1 layout (6,603 ``clk_core`` sinks
+       within the domain's skew) and the trial's electrical and skew figures
+       on the flop that it uses
+   * - G3
+     - The revision cells are kept by synthesis alone. The floorplan's tie
+       repair gives bit 28 a new ``tiehi`` at the TAP's capture logic, removes
+       the kept one and leaves the unused ``tielo`` without a net, so
+       placement puts it anywhere, and revision 2 then needs a long wire or
+       a new cell, which fails ``[frozen] base_layers``.
+     - medium
+     - The eight revision cells and their nets are ``dont_touch`` ahead of the
+       tie repair, and a script places each pair abutting next to the TAP's
+       capture logic. The layout check holds the adjacency.
+     - the layout check on the 2.1 layout and its bad case (a pair moved
+       apart); the trial's revision change
+   * - G4
+     - 650 spares in clusters of 11 make 59 clusters, a 194 um pitch and up
+       to 194 um of routed distance on about 2.2 mm2 of rows, while the plan
+       asked for about 150 um. Its 110 um was a straight-line figure, and an
+       ECO wire on Metal1 to Metal3 cannot cross an SRAM.
+     - medium
+     - About 100 clusters on a 150 um pitch, about 1,100 cells and 18,000 um2
+       (2.2% of cell area). A script measures each logic cell's routed
+       distance to its nearest cluster around the macros and halos.
+     - ``make spare-report`` in the CI check step: 99 clusters, 1,089 cells,
+       140 um worst over the netlist's cells and 125 um 99th percentile on the
+       2.1 layout
+   * - G5
+     - The trial changes one function but patches only the bench's expected
+       IDCODE. If the locked bench sees the change, its reference model fails
+       the patched netlist, and if it does not, nothing checks that the new
+       function is right.
+     - medium
+     - The trial's patches in ``eco/`` cover the RTL, the reference model, the
+       expected IDCODE and a bench case that exercises the changed function,
+       and the trial must end SIGNOFF PASS.
+     - the trial's own sign-off configuration, run in full at 125 MHz
+       (``runs/metal_eco_trial.rst``)

@@ -381,7 +381,8 @@ The instruction register has 4 bits and captures ``0001``.
      - data register
    * - ``0001``
      - ``IDCODE`` (loaded at reset)
-     - 32 bits, ``0x1CA1A001``
+     - 32 bits, ``0x1CA1A001``; bits 31:28 are the version (1), which a
+       metal change can set
    * - ``1111``
      - ``BYPASS``
      - 1 bit

@@ -55,11 +55,16 @@ unless a skew bound is given; we bound it at 0.4 ns, which leaves 0.2 ns of the
   meet it, with over 11 ns of setup to spare. ``host_out_valid`` passes more
   logic and needs none. These and the other hand-placed cells are kept from
   buffer removal.
-- **SRAM clocks.** Each SRAM's clock is compared with the registers that take
-  its read data (``flow/cts_clocks.tcl``). The tree builder hangs the macro
-  clock pins on the leaves with their readers. Every SRAM clock arrives before
-  its earliest reader or no more than 20 ps after it (the capture SRAM's port
-  B), which leaves the read path's 1.1 ns budget practically whole.
+- **SRAM clocks.** An SRAM read takes 6.8 ns of the period at the slow
+  corner, so each SRAM's clock must arrive no later than the registers that its
+  read data reaches, through buffers and logic, on the same port
+  (``flow/cts_clocks.tcl``). Where the tree leaves an SRAM's clock less than
+  50 ps ahead of them at either corner, ``flow/cts_sram_clocks.tcl`` gives the
+  macro a ``sg13g2_buf_8`` (or an inverter, where the net falls on the rising
+  edge) of its own beside its clock pins, fed from the lowest net up the tree
+  that makes it early enough and has a load to spare. In release 2.1 this
+  takes seven cells, and the worst margin after routing is +0.046 ns at the
+  fast corner (2.0: -0.031 ns, the capture SRAM's port A).
 
 The stage report ``clock_tree_STAGE.txt`` gives, for each clock and corner, the
 latency of every register's active edge (midway between early and late

@@ -298,6 +298,28 @@ Shift-DR and is low in every other state.
      - status below
      -
 
+IDCODE is the 4-bit version followed by part number ``0xCA1A`` and
+manufacturer ``0x000`` with the fixed low bit, ``{version, 28'hCA1A001}``. The
+version comes from the four revision cells of ``revision_id`` (instance
+``u_revision_id``, beside the TAP), which the TAP loads at Capture-DR. Each bit
+joins either its tie-high or its tie-low cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - version
+     - IDCODE
+     - bits on their tie-high cell
+   * - 2.1
+     - 1
+     - ``0x1CA1A001``
+     - 0
+
+A later version is set by a metal change that moves a bit's net from one cell
+of its pair to the other, in Metal1 and Metal2, beside the TAP. The base layers
+stay as they are.
+
 Test mode is on while the instruction is ``TEST_MODE`` and its bit is set, so
 one flop at a random power-up value cannot enter it. Test-Logic-Reset clears
 the bit, the request level and the instruction. In test mode:

@@ -171,3 +171,72 @@ within one flop of each other. A ``sg13g2_dllrq_1`` lockup latch follows the
 last flop of each tree inside a chain. Chain i starts at ``adc_data[i]`` and
 ends at ``u_scan_out_buf_<i>``, and no chain ends on a synchronizer's first
 stage.
+
+SRAM read registers
+~~~~~~~~~~~~~~~~~~~
+
+After global placement every register whose D pin an SRAM data output drives
+is moved in front of that pin, just outside the halo, in one of two rows
+(``flow/sram_readers.tcl``). Global placement pulled these registers toward
+the logic that they feed, up to 270 um away, and repair then buffered the long
+read data nets (two buffers cost 0.43 ns on the worst path of release 2.0).
+With the registers at their pins no read data net has a buffer, and the worst
+reader lies 49 um from its pin.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``revision_id`` holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each
+bit of the IDCODE version, ``u_bit_<i>_high`` and ``u_bit_<i>_low``, and the
+bit's net joins one of them. The floorplan marks the eight cells and their nets
+``dont_touch`` ahead of the tie repair, which would otherwise give each bit a
+new tie at its reader and leave the pair loose. After global placement each
+pair is placed abutting in the row of the gate that reads the bit, at its
+left, and fixed (``flow/revision_place.tcl``). The layout check holds that
+each pair abuts and lies within 40 um of the TAP's capture register of its bit.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs cells that are already in the base layers. After
+global placement and scan stitching, ``flow/spare_cells.tcl`` places clusters
+on a pitch of about 150 um over the rows, at sites that follow the logic and
+avoid the macros and their halos. Each cluster is named ``spare_<n>_<type>``
+and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+       ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``,
+       ``sg13g2_buf_4``
+     - the cluster's own ``sg13g2_tielo`` or ``sg13g2_tiehi``
+   * - ``sg13g2_sdfrbp_1``
+     - D, SCD and SCE on the cluster's tie-low, CLK on the ``clk_core`` net of
+       the ungated registers, RESET_B on the core domain's reset
+   * - ``sg13g2_antennanp``
+     - none, for a new wire that needs a diode
+
+Spare outputs float. Gates, ties and diodes are ``dont_touch``, so repair
+neither uses nor removes them. The flops are not, because a ``dont_touch`` flop
+stops the tree builder, and they are on no scan chain. The mix covers the
+cones of the release 1.1 function ECO (43 cells, of which 12 ``a22oi`` muxes
+map to ``mux2``), which used no XOR and no register.
+
+Each spare flop is a counted sink of the ``clk_core`` tree, balanced with the
+rest, and its reset is the domain's reset, so a metal change that uses it only
+joins D and Q and needs no new clock or reset load. In release 2.1 the tree
+has 6,603 ``clk_core`` register sinks with the spares, every leaf and reset
+net keeps to the fanout limit of 8, and the spares lie inside the domain's
+skew.
+
+The 2.1 layout has 99 clusters and 1,089 spare cells of 18,000 um2, 2.2% of
+cell area. ``checks/spare_report.py`` measures each logic cell's routed
+distance to its nearest cluster on a 5 um grid around the macros and halos.
+Over the cells of the netlist the worst is 140 um, and the 99th percentile over
+all cells is 125 um. Repair buffers, which come after the spares, reach 255 um
+at worst (one at the east edge). The CI check step holds the count, the
+clusters and these distances.
+

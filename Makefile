@@ -155,6 +155,8 @@ include tools/equivalence.mk
 include flow/backend_targets.mk
 include flow/eco_function.mk
 include flow/spares.mk
+include tools/eco_metal.mk
+include flow/eco_metal.mk
 include eco/trial.mk
 include checks/checks.mk
 include tests/handoff/handoff.mk

@@ -65,3 +65,23 @@ eco-trial-netlist-cases: $(NETLIST) $(TRIAL_DIR)/patched
 eco-trial-nets: $(NETLIST)
 	python3 eco/trial_nets.py $(NETLIST) --check $(TRIAL_CHANGES)
 	! python3 eco/trial_nets.py $(NETLIST) --check tests/cases/eco_trial/wrong_select.txt > /dev/null
+
+# TRIAL RUN
+# The metal change of eco/trial_metal.patch on the release layout, its sign-off database, the
+# trial's whole sign-off at 125 MHz and its timing at 117.5 MHz. It stays out of the release run.
+TRIAL_METAL_PATCH = eco/trial_metal.patch
+TRIAL_VARIANT = metal_eco
+TRIAL_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/callanish/$(TRIAL_VARIANT)
+
+.PHONY: eco-trial eco-trial-layout
+eco-trial-layout: $(RESULTS)/callanish.odb
+	$(MAKE) --no-print-directory eco_metal ECO_METAL_PATCH=$(TRIAL_METAL_PATCH) ECO_METAL_VARIANT=$(TRIAL_VARIANT)
+	FINAL_DEF=$(CURDIR)/$(TRIAL_RESULTS)/6_final.def SIGNOFF_ODB=$(CURDIR)/$(TRIAL_RESULTS)/callanish.odb \
+	  $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl > $(TRIAL_DIR)/signoff_db.log 2>&1 \
+	  || { tail -5 $(TRIAL_DIR)/signoff_db.log; exit 1; }
+
+eco-trial: eco-trial-copy eco-trial-synth eco-trial-layout
+	status=0; \
+	  signoff run signoff/eco_trial.toml -j 7 --out build/signoff-eco-trial || status=1; \
+	  signoff run signoff/eco_trial_117p5.toml --only timing -j 7 --out build/signoff-eco-trial-117p5 || status=1; \
+	  exit $$status

@@ -188,8 +188,17 @@ while net in drivers and len(path) < 4:
                   if other != held_pins["Q"] and len(loads.get(other, [])) == 1]
     if not cell.startswith("sg13g2_a22oi") or len(candidates) != 1:
         sys.exit(f"reply bit 6: unexpected gate {name} ({cell}) before {held[0]}")
+    partner = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}[candidates[0][0]]
+    if len(path) < 2 or not instances[path[-2]][0].startswith("sg13g2_inv"):
+        sys.exit(f"reply bit 6: no inverter between {name} and {held[0]}")
     found["reply_mux_6"] = [candidates[0][1]]
-    found["reply_gate_6"] = [f"{name}/{candidates[0][0]}"]
+    found["reply_load"] = [pins[partner]]
+    load_driver = drivers.get(pins[partner], (None,))[0]
+    if load_driver is None or not instances[load_driver][0].startswith("sg13g2_inv"):
+        sys.exit(f"reply bit 6: the load enable {pins[partner]} has no inverter before it")
+    found["reply_load_n"] = [instances[load_driver][1]["A"]]
+    found["reply_gate_6"] = [net]
+    found["reply_inverter_6"] = [f"{path[-2]}/A"]
     break
 else:
     sys.exit("reply bit 6: no AND-OR gate before the held register")
@@ -211,8 +220,9 @@ if arguments.check:
     roles = {
         "A:a21oi_2/A1": "flag_clear_n",
         "A:a21oi_2/B1": "record_take",
-        "B:mux2_2/S": "status_select",
-        "B:mux2_2/A0": "reply_mux_6",
+        "B:nor2_2/A": "reply_load_n",
+        "B:inv_2/A": "status_select",
+        "B:mux2_2/A0": "reply_gate_6",
         "u_core/u_revision_id/u_bit_0_high/L_HI": "revision_0_low",
         "u_core/u_revision_id/u_bit_0_low/L_LO": "revision_0_high",
         "u_core/u_revision_id/u_bit_1_high/L_HI": "revision_1_low",
@@ -225,7 +235,10 @@ if arguments.check:
         if len(words) != 2:
             continue
         net, target = words[0], words[1].lstrip("\\")
-        if target == found["reply_gate_6"][0]:
+        if target == found["reply_inverter_6"][0]:
+            if net != "eco_reply_next_6_n":
+                print(f"{target} takes {net}, not the read-back mux's output")
+                errors += 1
             seen.add(target)
             continue
         if target in roles:
@@ -233,7 +246,7 @@ if arguments.check:
             if net not in found[roles[target]]:
                 print(f"{target} takes {net}, which is not {roles[target]} here ({' '.join(found[roles[target]])})")
                 errors += 1
-    for target in sorted((set(roles) | set(found["reply_gate_6"])) - seen):
+    for target in sorted((set(roles) | set(found["reply_inverter_6"])) - seen):
         print(f"{target} is not in {arguments.check}")
         errors += 1
     sys.exit(1 if errors else 0)

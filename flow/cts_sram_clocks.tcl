@@ -3,11 +3,26 @@
 # at the slow corner, so the SRAM's clock must not arrive after theirs. The tree builder balances
 # the SRAMs with the registers, and where one arrives late at either corner, a clock cell of its own
 # goes in next to its pins, fed from the lowest net up the tree that makes it early enough. An
-# inverter takes the place of the buffer where the net falls on the clock's rising edge.
+# inverter takes the place of the buffer where the net falls on the clock's rising edge. An SRAM
+# that arrives more than 0.45 ns before the domain's latest register would break the domain's
+# skew limit of 0.6 ns with what routing adds, so a net that makes it that early is not taken.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_clock_target 0.05
+set sram_clock_target 0.02
+set sram_clock_lead_limit 0.45
 set sram_clock_fanout_limit 8
+
+proc latest_register {clock} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    if {[macro [get_cells -of_objects $pin]]} continue
+    set latency [clock_pin_latency $pin $clock rise slow]
+    if {$latency ne "" && $latency > $latest} {
+      set latest $latency
+    }
+  }
+  return $latest
+}
 
 proc sram_clock_name {pin} {
   sta::with_output_to_variable arrivals [list report_arrival -scene slow $pin]
@@ -113,11 +128,30 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
       $cell setDoNotTouch 1
       set source $net
       estimate_parasitics -placement
+      if {[clock_pin_latency $pin $clock rise slow] < [latest_register $clock] - $sram_clock_lead_limit} {
+        set margin ""
+        break
+      }
       set margin [sram_clock_margin $macro $port $pin $clock]
       if {$margin ne "" && $margin >= $sram_clock_target} break
     }
     if {$cell eq ""} {
       utl::error FLW 980 "[get_full_name $macro] $port: no net up the tree has a load to spare"
+    }
+
+    # A net early enough leads the domain by too much: the pins go back to their leaf.
+    if {$margin eq ""} {
+      $cell setDoNotTouch 0
+      odb::dbInst_destroy $cell
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      utl::warn FLW 981 [format "%s %s: clock margin %.3f ns kept, since a net early enough leads the domain by over %.2f ns" \
+        [get_full_name $macro] $port $before $sram_clock_lead_limit]
+      continue
     }
 
     # The old leaf cell goes if nothing else hangs on it

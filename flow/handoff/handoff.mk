@@ -1,13 +1,13 @@
 # HAND-OFF FILES
 # The chain description is traced in the final layout, the STIL protocol is written from it and the
-# scan constraints, and the TAP description from the TAP's RTL. The committed copies live in
-# doc/handoff and must match a fresh build.
+# scan constraints, the TAP description from the TAP's RTL, and the spare cell list from the final
+# layout. The committed copies live in doc/handoff and must match a fresh build.
 FINAL_DEF ?= $(RESULTS)/6_final.def
 HANDOFF_BUILD = build/handoff
 HANDOFF_DOC = doc/handoff
 HANDOFF_CASES = tests/cases/handoff
 HANDOFF_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
-HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl
+HANDOFF_FILES = scan_chains.tsv callanish.stil callanish_tap.icl spare_cells.tsv
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_SPEC ?= doc/spec/clocks_and_test.rst
 
@@ -50,6 +50,7 @@ handoff-files:
 	  --source $(notdir $(FINAL_DEF)) --constraints $(HANDOFF_CONSTRAINTS) --spec $(HANDOFF_SPEC) \
 	  --output $(HANDOFF_BUILD)/callanish.stil
 	python3 flow/handoff/tap_icl.py --tap rtl/jtag_tap.sv --output $(HANDOFF_BUILD)/callanish_tap.icl
+	python3 flow/handoff/spare_list.py --def $(FINAL_DEF) --output $(HANDOFF_BUILD)/spare_cells.tsv
 
 # STIL READ-BACK
 $(STIL_VENV)/ready:

@@ -13,7 +13,7 @@ net eco_record_seen_next spare_77_inv/Y spare_77_flop/D
 net eco_record_seen spare_77_flop/Q spare_77_a21oi/A2
 
 # READ-BACK
-net _22976_ spare_25_inv/A
+net _22935_ spare_25_inv/A
 net eco_status_n spare_25_inv/Y spare_25_nor2/B
 net _22956_ spare_25_nor2/A
 net eco_status_load spare_25_nor2/Y spare_25_mux2/S

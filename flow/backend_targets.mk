@@ -1,5 +1,7 @@
 # Stages after placement: clock trees, routing, GDS and hand-off views. Each stage reruns when the
-# content of its inputs changes, and leaves its database and a DEF.
+# content of its inputs changes, and leaves its database and a DEF. A stage's stamp is written after
+# the stage before it is built, so that it hashes the new database and not the old one, which would
+# run the stage again at the next call.
 BACKEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
   PROJECT_DIR=$(CURDIR)
@@ -12,7 +14,7 @@ CTS_SCRIPTS = $(addprefix flow/,config.mk backend.mk cts_modes.tcl cts_prepare.t
 
 cts: $(RESULTS)/4_cts.def
 
-$(STAMPS)/cts: FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
 	@scripts/content_stamp $@ $(RESULTS)/3_place.odb $(CONSTRAINTS) $(CTS_SCRIPTS) tools/tools.mk
 
 $(RESULTS)/4_cts.def: $(STAMPS)/cts $(RESULTS)/3_place.def
@@ -24,7 +26,7 @@ ROUTE_SCRIPTS = $(addprefix flow/,route_setup.tcl route_report.tcl)
 
 route: $(RESULTS)/5_route.def
 
-$(STAMPS)/route: FORCE
+$(STAMPS)/route: $(RESULTS)/4_cts.def FORCE
 	@scripts/content_stamp $@ $(RESULTS)/4_cts.odb $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) tools/tools.mk
 
 $(RESULTS)/5_route.def: $(STAMPS)/route $(RESULTS)/4_cts.def
@@ -46,7 +48,7 @@ ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_r
 
 eco: $(RESULTS)/5_4_eco.def
 
-$(STAMPS)/eco: FORCE
+$(STAMPS)/eco: $(RESULTS)/5_route.def FORCE
 	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl flow/backend_targets.mk \
 	  $(CONSTRAINTS)
 

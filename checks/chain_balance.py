@@ -94,11 +94,16 @@ def main():
             errors.append(f"chain {chain} ends on the synchronizer first stage {flops[-1][1]}")
 
     # SCAN FLOPS OUTSIDE THE CHAINS
+    # Spare flops stay out of the chains, and one in a chain is an error too.
     chained = {stage[1] for chain_stages, _ in chains for stage in chain_stages}
+    spare = re.compile(r"spare_\d+_flop$")
     outside = sorted(name for name, (cell, _) in netlist.instances.items()
-                     if kind_of(cell) == "flop" and name not in chained)
+                     if kind_of(cell) == "flop" and name not in chained and not spare.match(name))
     if outside:
         errors.append(f"{len(outside)} scan flops are in no chain, first {outside[0]}")
+    chained_spares = sorted(name for name in chained if spare.match(name))
+    if chained_spares:
+        errors.append(f"{len(chained_spares)} spare flops are in a chain, first {chained_spares[0]}")
 
     if args.table:
         with open(args.table, "w") as table:

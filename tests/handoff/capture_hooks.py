@@ -9,6 +9,7 @@ from chain_description import DescriptionError, read_description, rtl_path  # no
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf\w+$")
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
 OTHER_FLOPS = re.compile(r"^sg13g2_(dfr\w+|dll\w+|dlh\w+|slgcp\w+)$")
 # The TAP runs the same TCK sequence in both designs and is in no chain, so its state is left alone.
 TAP = "u_core/u_jtag_tap/"
@@ -98,7 +99,10 @@ def main():
     for name, kind in sorted(cells.items()):
         if name in described:
             continue
-        if SCAN_FLOPS.match(kind):
+        if SCAN_FLOPS.match(kind) and SPARE_FLOP.fullmatch(name):
+            rows.append((name, kind, "no chain", "not compared", "spare flop, data tied low and output open, "
+                         "no RTL register"))
+        elif SCAN_FLOPS.match(kind):
             errors.append(f"scan flop {name} is in no chain of the description")
         elif OTHER_FLOPS.match(kind):
             path = rtl_path(name)

@@ -13,7 +13,7 @@ import sys
 
 SPARE_NAME = re.compile(r'^spare_(\d+)_(\w+)$')
 # Buffers that repair adds after the spare stage, which the stage cannot see
-REPAIR_NAME = re.compile(r'(load_slew|max_cap|max_length|wire|split|rebuffer|hold|clkbuf|clknet|sram_clock)\d*')
+REPAIR_NAME = re.compile(r'(load_slew|max_cap|max_length|fanout|wire|split|rebuffer|hold|clkbuf|clknet|sram_clock)\d*')
 TIE_PINS = {'sg13g2_tielo': 'L_LO', 'sg13g2_tiehi': 'L_HI'}
 FLOP_TIED = ('D', 'SCD', 'SCE')
 FLOP_DRIVEN = ('CLK', 'RESET_B')

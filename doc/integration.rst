@@ -649,3 +649,59 @@ note, section *JTAG*. The TAP has no boundary-scan register and the pads have
 no boundary cells, so no BSDL file applies, and the chip cannot take part in
 a board interconnect test. No ICL reader has checked the file's syntax. Its
 contents are checked against the RTL by the bench above.
+
+Revision field
+--------------
+
+IDCODE bits 31:28 carry the version, 1 in release 2.1, so IDCODE reads
+``0x1CA1A001``. The four bits come from revision cells in the base layers
+(instance ``u_core/u_revision_id``, cells ``u_bit_<i>_high`` and
+``u_bit_<i>_low``), a tie-high and a tie-low for each bit, placed abutting next
+to the TAP's capture logic. A bit's net joins one cell of its pair, so any
+version can be set by a change to Metal1 and Metal2 beside the TAP, with no
+new cell. The TAP description in ``doc/handoff`` gives the version of the
+layout that it was written from.
+
+Spare cells
+-----------
+
+The base layers hold 99 spare clusters on a pitch of about 150 um, 1,089
+cells in all. ``doc/handoff/spare_cells.tsv`` lists each instance with its
+type, place and cluster. A cluster holds one each of ``sg13g2_inv_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_sdfrbp_1``, a tie-low and a
+tie-high that hold the spare inputs, and one ``sg13g2_antennanp`` diode. The
+flop is already a balanced sink of the ``clk_core`` tree with its reset on the
+core reset, so a change that uses it joins only D and Q (keep SCD and SCE on
+the tie-low). Every cell of the netlist lies within 140 um of routed distance
+of a cluster around the SRAMs, and 99% of all cells within 125 um.
+
+Metal-only ECO procedure
+------------------------
+
+A fault found after the base layers are made is mended in Metal1 to Metal3
+and Via1 and Via2 alone:
+
+1. Change the RTL, the reference model and the bench as patches in ``eco/``,
+   and synthesize the patched RTL.
+2. Map the change onto spare cells and write a patch for ``make eco_metal``:
+   a ``revision`` line, a ``net`` line for each net with the spare pins that
+   take it, and a ``move`` line for each existing input pin that changes net
+   (``eco/trial_metal.patch`` is an example). A net that loses a pin should
+   be routed below Metal4 in the base layout, and a source net must keep to
+   the fanout limit of 8.
+3. Prove the gate-level change equal to the patched RTL before layout
+   (``make eco-trial-netlist`` shows how).
+4. Run ``make eco_metal ECO_METAL_PATCH=FILE ECO_METAL_VARIANT=NAME``. The
+   stage refuses a cell that is no spare and a change that needs a new cell,
+   clears ``dont_touch`` on the spares that it uses, routes the changed nets
+   with every other net held, renews fill on Metal1 to Metal3 and writes the
+   variant's database, DEF and GDS. It fails if any other net's wiring or any
+   mask outside Metal1 to Via2 changes.
+5. Sign off the variant with its own configuration, including the
+   specification's limits and a ``[frozen]`` table that keeps the base
+   layers, ports, pins, pin order, outline and every layer from Via3 up
+   against the base layout (``signoff/eco_trial.toml``).
+
+The trial of this procedure on the 2.1 layout is in
+``runs/metal_eco_trial.rst``. It is not part of the release.

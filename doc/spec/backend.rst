@@ -59,12 +59,15 @@ unless a skew bound is given; we bound it at 0.4 ns, which leaves 0.2 ns of the
   corner, so each SRAM's clock must arrive no later than the registers that its
   read data reaches, through buffers and logic, on the same port
   (``flow/cts_clocks.tcl``). Where the tree leaves an SRAM's clock less than
-  50 ps ahead of them at either corner, ``flow/cts_sram_clocks.tcl`` gives the
+  20 ps ahead of them at either corner, ``flow/cts_sram_clocks.tcl`` gives the
   macro a ``sg13g2_buf_8`` (or an inverter, where the net falls on the rising
   edge) of its own beside its clock pins, fed from the lowest net up the tree
-  that makes it early enough and has a load to spare. In release 2.1 this
-  takes seven cells, and the worst margin after routing is +0.046 ns at the
-  fast corner (2.0: -0.031 ns, the capture SRAM's port A).
+  that makes it early enough and has a load to spare. A net that would start
+  the SRAM more than 0.45 ns ahead of the domain's latest register is not
+  taken, since the own skew check counts the SRAM pins. In release 2.1 the
+  two ports of the capture SRAM get one each, and the worst margin after
+  routing is +0.006 ns at the fast corner (2.0: -0.031 ns, the capture SRAM's
+  port A).
 
 The stage report ``clock_tree_STAGE.txt`` gives, for each clock and corner, the
 latency of every register's active edge (midway between early and late

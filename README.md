@@ -9,59 +9,60 @@ its phase by CORDIC and sends one 16-byte range record per sweep over an 8-bit
 host link. A JTAG TAP sets up scan and runs March C- BIST on all 13 SRAMs.
 
 The chip is one flat level, `callanish` (top `callanish_chip` with 65 pads,
-core `callanish_core`), in IHP SG13G2: 32,354 logic cells and 13 SRAMs on a
-3.84 x 1.83 mm die. It comes in two speed grades, 117.5 MHz and 125 MHz, which
-are one layout signed off twice, as `callanish` and `callanish_125`.
+core `callanish_core`), in IHP SG13G2: 32,369 logic cells and 13 SRAMs on a
+3.84 x 1.83 mm die, with 1,089 spare cells in 99 clusters and a
+metal-programmable IDCODE version. It comes in two speed grades, 117.5 MHz and
+125 MHz, which are one layout signed off twice, as `callanish` and
+`callanish_125`.
 
 ![Final layout](runs/callanish.png)
 
 ## Targets and results
 
-Figures come from the release 2.0 layout, built at 125 MHz: two `--record`
-runs of the sign-off command on the build of commit 9d99dd2, one for each
-grade, both SIGNOFF PASS with 31 passed, and the own checks and read-backs on
-that build ([runs/release_2_0.rst](runs/release_2_0.rst)). The release commit
-e9cb922 holds the same files. The layout picture shows this layout.
+Figures come from the release 2.1 layout, built at 125 MHz: two `--record`
+runs of the sign-off command on the build of commit 5dd03eb, one for each
+grade, and the own checks and read-backs on that build
+([runs/release_2_1.rst](runs/release_2_1.rst)). The release commit 911c6e9
+holds the same design files; its clean run is described below. The layout
+picture shows this layout.
 
 | target | required | 117.5 MHz (`callanish`) | 125 MHz (`callanish_125`) | state |
 |---|---|---|---|---|
-| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.785 ns | +0.275 ns | met |
-| setup, scan modes, tester cycle | >= 0 | +6.668 ns | +6.158 ns | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.102 ns | +0.102 ns | met |
+| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.058 ns | +0.548 ns | met |
+| setup, scan modes, tester cycle | >= 0 | +6.397 ns | +5.887 ns | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.112 ns | +0.112 ns | met |
 | electrical (slew, capacitance, fanout) | clean | 37 of 37 | 37 of 37 | met |
 | FFT cycles per sweep | <= 11,400 | 11,352 | 11,352 | met |
 | pass turnaround | <= 10 cycles | 10 | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | 11,647 | met |
 | BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, two-run sequence too | pass at 8.0 ns, two-run sequence too | met |
 | scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass | same layout | met |
-| skew per domain | <= 0.6 ns | clk_core 0.220, adc_clk 0.233, jtag_tck 0.110, link_clk 0.024 ns | same | met |
-| hold buffers | < 10% of cell area | 5.39% | same layout | met |
-| core utilization | 52% | 54.3% after the tree and repair | same layout | met at floorplan |
+| skew per domain, SRAM clock pins counted | <= 0.6 ns | clk_core 0.402, adc_clk 0.297, jtag_tck 0.047, link_clk 0.024 ns | same | met |
+| SRAM clock against its readers | not later | +0.006 ns worst (fast corner, flow's report) | same | met |
+| hold buffers | < 10% of cell area | 4.45% | same layout | met |
+| core utilization | 52% | 54.5% after the tree and repair, spares in | same layout | met at floorplan |
+| spare cells | about 100 clusters, about 150 um away | 99 clusters, 1,089 cells, 2.17% of cell area; 140 um worst over the netlist's cells, 125 um 99th percentile | same layout | met |
 | die area | <= 7,060,000 um2 | 7,034,880 um2 | same | met |
-| static IR drop at workload power | <= 1.6% | 0.489% at 57.79 mW | 0.513% at 60.51 mW | met |
+| static IR drop at workload power | <= 1.6% | 0.492% at 59.09 mW | 0.515% at 61.90 mW | met |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, no signal wire on TopMetal1 and TopMetal2 | same layout | met |
 | LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
 | pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | met |
 | coverage | 90% lines and branches | 99.4% lines, 98.9% branches | same | met |
 | equivalence, crossings, gate simulation | pass | pass | pass | met |
-| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,354 at 5 taps | same netlist | met |
-
-Both grades are **signed off**. In a clean checkout of the release commit
-e9cb922, `make signoff` gave SIGNOFF PASS (32 passed, frozen, lock and record
-included) for `callanish` and for `callanish_125`, with the same figures as
-above and every own check, read-back and hand-off run passing. On that build
-`signoff run ... --release` then gave SIGNOFF PASS (32 passed) for both.
+| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,369 at 5 taps | same netlist | met |
 
 ## Status
 
 - Closed: RTL, bench and reference model; constraints for `func`,
   `scan_shift`, `scan_capture` and `bist` at both grades; floorplan, pad ring,
-  power grid, scan, clock trees, routing, routed repair, seal ring and fill;
-  timing, electrical, power and IR at all corners and both grades; DRC and
-  LVS; the logic group; the hand-off views with an SDC set for each grade,
-  the chain description, STIL protocol and TAP description in `doc/handoff/`,
-  and the scan and BIST runs on the hand-off netlist at both grades.
+  power grid, scan, revision cells, spare clusters, clock trees, routing,
+  routed repair, seal ring and fill; timing, electrical, power and IR at all
+  corners and both grades; DRC and LVS; the logic group; the hand-off views
+  with an SDC set for each grade, the chain description, STIL protocol, TAP
+  description and spare cell list in `doc/handoff/`, and the scan and BIST
+  runs on the hand-off netlist at both grades; the metal-only ECO stage and
+  its trial.
 - Open: nothing in `signoff/pending`.
 - Weaknesses found and not fixed:
   - Five mutants survive, each with its reason in the test plan
@@ -75,11 +76,44 @@ above and every own check, read-back and hand-off run passing. On that build
     model, and the hand-off BIST run forces the bit in the netlist.
   - The hand-off BIST bench's TAP latency check counts the bench's own TCK
     pulses, so it tests the bench's polling pace more than the netlist.
-  - Chain 0's head keeps 1.5 ns of hold cells for the ADC input window in
-    `func`, and is the scan-in end with the least setup margin at 125 MHz
-    (+0.33 ns in `bist`).
-- RTL freeze is at commit 1f5fb2d. The one change after it, the BIST status
-  fix of release 1.1, came from a review finding and a failing test.
+  - Chain 0's head keeps hold cells for the ADC input window in `func`, and is
+    the scan-in end with the least setup margin at 125 MHz (+0.548 ns in
+    `bist`).
+  - The worst SRAM clock margin is +0.006 ns, at the fast corner on
+    `u_bank_b2`, which the tree left as it was.
+  - Repair buffers added after the spare stage lie up to 240 um from a
+    cluster. The metal-ECO stage picks no antenna diode by itself, and it
+    refuses a change whose net loses a pin where that net is routed on Metal4
+    or above.
+  - The trial's same-cycle set and clear of `record_seen` is reached exactly
+    only at 125 MHz; at 117.5 MHz the bench's search is approximate.
+- RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
+  fix of release 1.1, from a review finding and a failing test, and the
+  revision field of release 2.1, which the plan asks for.
+
+## Release 2.1
+
+Release 2.1 is commit 911c6e9. It readies the chip for a metal-only change
+(specification, *Floorplan, pad ring and power*, sections *Revision cells* and
+*Spare cells*, and integration notes, *Metal-only ECO procedure*):
+
+- `revision_id` beside the TAP gives IDCODE bits 31:28 from four tie-cell
+  pairs, version 1 in this release, so IDCODE stays `0x1CA1A001`.
+- 99 spare clusters are placed after global placement. Their flops are
+  balanced sinks of the `clk_core` tree on the core reset. `make spare-report`
+  in the CI check step holds their count and reach.
+- The SRAM read registers sit at their data pins, which removed the load
+  buffers of the 2.0 worst path and raised the 125 MHz setup margin from
+  +0.275 to +0.548 ns. Late SRAM clocks get a clock buffer of their own.
+- `make eco_metal` applies a patch of spare connections and a revision value
+  to the routed layout, routes only the changed nets on Metal1 to Metal3 and
+  writes the variant's database, DEF and GDS. `checks/gds_masks.py` says which
+  masks changed.
+- `make eco-trial` repeats the trial of the stage, revision 2 and a sticky
+  STATUS bit 6, from the patches in `eco/`. It is not part of the release
+  run ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+- Releases 2.0 (e9cb922), 1.1 (3e9d32a) and 1.0 (db22633) stay buildable from
+  their commits.
 
 ## Release 2.0
 
@@ -167,7 +201,9 @@ design.
     make views-check               # read-back of every view; views-check-bad shows each fault rejected
     make -f checks/checks.mk checks   # the project's own checks
     make handoff-runs              # scan shift, scan capture against the RTL and BIST on the hand-off netlist
-    make handoff-files-check       # chain description, STIL and TAP description rebuilt and read back
+    make handoff-files-check       # chain description, STIL, TAP description and spare list rebuilt and read back
+    make eco_metal ECO_METAL_PATCH=FILE   # metal-only ECO of the routed layout, its own variant
+    make eco-trial                 # the metal-ECO trial and its own sign-off (not released)
 
 ## Layout of the repository
 
@@ -177,8 +213,8 @@ design.
 | `tb/` | chip testbench; `tests/unit/` unit benches; `tests/handoff/` gate-level runs on the hand-off netlist; `tests/cases/` generated vectors and bad inputs |
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
-| `flow/` | floorplan, pads, power grid, scan, clock tree, routing, ECO and finishing stages |
-| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains |
+| `flow/` | floorplan, pads, power grid, scan, revision cells, spare cells, clock tree, routing, ECO and finishing stages |
+| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison |
 | `signoff/` | sign-off configuration of each grade, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table (`runs/runs.csv`) and run records |

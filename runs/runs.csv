@@ -19,3 +19,7 @@ placed_125,place,0.150,0,,,,,estimate func slow at 8.0 ns,2.0 placement with the
 scan_in_false_path_125,signoff,0.320,0,0.113,0,0,,signoff 3 corners 4 modes both grades,2.0 layout built with a false path on the eight scan-in ends; constrained and exceptions fail (crossing left unbounded); exception removed
 record_2_0_9d99dd2,signoff,0.275,0,0.102,0,0,1877098,signoff 3 corners 4 modes both grades,--record runs: callanish SIGNOFF PASS setup +0.785 ns at 8.51; callanish_125 SIGNOFF PASS setup +0.275 ns at 8.0; hold +0.102; power 57.79 / 60.51 mW; IR 0.489 / 0.513%
 release_2_0_e9cb922,signoff,0.275,0,0.102,0,0,1877098,signoff 3 corners 4 modes both grades,release 2.0: make signoff in a clean checkout SIGNOFF PASS 32 passed for callanish and callanish_125 with frozen lock and record; own checks views-check handoff-files-check handoff-runs pass; --release SIGNOFF PASS for both
+sram_readers_2_1,route,0.726,0,0.11,0,0,1877238,estimate 4 modes slow+fast flow view 125 MHz,2.1 flow with spares: SRAM read registers at their pins leave no buffer on any read data net (2.0 up to 30 a macro); clk_core worst +0.726 against +0.297 in 2.0 in the same view; SRAM clock margin +0.045 after the tree
+sram_clock_lead_2_1,signoff,0.636,0,0.113,0,0,1877238,signoff 3 corners 4 modes both grades,SRAM clock cells at a 0.05 ns target; every check but rebuilt and record passed; own skew check failed on clk_core 0.672 ns since one SRAM led by 0.18 ns; target lowered to 0.02 ns and a 0.45 ns lead limit
+record_2_1_5dd03eb,signoff,0.548,0,0.112,0,0,1881956,signoff 3 corners 4 modes both grades,--record runs: callanish setup +1.058 ns at 8.51; callanish_125 setup +0.548 ns at 8.0; hold +0.112; power 59.09 / 61.90 mW; IR 0.492 / 0.515%; rebuilt failed on hand-off files traced after the runs started; own checks views-check handoff-files-check handoff-runs pass after the spare handling of the chain and capture checks
+metal_eco_trial_layout,eco,,,,0,0,,router DRC in the scratch session,trial patch: first try refused (reply mux net lost a pin with Metal4 wire); second left a Metal1 short to VSS at a kept pin; third routed 20 nets in 11.7 s with 43427 other nets unchanged; masks changed Metal1 Metal2 Metal3 Via1 Via2 only

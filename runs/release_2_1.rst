@@ -242,8 +242,35 @@ as in 2.0 (FFT 11,352, turnaround 10, record latency 11,704 and 11,647).
 Clean run and release
 ---------------------
 
-The clean run of the release commit had not ended when this record was
-written; its result is added below it.
+In a fresh clone of 911c6e9 with an empty build folder, ``make signoff``
+rebuilt the 1.0 start and checked its MD5, ran the full flow to the filled
+GDS, the views and descriptions, both sign-off runs side by side, the own
+checks at both grades, ``views-check``, ``handoff-files-check`` and
+``handoff-runs``, and ended with status 0 after 58 minutes, with the trial's
+sign-off running beside it. The sign-off runs ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 155 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS callanish: 32 passed; not applicable: levels, faults
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 152 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS callanish_125: 32 passed; not applicable: levels, faults
+
+Its routed DEF (``5_4_eco.def``) and final DEF have the same MD5 as the
+development build's. The own checks passed (scan shift of 8 chains, reset at
+both grades, skew in 4 domains at both grades, hold area, chain balance), as
+did the 9 view read-backs, both equivalence jobs on the hand-off netlist, the
+hand-off files' comparison and read-back, and the scan shift, scan capture and
+BIST runs on the hand-off netlist at both grades. On the same build
+``signoff run signoff/callanish.toml --release`` and ``signoff run
+signoff/callanish_125.toml --release`` each ended SIGNOFF PASS (32 passed).
+CI on a fresh clone of 60eb59e, whose design files equal the release
+commit's, passed its 7 steps in 14 min 12 s, with the release runs beside it.
 
 What was not run
 ----------------

@@ -52,6 +52,12 @@ picture shows this layout.
 | equivalence, crossings, gate simulation | pass | pass | pass | met |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,369 at 5 taps | same netlist | met |
 
+Both grades are **signed off**. In a clean checkout of the release commit
+911c6e9, `make signoff` gave SIGNOFF PASS (32 passed, frozen, lock, rebuilt
+and record included) for `callanish` and for `callanish_125`, with the same
+routed DEF as the record build and every own check, read-back and hand-off
+run passing. On that build `signoff run ... --release` then gave SIGNOFF PASS (32 passed) for both.
+
 ## Status
 
 - Closed: RTL, bench and reference model; constraints for `func`,

@@ -21,8 +21,13 @@ read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 flow_source $platform/setRC.tcl
 
 # Pads are placed by the RTL only, so that no pad serves as a buffer. The other cells are barred as
-# in the platform, and the gating cells are used only where the RTL places them.
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# in the platform, and the gate without a test pin is never used.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# CLOCK GATING
+# Banks of at least eight bits that share a load enable may get a gate with a test pin. SEQ-011 in
+# the log tells how many were inferred; see README.rst for why this design gets none.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 # REGISTERS
 # Every register of the RTL keeps its name and polarity, so that sign-off can pair it.

@@ -1,0 +1,6 @@
+create_clock -name clk -period 8 [get_ports clk]
+create_clock -name tck -period 50 [get_ports tck]
+set_input_delay 1 -clock clk [get_ports {rst_n load data}]
+set_input_delay 1 -clock clk [get_ports test_request]
+set_input_delay 1 -clock tck -add_delay [get_ports test_request]
+set_output_delay 1 -clock clk [get_ports value]

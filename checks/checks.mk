@@ -109,3 +109,54 @@ checks-bad:
 	$(call reject,chains_synchronizer_end,python3 checks/chain_balance.py $(CASES)/chains_synchronizer_end.v,\
 	  ends on the synchronizer first stage)
 	$(call reject,chains_tap_flop,python3 checks/chain_balance.py $(CASES)/chains_tap_flop.v,TAP flop)
+
+# POWER TABLE
+# Register and clock tree power by unit, from the 2.1 layout's sign-off run at 125 MHz
+POWER_RUN ?= build/signoff-rec125
+POWER_PERIOD_NS ?= 8.0
+POWER_TABLE ?= runs/power_2_1.rst
+POWER_CASES = tests/cases/power_table
+POWER_FILES = report.json power/instances.tsv power/clocks.log placement/survey.tsv activity/activity.tcl frozen/final.v
+
+.PHONY: power-table power-table-bad
+power-table:
+	python3 checks/power_table.py $(POWER_RUN) --period-ns $(POWER_PERIOD_NS) --output $(POWER_TABLE)
+
+# Copies of the run with one file spoiled, linked to the rest of it
+define power_copy
+	@rm -rf $(CHECK_BUILD)/bad/$(1)
+	@for file in $(POWER_FILES); do mkdir -p $(CHECK_BUILD)/bad/$(1)/$$(dirname $$file); \
+	  ln -s $(abspath $(POWER_RUN))/$$file $(CHECK_BUILD)/bad/$(1)/$$file; done
+	@rm $(CHECK_BUILD)/bad/$(1)/$(2)
+endef
+
+power-table-bad:
+	$(call reject,power_truncated,python3 checks/power_table.py $(POWER_CASES)/truncated,instances.tsv:41: cannot read)
+	$(call reject,power_no_run,python3 checks/power_table.py $(CHECK_BUILD)/bad/no_run,missing file)
+	$(call power_copy,power_short,power/instances.tsv)
+	@head -n 100000 $(POWER_RUN)/power/instances.tsv > $(CHECK_BUILD)/bad/power_short/power/instances.tsv
+	$(call reject,power_short,python3 checks/power_table.py $(CHECK_BUILD)/bad/power_short,list different instances)
+	$(call power_copy,power_total,report.json)
+	@sed -E 's/"power_mw": [0-9.]+,/"power_mw": 62.5,/' $(POWER_RUN)/report.json > $(CHECK_BUILD)/bad/power_total/report.json
+	$(call reject,power_total,python3 checks/power_table.py $(CHECK_BUILD)/bad/power_total,totals do not add up)
+	$(call power_copy,power_stray,power/instances.tsv)
+	@rm $(CHECK_BUILD)/bad/power_stray/power/clocks.log $(CHECK_BUILD)/bad/power_stray/placement/survey.tsv
+	@for file in power/instances.tsv power/clocks.log placement/survey.tsv; do \
+	  sed 's#u_core\\\?/bist_running\$$_DFF_PN0_#stray_flop#' $(POWER_RUN)/$$file > $(CHECK_BUILD)/bad/power_stray/$$file; done
+	$(call reject,power_stray,python3 checks/power_table.py $(CHECK_BUILD)/bad/power_stray,stray_flop (sg13g2_sdfrbp_1) is in no unit)
+
+# CLOCK GATE TEST PINS
+GATE_NETLIST ?= build/flow/views/callanish.v
+GATE_CASES = tests/cases/clock_gate_pins
+
+.PHONY: clock-gate-pins clock-gate-pins-bad
+clock-gate-pins:
+	python3 checks/clock_gate_pins.py $(GATE_NETLIST)
+
+clock-gate-pins-bad:
+	$(call accept,gate_pins_good,python3 checks/clock_gate_pins.py $(GATE_CASES)/good.v)
+	$(call reject,gate_pins_tied,python3 checks/clock_gate_pins.py $(GATE_CASES)/tied.v,\
+	  u_clock_gate_b (sg13g2_slgcp_1): SCE from scan_en_tie/L_LO (sg13g2_tielo))
+	$(call reject,gate_pins_inverted,python3 checks/clock_gate_pins.py $(GATE_CASES)/inverted.v,scan_en inverted)
+	$(call reject,gate_pins_no_test_pin,python3 checks/clock_gate_pins.py $(GATE_CASES)/no_test_pin.v,no test pin)
+	$(call reject,gate_pins_none,python3 checks/clock_gate_pins.py $(GATE_CASES)/no_gate.v,has no clock gate)

@@ -28,7 +28,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
   PROJECT_DIR=$(CURDIR)
 
-.PHONY: all synth floorplan place check flow-cases ci ci-signoff unit ci-early signoff FORCE
+.PHONY: all synth floorplan place check flow-cases ci ci-signoff unit gate-faults ci-early signoff FORCE
 all: signoff_db views picture
 
 # SYNTHESIS
@@ -65,7 +65,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan $(NETLIST)
 
 # PLACEMENT
 # Global placement, scan chains stitched by placement, repair and detailed placement.
-PLACE_SCRIPTS = $(addprefix flow/,config.mk global_place_post.tcl sram_readers.tcl scan_stitch.tcl revision_place.tcl spare_cells.tcl \
+PLACE_SCRIPTS = $(addprefix flow/,config.mk global_place_post.tcl sram_readers.tcl clock_gate_place.tcl scan_stitch.tcl revision_place.tcl spare_cells.tcl \
   constraint_check.tcl)
 
 place: $(RESULTS)/3_place.def
@@ -112,12 +112,24 @@ unit-%:
 	@mkdir -p build/unit/$*
 	$(MAKE) --no-print-directory -C tests/unit/$* THREADS=2
 
+# Each gating bench must fail with every gate's enable forced low, forced high and shut one cycle
+# early. The clock gate test-pin check must fail on its bad netlists.
+GATED_UNITS = $(patsubst tests/unit/%/Makefile,%,$(shell grep -l '^gate-faults:' tests/unit/*/Makefile))
+
+gate-faults: $(addprefix gate-faults-,$(GATED_UNITS))
+	$(MAKE) --no-print-directory -f checks/checks.mk clock-gate-pins-bad
+	@echo "gate faults caught in $(words $(GATED_UNITS)) units"
+
+gate-faults-%:
+	@mkdir -p build/unit/$*
+	$(MAKE) --no-print-directory -C tests/unit/$* gate-faults THREADS=2
+
 # CONTINUOUS INTEGRATION
 # The steps run in order and stop at the first failure. Each writes its log to build/ci-logs, and
 # the last line counts the steps.
 SIGNOFF = signoff run signoff/callanish.toml
 SIGNOFF_125 = signoff run signoff/callanish_125.toml
-CI_STEPS = ci-signoff unit place check flow-cases equivalence ci-early
+CI_STEPS = ci-signoff unit gate-faults place check flow-cases equivalence ci-early
 CI_LOGS = build/ci-logs
 
 # The bench runs at both grades, and the mutants and coverage at 117.5 MHz. The two runs go side by
@@ -136,7 +148,7 @@ ci:
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if [ $$step = unit ]; then jobs="-j 2 -O"; else jobs=""; fi; \
+	  if [ $$step = unit ] || [ $$step = gate-faults ]; then jobs="-j 2 -O"; else jobs=""; fi; \
 	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); \
 	    echo "PASS $$step ($$(( $$(date +%s) - start )) s): $$(grep -v '^make' $(CI_LOGS)/$$step.log | tail -1)"; \

@@ -354,3 +354,86 @@ spares. Rows G1 to G5 are what that reading found.
        and the trial must end SIGNOFF PASS.
      - the trial's own sign-off configuration, run in full at 125 MHz
        (``runs/metal_eco_trial.rst``)
+
+Release 2.2 plan
+----------------
+
+The release 2.2 plan (clock gates and load enables for power at 125 MHz) was
+read against the requirements, the whole plan, the specification and the RTL
+as built. Each finding was checked against the RTL before the work started.
+Rows H1 to H5 are what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The FFT gate follows ``busy``. When the transform ends the gate shuts,
+       and the estimator's bin reads through set A's port return one frozen
+       word, the release pulse is lost and ``set_a_held`` stays set, so every
+       later sweep end is dropped. The next sweep's points complete their
+       handshake against a frozen ``point_held`` and are never written, and
+       a stop or capture reset leaves ``point_held`` set.
+     - high
+     - Only the butterfly, the slot and pass counters and the control
+       pipeline sit behind ``u_clock_gate_butterfly``, enabled by
+       ``sweep_start | running | (valid_pipe != 0)``. The intake, set A's
+       port and the estimator's read path, and the hand-off registers stay
+       on the ungated clock.
+     - the locked chip bench's back-to-back sweeps, stop and restart and
+       capture reset runs on the RTL and both netlists; the FFT gating bench
+       (``tests/unit/fft_engine``, ``make gating`` and ``make gate-faults``)
+   * - H2
+     - The Farrow and window stages and the SRAM wrappers' input and read
+       registers load in every cycle, so no load enable exists for a gate and
+       the coarse gates alone reach only 46 to 47 mW.
+     - high
+     - The stages load on their own valid bits and the wrapper registers on
+       an access. Synthesis infers no gate from them on this chip (its
+       bypassed resets, see ``tools/README.rst``), so each bank of eight bits
+       or more has a ``clock_gate`` instance in the RTL.
+     - sign-off's power by group and the per-unit table of the 2.2 layout
+       (``runs/release_2_2.rst``); the resampler and wrapper gating benches
+   * - H3
+     - BIST runs with every functional enable low. With the read register
+       gated on functional reads only, ``read_data`` keeps its last word, r0
+       and r1 fail, and all 13 fail bits are set on a good chip.
+     - high
+     - Each read register loads in the cycle after a functional or a BIST
+       read, through a registered flag that comes out of reset set.
+     - the locked bench's ``bist`` and ``bist_again`` runs on the RTL and both
+       netlists; the hand-off BIST run at both grades; the BIST gating bench
+       (``tests/unit/infra``), which fails on a wrapper that loads on
+       functional reads only
+   * - H4
+     - A gate on the whole BIST sequencer hides the request's rising edge, so
+       BIST never starts. With only the detector kept on, ``bist_done`` stays
+       set, the table-loaded flags keep clearing and every record carries
+       ``tables_invalid``, and a second request does not clear
+       ``result_valid``.
+     - high
+     - The request detector, ``state``, ``bist_done``, ``result_valid`` and
+       ``result_pass`` stay ungated. The counters, access registers and
+       compare pipeline sit behind ``u_clock_gate_sequencer``, enabled by
+       ``start | bist_active | after_reset``.
+     - the locked bench's ``bist`` and ``bist_again`` runs; the hand-off BIST
+       run; the BIST gating bench
+   * - H5
+     - With the FFT gate's enable forced to 0 no register behind it changes,
+       so a check for "on in every cycle in which a register changes" has no
+       cycle to check, and "off in idle" still holds. The faults of H1, H3 and
+       H4 then fail no unit test.
+     - medium
+     - In every cycle with a gate off, every register behind it keeps its
+       value in the 2.1 copy of the unit, except the registers that the
+       specification lists as unread until their next load. Each gated unit
+       runs beside its 2.1 copy with outputs compared in every cycle, and each
+       gate is asserted off in its named idle state.
+     - the six gating benches, and ``make gate-faults`` in each unit, which
+       fails unless every run with an enable forced low, forced high or shut
+       one cycle early fails

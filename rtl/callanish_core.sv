@@ -198,6 +198,7 @@ module callanish_core #(
   marker_detector u_marker_detector (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .clear              (front_clear),
     .threshold          (threshold),
     .marker_valid       (marker_valid),
@@ -233,6 +234,7 @@ module callanish_core #(
   ) u_resampler (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .clear              (front_clear),
     .window_length      (window_length),
     .target_valid       (target_valid),
@@ -304,6 +306,7 @@ module callanish_core #(
   fft_engine u_fft_engine (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .clear                 (stop_clear),
     .intake_clear          (front_clear),
     .point_valid           (point_valid),
@@ -405,6 +408,7 @@ module callanish_core #(
   estimator u_estimator (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .clear                 (stop_clear),
     .idle                  (estimator_idle),
     .window_length         (window_length),
@@ -444,6 +448,7 @@ module callanish_core #(
   host_link u_host_link (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .link_clk              (link_clk),
     .link_rst_n            (link_rst_n),
     .link_strobe           (link_strobe),
@@ -509,6 +514,7 @@ module callanish_core #(
   mbist u_mbist (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .request_level       (bist_request_level),
     .stopped             (processing_stopped),
     .capture_on          (capture_on),
@@ -559,6 +565,7 @@ module callanish_core #(
     .write_rst_n       (adc_rst_n),
     .core_clock        (clk_core),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .bist_clock_select (bist_clock_select),
     .write_enable      (capture_write_enable),
     .write_address     (capture_write_address),
@@ -580,6 +587,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_a0 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_a_enable[0]),
     .write           (bank_a_write[0]),
     .address         (bank_a_address[0]),
@@ -595,6 +603,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_a1 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_a_enable[1]),
     .write           (bank_a_write[1]),
     .address         (bank_a_address[1]),
@@ -610,6 +619,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_a2 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_a_enable[2]),
     .write           (bank_a_write[2]),
     .address         (bank_a_address[2]),
@@ -625,6 +635,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_a3 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_a_enable[3]),
     .write           (bank_a_write[3]),
     .address         (bank_a_address[3]),
@@ -640,6 +651,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_b0 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_b_enable[0]),
     .write           (bank_b_write[0]),
     .address         (bank_b_address[0]),
@@ -655,6 +667,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_b1 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_b_enable[1]),
     .write           (bank_b_write[1]),
     .address         (bank_b_address[1]),
@@ -670,6 +683,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_b2 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_b_enable[2]),
     .write           (bank_b_write[2]),
     .address         (bank_b_address[2]),
@@ -685,6 +699,7 @@ module callanish_core #(
   sram_1p_512x32 u_bank_b3 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (bank_b_enable[3]),
     .write           (bank_b_write[3]),
     .address         (bank_b_address[3]),
@@ -701,6 +716,7 @@ module callanish_core #(
   sram_1p_512x32 u_input0 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (input0_enable),
     .write           (input0_write),
     .address         (input0_address),
@@ -716,6 +732,7 @@ module callanish_core #(
   sram_1p_512x32 u_input1 (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (input1_enable),
     .write           (input1_write),
     .address         (input1_address),
@@ -732,6 +749,7 @@ module callanish_core #(
   sram_1p_512x32 u_twiddle (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (twiddle_port_enable),
     .write           (twiddle_table_write),
     .address         (twiddle_port_address),
@@ -747,6 +765,7 @@ module callanish_core #(
   sram_1p_512x32 u_window (
     .clock           (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .enable          (window_port_enable),
     .write           (window_table_write),
     .address         (window_port_address),

@@ -2,6 +2,7 @@
 module estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   output logic        idle,
 
@@ -68,6 +69,17 @@ module estimator (
 
   state_t state;
 
+  // ESTIMATOR CLOCK
+  logic estimator_clock_enable;
+  logic estimator_clock;
+
+  clock_gate u_clock_gate_estimator (
+    .clk       (clk),
+    .enable    (estimator_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (estimator_clock)
+  );
+
   // PEAK SEARCH
   logic [2:0] drain_count;
   logic       search_restart;
@@ -75,7 +87,7 @@ module estimator (
   logic       search_zero;
 
   estimator_peak_search u_peak_search (
-    .clk         (clk),
+    .clk         (estimator_clock),
     .rst_n       (rst_n),
     .restart     (search_restart),
     .snoop_valid (snoop_valid),
@@ -96,7 +108,7 @@ module estimator (
   logic [19:0] cordic_angle;
 
   cordic_vectoring u_cordic (
-    .clk       (clk),
+    .clk       (estimator_clock),
     .rst_n     (rst_n),
     .clear     (clear),
     .start     (cordic_start),
@@ -114,7 +126,7 @@ module estimator (
   logic [16:0] quotient;
 
   estimator_divider u_divider (
-    .clk         (clk),
+    .clk         (estimator_clock),
     .rst_n       (rst_n),
     .clear       (clear),
     .start       (divide_start),
@@ -132,7 +144,7 @@ module estimator (
   logic [49:0] product_word;
 
   estimator_multiplier u_multiplier (
-    .clk          (clk),
+    .clk          (estimator_clock),
     .rst_n        (rst_n),
     .clear        (clear),
     .start        (multiply_start),
@@ -243,17 +255,180 @@ module estimator (
   end
 
   // SEQUENCER
+  // The state, the set A request and release and the record valid stay on clk, since the FFT and
+  // the host link see them and the state makes the clock enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      estimator_read_enable <= 1'b0;
+      estimator_read_bin <= '0;
+      estimator_release <= 1'b0;
+      record_valid <= 1'b0;
+    end else if (clear) begin
+      state <= IDLE;
+      estimator_read_enable <= 1'b0;
+      estimator_release <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      estimator_release <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (transform_done) begin
+            state <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (drain_count == 3'd0) begin
+            if (search_zero) begin
+              estimator_release <= 1'b1;
+              record_valid <= 1'b1;
+              state <= OUTPUT;
+            end else begin
+              estimator_read_enable <= 1'b1;
+              estimator_read_bin <= {1'b0, search_bin} - 11'd1;
+              state <= READ;
+            end
+          end
+        end
+
+        READ: begin
+          estimator_read_bin <= estimator_read_bin + 11'd1;
+          if (read_count == 2'd2) begin
+            estimator_read_enable <= 1'b0;
+            state <= GATHER;
+          end
+        end
+
+        GATHER: begin
+          if (read_pending[READ_LATENCY-1] && gather_count == 2'd2) begin
+            estimator_release <= 1'b1;
+            state <= CORDIC_LOWER;
+          end
+        end
+
+        CORDIC_LOWER: begin
+          if (cordic_done) begin
+            state <= CORDIC_UPPER;
+          end
+        end
+
+        CORDIC_UPPER: begin
+          if (cordic_done) begin
+            state <= CORDIC_CENTRE;
+          end
+        end
+
+        CORDIC_CENTRE: begin
+          if (cordic_done) begin
+            state <= SUMS;
+          end
+        end
+
+        SUMS: begin
+          state <= DIVIDE_START;
+        end
+
+        DIVIDE_START: begin
+          state <= DIVIDE;
+        end
+
+        DIVIDE: begin
+          if (divide_done) begin
+            state <= OFFSET;
+          end
+        end
+
+        OFFSET: begin
+          state <= SQUARE;
+        end
+
+        SQUARE: begin
+          if (multiply_done) begin
+            state <= CUBIC;
+          end
+        end
+
+        CUBIC: begin
+          if (multiply_done) begin
+            state <= SCALE;
+          end
+        end
+
+        SCALE: begin
+          if (multiply_done) begin
+            state <= LIMIT;
+          end
+        end
+
+        LIMIT: begin
+          state <= CENTRE_SHIFT;
+        end
+
+        CENTRE_SHIFT: begin
+          if (multiply_done) begin
+            state <= PHASE;
+          end
+        end
+
+        PHASE: begin
+          state <= COARSE;
+        end
+
+        COARSE: begin
+          if (multiply_done) begin
+            state <= RANGE;
+          end
+        end
+
+        RANGE: begin
+          record_valid <= 1'b1;
+          state <= OUTPUT;
+        end
+
+        OUTPUT: begin
+          if (record_ready) begin
+            record_valid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ESTIMATOR CLOCK ENABLE
+  // The window opens with the first snoop of the last pass and closes in DRAIN, from where the
+  // state keeps the clock on until the record is taken. A clear outside the window still resets the
+  // arithmetic units' step counters, so it is a term of its own.
+  logic snoop_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_window <= 1'b0;
+    end else if (clear) begin
+      snoop_window <= 1'b0;
+    end else if (snoop_valid) begin
+      snoop_window <= 1'b1;
+    end else if (state == DRAIN) begin
+      snoop_window <= 1'b0;
+    end
+  end
+
+  assign estimator_clock_enable = snoop_valid || snoop_window || (state != IDLE) || clear;
+
+  // DATAPATH SEQUENCE
+  always_ff @(posedge estimator_clock or negedge rst_n) begin
+    if (!rst_n) begin
       drain_count <= '0;
       peak_bin <= '0;
       read_count <= '0;
       gather_count <= '0;
       read_pending <= '0;
-      estimator_read_enable <= 1'b0;
-      estimator_read_bin <= '0;
-      estimator_release <= 1'b0;
       lower_word <= '0;
       centre_word <= '0;
       upper_word <= '0;
@@ -275,7 +450,6 @@ module estimator (
       cordic_start <= 1'b0;
       divide_start <= 1'b0;
       multiply_start <= 1'b0;
-      record_valid <= 1'b0;
       record_teeth <= '0;
       record_exponent <= '0;
       record_position <= '0;
@@ -283,17 +457,12 @@ module estimator (
       record_range <= '0;
       record_flags <= '0;
     end else if (clear) begin
-      state <= IDLE;
       read_pending <= '0;
-      estimator_read_enable <= 1'b0;
-      estimator_release <= 1'b0;
       cordic_start <= 1'b0;
       divide_start <= 1'b0;
       multiply_start <= 1'b0;
-      record_valid <= 1'b0;
     end else begin
       read_pending <= {read_pending[READ_LATENCY-2:0], estimator_read_enable};
-      estimator_release <= 1'b0;
       cordic_start <= 1'b0;
       divide_start <= 1'b0;
       multiply_start <= 1'b0;
@@ -305,7 +474,6 @@ module estimator (
             record_exponent <= exponent;
             record_flags <= {1'b0, sweep_flags[2:0]};
             drain_count <= 3'(SEARCH_DRAIN - 1);
-            state <= DRAIN;
           end
         end
 
@@ -319,33 +487,20 @@ module estimator (
               record_position <= '0;
               record_phase <= '0;
               record_range <= '0;
-              estimator_release <= 1'b1;
-              record_valid <= 1'b1;
-              state <= OUTPUT;
             end else begin
-              estimator_read_enable <= 1'b1;
-              estimator_read_bin <= {1'b0, search_bin} - 11'd1;
               read_count <= 2'd0;
               gather_count <= 2'd0;
-              state <= READ;
             end
           end
         end
 
         READ: begin
           read_count <= read_count + 2'd1;
-          estimator_read_bin <= estimator_read_bin + 11'd1;
-          if (read_count == 2'd2) begin
-            estimator_read_enable <= 1'b0;
-            state <= GATHER;
-          end
         end
 
         GATHER: begin
           if (read_pending[READ_LATENCY-1] && gather_count == 2'd2) begin
-            estimator_release <= 1'b1;
             cordic_start <= 1'b1;
-            state <= CORDIC_LOWER;
           end
         end
 
@@ -354,7 +509,6 @@ module estimator (
           if (cordic_done) begin
             lower_magnitude <= cordic_magnitude;
             cordic_start <= 1'b1;
-            state <= CORDIC_UPPER;
           end
         end
 
@@ -362,13 +516,6 @@ module estimator (
           if (cordic_done) begin
             upper_magnitude <= cordic_magnitude;
             cordic_start <= 1'b1;
-            state <= CORDIC_CENTRE;
-          end
-        end
-
-        CORDIC_CENTRE: begin
-          if (cordic_done) begin
-            state <= SUMS;
           end
         end
 
@@ -382,19 +529,11 @@ module estimator (
             outer_difference <= upper_magnitude - lower_magnitude;
             offset_negative <= 1'b0;
           end
-          state <= DIVIDE_START;
         end
 
         DIVIDE_START: begin
           denominator_sum <= {1'b0, outer_sum} + {1'b0, cordic_magnitude, 1'b0};
           divide_start <= 1'b1;
-          state <= DIVIDE;
-        end
-
-        DIVIDE: begin
-          if (divide_done) begin
-            state <= OFFSET;
-          end
         end
 
         OFFSET: begin
@@ -404,7 +543,6 @@ module estimator (
             raw_offset <= offset_negative ? -signed'({1'b0, quotient}) : signed'({1'b0, quotient});
           end
           multiply_start <= 1'b1;
-          state <= SQUARE;
         end
 
         // Correction d = d0 (g1 + g3 d0^2)
@@ -412,7 +550,6 @@ module estimator (
           if (multiply_done) begin
             offset_square <= product_word[42:26];
             multiply_start <= 1'b1;
-            state <= CUBIC;
           end
         end
 
@@ -420,14 +557,12 @@ module estimator (
           if (multiply_done) begin
             gain <= 17'(gain_linear) + 17'(signed'(product_word[41:26]));
             multiply_start <= 1'b1;
-            state <= SCALE;
           end
         end
 
         SCALE: begin
           if (multiply_done) begin
             scaled_offset <= product_word[44:22];
-            state <= LIMIT;
           end
         end
 
@@ -440,7 +575,6 @@ module estimator (
             offset <= scaled_offset[17:0];
           end
           multiply_start <= 1'b1;
-          state <= CENTRE_SHIFT;
         end
 
         // Phase at the first point, referred from the window centre
@@ -448,7 +582,6 @@ module estimator (
           position_fine <= {1'b0, peak_bin, 16'd0} + 27'(offset);
           if (multiply_done) begin
             phase_fine <= phase_difference[19:3];
-            state <= PHASE;
           end
         end
 
@@ -456,7 +589,6 @@ module estimator (
           record_position <= 21'((position_fine + 27'd32) >> 6);
           record_phase <= phase_fine[16:1] + 16'(phase_fine[0]);
           multiply_start <= 1'b1;
-          state <= COARSE;
         end
 
         // Range: coarse cycles from the position, fraction from the phase
@@ -464,25 +596,14 @@ module estimator (
           if (multiply_done) begin
             coarse_integer <= product_word[45:26];
             coarse_difference <= signed'({1'b0, product_word[25:10]}) - signed'({1'b0, record_phase});
-            state <= RANGE;
           end
         end
 
         RANGE: begin
           record_range <= range_value;
-          record_valid <= 1'b1;
-          state <= OUTPUT;
-        end
-
-        OUTPUT: begin
-          if (record_ready) begin
-            record_valid <= 1'b0;
-            state <= IDLE;
-          end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
 
@@ -497,6 +618,7 @@ module estimator (
       end
     end
   end
+
 
   assign idle = (state == IDLE);
 

@@ -4,6 +4,8 @@ module farrow_filter #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic [2*TAPS+1:0]      stage_valid,  // bit s: stage s holds a point, stage 0 being the input register
   input  logic [TAPS*14-1:0]     samples,      // oldest tap in the low bits
   input  logic [7:0]             mu,
   output logic signed [17:0]     value
@@ -38,6 +40,8 @@ module farrow_filter #(
   logic signed [QW-1:0] scaled_low;
   logic signed [QW-1:0] scaled_high;
   logic signed [QW-1:0] scaled_sum;
+  logic [2*TAPS+1:0]    stage_clock_enable;
+  logic [2*TAPS+1:0]    stage_clock;
 
   for (genvar j = 0; j < TAPS; j++) begin : g_unpack
     assign sample[j] = samples[14*j +: 14];
@@ -58,7 +62,22 @@ module farrow_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // STAGE CLOCK GATES
+  // Gate s clocks the registers that take the point out of stage s, so between points
+  // they keep the last point's values, which nothing reads without a valid bit. Each gate
+  // also opens while reset is held, since a reset low from time zero gives a simulator no edge.
+  assign stage_clock_enable = stage_valid | {(2*TAPS+2){~rst_n}};
+
+  for (genvar s = 0; s <= 2 * TAPS + 1; s++) begin : g_stage_gate
+    clock_gate u_clock_gate_stage (
+      .clk       (clk),
+      .enable    (stage_clock_enable[s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clock[s])
+    );
+  end
+
+  always_ff @(posedge stage_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TAPS; i++) begin
         low_sum[i] <= '0;
@@ -72,7 +91,7 @@ module farrow_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TAPS; i++) begin
         coefficient[2][i] <= '0;
@@ -86,7 +105,7 @@ module farrow_filter #(
 
   // COEFFICIENT AND MU DELAY
   for (genvar s = 3; s <= LAST; s++) begin : g_coefficient_line
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clock[s-1] or negedge rst_n) begin
       if (!rst_n) begin
         for (int i = 0; i < TAPS; i++) begin
           coefficient[s][i] <= '0;
@@ -102,7 +121,7 @@ module farrow_filter #(
   assign mu_line[0] = mu;
 
   for (genvar s = 1; s <= 2 * STEPS; s++) begin : g_mu_line
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clock[s-1] or negedge rst_n) begin
       if (!rst_n) begin
         mu_line[s] <= '0;
       end else begin
@@ -118,7 +137,7 @@ module farrow_filter #(
     assign horner_in[k] = horner[k-1];
 
     // Partial products of the two mu nibbles
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clock[2*k] or negedge rst_n) begin
       if (!rst_n) begin
         product_low[k] <= '0;
         product_high[k] <= '0;
@@ -134,7 +153,7 @@ module farrow_filter #(
                          + SW'(128)
                          + (SW'(coefficient[2*k+1][TAPS-1-k]) <<< (farrow_coefficients::HORNER_FRACTION + 8));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clock[2*k+1] or negedge rst_n) begin
       if (!rst_n) begin
         horner[k] <= '0;
       end else begin
@@ -144,7 +163,7 @@ module farrow_filter #(
   end
 
   // SCALE REMOVAL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2*STEPS+2] or negedge rst_n) begin
     if (!rst_n) begin
       scaled_low <= '0;
       scaled_high <= '0;
@@ -156,7 +175,7 @@ module farrow_filter #(
 
   assign scaled_sum = (scaled_high <<< 10) + scaled_low + QW'(SHIFT > 0 ? 2 ** (SHIFT - 1) : 0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clock[2*STEPS+3] or negedge rst_n) begin
     if (!rst_n) begin
       value <= '0;
     end else begin

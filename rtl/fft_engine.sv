@@ -2,6 +2,7 @@
 module fft_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        intake_clear,
 
@@ -127,6 +128,18 @@ module fft_engine (
   logic [1:0]  estimator_bank;
   logic [31:0] sum_data;
   logic [31:0] product_data;
+  logic        butterfly_clock_enable;
+  logic        butterfly_clock;
+
+  // BUTTERFLY CLOCK
+  // The intake, set A's port, the estimator's read path and the hand-off registers stay on clk,
+  // since points, estimator reads and clears arrive while no transform runs.
+  clock_gate u_clock_gate_butterfly (
+    .clk       (clk),
+    .enable    (butterfly_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (butterfly_clock)
+  );
 
   fft_intake u_intake (
     .clk               (clk),
@@ -159,6 +172,8 @@ module fft_engine (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .clear                 (clear),
+    .butterfly_clock       (butterfly_clock),
+    .butterfly_clock_enable (butterfly_clock_enable),
     .active                (active),
     .point_valid           (point_valid),
     .sweep_end_valid       (sweep_end_valid),
@@ -208,7 +223,7 @@ module fft_engine (
   );
 
   fft_butterfly u_butterfly (
-    .clk               (clk),
+    .clk               (butterfly_clock),
     .rst_n             (rst_n),
     .select_pass_one   (select_pass_one),
     .select_set_b      (select_set_b),

@@ -3,6 +3,8 @@ module fft_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        butterfly_clock,
+  output logic        butterfly_clock_enable,
   output logic        active,
 
   input  logic        point_valid,
@@ -130,31 +132,41 @@ module fft_sequencer (
   assign butterfly = slot[9:0];
   assign pass_end = running && (slot == LAST_SLOT);
 
+  // Running flag on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      stage <= '0;
-      pass_one <= 1'b0;
-      last_pass <= 1'b0;
-      slot <= '0;
     end else if (clear) begin
       running <= 1'b0;
     end else if (sweep_start) begin
       running <= 1'b1;
-      stage <= '0;
-      pass_one <= 1'b1;
-      last_pass <= 1'b0;
-      slot <= '0;
     end else if (pass_end) begin
       running <= !last_pass;
-      if (!last_pass) begin
-        stage <= stage + 4'd1;
-        pass_one <= 1'b0;
-        last_pass <= (stage == LAST_STAGE - 4'd1);
-      end
+    end
+  end
+
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+      pass_one <= 1'b0;
+      last_pass <= 1'b0;
       slot <= '0;
-    end else if (running) begin
-      slot <= slot + 11'd1;
+    end else if (!clear) begin
+      if (sweep_start) begin
+        stage <= '0;
+        pass_one <= 1'b1;
+        last_pass <= 1'b0;
+        slot <= '0;
+      end else if (pass_end) begin
+        if (!last_pass) begin
+          stage <= stage + 4'd1;
+          pass_one <= 1'b0;
+          last_pass <= (stage == LAST_STAGE - 4'd1);
+        end
+        slot <= '0;
+      end else if (running) begin
+        slot <= slot + 11'd1;
+      end
     end
   end
 
@@ -181,9 +193,17 @@ module fft_sequencer (
 
   assign twiddle_exponent = butterfly_pipe[1] & exponent_mask;
 
+  // Valid bits on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
+    end else begin
+      valid_pipe <= clear ? 9'd0 : {valid_pipe[8:1], issue};
+    end
+  end
+
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
+    if (!rst_n) begin
       rotate_pipe <= '0;
       for (int i = 1; i <= 8; i++) begin
         butterfly_pipe[i] <= '0;
@@ -192,7 +212,6 @@ module fft_sequencer (
         zero_pipe[i] <= '0;
       end
     end else begin
-      valid_pipe <= clear ? 9'd0 : {valid_pipe[8:1], issue};
       butterfly_pipe[1] <= butterfly;
       for (int i = 2; i <= 8; i++) begin
         butterfly_pipe[i] <= butterfly_pipe[i - 1];
@@ -204,6 +223,11 @@ module fft_sequencer (
       rotate_pipe <= {rotate_pipe[4:2], twiddle_exponent[9]};
     end
   end
+
+  // BUTTERFLY CLOCK ENABLE
+  // The gated registers hold outside a transform and its pipeline drain. A clear needs no term,
+  // since the gated registers either hold through a clear or see it while running is still set.
+  assign butterfly_clock_enable = sweep_start || running || (valid_pipe != '0);
 
   assign select_pass_one = pass_one;
   assign select_set_b = !stage[0];
@@ -242,9 +266,6 @@ module fft_sequencer (
       set_a_enable <= '0;
       set_a_write <= 1'b0;
       set_a_address <= '0;
-      set_b_enable <= '0;
-      set_b_write <= 1'b0;
-      set_b_address <= '0;
     end else begin
       if (write_issue && !stage[0]) begin
         set_a_enable <= write_enable;
@@ -262,7 +283,16 @@ module fft_sequencer (
         set_a_enable <= '0;
         set_a_write <= 1'b0;
       end
+    end
+  end
 
+  // Set B port
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      set_b_enable <= '0;
+      set_b_write <= 1'b0;
+      set_b_address <= '0;
+    end else begin
       if (write_issue && stage[0]) begin
         set_b_enable <= write_enable;
         set_b_write <= 1'b1;
@@ -297,7 +327,7 @@ module fft_sequencer (
   assign estimator_bank = estimator_bank_pipe[4];
 
   // TWIDDLE PORT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_enable <= 1'b0;
       twiddle_address <= '0;
@@ -316,7 +346,7 @@ module fft_sequencer (
   assign output_class = shift_class(large_seen, medium_seen);
   assign shift_update = running && (slot == 11'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
     if (!rst_n) begin
       pass_shift <= '0;
       exponent <= '0;
@@ -348,10 +378,18 @@ module fft_sequencer (
 
   assign last_write_issue = write_issue && (write_butterfly == 10'd1023);
 
+  // Snoop bin, read only with snoop_valid
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_bin <= '0;
+    end else if (!clear) begin
+      snoop_bin <= {1'b0, reverse10(write_butterfly)};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snoop_valid <= 1'b0;
-      snoop_bin <= '0;
       last_write_drive <= 1'b0;
       final_write_drive <= 1'b0;
       transform_done <= 1'b0;
@@ -366,7 +404,6 @@ module fft_sequencer (
       set_a_held <= 1'b0;
     end else begin
       snoop_valid <= write_issue && last_pass;
-      snoop_bin <= {1'b0, reverse10(write_butterfly)};
       last_write_drive <= last_write_issue;
       final_write_drive <= last_write_issue && last_pass;
       transform_done <= final_write_drive;
@@ -395,7 +432,7 @@ module fft_sequencer (
 
   assign turnaround_next = (turnaround_count > turnaround_worst) ? turnaround_count : turnaround_worst;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge butterfly_clock or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
       turnaround_count <= '0;

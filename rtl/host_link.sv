@@ -2,6 +2,7 @@
 module host_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_clk,
   input  logic        link_rst_n,
   input  logic        link_strobe,
@@ -106,6 +107,7 @@ module host_link (
   host_registers u_registers (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .write_valid           (write_valid),
     .read_valid            (read_valid),
     .address               (address),

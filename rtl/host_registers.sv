@@ -2,6 +2,7 @@
 module host_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Packets
   input  logic        write_valid,
@@ -85,6 +86,8 @@ module host_registers (
   logic        flag_clear;
   logic        running;
   logic [31:0] status_value;
+  logic        configuration_clock_enable;
+  logic        configuration_clock;
 
   // WRITE DECODE
   // BIST inputs are used here directly as well as through the registered
@@ -140,8 +143,21 @@ module host_registers (
     end
   end
 
+  // CONFIGURATION CLOCK GATE
+  // Configuration and table address registers change only in a configuration write or a table
+  // write pulse. The gate also passes the clock while reset is held: a reset that is low from
+  // time zero shows a simulator no falling edge, and window_length must still take 2048.
+  assign configuration_clock_enable = (write_valid & configuration_address) | table_write | ~rst_n;
+
+  clock_gate u_clock_gate_configuration (
+    .clk       (clk),
+    .enable    (configuration_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (configuration_clock)
+  );
+
   // CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge configuration_clock or negedge rst_n) begin
     if (!rst_n) begin
       threshold     <= 14'd0;
       window_length <= 12'd2048;
@@ -165,11 +181,17 @@ module host_registers (
   // is the word being written while table_write is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_write   <= 1'b0;
+      table_write <= 1'b0;
+    end else begin
+      table_write <= config_accept && (address == TABLE_DATA);
+    end
+  end
+
+  always_ff @(posedge configuration_clock or negedge rst_n) begin
+    if (!rst_n) begin
       table_select  <= 1'b0;
       table_address <= 9'd0;
     end else begin
-      table_write <= config_accept && (address == TABLE_DATA);
       if (config_accept && (address == TABLE_ADDRESS)) begin
         table_select  <= write_data[12];
         table_address <= write_data[8:0];

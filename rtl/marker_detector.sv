@@ -2,6 +2,7 @@
 module marker_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic [13:0] threshold,
 
@@ -207,6 +208,7 @@ module marker_detector (
   marker_divider u_divider (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (clear),
     .load          (divider_load),
     .load_moment   (moment),

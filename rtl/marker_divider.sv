@@ -2,6 +2,7 @@
 module marker_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        load,
@@ -24,13 +25,41 @@ module marker_divider (
   logic [15:0] pulse_end;
   logic [23:0] trial;
   logic        round_up;
+  logic        divider_clock_enable;
+  logic        divider_clock;
+
+  // CLOCK GATE
+  // Every register below the gate changes only at a load or while busy, since count is
+  // zero whenever busy is low. Busy itself stays on the free clock as the gate's enable.
+  // The gate also passes the clock while reset is held, so a reset that is low from time
+  // zero, with no falling edge for a simulator to see, still reaches the registers below it.
+  assign divider_clock_enable = busy | load | ~rst_n;
+
+  clock_gate u_clock_gate_divider (
+    .clk       (clk),
+    .enable    (divider_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (divider_clock)
+  );
+
+  // BUSY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (clear) begin
+      busy <= 1'b0;
+    end else if (load) begin
+      busy <= 1'b1;
+    end else if (result_valid && result_accept) begin
+      busy <= 1'b0;
+    end
+  end
 
   // STEP
   assign trial = {1'b0, remainder, shift[16]} - {2'b00, divisor};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge divider_clock or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       count <= '0;
       remainder <= '0;
       divisor <= '0;
@@ -38,10 +67,8 @@ module marker_divider (
       pulse_end <= '0;
       first <= '0;
     end else if (clear) begin
-      busy <= 1'b0;
       count <= '0;
     end else if (load) begin
-      busy <= 1'b1;
       count <= 5'd17;
       remainder <= load_moment[29:8];
       divisor <= load_sum;
@@ -52,8 +79,6 @@ module marker_divider (
       count <= count - 5'd1;
       shift <= {shift[15:0], ~trial[23]};
       remainder <= trial[23] ? {remainder[20:0], shift[16]} : trial[21:0];
-    end else if (result_valid && result_accept) begin
-      busy <= 1'b0;
     end
   end
 

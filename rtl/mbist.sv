@@ -2,6 +2,7 @@
 module mbist (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              request_level,        // TAP register, asynchronous
   input  logic              stopped,
@@ -72,29 +73,65 @@ module mbist (
 
   assign start = bist_request & stopped & ~capture_on & (state == IDLE);
 
+  // SEQUENCER CLOCK
+  // The counters, access registers and compares load a new value only from start to the end of a run,
+  // and bist_write once more at the first edge after reset. The wait count runs down in idle too, but
+  // nothing reads it there and start loads it.
+  logic after_reset;
+  logic sequencer_clock_enable;
+  logic sequencer_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_reset <= 1'b1;
+    end else begin
+      after_reset <= 1'b0;
+    end
+  end
+
+  assign sequencer_clock_enable = start | bist_active | after_reset;
+
+  clock_gate u_clock_gate_sequencer (
+    .clk       (clk),
+    .enable    (sequencer_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sequencer_clock)
+  );
+
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (start) begin
+      wait_count <= 3'd3;
+    end else if (march_last) begin
+      wait_count <= 3'd7;
+    end else if ((wait_count == 3'd0)
+                 && ((state == SELECT_CLOCK) || (state == DRAIN) || (state == DISABLE_PORTS))) begin
+      wait_count <= 3'd3;
+    end else begin
+      wait_count <= wait_count - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      wait_count <= '0;
       bist_clock_select <= 1'b0;
       bist_enable <= 1'b0;
       bist_done <= 1'b0;
     end else begin
       bist_done <= 1'b0;
-      wait_count <= wait_count - 3'd1;
       case (state)
         IDLE: begin
           if (start) begin
             state <= SELECT_CLOCK;
             bist_clock_select <= 1'b1;
-            wait_count <= 3'd3;
           end
         end
         SELECT_CLOCK: begin
           if (wait_count == 3'd0) begin
             state <= ENABLE_PORTS;
             bist_enable <= 1'b1;
-            wait_count <= 3'd3;
           end
         end
         ENABLE_PORTS: begin
@@ -105,21 +142,18 @@ module mbist (
         MARCH: begin
           if (march_last) begin
             state <= DRAIN;
-            wait_count <= 3'd7;
           end
         end
         DRAIN: begin
           if (wait_count == 3'd0) begin
             state <= DISABLE_PORTS;
             bist_enable <= 1'b0;
-            wait_count <= 3'd3;
           end
         end
         DISABLE_PORTS: begin
           if (wait_count == 3'd0) begin
             state <= RELEASE_CLOCK;
             bist_clock_select <= 1'b0;
-            wait_count <= 3'd3;
           end
         end
         RELEASE_CLOCK: begin
@@ -155,7 +189,7 @@ module mbist (
   assign element_done = (single_operation | second_operation) & address_last;
   assign march_last = (state == MARCH) & element_done & (element == 3'd5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       element <= '0;
       address <= '0;
@@ -183,7 +217,7 @@ module mbist (
   // Write data is element[0] and read data its inverse, which gives the 0 and 1 backgrounds of each element.
   logic access_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_access <= 1'b0;
       bist_write <= 1'b0;
@@ -209,7 +243,7 @@ module mbist (
   logic [2:0] capture_compare;
   logic [2:0] compare_expected;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clock or negedge rst_n) begin
     if (!rst_n) begin
       memory_compare <= '0;
       capture_compare <= '0;
@@ -229,7 +263,7 @@ module mbist (
   assign clear = (state == SELECT_CLOCK);
 
   mbist_compare u_compare_capture_a (
-    .clk       (clk),
+    .clk       (sequencer_clock),
     .rst_n     (rst_n),
     .clear     (clear),
     .compare   (capture_compare[2]),
@@ -239,7 +273,7 @@ module mbist (
   );
 
   mbist_compare u_compare_capture_b (
-    .clk       (clk),
+    .clk       (sequencer_clock),
     .rst_n     (rst_n),
     .clear     (clear),
     .compare   (capture_compare[2]),
@@ -252,7 +286,7 @@ module mbist (
 
   for (genvar i = 1; i <= 12; i++) begin : g_compare
     mbist_compare u_compare (
-      .clk       (clk),
+      .clk       (sequencer_clock),
       .rst_n     (rst_n),
       .clear     (clear),
       .compare   (memory_compare[2]),

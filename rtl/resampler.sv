@@ -4,6 +4,7 @@ module resampler#(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic [11:0] window_length,
 
@@ -140,6 +141,8 @@ module resampler#(
   logic [7:0]         filter_mu;
   logic signed [17:0] filter_value;
   logic [15:0]        windowed;
+  logic [3:0]         slot_clock_enable;
+  logic [3:0]         slot_clock;
 
   // EVENT DECODE
   assign head_tooth = head_valid & ~head_kind;
@@ -343,18 +346,21 @@ module resampler#(
   end
 
   farrow_filter #(.TAPS(TAPS)) u_filter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .samples (filter_samples),
-    .mu      (filter_mu),
-    .value   (filter_value)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .stage_valid (valid_line[LATENCY-1:0]),
+    .samples     (filter_samples),
+    .mu          (filter_mu),
+    .value       (filter_value)
   );
 
   resampler_window u_window (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .window_length    (window_length),
-    .lookup_valid     (valid_line[LOOKUP_STAGE]),
+    .stage_valid      (valid_line[LOOKUP_STAGE +: 7]),
     .point_index      (slot_index[lookup_pointer[1:0]]),
     .window_enable    (window_enable),
     .window_address   (window_address),
@@ -417,14 +423,30 @@ module resampler#(
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         slot_index[i] <= '0;
+      end
+    end else if (issue) begin
+      slot_index[alloc_pointer[1:0]] <= next_index;
+    end
+  end
+
+  // SLOT VALUE CLOCK GATES
+  // Each gate opens while reset is held as well, since a reset low from time zero gives a
+  // simulator no edge, and point_value shows a slot's reset value.
+  for (genvar i = 0; i < 4; i++) begin : g_slot_gate
+    assign slot_clock_enable[i] = (valid_line[WRITE_STAGE] && fill_pointer[1:0] == 2'(i)) || !rst_n;
+
+    clock_gate u_clock_gate_slot (
+      .clk       (clk),
+      .enable    (slot_clock_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
         slot_value[i] <= '0;
-      end
-    end else begin
-      if (issue) begin
-        slot_index[alloc_pointer[1:0]] <= next_index;
-      end
-      if (valid_line[WRITE_STAGE]) begin
-        slot_value[fill_pointer[1:0]] <= windowed;
+      end else begin
+        slot_value[i] <= windowed;
       end
     end
   end

@@ -330,6 +330,61 @@ the bound only rises within a sweep. In the cycle after a sweep-start event is
 taken, and after ``clear``, it is 0, and from then on it refers to the new
 sweep. Within a sweep it never falls.
 
+Clock gating
+------------
+
+The marker detector divides once per marker pulse, and its divider is the
+only part of the unit that we gate (``marker_detector`` row of the power
+table: 432 registers, 2.08 mW). The divider has one coarse gate,
+``u_divider.u_clock_gate_divider``, an instance of the ``clock_gate`` wrapper
+on the kit's ``sg13g2_slgcp_1`` cell with its test pin on ``scan_en``, which
+the unit takes as a new input after ``rst_n``. The gate is open while the
+divider divides and in the cycle that loads it:
+
+    divider_clock_enable = busy | load | ~rst_n
+
+``load`` is ``c_valid & c_close & ~divider_busy & ~clear``, a few gates after
+the registers ``c_valid``, ``c_close``, ``busy`` and ``front_clear``. The
+``~rst_n`` term opens the gate while reset is held, so the registers below it
+reach their reset values in a simulation whose reset is low from time zero and
+never shows a falling edge. It changes nothing on silicon, where the reset is
+asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - why
+   * - ``count``, ``remainder``, ``divisor``, ``shift``, ``pulse_end``,
+       ``first`` (98 bits)
+     - ``divider_clock``
+     - change only at a load and while ``busy`` is high
+   * - ``busy``
+     - ``clk``
+     - the gate's own enable register. ``clear``, ``load`` and the result
+       hand-over act on it
+   * - every other register of the unit
+     - ``clk``
+     - the input queue, stages B to D, the event queue and the horizon take a
+       sample or an event in most cycles of a sweep
+
+The enable covers every cycle in which a register behind the gate loads a new
+value in release 2.1:
+
+- A load needs ``load``, which is in the enable.
+- The 17 quotient steps run while ``busy`` is high.
+- ``count`` is zero whenever ``busy`` is low. It is set to 17 only with
+  ``busy``, counts down only while ``busy`` is high, and is cleared with it.
+  A ``clear`` or a stop therefore changes a gated register only while
+  ``busy`` is high.
+- The result hand-over changes ``busy`` alone.
+
+No register behind the gate is unread until its next load, so every one keeps
+its release 2.1 value in every cycle. The gate is off whenever the detector
+is idle (``idle`` high, which has ``c_valid`` and ``busy`` low) and ``rst_n``
+is high, for example after reset before the first marker sample.
+
 Ports
 -----
 
@@ -440,6 +495,9 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - ``clk_core`` and its reset
+   * - ``scan_en``
+     - in
+     - the core's scan enable, on the test pin of the divider's clock gate
    * - ``clear``
      - in
      - ``front_clear``, empties every stage

@@ -82,6 +82,28 @@ Instance paths are below ``u_core``.
      - ``A0`` ``adc_clk``, ``A1`` ``clk_core``, ``S`` ``bist_clock_select``.
        Its ``X`` clocks port A of the capture SRAM, ``A_CLK`` and
        ``A_BIST_CLK`` alike, and the wrapper's port A registers.
+   * - ``u_capture/u_clock_gate_port_a_collar/u_gate``,
+       ``u_capture/u_clock_gate_port_a_input/u_gate``,
+       ``u_capture/u_clock_gate_port_a_read_data/u_gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` the ``X`` of ``u_capture/u_write_clock_mux/u_mux``, ``GATE``
+       the gate's enable, ``SCE`` ``scan_en``. Each ``GCLK`` clocks one bank
+       of port A registers (see Clock gating).
+   * - ``u_capture/u_clock_gate_port_b_collar/u_gate``,
+       ``u_capture/u_clock_gate_port_b_address/u_gate``,
+       ``u_capture/u_clock_gate_port_b_read_data/u_gate``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` ``clk_core``, ``GATE`` the gate's enable, ``SCE``
+       ``scan_en``. Each ``GCLK`` clocks one bank of port B registers.
+   * - ``u_clock_gate_collar/u_gate``, ``u_clock_gate_address/u_gate``,
+       ``u_clock_gate_write_data/u_gate`` and ``u_clock_gate_read_data/u_gate``
+       in each of ``u_bank_a0`` to ``u_bank_a3``, ``u_bank_b0`` to
+       ``u_bank_b3``, ``u_input0``, ``u_input1``, ``u_twiddle`` and
+       ``u_window``
+     - ``sg13g2_slgcp_1``
+     - ``CLK`` ``clk_core``, ``GATE`` the gate's enable, ``SCE``
+       ``scan_en``. Each ``GCLK`` clocks one bank of the wrapper's
+       registers.
    * - ``u_clock_reset/u_test_mode_buf``
      - ``sg13g2_buf_2``
      - carries test mode from the TAP. Its ``X`` is the pin each mode's
@@ -91,7 +113,8 @@ Instance paths are below ``u_core``.
 The three clock muxes are static. Test mode changes only with the functional
 clocks stopped, and ``bist_clock_select`` changes only while capture is off
 and acknowledged, so port A's enable is low and its registers hold the same
-value across any short pulse at the switch.
+value across any short pulse at the switch. The three port A gates are shut
+at both switches (see Clock gating).
 
 Link clock and strobe
 ~~~~~~~~~~~~~~~~~~~~~
@@ -456,8 +479,9 @@ The wrappers register the functional and BIST inputs at the macro and
 are tied high, the bit masks are all ones, and ``A_BIST_CLK`` is on the
 ``A_CLK`` net. The macro instance in each wrapper is ``u_sram``. Each wrapper
 also has a reset input for its registers (``rst_n`` in ``sram_1p_512x32``,
-``write_rst_n`` and ``core_rst_n`` in ``sram_2p_256x32``). The 2P wrapper's
-BIST ports are:
+``write_rst_n`` and ``core_rst_n`` in ``sram_2p_256x32``) and a ``scan_en``
+input for the test pins of its collar gates (see Clock gating). The 2P
+wrapper's BIST ports are:
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +505,355 @@ BIST ports are:
    * - ``bist_b_access``, ``bist_b_address[7:0]``
      - in
      - port B read; its data is ``read_data``
+
+Clock gating
+------------
+
+BIST runs only on request through the TAP, so in ``func`` the sequencer's
+counters and compares and the wrappers' collars have no work. The wrappers'
+input and read registers have work only in the cycles of an access. The
+release 2.1 power table at 125 MHz gives ``mbist`` 91 registers and 0.52 mW,
+and the 13 SRAM wrappers 1,620 registers and 8.45 mW. We gate them with three
+kinds of gate.
+
+- One coarse gate in ``mbist`` for its counters, access registers and compare
+  pipeline.
+- One coarse gate on the BIST collar of each wrapper, two in the capture
+  wrapper, one per port clock.
+- One gate on each bank of a wrapper's input and read registers that shares a
+  load enable (review findings H2 and H3).
+
+Synthesis infers no gate from a load enable on this chip, since every
+register's clear passes the reset bypass multiplexer whose select is the
+TAP's test-mode bit, so the RTL instantiates every one of these gates. Each
+gate is an instance of ``clock_gate`` on the kit's ``sg13g2_slgcp_1`` with its
+test pin on the unit's ``scan_en`` input, so the gate passes the clock in
+``scan_shift``. Each enable comes from a register or a few gates after one.
+The enable value in a cycle decides the edge that ends that cycle.
+
+Sequencer gate
+~~~~~~~~~~~~~~
+
+``u_mbist/u_clock_gate_sequencer`` drives ``sequencer_clock`` from ``clk``.
+Its enable is
+
+    sequencer_clock_enable = start | bist_active | after_reset
+
+``start`` and ``bist_active`` are the sequencer's own terms, a few gates after
+``bist_request``, ``state`` and the processing condition. ``after_reset`` is a
+register that reset sets and the first clock edge after reset clears. It
+stays on ``clk`` as the gate's own enable register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers behind the gate
+     - bits
+   * - wait counter
+     - ``wait_count``
+     - 3
+   * - march counters
+     - ``element``, ``address``, ``second_operation``
+     - 13
+   * - access registers
+     - ``bist_access``, ``bist_write``, ``bist_address``, ``access_data``,
+       ``capture_access``, ``capture_read``
+     - 14
+   * - compare pipeline
+     - ``memory_compare``, ``capture_compare``, ``compare_expected``
+     - 9
+   * - compares
+     - ``mismatch`` and ``fail`` of ``u_compare_capture_a``,
+       ``u_compare_capture_b`` and ``g_compare[1..12].u_compare``
+     - 28
+
+The enable covers every cycle in which one of these registers loads a new
+value in release 2.1. We checked each group against the RTL.
+
+- In ``IDLE`` without ``start`` the march counters load zero, which they
+  already hold from reset or from the first ``DRAIN`` edge of the last run.
+- The access registers load the idle values of the counters. Those are zero
+  for all but ``bist_write``, which loads 1 because element 0 writes. Reset
+  clears it, so it changes at the first edge after reset, which
+  ``after_reset`` covers. The compare pipeline empties within the eight
+  ``DRAIN`` cycles.
+- ``mismatch`` loads zero without a compare flag and ``fail`` holds its value
+  without a mismatch or a clear. The clear is the ``SELECT_CLOCK`` state.
+- The run's first change is at the ``start`` edge, which loads the wait
+  counter, and its last is in ``RELEASE_CLOCK``, while ``bist_active`` is
+  still high.
+
+``wait_count`` is the one register unread until its next load. In release
+2.1 it counts down in every ``IDLE`` cycle, and here it holds there. Only
+states other than ``IDLE`` read it, and each run leaves ``IDLE`` at a
+``start`` edge, which loads it with 3.
+
+Registers kept on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - why they stay on ``clk``
+   * - ``u_request_sync``, ``request_previous``, ``bist_request``
+     - a synchronizer and the request edge detector, which must see a request
+       while the gate is off (H4)
+   * - ``state``, ``bist_done``
+     - the state starts a run and ends it, and ``bist_done`` must fall in the
+       cycle after its pulse (H4)
+   * - ``result_valid``, ``result_pass``
+     - done clears on a request while no run is active (H4)
+   * - ``bist_clock_select``, ``bist_enable``
+     - they move port A's clock and are the collar gates' enable
+   * - ``after_reset``
+     - the gate's own enable register
+
+The gate is off in ``IDLE`` whenever ``start`` is low, from the second edge
+after reset on. This is the whole of ``func`` and also covers a request that
+waits for the chip to stop.
+
+Collar gates
+~~~~~~~~~~~~
+
+Each wrapper's collar registers take ``mbist``'s access registers one cycle
+late. Their enable is ``bist_enable``, a register in ``mbist`` that is high
+from the enable ports phase to the end of the drain phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - registers behind it
+     - bits
+   * - ``u_clock_gate_collar`` in each ``sram_1p_512x32``
+     - ``clock``
+     - ``bist_access_q``, ``bist_write_q``, ``bist_read_q``,
+       ``bist_address_q``, ``bist_write_data_q``
+     - 44
+   * - ``u_capture/u_clock_gate_port_a_collar``
+     - ``port_a_clock``
+     - ``a_bist_access_q``, ``a_bist_write_q``, ``a_bist_read_q``,
+       ``a_bist_address_q``, ``a_bist_write_data_q``
+     - 43
+   * - ``u_capture/u_clock_gate_port_b_collar``
+     - ``core_clock``
+     - ``b_bist_access_q``, ``b_bist_address_q``
+     - 9
+
+The enables are ``collar_clock_enable``, ``port_a_collar_clock_enable`` and
+``port_b_collar_clock_enable``, each equal to ``bist_enable``. The access
+registers of ``mbist`` change only from the end of the first march cycle to
+the end of the second drain cycle, and the collars copy them one cycle later.
+``bist_enable`` is high for five cycles before the first edge at which a
+collar register changes in a run and for five cycles after the last, so it
+covers every cycle in which a collar register loads a new value in release
+2.1. Outside a run the inputs hold their idle values, which the collars
+already hold from reset or from the end of the last run. The collars have no register
+unread until its next load.
+
+``bist_enable_q``, ``a_bist_enable_q`` and ``b_bist_enable_q`` stay on the
+port clock, since they take the fall of ``bist_enable`` in the cycle after
+the gate has shut. On port A, ``bist_enable`` rises four cycles after port A
+moves to ``clk_core`` and falls four cycles before it moves back, so the
+gate's enable never changes while ``adc_clk`` runs through it, and the short
+pulse at the clock switch finds the gate shut.
+
+The collar gates are off whenever ``bist_enable`` is low. This is the whole
+of ``func``, and the select clock, disable ports and release clock phases of
+a run.
+
+Load enable gates
+~~~~~~~~~~~~~~~~~
+
+The functional input registers load only on an access, and the read
+registers only in the cycle after a read. ``mbist`` compares the wrappers'
+read registers while every functional enable is low, so a read register
+loads after a BIST read as well as after a functional read (H3). Every bank
+of eight bits or more that shares one load enable has its own gate. Gate
+paths are from the wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - gate
+     - clock
+     - enable
+     - registers behind it
+     - bits
+   * - ``sram_1p_512x32``
+     - ``u_clock_gate_address``
+     - ``clock``
+     - ``address_clock_enable``, equal to ``enable``
+     - ``address_q``
+     - 9
+   * - ``sram_1p_512x32``
+     - ``u_clock_gate_write_data``
+     - ``clock``
+     - ``write_data_clock_enable``, equal to ``enable & write``
+     - ``write_data_q``
+     - 32
+   * - ``sram_1p_512x32``
+     - ``u_clock_gate_read_data``
+     - ``clock``
+     - ``read_data_clock_enable``, equal to ``read_return``
+     - ``read_data``
+     - 32
+   * - ``sram_2p_256x32``
+     - ``u_clock_gate_port_a_input``
+     - ``port_a_clock``
+     - ``port_a_input_clock_enable``, equal to ``write_enable``
+     - ``a_address_q``, ``a_write_data_q``
+     - 40
+   * - ``sram_2p_256x32``
+     - ``u_clock_gate_port_a_read_data``
+     - ``port_a_clock``
+     - ``port_a_read_data_clock_enable``, equal to ``a_read_return``
+     - ``bist_a_read_data``
+     - 32
+   * - ``sram_2p_256x32``
+     - ``u_clock_gate_port_b_address``
+     - ``core_clock``
+     - ``port_b_address_clock_enable``, equal to ``read_enable``
+     - ``b_address_q``
+     - 8
+   * - ``sram_2p_256x32``
+     - ``u_clock_gate_port_b_read_data``
+     - ``core_clock``
+     - ``port_b_read_data_clock_enable``, equal to ``b_read_return``
+     - ``read_data``
+     - 32
+
+Each gated clock has the name of its enable without ``_enable``. The chip has
+three of these gates in each of the twelve 1P wrappers and four in
+``u_capture``, 40 gates over 988 bits. The two port A gates sit after
+``u_write_clock_mux``, like the port A collar gate, so they run on
+``adc_clk`` in ``func`` and on ``clk_core`` in BIST.
+
+The read flags are registers of the wrapper.
+
+- ``read_return`` is ``read_q | bist_read_q`` registered.
+- ``a_read_return`` is ``a_bist_read_q`` registered.
+- ``b_read_return`` is ``b_enable_q | b_bist_access_q`` registered.
+
+The macro changes ``DOUT`` only at an edge that reads, and holds it
+otherwise. A read flag set by the edge that reads therefore opens the gate for
+the next edge, the one at which 2.1 first took the new word. Port A reads
+only in BIST, since its functional read enable is tied low. The read
+registers thus equal release 2.1 in every cycle, and any unit that samples
+read data after the cycle of its read sees the same word.
+
+Enables
+~~~~~~~
+
+The input gates take the wrapper's own ``enable``, ``write``,
+``write_enable`` and ``read_enable`` inputs, so each gate's enable must be
+early at the wrapper. Each of these inputs is a register in the unit that
+drives it, or at most two gates after registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrappers
+     - inputs
+     - source
+   * - ``u_bank_a0`` to ``u_bank_a3``
+     - ``enable``, ``write``
+     - registers ``set_a_enable[i]`` and ``set_a_write`` of
+       ``u_fft_engine/u_sequencer``
+   * - ``u_bank_b0`` to ``u_bank_b3``
+     - ``enable``, ``write``
+     - registers ``set_b_enable[i]`` and ``set_b_write`` of
+       ``u_fft_engine/u_sequencer``
+   * - ``u_input0``, ``u_input1``
+     - ``enable``, ``write``
+     - registers ``input0_enable``, ``input0_write``, ``input1_enable`` and
+       ``input1_write`` of ``u_fft_engine/u_intake``
+   * - ``u_twiddle``
+     - ``enable``, ``write``
+     - register ``twiddle_enable`` of ``u_fft_engine/u_sequencer``, ORed in
+       ``callanish_core`` with the table write, the AND of the registers
+       ``table_write`` and ``table_select`` of ``u_host_link/u_registers``
+   * - ``u_window``
+     - ``enable``, ``write``
+     - register ``window_enable`` of ``u_resampler/u_window``, ORed with the
+       table write, ``table_write`` and not ``table_select``
+   * - ``u_capture``
+     - ``write_enable``
+     - register ``capture_write_enable`` of ``u_adc_capture``, on ``adc_clk``
+   * - ``u_capture``
+     - ``read_enable``
+     - register ``capture_read_enable`` of ``u_capture_reader``
+
+So no bank stays on a plain load enable. The port A input gate runs on
+``clk_core`` during BIST and still takes ``write_enable`` from the
+``adc_clk`` domain, as the load enable of release 2.1 did. The host link
+refuses a run while BIST is requested or active, so capture is off and
+``write_enable`` is low for the whole run and at both clock switches. The
+read flags are registers next to their gates.
+
+Each enable is the load enable of its bank, so the gate passes exactly the
+edges at which the bank loads. The registers without a gate are single bits,
+``enable_q``, ``write_q``, ``read_q``, ``a_enable_q``, ``b_enable_q``, the
+read flags and the ``bist_enable_q`` copies, and they load in every cycle.
+
+Reset
+~~~~~
+
+A register behind a closed gate takes no reset in simulation when the reset
+is low from time zero, since the simulator then sees no falling edge. The read
+flags are set by the first edge in reset, so the read gates pass every later
+edge in reset and the read registers take their reset value there. The input
+gates have no reset term. In such a simulation their registers keep their
+initial value through reset, and the macro never reads that value, since the edge that first sets ``enable_q``, ``write_q``, ``a_enable_q``
+or ``b_enable_q`` after reset also loads them (see below). Leaving the reset
+out also keeps ``write_rst_n``, a register of the ``adc_clk`` domain, out of
+the port A input gate's enable while port A runs on ``clk_core``.
+
+Registers unread until their next load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - why it is unread until its next load
+   * - ``address_q``
+     - the macro takes it only with ``enable_q`` set and ``bist_enable_q``
+       low, and the edge that sets ``enable_q`` loads it
+   * - ``write_data_q``
+     - the macro takes it only with ``write_q`` set and ``bist_enable_q`` low,
+       and the edge that sets ``write_q`` loads it
+   * - ``a_address_q``, ``a_write_data_q``
+     - the macro takes them only with ``a_enable_q`` set and
+       ``a_bist_enable_q`` low, and the edge that sets ``a_enable_q`` loads
+       them
+   * - ``b_address_q``
+     - the macro takes it only with ``b_enable_q`` set and ``b_bist_enable_q``
+       low, and the edge that sets ``b_enable_q`` loads it
+
+These registers drive only the macro's pins, so no wrapper output differs
+from release 2.1 in any cycle. The read registers are not on the list.
+
+Idle state
+~~~~~~~~~~
+
+Every gate of a wrapper is off in ``func`` in a cycle without an access whose
+second cycle before held no read either. In terms of the wrapper's signals
+this is ``bist_enable`` and the access enables low with the read flags low.
+
+- In a 1P wrapper, ``bist_enable``, ``enable`` and ``read_return`` low. The
+  flag is low when ``enable & ~write`` was low two cycles before, and
+  ``bist_read_q`` is low outside a run.
+- In ``u_capture``, ``bist_enable``, ``write_enable``, ``read_enable``,
+  ``a_read_return`` and ``b_read_return`` low. ``a_read_return`` is low in
+  all of ``func`` from the first port A edge after reset on, and
+  ``b_read_return`` is low when ``read_enable`` was low two cycles before.
+
+The read gates are on in the first cycle after reset, which loads
+``DOUT`` as release 2.1 does.
 
 Table writes
 ------------

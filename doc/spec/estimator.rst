@@ -349,6 +349,9 @@ Ports
    * - ``clk``, ``rst_n``
      - in
      - ``clk_core`` and its synchronized reset
+   * - ``scan_en``
+     - in
+     - scan enable, passes the clock through the estimator gate
    * - ``clear``
      - in
      - synchronous abandon
@@ -424,6 +427,133 @@ transform ends more than 11,000 cycles after the record is made, and the host
 link takes a record in the cycle after it is offered, so the estimator is
 always idle by then. A read port word that arrives outside the three expected
 cycles cannot occur, because reads are issued only by the estimator.
+
+Clock gating
+------------
+
+The estimator has one coarse clock gate, ``u_clock_gate_estimator``, an
+instance of the ``clock_gate`` wrapper on the kit's ``sg13g2_slgcp_1`` cell
+with its test pin on ``scan_en``. It clocks the datapath, the peak search and
+the three arithmetic units on ``estimator_clock`` from the first snoop of the
+FFT's last pass until the host link takes the record. The estimator works a
+few hundred cycles a sweep, so the gate stops nearly all of its clock pin power
+(``estimator`` row of the power table: 1,084 registers, 5.19 mW).
+
+The enable is
+
+    estimator_clock_enable = snoop_valid | snoop_window | (state != IDLE) | clear
+
+``snoop_window`` is a register on ``clk``. A ``clear`` resets it, the first
+``snoop_valid`` of the last pass sets it, and it falls in ``DRAIN``, from where
+``state`` holds the enable until the record handshake returns the state to
+``IDLE``. ``snoop_valid`` is a register of the FFT engine and ``clear`` is the
+core's stop pulse, a gate after its run register, so every term is a register
+or a few gates after one. The FFT engine has no separate indication of the
+start of its last pass, and none is needed: ``snoop_valid`` marks the first
+cycle of the last pass in which an estimator register can change, nine cycles
+after the pass starts.
+
+Registers behind the gate, 1,080 bits in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - bits
+   * - sequence and datapath
+     - ``drain_count``, ``peak_bin``, ``read_count``, ``gather_count``,
+       ``read_pending``, the three bin words, the magnitudes, sums, offsets,
+       gain, ``position_fine``, ``phase_fine``, ``coarse_integer``,
+       ``coarse_difference`` and the three start pulses
+     - 399
+   * - record fields
+     - ``record_teeth``, ``record_exponent``, ``record_position``,
+       ``record_phase``, ``record_range``, ``record_flags``
+     - 89
+   * - peak search
+     - every register of ``u_peak_search``
+     - 371
+   * - arithmetic units
+     - every register of ``u_cordic``, ``u_divider`` and ``u_multiplier``
+     - 221
+
+The enable covers every cycle in which one of these registers loads a new
+value in release 2.1, apart from the unread registers below. We checked each
+group against the RTL.
+
+- The sequence, datapath and record fields load only in a state other than
+  ``IDLE``, or in ``IDLE`` with ``transform_done``. ``transform_done`` comes
+  after the last snoop of the pass while ``snoop_window`` is still set. The
+  start pulses and ``read_pending`` return to zero before the state does.
+- The valid bits of the peak search follow ``snoop_valid`` and drain within
+  five cycles, which ``DRAIN`` covers. ``best_bin`` and ``best_magnitude``
+  change only on such a valid bit, at the end of ``DRAIN`` or on ``clear``.
+- The arithmetic units run only after a start pulse and finish before the
+  state moves on. A ``clear`` in ``IDLE`` resets their ``step`` counters, which
+  a run leaves at their last count, so ``clear`` is a term of the enable.
+- If the FFT finishes a transform while a record still waits for the host
+  link, ``transform_done`` is missed as in release 2.1, and ``snoop_window``
+  then stays set until the next ``clear``. The clock stays on, which keeps the
+  function of 2.1.
+
+The peak search's input pipeline loads the FFT's snoop outputs in every cycle,
+and these change in every pass. Its data registers are unread until their next
+load: each is read only by the next stage of the search or by the comparison
+with the best bin, and both act only with the stage's valid bit, which is zero
+while the gate is off. When the gate opens with ``snoop_valid``, the first
+stage loads in that cycle with its valid bit, and each later stage reloads
+before a valid point reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers unread until their next load
+   * - input
+     - ``point_bin``, ``point_real``, ``point_imag``
+   * - partial products
+     - ``partial_bin``, ``real_high_square``, ``real_low_square``,
+       ``real_cross``, ``imag_high_square``, ``imag_low_square``,
+       ``imag_cross``
+   * - squares
+     - ``square_bin``, ``real_square``, ``imag_square``
+   * - magnitude, low half
+     - ``half_bin``, ``magnitude_low``, ``real_square_high``,
+       ``imag_square_high``
+   * - magnitude, high half
+     - ``magnitude_bin``, ``magnitude``
+
+Every output of the estimator is the same as in release 2.1 in every cycle.
+
+Registers kept on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - why
+   * - ``state``
+     - makes ``idle``, which the core reads, and the enable
+   * - ``estimator_read_enable``, ``estimator_read_bin``,
+       ``estimator_release``
+     - request, address and release that drive the FFT engine's set A port
+       (H1)
+   * - ``record_valid``
+     - handshake with the host link (H1)
+   * - ``snoop_window``
+     - the gate's own enable register
+
+The record fields are data, not a handshake. They change only inside the
+window and hold still while ``record_valid`` is high, so they sit behind the
+gate. The estimator's three reads of set A and the release fall in ``DRAIN``,
+``READ`` and ``GATHER``, inside the window.
+
+The idle state in which the gate must be off is ``idle`` high (``state`` is
+``IDLE``) with ``snoop_window``, ``snoop_valid`` and ``clear`` low. It holds
+through passes 1 to 10 of every transform and between records. A gated
+register sees no clock edge while ``rst_n`` is held low, so a bench must give
+``rst_n`` a falling edge for the asynchronous reset to act.
 
 Verification
 ------------

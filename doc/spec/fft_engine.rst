@@ -314,7 +314,8 @@ Ports
 -----
 
 Memory ports follow the SRAM wrapper contract and are driven from registers.
-All ports are on ``clk``.
+All ports are on ``clk``; the registers behind the butterfly gate run on its
+gated branch of ``clk`` (see Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,9 @@ All ports are on ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - core clock, synchronized reset
+   * - ``scan_en``
+     - in
+     - scan enable, passes the clock through the butterfly gate
    * - ``clear``
      - in
      - abandon all work and return to idle
@@ -370,6 +374,156 @@ All ports are on ``clk``.
    * - ``fft_cycles[13:0]``, ``turnaround_cycles[3:0]``
      - out
      - cycle counts of the last transform
+
+Clock gating
+------------
+
+The engine has one coarse clock gate, ``u_clock_gate_butterfly``, an instance
+of the ``clock_gate`` wrapper on the kit's ``sg13g2_slgcp_1`` cell with its
+test pin on ``scan_en``. It clocks the butterfly, the slot and pass counters
+and the control pipeline on ``butterfly_clock``. The engine is busy for
+11,352 of about 25,000 cycles of a sweep and idle during table loads, so the
+gate stops about half of its clock pin power (``fft_engine`` row of the power
+table: 1,084 registers, 6.45 mW). The intake, set A's port, the estimator's
+read path and the hand-off registers stay on ``clk``, as review finding H1
+requires, since points, estimator reads, releases and clears arrive while no
+transform runs.
+
+The enable is
+
+    butterfly_clock_enable = sweep_start | running | (valid_pipe != 0)
+
+It is made in ``u_sequencer`` from the registers ``running`` and
+``valid_pipe`` and from ``sweep_start``, which is a few gates after the
+resampler's stream registers and the engine's own ``busy``, ``set_a_held`` and
+``point_held``. ``running`` and ``valid_pipe`` are the gate's own enable
+registers and stay on ``clk``.
+
+Registers behind the gate, 848 bits in the RTL (``snoop_bin[10]`` is a
+constant zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - bits
+   * - pass and slot counters
+     - ``stage``, ``pass_one``, ``last_pass``, ``slot``
+     - 17
+   * - control pipeline
+     - ``butterfly_pipe[1:8]``, ``zero_pipe[1:4]``, ``rotate_pipe``
+     - 92
+   * - set B port and twiddle port
+     - ``set_b_enable``, ``set_b_write``, ``set_b_address``,
+       ``twiddle_enable``, ``twiddle_address``
+     - 24
+   * - block exponent
+     - ``pass_shift``, ``exponent``, ``large_seen``, ``medium_seen``
+     - 9
+   * - snoop bin
+     - ``snoop_bin``
+     - 11
+   * - cycle counts
+     - ``cycle_count``, ``turnaround_count``, ``turnaround_worst``,
+       ``fft_cycles``, ``turnaround_cycles``
+     - 40
+   * - butterfly
+     - every register of ``u_butterfly`` and its three multipliers
+     - 655
+
+The enable covers every cycle in which one of these registers loads a new
+value in release 2.1, apart from the registers listed below as unread. We
+checked each group against the RTL.
+
+- The counters change only on ``sweep_start``, in a pass end or while
+  ``running`` is set. A ``clear`` leaves them as they are.
+- ``set_b_*`` and ``twiddle_enable`` are set only by an issue or a write, which
+  need ``running`` or a bit of ``valid_pipe``, and fall to zero in the cycle
+  after. That cycle still has a bit of ``valid_pipe`` set or ``running``
+  high.
+- The block exponent loads on ``sweep_start``, in slot 1 of a pass or on
+  ``valid_pipe[9]``.
+- ``turnaround_worst``, ``fft_cycles`` and ``turnaround_cycles`` load on
+  ``sweep_start``, on ``last_write_drive`` or on ``final_write_drive``. The two
+  drives are high only in a cycle with ``valid_pipe[9]`` set.
+- ``clear`` changes no gated register while the engine is idle, so it needs no
+  term of its own. In a transform it arrives while ``running`` is still set.
+
+Registers that are unread until their next load may differ from release 2.1
+while the gate is off, and we list them here. Each is either a stage of the
+butterfly or control pipeline, whose value is used only for a butterfly that
+the valid bits carry, or a counter that is loaded afresh before it is next
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - why it is unread until its next load
+   * - ``butterfly_pipe[1:8]``, ``zero_pipe[1:4]``, ``rotate_pipe``
+     - they shift on after the last butterfly. Their readers are the butterfly,
+       ``twiddle_address``, ``snoop_bin`` and port writes gated by
+       ``valid_pipe[8]``, and no butterfly reaches a stage before that stage
+       has reloaded behind it.
+   * - every register of ``u_butterfly``
+     - stages of the datapath. ``set_b_local`` loads 1 in the first cycle after
+       reset in 2.1 but only at the next transform here. ``held_point_a`` and
+       ``held_point_b`` follow the input buffer's read data. The outputs,
+       ``sum_data`` and ``product_data``, are read by the banks only on a write
+       and by the estimator only with ``snoop_valid``.
+   * - ``twiddle_address``
+     - read by the twiddle table only with ``twiddle_enable``. It differs only
+       after a ``clear`` in a pass that uses twiddles.
+   * - ``snoop_bin``
+     - read by the estimator only with ``snoop_valid``, which follows a write of
+       the last pass.
+   * - ``cycle_count``
+     - counts on to its limit in 2.1. It is read only by ``final_write_drive``
+       and is cleared by ``sweep_start`` before that.
+   * - ``turnaround_count``
+     - counts on to 15 in 2.1. It is read only in a cycle with
+       ``last_write_drive`` or ``final_write_drive`` and is set to 1 by the
+       first read of a transform before that.
+
+While the gate is off, the outputs ``snoop_bin``, ``snoop_real``,
+``snoop_imag``, ``snoop_upper_real``, ``snoop_upper_imag``, the banks'
+``write_data`` and ``twiddle_address`` may therefore differ from release 2.1.
+Nothing reads them without its valid, enable or write bit, and every other
+output is the same in every cycle.
+
+Registers kept on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - why
+   * - all of ``u_intake``
+     - the next sweep's points and ``intake_clear`` arrive while no transform
+       runs (H1)
+   * - ``set_a_enable``, ``set_a_write``, ``set_a_address``,
+       ``estimator_bank_pipe``, ``estimator_read_data``
+     - the estimator reads set A after the transform (H1)
+   * - ``active``, ``busy``, ``set_a_held``, ``snoop_valid``,
+       ``last_write_drive``, ``final_write_drive``, ``transform_done``,
+       ``sweep_dropped``
+     - hand-off, done and held flags that the estimator, the resampler and
+       ``clear`` act on outside a transform (H1)
+   * - ``transform_point_count``, ``transform_teeth``,
+       ``transform_sweep_flags``
+     - transform latches that the estimator reads after the transform (H1)
+   * - ``running``, ``valid_pipe``
+     - the gate's own enable registers
+
+The idle state in which the gate must be off is ``busy`` low with no sweep end
+accepted in the cycle (``sweep_start`` low). It covers the engine's ``idle``
+state and the time set A is held for the estimator. Since ``busy`` falls one
+cycle after the last write, ``running`` and ``valid_pipe`` are then already
+zero.
+
+A gated register sees no clock edge while ``rst_n`` is held low, so a bench
+must give ``rst_n`` a falling edge for the asynchronous reset to act.
 
 Verification
 ------------

@@ -222,6 +222,58 @@ and a record of 5 and 16 link cycles keep the link busy for at most 21 link
 cycles, far below the 5,875 link cycles of a sweep (6,250 at 125 MHz), so
 ``record_overrun`` is a fault condition.
 
+Clock gating
+~~~~~~~~~~~~
+
+The configuration registers change only on a write (``host_link`` row of the
+power table: 392 registers, 1.91 mW), so they get one coarse gate,
+``u_registers.u_clock_gate_configuration``. It is an instance of the
+``clock_gate`` wrapper on the kit's ``sg13g2_slgcp_1`` cell with its test pin
+on ``scan_en``, which ``host_link`` and ``host_registers`` take as a new input
+after ``rst_n``. The gate is on the ``clk_core`` side only. The link_clk side
+of the unit is never gated.
+
+    configuration_clock_enable = (write_valid & configuration_address) | table_write | ~rst_n
+
+``write_valid`` and ``address`` are receiver registers, ``table_write`` is a
+register of ``host_registers``, and ``configuration_address`` is the decode of
+``THRESHOLD`` to ``TABLE_DATA``. The ``~rst_n`` term opens the gate while reset
+is held, so ``window_length`` takes 2,048 in a simulation whose reset is low
+from time zero and never shows a falling edge. It changes nothing on silicon,
+where the reset is asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - why
+   * - ``threshold``, ``window_length``, ``interp_gain``, ``start_tooth``,
+       ``config_count``, ``table_select``, ``table_address`` (104 bits)
+     - ``configuration_clock``
+     - change only in an accepted configuration write or a table write pulse
+   * - ``table_write``
+     - ``clk``
+     - the gate's own enable register and the table write pulse
+   * - ``window_loaded``, ``twiddle_loaded``
+     - ``clk``
+     - ``mbist`` clears them with ``bist_done``, which stays high after a
+       BIST run
+   * - ``flags``, ``run``, ``capture_reset_request``, ``stopped``,
+       ``sweep_count``
+     - ``clk``
+     - other units set them, clear them or count into them
+
+The enable covers every cycle in which a register behind the gate loads a new
+value in release 2.1. The configuration registers and ``config_count`` load
+only on ``config_accept``, which needs ``write_valid`` and a configuration
+address. ``table_select`` and ``table_address`` load on an accepted write to
+``TABLE_ADDRESS`` or while ``table_write`` is high. No clear, BIST event or
+other unit changes them. No register behind the gate is unread until its next
+load, so every one keeps its release 2.1 value in every cycle. The gate is off
+whenever no write is being decoded and no table write pulse is high with
+``rst_n`` high, for example after reset while the host sends nothing.
+
 Resets
 ~~~~~~
 
@@ -283,6 +335,10 @@ Ports
      - in
      -
      - ``clk_core`` and its synchronized reset
+   * - ``scan_en``
+     - in
+     -
+     - the core's scan enable, on the test pin of the configuration clock gate
    * - ``link_clk``, ``link_rst_n``
      - in
      -

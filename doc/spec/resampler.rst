@@ -411,6 +411,184 @@ Contract notes
   in the cycle a sweep begins marks the new sweep. Words dropped just before a
   sweep start can still mark the sweep before it, which errs on the safe side.
 
+Clock gating
+------------
+
+The resampler has no coarse gate. It issues a point about every 12 cycles
+while a sweep runs, so its scheduler, queues and taps stay on ``clk``. Its
+cost is in the data stages (``resampler`` row of the power table: 1,759
+registers, 7.29 mW). Review finding H2 found that every stage of the Farrow
+filter and of the window loaded in every cycle. Each stage now loads only when
+the stage before it holds a point, and between points it holds its last
+values. Synthesis turns none of these load enables into a gate on this chip,
+since every register's reset passes a bypass multiplexer selected by the TAP's
+test-mode bit, so the RTL instantiates a ``clock_gate`` for each bank of 8 bits
+or more that shares one load enable.
+
+Gates and banks
+~~~~~~~~~~~~~~~
+
+Bit s of ``valid_line`` is high while stage s holds a point. Stage 0 is the
+filter input register, which loads on ``issue`` as before. The filter takes
+``valid_line[2N+1:0]`` as ``stage_valid`` and the window takes
+``valid_line[L+6:L]``, where N is ``FARROW_TAPS`` and L = 2N - 3 is the lookup
+stage (7 for the chip's 5 taps). Filter gate s clocks the registers that take
+the point out of stage s. Paths are from the resampler, and bits are for 5
+taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - load enable
+     - registers behind it
+     - bits
+   * - ``u_filter.g_stage_gate[0].u_clock_gate_stage``
+     - ``valid_line[0]``
+     - ``u_filter.low_sum``, ``u_filter.high_sum``, ``u_filter.mu_line[1]``
+     - 218
+   * - ``u_filter.g_stage_gate[1].u_clock_gate_stage``
+     - ``valid_line[1]``
+     - ``u_filter.coefficient[2]``, ``u_filter.mu_line[2]``
+     - 113
+   * - ``u_filter.g_stage_gate[2k].u_clock_gate_stage``, k = 1 to N - 1
+     - ``valid_line[2k]``
+     - ``u_filter.product_low[k]``, ``u_filter.product_high[k]``,
+       ``u_filter.coefficient[2k+1]``, ``u_filter.mu_line[2k+1]`` up to
+       k = N - 2
+     - 171, 171, 171, 163
+   * - ``u_filter.g_stage_gate[2k+1].u_clock_gate_stage``, k = 1 to N - 1
+     - ``valid_line[2k+1]``
+     - ``u_filter.horner[k]``, and up to k = N - 2
+       ``u_filter.coefficient[2k+2]`` and ``u_filter.mu_line[2k+2]``
+     - 137, 137, 137, 24
+   * - ``u_filter.g_stage_gate[2N].u_clock_gate_stage``
+     - ``valid_line[2N]``
+     - ``u_filter.scaled_low``, ``u_filter.scaled_high``
+     - 90
+   * - ``u_filter.g_stage_gate[2N+1].u_clock_gate_stage``
+     - ``valid_line[2N+1]``
+     - ``u_filter.value``
+     - 18
+   * - ``u_window.u_clock_gate_line``
+     - ``line_advance``, any of ``valid_line[L+3:L]``
+     - ``u_window.select_line``, ``u_window.zero_line``
+     - 8
+   * - ``u_window.u_clock_gate_coefficient``
+     - ``valid_line[L+4]``
+     - ``u_window.coefficient``
+     - 16
+   * - ``u_window.u_clock_gate_product``
+     - ``valid_line[L+5]``
+     - ``u_window.product_low``, ``u_window.product_high``
+     - 54
+   * - ``u_window.u_clock_gate_rounded``
+     - ``valid_line[L+6]``
+     - ``u_window.rounded``
+     - 19
+   * - ``g_slot_gate[i].u_clock_gate_slot``, i = 0 to 3
+     - ``valid_line[2N+4]`` with ``fill_pointer[1:0] == i``
+     - ``slot_value[i]``
+     - 16 each
+
+That is 2N + 2 gates in the filter, four in the window and four on the slots,
+over 1,711 bits at 5 taps. The enable signals are
+``u_filter.stage_clock_enable[s]``, ``u_window.line_clock_enable``,
+``u_window.coefficient_clock_enable``, ``u_window.product_clock_enable``,
+``u_window.rounded_clock_enable`` and ``slot_clock_enable[i]``, and the
+gated clocks carry the same names with ``_clock`` in place of
+``_clock_enable``. Every gate has its test pin on ``scan_en``.
+
+Enables
+~~~~~~~
+
+Each enable is a ``valid_line`` bit, the OR of four of them, or a valid bit
+with the two-bit compare of ``fill_pointer``, so it settles early in the
+cycle. Each is also ORed with ``~rst_n``, so a gate passes the clock while
+reset is held. A simulator sees no falling edge on a reset that is low from
+time zero, and the registers behind a closed gate would then keep no defined
+value. The reset is the synchronized core reset, so this path is timed like
+any other.
+
+The pipeline never stalls, so a point in stage s is in stage s + 1 in the next
+cycle, and the stage that reads it loads in exactly that cycle. Every stage
+reads registers of one stage only. A Horner step reads the product and the
+coefficient of its own stage, a product reads the Horner value and ``mu_line``
+of the stage before, and the window's product reads the filter's ``value`` in
+stage L + 5 = 2N + 2 together with the window coefficient. So whenever a valid
+bit is high, the registers of its stage hold the values they had in release
+2.1. The two window lines carry the table half and the outside-window bit from
+the lookup to the coefficient select. They shift as one bank while any of
+their four stages holds a point, so bit j has moved on with its point in each
+of the cycles L to L + j, and bit 3 holds the point's bits in stage L + 4,
+where the select reads it. A slot's value loads in release 2.1 only in the
+cycle in which its own gate is on, so it never differs from release 2.1.
+
+Registers unread until their next load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register behind a filter or window gate is unread until its next load,
+and may differ from release 2.1 while its gate is off:
+
+- ``u_filter.low_sum``, ``u_filter.high_sum``,
+  ``u_filter.coefficient[2]`` to ``u_filter.coefficient[2N-1]``,
+  ``u_filter.mu_line[1]`` to ``u_filter.mu_line[2N-2]``,
+  ``u_filter.product_low``, ``u_filter.product_high``, ``u_filter.horner``,
+  ``u_filter.scaled_low``, ``u_filter.scaled_high`` and ``u_filter.value``,
+- ``u_window.select_line``, ``u_window.zero_line``, ``u_window.coefficient``,
+  ``u_window.product_low``, ``u_window.product_high`` and
+  ``u_window.rounded``.
+
+Each is read only by the next stage, in a cycle in which that stage's gate is
+on. The filter's result and the window's rounded sum are read only in stages
+L + 5 and L + 7, the second by the slot write. In release 2.1 the filter
+stages change outside their enable only after ``clear`` has emptied
+``valid_line`` with a point in flight, since the filter input register changes
+only on an issue. The window's registers also followed ``point_index``,
+``window_length`` and ``window_read_data`` between points, to values that no
+stage used. The slot values are not in the list.
+
+Registers without a gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These registers keep loading in every cycle, as in release 2.1:
+
+- ``valid_line``, ``u_window.window_enable`` and every scheduler, queue and
+  pointer register, which carry valid bits, handshakes and counts.
+- ``u_window.window_address``, an output of the unit that the window table
+  wrapper samples. It keeps its release 2.1 value in every cycle.
+
+These banks keep a plain load enable, since their enable comes from the
+scheduler's decision through many levels of logic, not from a register and a
+few gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - load enable
+   * - ``filter_samples``, ``filter_mu``
+     - 70, 8
+     - ``issue``
+   * - ``slot_index[i]``
+     - 11 each
+     - ``issue`` in slot ``alloc_pointer``
+   * - ``taps``, ``center``
+     - 70, 18
+     - a sample taken, a sweep-start word, a zero fill or a clear
+   * - ``tooth_time``, ``point_time``, ``next_index``, ``tooth_number``
+     - 24, 25, 11, 11
+     - a tooth event, an issue, the midpoint guess, a sweep start or a clear
+
+Idle state
+~~~~~~~~~~
+
+With ``valid_line`` all zero and ``rst_n`` high, every gate of the resampler
+is off. That holds whenever ``idle`` is high, since a point keeps its slot
+from its issue until after the slot write, and from the cycle after
+``rst_n`` or ``clear``.
+
 Size
 ----
 

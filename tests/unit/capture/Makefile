@@ -11,17 +11,18 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 GRADES := 117p5 125
 period = $(shell sed -n 's/^set ::core_period //p' $(ROOT)/constraints/grade_$(1).tcl)
 
-DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv
+DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv $(ROOT)/rtl/clock_gate.sv \
+  $(ROOT)/checks/clock_gate_cell.v
 # The reset synchronizer's bypass is a kit multiplexer
 CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv \
   $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
 
-.PHONY: all test marker capture capture_random front_end cases clean
+.PHONY: all test marker capture capture_random front_end gating gate-faults cases clean
 .PHONY: $(foreach run,capture capture_random front_end,$(addprefix $(run)-,$(GRADES)))
 
 all: test
 
-test: marker capture capture_random front_end
+test: marker capture capture_random front_end gating
 
 cases:
 	python3 $(CASES)/generate.py
@@ -64,6 +65,34 @@ front_end: $(addprefix front_end-,$(GRADES))
 $(addprefix front_end-,$(GRADES)): front_end-%: $(BUILD)/front_end/Vtb_front_end
 	$< +period_ns=$(call period,$*) +case=$(CASES)/front_end_case.hex +verilator+seed+31 | tee $(BUILD)/front_end_$*.log
 	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/front_end_$*.log
+
+# GATED DETECTOR BESIDE RELEASE 2.1
+REFERENCE_RTL := $(addprefix $(ROOT)/tests/unit/reference_2_1/,marker_detector_r21.sv marker_divider_r21.sv)
+GATING := $(BUILD)/gating/Vtb_marker_gating
+GATING_RUN := $(GATING) +cases=$(CASES)/marker_cases.hex +trace=$(BUILD)/divider_enable.trace +verilator+seed+41
+GATE_FAULTS := low high early
+
+$(GATING): tb_marker_gating.sv $(DETECTOR_RTL) $(REFERENCE_RTL)
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --Mdir $(BUILD)/gating --top-module tb_marker_gating -o Vtb_marker_gating $^ > $(BUILD)/gating.build.log 2>&1 || (cat $(BUILD)/gating.build.log; false)
+
+gating: $(GATING)
+	$(GATING_RUN) | tee $(BUILD)/gating.log
+	@grep -q '^[0-9]* passed, 0 failed' $(BUILD)/gating.log
+
+# The early shut replays the enable trace of the passing run, so both use one seed. A fault
+# run counts as caught only when it ends with failed checks counted and a nonzero exit.
+gate-faults: gating
+	@for fault in $(GATE_FAULTS); do \
+	  if $(GATING_RUN) +fault=$$fault > $(BUILD)/gate_fault_$$fault.log 2>&1; then \
+	    echo "divider gate, fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -q '^[0-9]* passed, [1-9][0-9]* failed' $(BUILD)/gate_fault_$$fault.log \
+	    || { echo "divider gate, fault $$fault: run did not finish"; cat $(BUILD)/gate_fault_$$fault.log; exit 1; }; \
+	  echo "divider gate, fault $$fault: caught"; \
+	  grep -m 3 '^FAIL' $(BUILD)/gate_fault_$$fault.log; \
+	  grep '^misses' $(BUILD)/gate_fault_$$fault.log; \
+	done
 
 clean:
 	rm -rf $(BUILD)

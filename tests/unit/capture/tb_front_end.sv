@@ -144,6 +144,7 @@ module tb_front_end;
   marker_detector u_detector (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (1'b0),
     .clear              (front_clear),
     .threshold          (14'd0),
     .marker_valid       (marker_valid),

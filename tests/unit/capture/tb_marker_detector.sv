@@ -24,7 +24,7 @@ module tb_marker_detector;
   logic [15:0] horizon_index;
   logic        idle;
 
-  marker_detector dut (.*);
+  marker_detector dut (.*, .scan_en (1'b0));
 
   // CASE DATA
   logic [31:0] data [DATA_SIZE];

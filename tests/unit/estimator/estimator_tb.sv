@@ -45,7 +45,7 @@ module estimator_tb;
 
   always #5 clk = ~clk;
 
-  estimator dut (.*);
+  estimator dut (.scan_en (1'b0), .*);
 
   // SET A READ PORT
   // Words are scrambled on release, so a read after it gives a wrong record.

@@ -93,6 +93,7 @@ module tb_fft_engine;
   fft_engine dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .clear                 (clear),
     .point_valid           (point_valid),
     .point_ready           (point_ready),

@@ -80,7 +80,7 @@ module tb_host_link;
   logic [3:0]  record_flags = 4'd0;
   logic        idle;
 
-  host_link dut (.*);
+  host_link dut (.*, .scan_en (1'b0));
 
   // CHECKS
   int passed = 0;

@@ -45,6 +45,7 @@ module tb_mbist;
   mbist u_mbist (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .request_level       (request_level),
     .stopped             (stopped),
     .capture_on          (capture_on),
@@ -72,6 +73,7 @@ module tb_mbist;
     .write_rst_n       (rst_n),
     .core_clock        (clk_core),
     .core_rst_n        (rst_n),
+    .scan_en           (1'b0),
     .bist_clock_select (bist_clock_select),
     .write_enable      (1'b0),
     .write_address     (8'd0),
@@ -93,6 +95,7 @@ module tb_mbist;
   sram_1p_512x32 NAME ( \
     .clock           (clk_core), \
     .rst_n           (rst_n), \
+    .scan_en         (1'b0), \
     .enable          (1'b0), \
     .write           (1'b0), \
     .address         (9'd0), \

@@ -59,7 +59,7 @@ module tb_resampler;
   logic [3:0]  sweep_flags;
   logic        idle;
 
-  resampler #(.FARROW_TAPS(FARROW_TAPS)) dut (.*);
+  resampler #(.FARROW_TAPS(FARROW_TAPS)) dut (.*, .scan_en (1'b0));
 
   // WINDOW TABLE WRAPPER MODEL
   logic [31:0] table_memory [512];

@@ -24,7 +24,7 @@ HOLD_BEFORE ?=
 .PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
 .PHONY: $(foreach grade,$(GRADES),check-reset-known-$(grade))
 
-checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
+checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance clock-gate-pins
 
 # SCAN SHIFT
 check-scan-shift:

@@ -7,12 +7,18 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set band [expr {int(40 * $dbu)}]
 
-# The tree of a flop is the pin that drives its clock net: a port, a clock mux or a clock gate.
-proc clock_tree_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# The tree of a flop is the pin that drives its clock net: a port or a clock mux. A clock gate's
+# branch belongs to the tree of the gate's own clock, since the tree builder balances it with that
+# tree and scan shift holds every gate open.
+proc clock_tree_of {inst {pin CLK}} {
+  set net [[$inst findITerm $pin] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set driver [$iterm getInst]
+      if {[regexp {^sg13g2_s?lgcp_\d+$} [[$driver getMaster] getName]]} {
+        return [clock_tree_of $driver CLK]
+      }
+      return "[$driver getName]/[[$iterm getMTerm] getName]"
     }
   }
   foreach bterm [$net getBTerms] {

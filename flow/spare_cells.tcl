@@ -436,14 +436,23 @@ lassign [worst_logic [lindex [spread $centres] 0]] worst worst_node
 # CLOCK AND RESET
 # Each spare flop is a sink of the clk_core tree and a load of the domain's reset, so that a metal
 # change can use it without a new cell. Both nets are the ones that most clk_core registers use,
-# which is the ungated branch.
+# which is the ungated branch: a net that a clock gate drives never counts, so a spare flop is
+# clocked whatever the units are doing.
+proc gated_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?lgcp_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set clock_nets [dict create]
 set reset_nets [dict create]
 foreach register [all_registers -clock clk_core -edge_triggered] {
   set inst [sta::sta_to_db_inst $register]
   foreach {pin counts} {CLK clock_nets RESET_B reset_nets} {
     set term [$inst findITerm $pin]
-    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && !($pin eq "CLK" && [gated_net [$term getNet]])} {
       dict incr $counts [[$term getNet] getName]
     }
   }

@@ -31,3 +31,9 @@ sdc = ["constraints/grade_117p5.tcl", "constraints/scan_capture.sdc"]
 name = "bist"
 sdc = ["constraints/grade_117p5.tcl", "constraints/bist.sdc"]
 
+
+# POWER
+# Release 2.2 takes a quarter off the release 2.1 power at this grade, on the same workload run.
+[[goal]]
+figure = "power_mw"
+max = 44.3

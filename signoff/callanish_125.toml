@@ -31,3 +31,9 @@ sdc = ["constraints/grade_125.tcl", "constraints/scan_capture.sdc"]
 name = "bist"
 sdc = ["constraints/grade_125.tcl", "constraints/bist.sdc"]
 
+
+# POWER
+# Release 2.2 takes a quarter off the release 2.1 power at this grade, on the same workload run.
+[[goal]]
+figure = "power_mw"
+max = 46.4

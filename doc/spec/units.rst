@@ -4,6 +4,7 @@
 .. include:: estimator.rst
 .. include:: host_link.rst
 .. include:: clocks_and_test.rst
+.. include:: clock_gating.rst
 .. include:: floorplan.rst
 .. include:: verification.rst
 .. include:: backend.rst

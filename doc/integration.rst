@@ -393,6 +393,53 @@ leave test mode, the program stops the clocks, resets the TAP with
 reset state. The project generates no test patterns. They are made from the
 scan-inserted netlist and the chain description below.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.2 stops the clock of idle register groups with 80 clock gates, all
+the kit's ``sg13g2_slgcp_1`` with the test pin ``SCE`` on ``scan_en``. While
+``scan_en`` is high every gate passes the clock, so every gated flop shifts.
+In the capture cycle the functional enables act, as in function. The pattern
+generator must therefore model the gate cell with its latch and test pin, and
+capture through gates that the loaded state may close. ``make
+clock-gate-pins`` checks the test pins of the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - stop the clock of
+     - while
+   * - ``u_fft_engine/u_clock_gate_butterfly``
+     - the butterfly, the slot and pass counters and the control pipeline
+     - no transform runs
+   * - ``u_estimator/u_clock_gate_estimator``
+     - the estimator's datapath and record fields
+     - from the record hand-over until the last pass of the next transform
+   * - ``u_mbist/u_clock_gate_sequencer``
+     - the march counters, access registers and compare pipeline
+     - no BIST runs
+   * - the wrappers' collar gates
+     - the BIST collar of each SRAM
+     - no BIST runs
+   * - the wrappers' address, write data and read data gates
+     - an SRAM's input and read registers
+     - there is no access, or no read in the cycle before
+   * - the resampler's stage and slot gates
+     - each Farrow, window and output slot stage
+     - the stage holds no point
+   * - ``u_marker_detector/u_divider/u_clock_gate_divider``
+     - the tooth divider
+     - it does not divide
+   * - ``u_host_link/u_registers/u_clock_gate_configuration``
+     - the host configuration registers
+     - there is no configuration or table write
+   * - ``u_clock_reset/u_host_clock_gate``
+     - the forwarded ``host_clk``
+     - the link or core is in reset
+
+The specification, *Clock gates*, gives the rules.
+
 Memory BIST
 ~~~~~~~~~~~
 

@@ -51,7 +51,7 @@ gate. The banks are therefore gated in the RTL.
      - ``bist_enable``, the access enables, and the registered read flags
    * - ``resampler``
      - stage gates of the Farrow filter and the window, and the output slots
-     - 26 in the RTL
+     - 20
      - the stages' valid bits
    * - ``marker_detector``
      - ``u_clock_gate_divider``
@@ -62,8 +62,7 @@ gate. The banks are therefore gated in the RTL.
      - 1
      - a configuration write or a table write, and ``~rst_n``
 
-Synthesis joins gates with the same enable and clock, so the netlist holds
-79 gates in the units, besides the host clock gate.
+The units hold 79 gates, and the host clock gate of ``clock_reset`` makes 80.
 
 Rules
 ~~~~~

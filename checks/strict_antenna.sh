@@ -1,0 +1,38 @@
+#!/bin/bash
+# Usage: strict_antenna.sh GDS TOPCELL BUILD_DIR
+# The kit's antenna deck credits a net with a diode that only a higher metal joins. The copy written
+# here credits a net only with a diode on the net itself, so nets into the SRAM macros show up.
+set -u -o pipefail
+gds=${1:?GDS}
+top=${2:?top cell}
+work=${3:?build folder}
+decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+[ -f "$gds" ] || { echo "FAIL: missing $gds"; exit 1; }
+[ -f "$decks/antenna.drc" ] || { echo "FAIL: missing the kit's antenna deck"; exit 1; }
+mkdir -p "$work"
+
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$work/strict.drc"
+if cmp -s "$decks/antenna.drc" "$work/strict.drc"; then
+  echo "FAIL: the deck was not changed, so its diode rule no longer reads as expected"
+  exit 1
+fi
+
+start=$(date +%s)
+klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$work/antenna.lyrdb" \
+  > "$work/antenna.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+[ $status -eq 0 ] && [ -f "$work/antenna.lyrdb" ] || { tail -5 "$work/antenna.log"; echo "FAIL: deck run ended $status after $seconds s"; exit 1; }
+
+markers=$(grep -c "<item>" "$work/antenna.lyrdb")
+echo "strict antenna deck: $markers markers in $seconds s, report $work/antenna.lyrdb"
+$PYTHON_EXE - "$work/antenna.lyrdb" <<'COUNT'
+import collections, re, sys
+text = open(sys.argv[1]).read()
+counts = collections.Counter(re.findall(r"<item>\s*<tags>[^<]*</tags>\s*<category>'?([^<']+)'?</category>", text))
+for rule, count in sorted(counts.items()):
+    print(f"  {rule}: {count}")
+COUNT
+[ "$markers" -eq 0 ]

@@ -20,8 +20,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-# Die and core follow from the pads and the utilization; see floorplan.tcl.
+# The die width follows from the pads. The core keeps the 293 rows of release 1.0, whose outline the
+# pads and pins of every later release keep; the utilization target only bounds what they may hold.
+# See floorplan.tcl.
+export CORE_ROWS = 293
 export CORE_TARGET_UTILIZATION = 0.52
+export CORE_UTILIZATION_LIMIT = 0.54
 export CORE_REPAIR_ALLOWANCE = 1.04
 export PAD_RING_GAP = 40
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

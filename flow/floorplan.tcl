@@ -39,9 +39,17 @@ set macro_area [expr {$macro_area / double($dbu * $dbu)}]
 
 # CORE AND DIE
 set row_height [expr {[[[ord::get_db] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
-set core_area [expr {($cell_area * $::env(CORE_REPAIR_ALLOWANCE) + $macro_area) / $::env(CORE_TARGET_UTILIZATION)}]
-set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set needed_area [expr {$cell_area * $::env(CORE_REPAIR_ALLOWANCE) + $macro_area}]
+set needed_rows [expr {int(ceil($needed_area / $::env(CORE_TARGET_UTILIZATION) / $core_width / $row_height))}]
+set core_rows $::env(CORE_ROWS)
 set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {$needed_area / ($core_width * $core_height)}]
+utl::report [format "Floorplan: %d rows kept, %d at the target utilization, %.1f%% with the repair allowance" \
+  $core_rows $needed_rows [expr {100.0 * $utilization}]]
+if {$utilization > $::env(CORE_UTILIZATION_LIMIT)} {
+  utl::error FLW 949 [format "Floorplan: %.1f%% of the kept core is over the limit of %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $::env(CORE_UTILIZATION_LIMIT)}]]
+}
 set die_height [expr {max($core_height + 2 * $ring_depth, $west_pads * $pad_pitch + 2 * ($io_offset + $io_length))}]
 set die_height [expr {ceil($die_height)}]
 set core_bottom [expr {($die_height - $core_height) / 2.0}]

@@ -20,9 +20,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-# The die width follows from the pads. The core keeps the 293 rows of release 1.0, whose outline the
-# pads and pins of every later release keep; the utilization target only bounds what they may hold.
-# See floorplan.tcl.
+# The die width follows from the pads. Die height and core rows are those of release 1.0, whose
+# outline the pads and pins of every later release keep, and the utilization target only bounds
+# what the core may hold. See floorplan.tcl.
+export DIE_HEIGHT = 1832
 export CORE_ROWS = 293
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_UTILIZATION_LIMIT = 0.54

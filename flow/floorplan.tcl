@@ -50,9 +50,13 @@ if {$utilization > $::env(CORE_UTILIZATION_LIMIT)} {
   utl::error FLW 949 [format "Floorplan: %.1f%% of the kept core is over the limit of %.0f%%" \
     [expr {100.0 * $utilization}] [expr {100.0 * $::env(CORE_UTILIZATION_LIMIT)}]]
 }
-set die_height [expr {max($core_height + 2 * $ring_depth, $west_pads * $pad_pitch + 2 * ($io_offset + $io_length))}]
-set die_height [expr {ceil($die_height)}]
-set core_bottom [expr {($die_height - $core_height) / 2.0}]
+set die_height $::env(DIE_HEIGHT)
+if {$die_height < max($core_height + 2 * $ring_depth, $west_pads * $pad_pitch + 2 * ($io_offset + $io_length))} {
+  utl::error FLW 948 "Floorplan: a die of $die_height um is too low for the core rows and the west pads"
+}
+
+# The rows start on the row grid, counted from the die's lower edge, as the row generator snaps them.
+set core_bottom [expr {ceil(($die_height - $core_height) / 2.0 / $row_height) * $row_height}]
 set core_bottom [expr {round($core_bottom / 0.01) * 0.01}]
 
 set ::env(DIE_AREA) "0 0 $die_width $die_height"

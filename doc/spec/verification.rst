@@ -500,6 +500,24 @@ interface note can see:
        starts with a ``start`` that loads ``pending`` again, and
        ``product_word`` is read only on ``done``.
 
+The clock gates of release 2.2 changed the RTL text, so sign-off drew a new
+set. In the release 2.2 runs at both grades the locked bench catches 24 of 30
+(the bar is 26) and 18 of 20. The all-module draw keeps the Horner bit,
+``word_wanted``, ``released`` and ``mismatch`` above and adds two survivors:
+
+- ``~rst_n`` inverted in the divider gate's enable keeps the gate open in
+  every cycle outside reset and shut in reset. The divider's registers still
+  reset asynchronously, so only power changes. The capture gating bench fails
+  on it with the divider gate open while the detector is idle.
+- The test-mode input of the ADC falling-edge clock mux inverted changes the
+  clock of those flops only in test mode, which the bench never enters.
+
+The control draw adds ``b_enable_q`` stuck at 1 in the capture wrapper's port
+B read flag, which loads the read register in every cycle as release 2.1 did.
+The BIST gating bench fails on it with the port B read load on without a
+read. The chip bench is locked at its 1.1 content, so the all-module draw
+stays below its bar and is listed as pending.
+
 Coverage over the eleven runs before ``bist_again`` is 99.4 % of lines (1,896
 of 1,908) and 98.9 % of branches (785 of 794), against 90 % for each, in the
 coverage check of commit 667c009. Before the TAP pause scans, the clipped and

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Usage: strict_antenna.sh GDS TOPCELL BUILD_DIR
+# The deck resolves a relative report path from the GDS folder, so both paths are made absolute.
 # The kit's antenna deck credits a net with a diode that only a higher metal joins. The copy written
 # here credits a net only with a diode on the net itself, so nets into the SRAM macros show up.
 set -u -o pipefail
@@ -11,6 +12,8 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "FAIL: missing $gds"; exit 1; }
 [ -f "$decks/antenna.drc" ] || { echo "FAIL: missing the kit's antenna deck"; exit 1; }
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
+gds=$(readlink -f "$gds")
 
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$work/strict.drc"

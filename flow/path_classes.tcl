@@ -46,14 +46,17 @@ set links [get_clocks {link_clk host_clk}]
 set adc_pins [get_ports adc_data*]
 set scan_ins [get_pins -hierarchical */SCD]
 set core_registers [all_registers -clock clk_core]
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
 
 puts "mode $::env(CLASS_MODE) period [get_property $core period]"
 if {[string match scan_* $::env(CLASS_MODE)]} {
   worst scan_all
   worst scan_in_ends -from $adc_pins -to $scan_ins
+  worst gate_enables -to $gate_enables
   exit
 }
 worst core_all -from $core -to $core
+worst gate_enables -to $gate_enables
 worst core_butterfly -from $core -to [get_cells u_core/u_fft_engine/u_butterfly/*]
 worst core_window_product -from $core -to [get_cells u_core/u_resampler/u_window/*]
 worst core_bank_read -from [get_cells u_core/u_bank_*/u_sram] -to $core

@@ -43,7 +43,8 @@ run_case() {
     return
   fi
   for pattern in "$@"; do
-    if ! cat "$work/run.log" $(find "$work/reports" -type f) | grep -Eq -- "$pattern"; then
+    # grep reads the files itself: behind a pipe, its early exit under -q could fail cat and the pipe.
+    if ! grep -Eqh -- "$pattern" "$work/run.log" $(find "$work/reports" -type f); then
       echo "FAIL $name: exit $status, but no line matches '$pattern' (log $work/run.log)"
       failed=$((failed + 1))
       return

@@ -175,6 +175,31 @@ def tree_sinks(netlist, cells, clock_cells):
     return below
 
 
+def gated_sinks(netlist, cells, clock_cells, gates):
+    """Register behind a clock gate: that gate, through the tree's buffers below it."""
+    owner = {}
+    for gate in gates:
+        stack = [gate]
+        seen = set()
+        while stack:
+            instance = stack.pop()
+            if instance in seen:
+                continue
+            seen.add(instance)
+            cell, pins = netlist.instances[instance]
+            for pin, net in pins.items():
+                if pin not in cells[cell].outputs:
+                    continue
+                for load, _ in netlist.loads.get(net, []):
+                    if load is None:
+                        continue
+                    if load in clock_cells:
+                        stack.append(load)
+                    else:
+                        owner[load] = gate
+    return owner
+
+
 # TABLE
 def rst_table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
@@ -254,6 +279,14 @@ def main():
         totals[group] += instances[instance][1]
 
     # REGISTERS
+    # A gated register's share counts the cycles of the clock ahead of its gate, so a closed gate
+    # lowers it as it lowers the register's power.
+    clock_cells = [instance for instance, group in group_of.items() if group == "clock"]
+    gates = [instance for instance in clock_cells if CLOCK_GATE.match(instances[instance][0])]
+    try:
+        gate_of = gated_sinks(netlist, cells, set(clock_cells), gates)
+    except KeyError as error:
+        fail(f"clock gate {error} is not in the netlist")
     registers = defaultdict(list)
     for instance, group in group_of.items():
         if group != "sequential":
@@ -267,6 +300,8 @@ def main():
         clock_pin = ("GATE_N" if cell.startswith("sg13g2_dll") else "GATE") if LATCH.match(cell) else "CLK"
         output = next((rates[f"{dotted}.{pin}"] for pin in ("Q", "Q_N") if f"{dotted}.{pin}" in rates), None)
         clock = rates.get(f"{dotted}.{clock_pin}")
+        if instance in gate_of:
+            clock = rates.get(f"{gate_of[instance].replace('/', '.')}.CLK")
         if output is None or clock is None:
             errors.append(f"register {instance} has no activity on its output or clock pin")
             continue
@@ -274,7 +309,6 @@ def main():
                                 abs(clock - core_rate) > 1e-3 * core_rate))
 
     # CLOCK TREE
-    clock_cells = [instance for instance, group in group_of.items() if group == "clock"]
     try:
         below = tree_sinks(netlist, cells, set(clock_cells))
     except CheckError as error:
@@ -360,7 +394,8 @@ Registers
   it that lie in the unit. The cells that drive sinks directly take {mw(leaf_watts)} mW of the
   {mw(totals["clock"])} mW, and the rest is the trunk above them.
 - A register's load share is the toggle rate of its output divided by the frequency of its own
-  clock, which is clk_core for all registers but those counted under "other clock". It is the share of
+  clock, taken ahead of its clock gate if it has one, which is clk_core for all registers but those
+  counted under "other clock". It is the share of
   cycles in which the register loads a new value. The mean is taken over the unit's registers, and the
   largest is one register's share, a lower bound on the unit's share.
 - The share of cycles in which any register of a unit loads a new value is not derivable from

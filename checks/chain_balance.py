@@ -40,6 +40,35 @@ def is_first_stage(instance, stages):
     return re.match(rf"^{stages[parts[-2]]}(\[\d+\])?(\$\S*)?$", parts[-1]) is not None
 
 
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+
+
+def tree_of(netlist, root):
+    """A clock gate's branch belongs to the tree of the gate's own clock, as chain stitching takes it."""
+    for _ in range(8):
+        gate, _, rest = root.partition("/GCLK")
+        if gate not in netlist.instances or not CLOCK_GATE.match(netlist.instances[gate][0]):
+            return root
+        net = netlist.instances[gate][1].get("CLK")
+        inverted = rest.strip() == "inverted"
+        for _ in range(64):
+            driver = netlist.drivers.get(net) if net else None
+            if driver is None:
+                return f"undriven clock of {gate}"
+            source, pin = driver
+            if source is None:
+                root = pin
+                break
+            source_cell, source_pins = netlist.instances[source]
+            if kind_of(source_cell) not in ("buffer", "inverter"):
+                root = f"{source}/{pin}"
+                break
+            inverted ^= kind_of(source_cell) == "inverter"
+            net = source_pins.get("A")
+        root = f"{root} inverted" if inverted else root
+    return root
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flat netlist of the stitched layout")
@@ -72,6 +101,7 @@ def main():
         previous_root = None
         latch_root = None
         for kind, instance, _, root in chain_stages:
+            root = tree_of(netlist, root)
             if kind == "latch":
                 if previous_root is None:
                     errors.append(f"chain {chain}: lockup latch {instance} before the first flop")

@@ -9,93 +9,139 @@ its phase by CORDIC and sends one 16-byte range record per sweep over an 8-bit
 host link. A JTAG TAP sets up scan and runs March C- BIST on all 13 SRAMs.
 
 The chip is one flat level, `callanish` (top `callanish_chip` with 65 pads,
-core `callanish_core`), in IHP SG13G2: 32,369 logic cells and 13 SRAMs on a
-3.84 x 1.83 mm die, with 1,089 spare cells in 99 clusters and a
-metal-programmable IDCODE version. It comes in two speed grades, 117.5 MHz and
-125 MHz, which are one layout signed off twice, as `callanish` and
-`callanish_125`.
+core `callanish_core`), in IHP SG13G2: 32,342 logic cells and 13 SRAMs on a
+3.84 x 1.83 mm die, with 1,100 spare cells in 100 clusters, a
+metal-programmable IDCODE version and, from release 2.2, 80 clock gates. It
+comes in two speed grades, 117.5 MHz and 125 MHz, which are one layout signed
+off twice, as `callanish` and `callanish_125`.
 
 ![Final layout](runs/callanish.png)
 
 ## Targets and results
 
-Figures come from the release 2.1 layout, built at 125 MHz: two `--record`
-runs of the sign-off command on the build of commit 5dd03eb, one for each
-grade, and the own checks and read-backs on that build
-([runs/release_2_1.rst](runs/release_2_1.rst)). The release commit 911c6e9
-holds the same design files; its clean run is described below. The layout
-picture shows this layout.
+Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
+runs of the sign-off command on the development build of commit 218190c with
+the hand-off files of 5bbd8f7, one for each grade, and the own checks and
+read-backs on that build ([runs/release_2_2.rst](runs/release_2_2.rst)). The
+release commit holds the same design and flow files. The layout picture shows
+this layout. The 2.1 figure stands beside each 2.2 figure that moved.
 
 | target | required | 117.5 MHz (`callanish`) | 125 MHz (`callanish_125`) | state |
 |---|---|---|---|---|
-| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0 | +1.058 ns | +0.548 ns | met |
-| setup, scan modes, tester cycle | >= 0 | +6.397 ns | +5.887 ns | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0 | +0.112 ns | +0.112 ns | met |
+| power on the workload run (goal) | <= 44.3 / 46.4 mW | 34.21 mW (2.1: 59.09) | 35.32 mW (2.1: 61.90) | met |
+| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0, and +0.45 ns at 125 MHz | +1.163 ns (2.1: +1.058) | +0.653 ns (2.1: +0.548) | met |
+| setup, scan modes, tester cycle | >= 0 | +6.809 ns | +6.299 ns | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0.10 ns | +0.110 ns | +0.110 ns | met |
 | electrical (slew, capacitance, fanout) | clean | 37 of 37 | 37 of 37 | met |
 | FFT cycles per sweep | <= 11,400 | 11,352 | 11,352 | met |
 | pass turnaround | <= 10 cycles | 10 | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | 11,647 | met |
-| BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, two-run sequence too | pass at 8.0 ns, two-run sequence too | met |
-| scan chains | 8, within one flop | 845, 845, 844 x 6; 4 lockup latches; flush and capture pass | same layout | met |
-| skew per domain, SRAM clock pins counted | <= 0.6 ns | clk_core 0.402, adc_clk 0.297, jtag_tck 0.047, link_clk 0.024 ns | same | met |
-| SRAM clock against its readers | not later | +0.006 ns worst (fast corner, flow's report) | same | met |
-| hold buffers | < 10% of cell area | 4.45% | same layout | met |
-| core utilization | 52% | 54.5% after the tree and repair, spares in | same layout | met at floorplan |
-| spare cells | about 100 clusters, about 150 um away | 99 clusters, 1,089 cells, 2.17% of cell area; 140 um worst over the netlist's cells, 125 um 99th percentile | same layout | met |
+| BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, 5,320 cycles, two-run sequence too | pass at 8.0 ns, 5,459 cycles, two-run sequence too | met |
+| scan chains | 8, within one flop | 847 x 2, 846 x 6; 4 lockup latches; flush and capture pass | same layout | met |
+| skew per domain, every gated register and the SRAM clock pins counted | <= 0.6 ns | clk_core 0.355, adc_clk 0.287, jtag_tck 0.165, link_clk 0.040 ns | same | met |
+| SRAM clock against its readers | not later | +0.014 ns worst (slow corner, capture port B, flow's report) | same | met |
+| clock gate test pins | on `scan_en` | 80 of 80 | same netlist | met |
+| hold buffers | < 10% of cell area | 5.21% | same layout | met |
+| core utilization | 52% | 55.0% after the tree and repair, spares in | same layout | met at floorplan |
+| spare cells | about 100 clusters, about 150 um away | 100 clusters, 1,100 cells; 140 um worst over the netlist's cells | same layout | met |
 | die area | <= 7,060,000 um2 | 7,034,880 um2 | same | met |
-| static IR drop at workload power | <= 1.6% | 0.492% at 59.09 mW | 0.515% at 61.90 mW | met |
+| static IR drop at workload power | <= 1.6% | 0.288% at 34.21 mW | 0.298% at 35.32 mW | met |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, no signal wire on TopMetal1 and TopMetal2 | same layout | met |
 | LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
+| strict antenna deck (diode on the net only) | clean | 0 markers in 48 min, outside CI | same GDS | met |
 | pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | met |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | same | met |
-| equivalence, crossings, gate simulation | pass | pass | pass | met |
-| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,369 at 5 taps | same netlist | met |
+| mutants | 26 of 30, 14 of 20 | **24 of 30**, 18 of 20 | **24 of 30**, 18 of 20 | **open** (pending) |
+| coverage | 90% lines and branches | 99.3% lines, 98.7% branches | same | met |
+| equivalence with the 2.2 RTL, crossings, gate simulation | pass | pass | pass | met |
+| equivalence of the 2.2 netlist with the 2.1 RTL | proved | not equivalent by the checker, see below | same netlist | **open** |
+| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,342 at 5 taps | same netlist | met |
 
-Both grades are **signed off**. In a clean checkout of the release commit
-911c6e9, `make signoff` gave SIGNOFF PASS (32 passed, frozen, lock, rebuilt
-and record included) for `callanish` and for `callanish_125`, with the same
-routed DEF as the record build and every own check, read-back and hand-off
-run passing. On that build `signoff run ... --release` then gave SIGNOFF PASS (32 passed) for both.
+Both grades end **SIGNOFF OPEN**, not signed off: every check passes (30 of
+31) but `mutants`, which stands in `signoff/pending` for both grades. The
+details of the clean run of the release commit are in *Release 2.2* below.
 
 ## Status
 
-- Closed: RTL, bench and reference model; constraints for `func`,
-  `scan_shift`, `scan_capture` and `bist` at both grades; floorplan, pad ring,
-  power grid, scan, revision cells, spare clusters, clock trees, routing,
-  routed repair, seal ring and fill; timing, electrical, power and IR at all
-  corners and both grades; DRC and LVS; the logic group; the hand-off views
-  with an SDC set for each grade, the chain description, STIL protocol, TAP
-  description and spare cell list in `doc/handoff/`, and the scan and BIST
-  runs on the hand-off netlist at both grades; the metal-only ECO stage and
-  its trial.
-- Open: nothing in `signoff/pending`.
+- Closed: RTL, bench and reference model; clock gates with their gating
+  benches; constraints for `func`, `scan_shift`, `scan_capture` and `bist` at
+  both grades; floorplan, pad ring, power grid, scan, revision cells, spare
+  clusters, clock trees through the gates, routing, routed repair, seal ring
+  and fill; timing, electrical, power and IR at all corners and both grades;
+  DRC, LVS and the strict antenna deck; the hand-off views, the chain
+  description, STIL protocol, TAP description and spare cell list in
+  `doc/handoff/`, and the scan and BIST runs on the hand-off netlist.
+- Open:
+  - `mutants` of both grades (`signoff/pending`): the 2.2 RTL draws a new
+    set, and the locked chip bench catches 24 of 30 against 26. Four
+    survivors are those of 2.1. One inverts `~rst_n` in the divider gate's
+    enable, which changes only power; the capture gating bench fails on it.
+    One is the test-mode input of the ADC falling-edge clock mux, which only
+    scan reaches. The chip bench stays locked at its 1.1 content.
+  - The equivalence run of the placed 2.2 netlist against the 2.1 RTL
+    (`make equivalence-2.1`) ends NOT-EQUIVALENT, first at
+    `u_bank_a0/u_sram/A_DIN[31]`. The checker compares the SRAMs at their
+    pins in every cycle, and the address and write data registers that 2.2
+    loads only on an access are on the specification's unread list, so they
+    differ from 2.1 in cycles where the macro ignores them (2,317 registers
+    found no partner). The gating benches, which compare each gated unit with
+    its 2.1 copy in every cycle, and the locked chip bench at both grades on
+    the RTL and both netlists stand in for it.
+  - The metal-only ECO trial was repeated on a first 2.2 layout whose die was
+    one row taller, before the floorplan was pinned to the 1.0 outline, not on
+    the release layout ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
-  - Five mutants survive, each with its reason in the test plan
-    (specification, *Verification*).
-  - No pattern generator has read the STIL file. Its cycles are those of the
-    tester timing table, which sign-off times in the scan modes.
-  - The chain description's length counts the lockup latches (849 on chain
-    0), while a chain shifts in as many cycles as it has flops (845).
+  - Synthesis infers no clock gate in this design, because every core
+    register's clear passes the reset bypass multiplexer whose select is the
+    TAP's test-mode bit (`tools/README.rst`). The bank gates stand in the RTL.
+  - Gate enables of the divider and the configuration registers include
+    `~rst_n`, only so that a simulation whose reset starts low resets the
+    registers behind them.
+  - The gating benches force the named enables of the coarse gates and of
+    the read flags. The SRAM wrappers' address and write data gates and the
+    resampler's slot gates are not forced, and the early-shut fault of a gate
+    whose window is one cycle long is the same run as the forced-low one.
+  - Five mutants of 2.1 survive as before, each with its reason in the test
+    plan (specification, *Verification*).
+  - No pattern generator has read the STIL file, and it does not yet model
+    the clock gates' latches for capture.
+  - The chain description's length counts the lockup latches, while a chain
+    shifts in as many cycles as it has flops.
   - The `bist_again` runs take the stuck bit from a model of the one-port
-    SRAM that the bench names. Sign-off's gate simulation uses the same
-    model, and the hand-off BIST run forces the bit in the netlist.
-  - The hand-off BIST bench's TAP latency check counts the bench's own TCK
-    pulses, so it tests the bench's polling pace more than the netlist.
-  - Chain 0's head keeps hold cells for the ADC input window in `func`, and is
-    the scan-in end with the least setup margin at 125 MHz (+0.548 ns in
-    `bist`).
-  - The worst SRAM clock margin is +0.006 ns, at the fast corner on
-    `u_bank_b2`, which the tree left as it was.
-  - Repair buffers added after the spare stage lie up to 240 um from a
-    cluster. The metal-ECO stage picks no antenna diode by itself, and it
-    refuses a change whose net loses a pin where that net is routed on Metal4
-    or above.
-  - The trial's same-cycle set and clear of `record_seen` is reached exactly
-    only at 125 MHz; at 117.5 MHz the bench's search is approximate.
+    SRAM that the bench names.
+  - The worst SRAM clock margin is +0.014 ns (capture port B, slow corner).
+  - The metal-ECO stage picks no antenna diode by itself, and refuses a
+    change whose net loses a pin where that net is routed on Metal4 or above.
+  - The strict antenna script has failed on a missing report, but has not
+    been run on a GDS with a violation.
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
-  fix of release 1.1, from a review finding and a failing test, and the
-  revision field of release 2.1, which the plan asks for.
+  fix of release 1.1, the revision field of release 2.1 and the clock gates of
+  release 2.2, which the plans ask for.
+
+## Release 2.2
+
+Release 2.2 lowers the power by about 42% at both grades with clock gates, at
+the same function, die, pads, pin order and outline
+([runs/release_2_2.rst](runs/release_2_2.rst)):
+
+- 80 clock gates, all `sg13g2_slgcp_1` with the test pin on `scan_en`: coarse
+  gates on the FFT butterfly, the estimator, the BIST sequencer and collars,
+  the marker divider and the host configuration registers, and bank gates on
+  the resampler stages and the SRAM wrappers' input and read registers
+  (specification, *Clock gates*, and each unit's *Clock gating* section).
+- A gating bench beside each gated unit's 2.1 copy (`make gate-faults` in
+  CI) fails on every gate enable forced low, forced high or shut a cycle
+  early. `checks/clock_gate_pins.py` fails on a gate whose test pin is not on
+  `scan_en`. Review rows H1 to H5 are in the design review.
+- `checks/power_table.py` gives register and tree power by unit:
+  [runs/power_2_1.rst](runs/power_2_1.rst) before and
+  [runs/power_2_2.rst](runs/power_2_2.rst) after.
+- Each gate is placed at the centre of its registers, a gated branch counts
+  with its root's tree in the chains, and spare flops stay on the ungated
+  net. The floorplan now takes the die height and core rows of 1.0 as
+  settings.
+- The power goals (44.3 and 46.4 mW) stand in each grade's configuration.
+- Releases 2.1 (911c6e9), 2.0 (e9cb922), 1.1 (3e9d32a) and 1.0 (db22633) stay
+  buildable from their commits.
 
 ## Release 2.1
 
@@ -118,8 +164,6 @@ Release 2.1 is commit 911c6e9. It readies the chip for a metal-only change
 - `make eco-trial` repeats the trial of the stage, revision 2 and a sticky
   STATUS bit 6, from the patches in `eco/`. It is not part of the release
   run ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
-- Releases 2.0 (e9cb922), 1.1 (3e9d32a) and 1.0 (db22633) stay buildable from
-  their commits.
 
 ## Release 2.0
 
@@ -196,7 +240,8 @@ The test command is:
     make ci
 
 It runs the bench and lock checks of the sign-off command at both grades and
-the mutants and coverage at 117.5 MHz, the unit benches at both grades,
+the mutants and coverage at 117.5 MHz, the unit benches at both grades, the
+gate faults of every gating bench,
 synthesis to placement, the floorplan check, the flow failure cases, the
 equivalence proof and the early sign-off of the 125 MHz grade on the placed
 design.
@@ -220,7 +265,7 @@ design.
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
 | `flow/` | floorplan, pads, power grid, scan, revision cells, spare cells, clock tree, routing, ECO and finishing stages |
-| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison |
+| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison, clock gate test pins, power table, strict antenna deck |
 | `signoff/` | sign-off configuration of each grade, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table (`runs/runs.csv`) and run records |

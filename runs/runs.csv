@@ -23,3 +23,6 @@ sram_readers_2_1,route,0.726,0,0.11,0,0,1877238,estimate 4 modes slow+fast flow 
 sram_clock_lead_2_1,signoff,0.636,0,0.113,0,0,1877238,signoff 3 corners 4 modes both grades,SRAM clock cells at a 0.05 ns target; every check but rebuilt and record passed; own skew check failed on clk_core 0.672 ns since one SRAM led by 0.18 ns; target lowered to 0.02 ns and a 0.45 ns lead limit
 record_2_1_5dd03eb,signoff,0.548,0,0.112,0,0,1881956,signoff 3 corners 4 modes both grades,--record runs: callanish setup +1.058 ns at 8.51; callanish_125 setup +0.548 ns at 8.0; hold +0.112; power 59.09 / 61.90 mW; IR 0.492 / 0.515%; rebuilt failed on hand-off files traced after the runs started; own checks views-check handoff-files-check handoff-runs pass after the spare handling of the chain and capture checks
 metal_eco_trial_layout,eco,,,,0,0,,router DRC in the scratch session,trial patch: first try refused (reply mux net lost a pin with Metal4 wire); second left a Metal1 short to VSS at a kept pin; third routed 20 nets in 11.7 s with 43427 other nets unchanged; masks changed Metal1 Metal2 Metal3 Via1 Via2 only
+gating_trial_no_wrapper_gates,signoff,,,,,,,signoff power and ir at 125 MHz only,first gated RTL without the SRAM wrapper bank gates on a trial layout; power 39.79 mW at 125 MHz
+record_2_2_first_layout,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,die one row taller (1836 um) from the gated cell area; frozen failed on outline and west pins; mutants 24 of 30; rebuilt failed on the old hand-off files; every other check passed
+record_2_2_218190c,signoff,0.653,0,0.110,0,0,1899259,signoff 3 corners 4 modes both grades,--record runs on the 1.0 outline: callanish setup +1.163 ns at 8.51; callanish_125 setup +0.653 ns at 8.0; hold +0.110; power 34.21 / 35.32 mW; IR 0.288 / 0.298%; SIGNOFF OPEN 30 passed with mutants pending; own chain check first failed on gated branches as trees and passed once it counts them with their root

@@ -66,6 +66,16 @@ eco-trial-nets: $(NETLIST)
 	python3 eco/trial_nets.py $(NETLIST) --check $(TRIAL_CHANGES)
 	! python3 eco/trial_nets.py $(NETLIST) --check tests/cases/eco_trial/wrong_select.txt > /dev/null
 
+# The layout patch is checked in the same way against the base layout's routed netlist. The target
+# does not depend on the layout, so that it never starts a rebuild of the base.
+TRIAL_ROUTED_NETLIST = $(RESULTS)/6_final.v
+
+.PHONY: eco-trial-metal-nets
+eco-trial-metal-nets:
+	test -f $(TRIAL_ROUTED_NETLIST) || { echo "$(TRIAL_ROUTED_NETLIST) is missing"; exit 1; }
+	python3 eco/trial_nets.py $(TRIAL_ROUTED_NETLIST) --check $(TRIAL_METAL_PATCH)
+	! python3 eco/trial_nets.py $(TRIAL_ROUTED_NETLIST) --check tests/cases/eco_trial/wrong_select_metal.patch > /dev/null
+
 # TRIAL RUN
 # The metal change of eco/trial_metal.patch on the release layout, its sign-off database, the
 # trial's whole sign-off at 125 MHz and its timing at 117.5 MHz. It stays out of the release run.
@@ -82,6 +92,6 @@ eco-trial-layout: $(RESULTS)/callanish.odb
 
 eco-trial: eco-trial-copy eco-trial-synth eco-trial-layout
 	status=0; \
-	  signoff run signoff/eco_trial.toml -j 7 --out build/signoff-eco-trial || status=1; \
-	  signoff run signoff/eco_trial_117p5.toml --only timing -j 7 --out build/signoff-eco-trial-117p5 || status=1; \
+	  signoff run signoff/eco_trial.toml -j 4 --out build/signoff-eco-trial || status=1; \
+	  signoff run signoff/eco_trial_117p5.toml --only timing -j 4 --out build/signoff-eco-trial-117p5 || status=1; \
 	  exit $$status

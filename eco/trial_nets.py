@@ -83,13 +83,18 @@ def tables_for(leaves):
                 value |= 1 << row
         columns[net] = value
     memo = {}
+    failed = {}
 
+    # A net that failed within some depth fails within any smaller one, and only that is kept, so
+    # the order in which nets are tried cannot change a result.
     def evaluate(net, depth):
         if net in columns:
             return columns[net]
         if net in memo:
             return memo[net]
-        memo[net] = None
+        if failed.get(net, -1) >= depth:
+            return None
+        failed[net] = depth
         driver = drivers.get(net)
         if driver is None or depth == 0:
             return None
@@ -103,6 +108,7 @@ def tables_for(leaves):
             if value is None:
                 return None
             values[pin] = value
+        del failed[net]
         python = expression.replace("!", "~").replace("*", "&").replace("+", "|")
         memo[net] = eval(python, {}, values) & full
         return memo[net]
@@ -165,6 +171,35 @@ found = {
     "status_select": find("status_select", address, address_is(2)),
 }
 
+# BUFFER TREES
+# Synthesis and the layout's repair drive a wide enable through buffers and inverters, and a net's
+# inverse can sit anywhere in that tree. Every net of the tree is found from its root, with its
+# polarity, and the nets of the opposite polarity are the inverted copies.
+def follower(cell):
+    outputs = [(pin, re.sub(r"[()\s]", "", expression)) for pin, expression in functions.get(cell, {}).items()]
+    outputs = [(pin, expression) for pin, expression in outputs if expression in ("A", "!A")]
+    return (outputs[0][0], outputs[0][1] == "!A") if len(outputs) == 1 else None
+
+
+def inverted_copies(net):
+    polarity = False
+    while net in drivers and follower(instances[drivers[net][0]][0]):
+        polarity ^= follower(instances[drivers[net][0]][0])[1]
+        net = instances[drivers[net][0]][1]["A"]
+    tree = {net: False}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for name, pin in loads.get(current, []):
+            cell, pins = instances[name]
+            if pin == "A" and follower(cell) and pins.get(follower(cell)[0]) not in tree:
+                output = pins[follower(cell)[0]]
+                tree[output] = tree[current] ^ follower(cell)[1]
+                frontier.append(output)
+    return [net for _, net in sorted((len(loads.get(net, [])), net)
+                                     for net, inverted in tree.items() if inverted != polarity)]
+
+
 # REPLY BIT 6
 # The held reply register loads through a two-way AND-OR of the accept term and the read mux. The
 # mux output is the one input of that gate that is neither the register itself nor shared with the
@@ -193,10 +228,9 @@ while net in drivers and len(path) < 4:
         sys.exit(f"reply bit 6: no inverter between {name} and {held[0]}")
     found["reply_mux_6"] = [candidates[0][1]]
     found["reply_load"] = [pins[partner]]
-    load_driver = drivers.get(pins[partner], (None,))[0]
-    if load_driver is None or not instances[load_driver][0].startswith("sg13g2_inv"):
-        sys.exit(f"reply bit 6: the load enable {pins[partner]} has no inverter before it")
-    found["reply_load_n"] = [instances[load_driver][1]["A"]]
+    found["reply_load_n"] = inverted_copies(pins[partner])
+    if not found["reply_load_n"]:
+        sys.exit(f"reply bit 6: the load enable {pins[partner]} has no inverted copy")
     found["reply_gate_6"] = [net]
     found["reply_inverter_6"] = [f"{path[-2]}/A"]
     break
@@ -215,7 +249,38 @@ for label, nets in found.items():
     print(f"{label:16} {' '.join(nets)}")
 
 # CHECK
-# Every existing net that the connection list names must be a net found for its role here.
+# Every existing net that the connection list names must be a net found for its role here. A layout
+# patch is read as the same list: its first spare cluster is A and its second B, and its revision
+# statement stands for the revision nets, which the layout stage swaps itself.
+SPARE_CELLS = {"a21oi": "a21oi_2", "inv": "inv_2", "nor2": "nor2_2", "mux2": "mux2_2", "nand2": "nand2_2",
+               "xor2": "xor2_1", "buf": "buf_4", "flop": "sdfrbp_1"}
+REVISION = 2
+
+
+def connections(path):
+    clusters = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "revision":
+            yield "revision", words[1]
+        elif words[0] == "move" and len(words) == 3:
+            yield words[2], words[1]
+        elif words[0] == "net" and len(words) > 2:
+            for pin in words[2:]:
+                found = re.fullmatch(r"spare_(\d+)_(\w+)/(\w+)", pin)
+                if not found or found.group(2) not in SPARE_CELLS:
+                    yield words[1], pin
+                    continue
+                if found.group(1) not in clusters:
+                    clusters.append(found.group(1))
+                letter = "ABC"[min(clusters.index(found.group(1)), 2)]
+                yield words[1], f"{letter}:{SPARE_CELLS[found.group(2)]}/{found.group(3)}"
+        elif len(words) == 2:
+            yield words[0], words[1]
+
+
 if arguments.check:
     roles = {
         "A:a21oi_2/A1": "flag_clear_n",
@@ -230,11 +295,14 @@ if arguments.check:
     }
     errors = 0
     seen = set()
-    for line in open(arguments.check):
-        words = line.split()
-        if len(words) != 2:
+    for net, target in connections(arguments.check):
+        target = target.lstrip("\\")
+        if net == "revision":
+            if target != str(REVISION):
+                print(f"revision {target}, not {REVISION}")
+                errors += 1
+            seen |= {pin for pin in roles if pin.startswith("u_core/u_revision_id/")}
             continue
-        net, target = words[0], words[1].lstrip("\\")
         if target == found["reply_inverter_6"][0]:
             if net != "eco_reply_next_6_n":
                 print(f"{target} takes {net}, not the read-back mux's output")

@@ -1,9 +1,10 @@
-Trial metal-only change on the release 2.1 RTL: revision 2, and STATUS bit 6 (record_seen) set by a
-taken record and cleared with the other sticky flags. Written by diff -u; make eco-trial-copy applies it.
+Trial metal-only change on the release 2.2 RTL: revision 2, and STATUS bit 6 (record_seen) set by a
+taken record and cleared with the other sticky flags. record_seen stays on the ungated core clock,
+outside the configuration gate. Written by diff -u; make eco-trial-copy applies it.
 
 --- a/rtl/host_registers.sv
 +++ b/rtl/host_registers.sv
-@@ -73,6 +73,7 @@
+@@ -74,6 +74,7 @@
    logic [15:0] sweep_count;
    logic [7:0]  flags;                      // STATUS bits 15:8
    logic [7:0]  flag_events;
@@ -11,7 +12,7 @@ taken record and cleared with the other sticky flags. Written by diff -u; make e
    logic        window_loaded;
    logic        twiddle_loaded;
    logic        configurable;
-@@ -116,6 +117,14 @@
+@@ -119,6 +120,14 @@
      end
    end
  
@@ -26,7 +27,7 @@ taken record and cleared with the other sticky flags. Written by diff -u; make e
    // CONTROL
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -211,7 +220,7 @@
+@@ -233,7 +242,7 @@
  
    // READ MUX
    assign running      = run & capture_on;

@@ -3,7 +3,7 @@ design = "designs/eco_trial.json"
 
 # METAL CHANGE
 # The trial is never released. Its RTL, model and bench are the patched copies in build/eco-trial, and
-# its layout is the variant that the metal-only ECO stage writes from the 2.1 layout.
+# its layout is the variant that the metal-only ECO stage writes from the 2.2 layout.
 [vars]
 variant = "build/flow/results/ihp-sg13g2/callanish/metal_eco"
 
@@ -12,8 +12,8 @@ synth = "build/eco-trial/synth/callanish.v"
 odb = "$variant/callanish.odb"
 gds = "$variant/callanish.gds"
 
-# RELEASE 2.1 LAYOUT
-# Every cell, filler and pin stays where the 2.1 layout has it, and only Metal1 to Metal3 with Via1
+# RELEASE 2.2 LAYOUT
+# Every cell, filler and pin stays where the 2.2 layout has it, and only Metal1 to Metal3 with Via1
 # and Via2 may change.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"

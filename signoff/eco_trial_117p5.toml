@@ -12,8 +12,8 @@ synth = "build/eco-trial/synth/callanish.v"
 odb = "$variant/callanish.odb"
 gds = "$variant/callanish.gds"
 
-# RELEASE 2.1 LAYOUT
-# Every cell, filler and pin stays where the 2.1 layout has it, and only Metal1 to Metal3 with Via1
+# RELEASE 2.2 LAYOUT
+# Every cell, filler and pin stays where the 2.2 layout has it, and only Metal1 to Metal3 with Via1
 # and Via2 may change.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/callanish/base/callanish.odb"

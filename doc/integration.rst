@@ -220,6 +220,42 @@ of its grade. Memory BIST runs at speed at the grade's core period, 8.51 ns or
 8.0 ns. The march itself takes 5,144 core cycles at both, and the wait from
 the request through the TAP's synchronizers differs by a few core cycles.
 
+Power
+~~~~~
+
+Sign-off's power of release 2.2 on the workload run is below, at the
+typical corner with the extracted wiring. It is the average over the run's
+sweeps and records. Clock gates stop idle register groups, so the
+power follows the work: table loads and idle time draw less than a sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - total
+     - registers
+     - clock tree
+     - SRAMs
+     - pads
+     - other logic
+   * - 117.5 MHz
+     - 34.21 mW
+     - 14.87 mW
+     - 6.70 mW
+     - 5.08 mW
+     - 4.73 mW
+     - 2.83 mW
+   * - 125 MHz
+     - 35.32 mW
+     - 15.42 mW
+     - 7.05 mW
+     - 4.96 mW
+     - 5.03 mW
+     - 2.87 mW
+
+Release 2.1 drew 59.09 and 61.90 mW on the same run. Static IR drop at these
+figures is 0.29% and 0.30% of the core supply.
+
 I/O timing and loads
 --------------------
 

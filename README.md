@@ -143,6 +143,15 @@ the same function, die, pads, pin order and outline
 - Releases 2.1 (911c6e9), 2.0 (e9cb922), 1.1 (3e9d32a) and 1.0 (db22633) stay
   buildable from their commits.
 
+On the development build, `signoff run ... --release` ended SIGNOFF FAIL at
+both grades with 31 passed, `record` included, and only `mutants` failed,
+since a release run admits no pending row. A clean clone of commit a2650bd
+(the record rows; later commits change the own chain check, the power table
+script and the records, not the design or the flow) was started with `make
+signoff`: its routed and final DEF have the same MD5 as the development
+build's, and the state of its sign-off runs at the time of writing is in
+[runs/release_2_2.rst](runs/release_2_2.rst).
+
 ## Release 2.1
 
 Release 2.1 is commit 911c6e9. It readies the chip for a metal-only change

@@ -291,6 +291,33 @@ behind every gate and the SRAM clock pins. The bench gave the same cycle counts 
 11,352, turnaround 10, record latency 11,704 and 11,647, BIST 5,320 and
 5,459).
 
+Clean run and release
+---------------------
+
+In a clean clone of commit a2650bd (the record rows; the commits after it
+change the own chain check, the power table script and the records, not the
+design or the flow), ``make signoff`` took 76 minutes and ended with status 2:
+
+.. code-block:: text
+
+   SIGNOFF OPEN callanish (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+   SIGNOFF OPEN callanish_125 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+- ``record`` passed at both grades against the committed rows, and the routed
+  and final DEF have the same MD5 as the development build's.
+- Skew, reset, scan shift and hold area passed. The chain check of that
+  commit failed on the gated branches, as on the development build, and the
+  check of the later commit passed on the same clean build
+  (``PASS: chain balance``, lengths 847 x 2 and 846 x 6).
+- ``views-check`` passed at both grades, with the views' equivalence proved.
+  ``handoff-files-check`` and ``handoff-runs`` passed, BIST on the hand-off
+  netlist included.
+
+``signoff run ... --release`` on the development build ended SIGNOFF FAIL at
+both grades with 31 passed, ``record`` included. Only ``mutants`` failed,
+since a release run admits no pending row. CI passed on the final commit,
+8 steps in 849 s.
+
 What failed or was not run
 --------------------------
 

@@ -56,8 +56,9 @@ this layout. The 2.1 figure stands beside each 2.2 figure that moved.
 | equivalence of the 2.2 netlist with the 2.1 RTL | proved | not equivalent by the checker, see below | same netlist | **open** |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,342 at 5 taps | same netlist | met |
 
-Both grades end **SIGNOFF OPEN**, not signed off: every check passes (30 of
-31) but `mutants`, which stands in `signoff/pending` for both grades. The
+Both grades end **SIGNOFF OPEN**, not signed off: every check passes but
+`mutants`, which stands in `signoff/pending` for both grades (30 of 31 in the
+record runs, 31 of 32 with `record` in the clean run). The
 details of the clean run of the release commit are in *Release 2.2* below.
 
 ## Status
@@ -145,12 +146,14 @@ the same function, die, pads, pin order and outline
 
 On the development build, `signoff run ... --release` ended SIGNOFF FAIL at
 both grades with 31 passed, `record` included, and only `mutants` failed,
-since a release run admits no pending row. A clean clone of commit a2650bd
+since a release run admits no pending row. In a clean clone of commit a2650bd
 (the record rows; later commits change the own chain check, the power table
-script and the records, not the design or the flow) was started with `make
-signoff`: its routed and final DEF have the same MD5 as the development
-build's, and the state of its sign-off runs at the time of writing is in
-[runs/release_2_2.rst](runs/release_2_2.rst).
+script and the records, not the design or the flow), `make signoff` gave
+SIGNOFF OPEN at both grades with 31 passed, `record` included, and the same
+routed DEF as the development build. Every own check, read-back and hand-off
+run passed but the chain check of that commit, which took each gate's branch
+for a tree of its own; the check of the final commit passes on that build.
+CI passed on the final commit in 14 min 9 s.
 
 ## Release 2.1
 

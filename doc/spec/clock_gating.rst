@@ -97,3 +97,51 @@ After global placement each gate is moved to the centre of the registers that
 it clocks, and the tree is built through the gates with the gated and ungated
 sinks of each domain balanced. Spare flops are clocked from the ungated
 ``clk_core`` net, so a metal change can use one whatever the units are doing.
+
+Gating benches
+~~~~~~~~~~~~~~
+
+Each gated unit has a gating bench that runs it beside its release 2.1 copy
+(``tests/unit/reference_2_1``) on the same stimulus. The bench compares the
+outputs and the internal registers of the two copies in every cycle. The
+registers on a unit's unread list are left out of that compare, and the
+``infra`` and ``resampler`` benches compare them in the cycles in which they
+are read. In every cycle with a gate or load enable off, each register behind
+it must keep its value in the 2.1 copy, except the unread list, and each gate
+is asserted off in the idle state that its unit's section names.
+
+``make gate-faults`` forces a named enable low, high, and shut one cycle
+early, that is enable(t) & enable(t+1) taken from a trace of the passing run.
+Every fault run must fail. These enables are forced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - enables forced
+   * - ``fft_engine``
+     - ``butterfly_clock_enable``
+   * - ``estimator``
+     - ``estimator_clock_enable``
+   * - ``capture``
+     - ``u_divider.divider_clock_enable``
+   * - ``host_link``
+     - ``u_registers.configuration_clock_enable``
+   * - ``infra``
+     - ``u_mbist.sequencer_clock_enable``, and in ``u_bank_a0``
+       ``collar_clock_enable``, ``read_return``, ``address_clock_enable`` and
+       ``write_data_clock_enable``, and in ``u_capture``
+       ``port_a_collar_clock_enable``, ``a_read_return``,
+       ``port_a_input_clock_enable``, ``port_b_collar_clock_enable``,
+       ``b_read_return`` and ``port_b_address_clock_enable``
+   * - ``resampler``
+     - the filter's twelve and the window's seven ``stage_valid`` bits at 5
+       taps, the window's ``line_advance`` and the four ``slot_clock_enable``
+       bits
+
+A register behind an SRAM input gate loads in every cycle in release 2.1, so
+with the gate stuck on it still equals the 2.1 copy, and only the idle check
+fails. The other eleven 1P wrappers have the same gates and are checked but
+not forced. Where a gate opens for one cycle at a time, as each slot gate
+does, an early shut is the same run as a gate forced low. The host clock gate
+of ``clock_reset`` is unchanged from release 2.1 and has no fault run.

@@ -1009,6 +1009,12 @@ and SRAM models (``make test`` there):
        cycles of a request (45), then the same with a stuck bit in
        ``u_twiddle`` and in port B of ``u_capture``, each failing that memory
        alone
+   * - ``tb_mbist_gating``
+     - ``mbist`` and the 13 wrappers beside their release 2.1 copies through
+       functional traffic, three BIST runs with a stuck bit in ``u_window``
+       and a run cut by reset: outputs, registers and memory contents against
+       2.1, every register behind a gate that is off held in 2.1 except the
+       unread list, and every gate off in the wrapper's idle state
    * - ``tb_chip``
      - host clock after reset, IDCODE and a full BIST through the pins (status
        ``0x7FFF``), test mode at the host pins (5)

@@ -654,3 +654,11 @@ Verification
   clock edges after 300 points of the second, and a last sweep from the first
   cycle after the reset). The bench is
   built once per tap count from 2 to 6, and every run passes.
+* The gating bench runs the resampler beside its release 2.1 copy on the
+  same three cases at 5 taps. It compares the outputs and the scheduler,
+  queue and slot registers in every cycle, and each stage register in the
+  cycles in which the next stage reads it. Each slot value must keep its
+  value in the 2.1 copy across every edge at which its gate is off. With no
+  point in the 2.1 copy's ``valid_line``, every stage enable and every
+  ``slot_clock_enable`` bit must be low. ``make gate-faults`` forces each of
+  these 24 enables low, high and shut one cycle early on the ``clear`` case.

@@ -90,7 +90,8 @@ REFERENCE_RTL := $(addprefix $(ROOT)/tests/unit/reference_2_1/,mbist_r21.sv mbis
 	sram_1p_512x32_r21.sv sram_2p_256x32_r21.sv clock_mux_r21.sv)
 ENABLE_TRACE := $(BUILD)/gating/enable.trace
 GATING_RUN := $(BUILD)/gating/tb +stuck_memory=u_window +trace=$(ENABLE_TRACE)
-GATES := sequencer collar read_load port_a_collar port_a_read_load port_b_collar port_b_read_load
+GATES := sequencer collar read_load address write_data port_a_collar port_a_read_load port_a_input port_b_collar \
+	port_b_read_load port_b_address
 FAULT_RUNS := $(foreach gate,$(GATES),$(addprefix $(gate):,low high early)) address_load:low expected_pass:low
 
 $(BUILD)/gating/tb: $(GATING_RTL) $(REFERENCE_RTL) sram_stuck_models.sv tb_mbist_gating.sv

@@ -281,6 +281,10 @@ module tb_mbist_gating;
   logic       a_read_load_on;
   logic       port_b_collar_on;
   logic       b_read_load_on;
+  logic       address_on [1:12];
+  logic       write_data_on [1:12];
+  logic       port_a_input_on;
+  logic       port_b_address_on;
 
   // 2.1 flags of a read at the coming edge, for the read registers' load enables one cycle later
   logic       read_coming [1:12];
@@ -293,6 +297,8 @@ module tb_mbist_gating;
   `define SAMPLE_ONE_PORT(M, NAME) \
     collar_on[M] = gated.NAME.collar_clock_enable | scan_en; \
     read_load_on[M] = gated.NAME.read_return; \
+    address_on[M] = gated.NAME.address_clock_enable | scan_en; \
+    write_data_on[M] = gated.NAME.write_data_clock_enable | scan_en; \
     read_before[M] = read_coming[M]; \
     read_coming[M] = reference.NAME.read_q | reference.NAME.bist_read_q;
 
@@ -312,6 +318,7 @@ module tb_mbist_gating;
     `SAMPLE_ONE_PORT(12, u_window)
     port_b_collar_on = gated.u_capture.port_b_collar_clock_enable | scan_en;
     b_read_load_on = gated.u_capture.b_read_return;
+    port_b_address_on = gated.u_capture.port_b_address_clock_enable | scan_en;
     b_read_before = b_read_coming;
     b_read_coming = reference.u_capture.b_enable_q | reference.u_capture.b_bist_access_q;
   endfunction
@@ -319,6 +326,7 @@ module tb_mbist_gating;
   function automatic void sample_port_a_enables();
     port_a_collar_on = gated.u_capture.port_a_collar_clock_enable | scan_en;
     a_read_load_on = gated.u_capture.a_read_return;
+    port_a_input_on = gated.u_capture.port_a_input_clock_enable | scan_en;
     a_read_before = a_read_coming;
     a_read_coming = reference.u_capture.a_bist_read_q;
   endfunction
@@ -336,10 +344,11 @@ module tb_mbist_gating;
   // its load enable never opened, and expected_pass expects the stuck memory to pass. An early fault takes
   // enable(t) & enable(t+1) from the trace of a clean run of the same stimulus, which follows only the
   // 2.1 copy, so a faulty gated copy does not change it. Bit order of the core trace: sequencer,
-  // u_bank_a0's collar and read load, the capture memory's port B collar and read load; of the port A
-  // trace: port A collar and read load.
-  localparam int CORE_TRACED = 5;
-  localparam int PORT_A_TRACED = 2;
+  // u_bank_a0's collar and read load, the capture memory's port B collar and read load, u_bank_a0's
+  // address and write data gates, the port B address gate; of the port A trace: port A collar, read
+  // load and input gate.
+  localparam int CORE_TRACED = 8;
+  localparam int PORT_A_TRACED = 3;
 
   string                    fault_gate = "";
   string                    fault = "";
@@ -399,6 +408,18 @@ module tb_mbist_gating;
           fault_bit = 4;
           force gated.u_capture.b_read_return = fault_value;
         end
+        "address": begin
+          fault_bit = 5;
+          force gated.u_bank_a0.address_clock_enable = fault_value;
+        end
+        "write_data": begin
+          fault_bit = 6;
+          force gated.u_bank_a0.write_data_clock_enable = fault_value;
+        end
+        "port_b_address": begin
+          fault_bit = 7;
+          force gated.u_capture.port_b_address_clock_enable = fault_value;
+        end
         "port_a_collar": begin
           fault_bit = 0;
           fault_port_a = 1'b1;
@@ -408,6 +429,11 @@ module tb_mbist_gating;
           fault_bit = 1;
           fault_port_a = 1'b1;
           force gated.u_capture.a_read_return = fault_value;
+        end
+        "port_a_input": begin
+          fault_bit = 2;
+          fault_port_a = 1'b1;
+          force gated.u_capture.port_a_input_clock_enable = fault_value;
         end
         "address_load": begin
           if (fault != "low") $fatal(1, "address_load takes only fault low");
@@ -440,13 +466,14 @@ module tb_mbist_gating;
 
   function automatic void record_core_trace();
     if (fault == "" && core_samples < TRACE_LIMIT) begin
-      core_trace[core_samples] = {b_read_load_on, port_b_collar_on, read_load_on[1], collar_on[1], sequencer_on};
+      core_trace[core_samples] = {port_b_address_on, write_data_on[1], address_on[1], b_read_load_on, port_b_collar_on,
+                                  read_load_on[1], collar_on[1], sequencer_on};
     end
   endfunction
 
   function automatic void record_port_a_trace();
     if (fault == "" && port_a_samples < TRACE_LIMIT) begin
-      port_a_trace[port_a_samples] = {a_read_load_on, port_a_collar_on};
+      port_a_trace[port_a_samples] = {port_a_input_on, a_read_load_on, port_a_collar_on};
     end
   endfunction
 
@@ -545,6 +572,47 @@ module tb_mbist_gating;
   always @(port_a_sample) begin
     if (rst_n && port_a_idle) begin
       if (port_a_edges != port_a_edges_seen) report(idle_failures, "port A collar clock ran in func");
+      else passed++;
+    end
+  end
+
+  // INPUT GATES IN IDLE
+  // A wrapper is idle in func with no access at the coming edge and its read flags low, and the capture
+  // memory's idle state takes the terms of both ports. The registers behind an input gate load in every
+  // cycle in 2.1, so with the gate stuck on they still match, and only these checks see it.
+  int  input_idle_cycles = 0;
+  int  port_a_input_idle_cycles = 0;
+  int  port_b_address_idle_cycles = 0;
+  bit  wrappers_in_func;
+
+  always @(negedge clk_core) begin
+    #3.5;
+    wrappers_in_func = rst_n && !after_reset && !reference.u_mbist.bist_enable
+                       && !reference.u_mbist.bist_clock_select;
+    if (wrappers_in_func) begin
+      for (int m = 1; m <= 12; m++) begin
+        if (!function_enable[m] && !read_before[m]) begin
+          input_idle_cycles++;
+          if (address_on[m]) report(idle_failures, $sformatf("address gate of memory %0d on in idle", m));
+          else passed++;
+          if (write_data_on[m]) report(idle_failures, $sformatf("write data gate of memory %0d on in idle", m));
+          else passed++;
+        end
+      end
+      if (!capture_read_enable && !capture_write_enable && !b_read_before && !a_read_before) begin
+        port_b_address_idle_cycles++;
+        if (port_b_address_on) report(idle_failures, "port B address gate on in idle");
+        else passed++;
+      end
+    end
+  end
+
+  always @(negedge port_a_clock) begin
+    #3.5;
+    if (rst_n && !port_a_after_reset && !reference.u_mbist.bist_enable && !reference.u_mbist.bist_clock_select
+        && !capture_write_enable && !capture_read_enable && !a_read_before && !b_read_before) begin
+      port_a_input_idle_cycles++;
+      if (port_a_input_on) report(idle_failures, "port A input gate on in idle");
       else passed++;
     end
   end
@@ -893,6 +961,9 @@ module tb_mbist_gating;
                           capture_reads, capture_writes));
     expect_true(read_data_changes > 2000, $sformatf("read data changed %0d times", read_data_changes));
     expect_true(idle_cycles > 1500, $sformatf("%0d idle cycles checked", idle_cycles));
+    expect_true(input_idle_cycles > 10000 && port_a_input_idle_cycles > 200 && port_b_address_idle_cycles > 500,
+                $sformatf("input gates checked idle in %0d, %0d and %0d cycles", input_idle_cycles,
+                          port_a_input_idle_cycles, port_b_address_idle_cycles));
 
     if (fault == "" && trace_path != "") begin
       $writememb({trace_path, ".core"}, core_trace, 0, core_samples - 1);

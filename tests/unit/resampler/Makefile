@@ -23,11 +23,11 @@ $(BUILD)/taps%/Vtb_resampler: $(RTL) $(CELL_MODELS) tb_resampler.sv
 	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_resampler -GFARROW_TAPS=$* \
 		--Mdir $(BUILD)/taps$* -o Vtb_resampler $(RTL) $(CELL_MODELS) tb_resampler.sv
 
-# STAGE LOAD ENABLES BESIDE RELEASE 2.1
+# STAGE AND SLOT GATES BESIDE RELEASE 2.1
 # At the chip's tap count. Enables 0 to 11 are the filter's stage_valid bits, 12 to 18 the
-# window's and 19 the window's line_advance.
+# window's, 19 the window's line_advance and 20 to 23 the slot gates' slot_clock_enable.
 GATING_TAPS := 5
-GATING_ENABLES := $(shell seq 0 19)
+GATING_ENABLES := $(shell seq 0 23)
 REFERENCE_RTL := $(addprefix $(ROOT)/tests/unit/reference_2_1/,farrow_coefficients_r21.sv farrow_filter_r21.sv resampler_queue_r21.sv \
   resampler_window_r21.sv resampler_r21.sv)
 GATING := $(BUILD)/gating/Vtb_resampler_gating

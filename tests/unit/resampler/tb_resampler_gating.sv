@@ -1,4 +1,4 @@
-// Resampler with its stage load enables beside the release 2.1 resampler, compared in every cycle.
+// Resampler with its stage and slot gates beside the release 2.1 resampler, compared in every cycle.
 `timescale 1ps/1ps
 module tb_resampler_gating;
 
@@ -10,7 +10,8 @@ module tb_resampler_gating;
   localparam int LAST = 2 * STEPS + 1;
   localparam int LINE = LATENCY + 3;
   localparam int WINDOW_STAGES = 7;
-  localparam int ENABLES = LATENCY + WINDOW_STAGES + 1;
+  localparam int SLOTS = 4;
+  localparam int ENABLES = LATENCY + WINDOW_STAGES + 1 + SLOTS;
 
   localparam int CORE_PERIOD = 8000;
   localparam int ADC_PERIOD = 20000;
@@ -135,11 +136,12 @@ module tb_resampler_gating;
   end
 
   // LOAD ENABLES UNDER TEST
-  // Filter stages first, then the window stages and the window's line shift.
+  // Filter stages first, then the window stages, the window's line shift and the slot gates.
   logic [ENABLES-1:0] enables;
   logic [LINE-1:0]    reference_line;
 
-  assign enables = {dut.u_window.line_advance, dut.u_window.stage_valid, dut.u_filter.stage_valid};
+  assign enables = {dut.slot_clock_enable, dut.u_window.line_advance, dut.u_window.stage_valid,
+                    dut.u_filter.stage_valid};
   assign reference_line = reference.valid_line;
 
   // SAMPLE POINT
@@ -160,6 +162,7 @@ module tb_resampler_gating;
   int    output_misses = 0;
   int    register_misses = 0;
   int    read_misses = 0;
+  int    hold_misses = 0;
   int    idle_misses = 0;
   int    record_misses = 0;
   int    open_cycles = 0;
@@ -167,10 +170,10 @@ module tb_resampler_gating;
   bit    checking = 1'b0;
 
   function automatic void report();
-    $display("%s taps %0d: %0d cycles, a stage enable on in %0d, every enable idle in %0d",
+    $display("%s taps %0d: %0d cycles, an enable on in %0d, every enable idle in %0d",
              case_name, TAPS, cycle, open_cycles, idle_cycles);
-    $display("misses: outputs %0d, registers %0d, stages when read %0d, idle %0d, records %0d",
-             output_misses, register_misses, read_misses, idle_misses, record_misses);
+    $display("misses: outputs %0d, registers %0d, stages when read %0d, slots held %0d, idle %0d, records %0d",
+             output_misses, register_misses, read_misses, hold_misses, idle_misses, record_misses);
     $display("%0d passed, %0d failed", passed, failed);
   endfunction
 
@@ -303,6 +306,25 @@ module tb_resampler_gating;
   `WHEN_READ(enables[2 * TAPS + 1], u_filter.scaled_high)
   `WHEN_READ(enables[LATENCY + 5], u_filter.value)
 
+  // SLOT VALUES WHILE THEIR GATE IS OFF
+  // The slot values are not on the unread list, so the 2.1 copy must keep each one across every edge at
+  // which its gate was off.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_hold
+    bit          checked_before = 1'b0;
+    logic        gate_before;
+    logic [15:0] value_before;
+
+    always @(sample) begin
+      if (checking && checked_before && !gate_before) begin
+        check(reference.slot_value[i] === value_before, hold_misses,
+              $sformatf("slot_value[%0d] changes in 2.1 while its gate is off", i));
+      end
+      checked_before = checking;
+      gate_before = enables[LATENCY + WINDOW_STAGES + 1 + i];
+      value_before = reference.slot_value[i];
+    end
+  end
+
   // WINDOW STAGES
   // Only the last bit of each line is read, by the coefficient select.
   `SAME(u_window.window_enable)
@@ -315,12 +337,12 @@ module tb_resampler_gating;
   `WHEN_READ(reference_line[LATENCY + 2], u_window.rounded)
 
   // IDLE STATE
-  // With no point anywhere in the 2.1 copy's valid line, no stage may load.
+  // With no point anywhere in the 2.1 copy's valid line, no stage or slot may load.
   always @(sample) begin
     if (checking) begin
       if (reference_line == '0) begin
         idle_cycles++;
-        check(enables == '0, idle_misses, $sformatf("stage enables %b with no point in the line", enables));
+        check(enables == '0, idle_misses, $sformatf("enables %b with no point in the line", enables));
       end
       if (enables != '0) begin
         open_cycles++;
@@ -332,7 +354,8 @@ module tb_resampler_gating;
   // +fault=low, high or early with +enable=N forces load enable N (the bit of
   // the enables vector above). An early shut takes the enables of a passing
   // run from +trace and keeps the enable on only in cycles whose next cycle
-  // has it on as well.
+  // has it on as well. A slot fault forces one bit of slot_clock_enable and
+  // leaves the other slots' gates to the RTL.
   string              fault = "none";
   string              trace_file;
   int                 fault_enable = -1;
@@ -341,6 +364,8 @@ module tb_resampler_gating;
   logic [LATENCY-1:0] forced_filter;
   logic [WINDOW_STAGES-1:0] forced_window;
   logic               forced_advance;
+  logic               forced_slot;
+  int                 slot;
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -405,9 +430,18 @@ module tb_resampler_gating;
         forced_window = dut.valid_line[LATENCY - 5 +: WINDOW_STAGES];
         forced_window[fault_enable - LATENCY] = faulty(forced_window[fault_enable - LATENCY]);
         force dut.u_window.stage_valid = forced_window;
-      end else begin
+      end else if (fault_enable == LATENCY + WINDOW_STAGES) begin
         forced_advance = faulty(|dut.valid_line[LATENCY - 5 +: 4]);
         force dut.u_window.line_advance = forced_advance;
+      end else begin
+        slot = fault_enable - LATENCY - WINDOW_STAGES - 1;
+        forced_slot = faulty((dut.valid_line[LATENCY + 2] && dut.fill_pointer[1:0] == 2'(slot)) || !rst_n);
+        case (slot)
+          0: force dut.slot_clock_enable[0] = forced_slot;
+          1: force dut.slot_clock_enable[1] = forced_slot;
+          2: force dut.slot_clock_enable[2] = forced_slot;
+          default: force dut.slot_clock_enable[3] = forced_slot;
+        endcase
       end
     end
   end

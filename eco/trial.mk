@@ -58,6 +58,13 @@ eco-trial-netlist: $(NETLIST) $(TRIAL_DIR)/patched
 eco-trial-netlist-cases: $(NETLIST) $(TRIAL_DIR)/patched
 	TRIAL_MAKE="$(MAKE) --no-print-directory" tests/eco_trial/run_bad_cases.sh $(TRIAL_DIR)/netlist-cases
 
+# BENCH CASES
+# The patched chip bench passes the patched RTL and fails the release RTL and an RTL whose flag clear
+# wins over the set, each built with Verilator outside sign-off.
+.PHONY: eco-trial-bench-cases
+eco-trial-bench-cases: $(TRIAL_DIR)/patched
+	tests/eco_trial/run_bench_cases.sh $(TRIAL_DIR) $(TRIAL_DIR)/bench-cases
+
 # NET CHECK
 # The existing nets of the connection list must have their intended function in the netlist at hand
 # (synthesis renumbers its nets). A list with a wrong read select must be refused.

@@ -6,7 +6,7 @@
 revision 2
 
 # NEXT STATE
-net net6015 spare_76_a21oi/A1
+net net6133 spare_76_a21oi/A1
 net net1371 spare_76_a21oi/B1
 net eco_record_seen_next_n spare_76_a21oi/Y spare_76_inv/A
 net eco_record_seen_next spare_76_inv/Y spare_76_flop/D

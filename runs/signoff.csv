@@ -37,16 +37,16 @@ eco_trial,bench_bist_cycles,5459
 eco_trial,bench_fft_cycles,11352
 eco_trial,bench_pass_turnaround_cycles,10
 eco_trial,bench_record_latency_cycles,11647
-eco_trial,cell_area_um2,829050
+eco_trial,cell_area_um2,846354
 eco_trial,core_area_um2,3.45552e+06
 eco_trial,die_area_um2,7.03488e+06
-eco_trial,excepted_endpoints,1160
+eco_trial,excepted_endpoints,1158
 eco_trial,exceptions,25
-eco_trial,hold_slack_ns,0.112438
+eco_trial,hold_slack_ns,0.109901
 eco_trial,max_delays_ns,33
 eco_trial,period_ns,8
-eco_trial,power_mw,61.8952
-eco_trial,setup_slack_ns,0.548194
-eco_trial,synth_cells,33717
-eco_trial,timed_endpoints,93379
-eco_trial,wire_length_um,2.42342e+06
+eco_trial,power_mw,35.3224
+eco_trial,setup_slack_ns,0.652959
+eco_trial,synth_cells,33619
+eco_trial,timed_endpoints,93978
+eco_trial,wire_length_um,2.48108e+06

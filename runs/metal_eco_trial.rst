@@ -4,9 +4,11 @@ Metal-only ECO trial
 The trial tries the metal-only ECO stage on a release layout. It is not
 released: the release's RTL, bench and scripts stay as they are, and
 ``make eco-trial`` repeats it on the current layout from the patches in
-``eco/``. It ran first on the release 2.1 layout and again on the 2.2 layout,
-whose clock gates and new placement renamed the nets that the change joins and
-moved the spare clusters, so the patch was derived anew from the 2.2 netlist.
+``eco/``. It ran first on the release 2.1 layout, then on a first 2.2 layout
+that the release did not keep, and last on the release 2.2 layout. The clock
+gates and the new placement of 2.2 renamed the nets that the change joins, so
+the gate-level list was derived anew from the 2.2 netlist and the layout patch
+from each 2.2 layout's routed netlist.
 
 The change
 ----------
@@ -209,18 +211,19 @@ What was not run
   own SRAM model switched off (sign-off's gate simulation uses it).
 - No other change than this one was tried with the stage.
 
-Release 2.2 layout
-------------------
+First 2.2 layout
+----------------
 
-This trial ran on the first 2.2 layout, whose die was 3840 x 1836 um, one
-row taller than the 1.0 outline that the release keeps. That layout failed the
+This trial ran first on a 2.2 layout whose die was 3840 x 1836 um, one row
+taller than the 1.0 outline that the release keeps. That layout failed the
 release sign-off's ``frozen`` check and was replaced by the release layout on
 the 1.0 outline, with the same synthesized netlist but its own placement,
-repair buffers and net names. The gate-level list below holds for the
-release netlist too, since it names synthesis nets. The layout patch names
-the first layout's routed nets and was not tried on the release layout, so
-the trial on the release layout is still open. The trial's ``[frozen]`` table
-compared the variant with that first layout's own sign-off database.
+repair buffers and net names. The patches and the gate-level list of this
+section hold for the release layout too, since they name RTL and synthesis
+nets. The layout patch of this section named the first layout's routed nets,
+and stays in the repository's history at the "Release 2.2" commit. The trial's
+``[frozen]`` table compared the variant with that first layout's own sign-off
+database.
 
 Patches
 ~~~~~~~
@@ -243,7 +246,7 @@ The logic is that of the 2.1 trial: cluster A builds the next state with its
 inverter, ``nor2`` and ``mux2`` in front of the reply register's data
 inverter. Only the existing nets differ. ``eco/trial_nets.py`` found them by
 function in the synthesized 2.2 netlist for ``eco/trial_netlist.txt`` and in
-the routed netlist of the base layout for ``eco/trial_metal.patch``:
+the routed netlist of that layout for its layout patch:
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +523,230 @@ What was not run
   own SRAM model switched off.
 - We did not compare the spare flop's clock arrival with the range of the
   other ``clk_core`` registers, and leave skew to sign-off's ``clocks`` check.
+
+Release 2.2 layout
+------------------
+
+The trial was then repeated on the release layout, on the 1.0 outline. The
+RTL, model and bench patches and the gate-level list are those of the first
+2.2 layout above, since they name RTL and synthesis nets. Only the layout
+patch ``eco/trial_metal.patch`` was written anew, from the release layout's
+routed netlist.
+
+Layout patch
+~~~~~~~~~~~~
+
+``eco/trial_nets.py`` found each existing net by its function in the release
+layout's routed netlist. Where it offered several, the patch takes the one
+nearest to its spare pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - nets with the function
+     - taken
+   * - inverted flag clear
+     - ``_23398_``, ``net6133``
+     - ``net6133``
+   * - ``record_take``
+     - ``_22505_``, ``net3187``, ``net1371``
+     - ``net1371``
+   * - STATUS select
+     - ``_22792_``, ``_22820_``
+     - ``_22820_``
+   * - inverted reply load
+     - ten nets of the reply load's buffer tree
+     - ``_23004_``
+   * - ``a22oi`` output of reply bit 6
+     - ``_22920_``
+     - ``_22920_``
+   * - reply data inverter, bit 6
+     - ``_49536_/A``
+     - ``_49536_/A``
+
+The first patch took ``record_take`` from ``net3187``, 46 um from the
+``a21oi``, against 65 um for ``net1371``. The stage refused it with ``Metal
+ECO: 1 routing violations left``, a Metal1 spacing fault between the new
+branch and ``_23302_`` at x = 2078.5 um, y = 531.2 um, beside the kept pin of
+``net3187``. The patch therefore takes ``net1371``. ``make
+eco-trial-metal-nets`` passes the patch against the routed netlist and refuses
+``tests/cases/eco_trial/wrong_select_metal.patch``, which now differs from it
+only in the STATUS select::
+
+   B:inv_2/A takes _22793_, which is not status_select here (_22792_ _22820_)
+
+Spares used and their distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters were ranked as for the first 2.2 layout. Cluster 76 again gives
+the shortest next-state wiring, 148 um over its flag clear, ``record_take``
+and flop, against 206 um for cluster 63. Cluster 26 again gives the shortest
+read-back, 676 um over its seven connections, against 899 um for cluster 63
+and 958 um for cluster 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - takes
+     - nearest other pin of its nets
+   * - ``spare_76_a21oi``
+     - flag clear (``net6133``), ``record_take`` (``net1371``), Q
+     - 89 um, 65 um, 12 um
+   * - ``spare_76_inv``
+     - the inverted next state
+     - 8 um
+   * - ``spare_76_flop``
+     - the next state; Q to the ``a21oi``, Q_N to cluster 26
+     - 4 um; 12 um, 174 um
+   * - ``spare_26_inv``
+     - STATUS select (``_22820_``)
+     - 112 um
+   * - ``spare_26_nor2``
+     - inverted reply load (``_23004_``), inverted select
+     - 84 um, 6 um
+   * - ``spare_26_mux2``
+     - ``a22oi`` output (``_22920_``), Q_N; drives ``_49536_/A``
+     - 142 um; 142 um
+
+Distances are Manhattan between cell origins in the base DEF. The spare flop
+sits on ``clknet_leaf_166__00478_``, a leaf of the ungated ``clk_core`` tree
+with eight sinks, the fanout limit, and on the core reset net ``net10036``.
+It was a sink of both before the change.
+
+Nets and masks changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-trial-copy eco-trial-synth eco-trial-layout`` ran the stage and the
+variant's sign-off database in the development build of the release layout,
+whose base stages were current and were not run again. The stage changed 20
+nets: 7 new, 4 existing nets that gained a spare pin, ``_22920_``, which gained
+the ``mux2`` and lost the inverter, 4 revision nets, and the two tie nets of
+each cluster. Its own check compared the other 45,318 nets with the base DEF
+and found none changed. Routing took 16.1 s and the variant's GDS 774 s. The
+router's scratch session left 4 marks, a minimum area and a short with the
+net's own branch at the kept pins of ``net1371`` and ``_23004_``, which the
+stage lets pass. The mask comparison of the base and variant GDS:
+
+.. code-block:: text
+
+   Metal1                0       22        0.707  2040.6,515.1,2183.4,640.6          allowed
+   Metal1               22        1        1.000  2042.0,583.6,2043.0,584.6          allowed
+   Metal2                0       74      118.288  1837.3,513.6,2184.6,1193.8         allowed
+   Metal2               22       99      311.094  1837.4,513.1,2183.8,1195.2         allowed
+   Metal3                0       30      105.099  1837.3,522.0,2184.1,1192.9         allowed
+   Metal3               22      121      129.958  2052.0,518.3,2185.0,638.6          allowed
+   Via1                  0       38        1.286  1837.3,514.8,2183.6,1193.7         allowed
+   Via2                  0       66        2.362  1837.3,522.0,2184.1,1192.9         allowed
+   58 layer/datatype pairs compared, 5 masks changed, 26 unchanged
+   PASS only Metal1, Metal2, Metal3, Via1, Via2 masks changed
+
+The stage's antenna checks of the new wires found no violation, so no spare
+diode was used.
+
+Sign-off
+~~~~~~~~
+
+``signoff/eco_trial.toml`` and ``signoff/eco_trial_117p5.toml`` read the
+patched copies and the variant as before, and their ``[frozen]`` start is now
+the release layout's sign-off database. ``signoff/pending`` lists the trial's
+``mutants`` as open, for the reason that it gives for the release, since the
+trial draws the same mutants and its patched bench catches the same ones. The
+run at 125 MHz with ``--record`` (``-j 4``, 79 min) ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 2411 s
+   PASS  routing      5 of 5 items passed, 2367 s
+   PASS  drc          3 of 3 items passed, 2810 s
+   PASS  bench        17 of 17 items passed, 3425 s
+   PASS  lvs          26 of 26 items passed, 3908 s
+   PASS  slack        84 of 84 items passed, 4120 s
+   PASS  clocks       50 of 50 items passed, 4236 s
+   PASS  rtl          7 of 7 items passed, 4309 s
+   PASS  gatesim      24 of 24 items passed, 4387 s
+   OPEN  mutants      1 of 2 items passed, 4724 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN eco_trial (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+So the trial does not end SIGNOFF PASS on the release layout either, and only
+for the release's own open item: the same 24 of 30 mutants caught, with the
+same six survivors. Every other check passed, ``rebuilt`` included now that
+the hand-off files of the build are those committed. The run renewed the
+trial's rows in ``runs/signoff.csv``. Its figures equal the release's at
+125 MHz: setup +0.653 ns, hold +0.110 ns, cell area 846,354 um2 and 93,978
+timed endpoints against 93,974, since the spare flop is now timed. Power is
+35.322 mW against 35.324 mW, and wire length 2,481,080 um against
+2,480,210 um.
+
+At 117.5 MHz, ``signoff run signoff/eco_trial_117p5.toml --only timing``
+passed all 8 timing checks (slack 84 of 84, electrical 37 of 37, clocks 50 of
+50) with setup +1.163 ns and hold +0.110 ns, the release's figures at that
+grade.
+
+Changed paths
+~~~~~~~~~~~~~
+
+Slack of the paths through the changed logic, read with OpenROAD on the
+trial's sign-off database and sign-off's extraction of the trial (``func``,
+5% derate both ways), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, slow, 125 MHz
+     - setup, slow, 117.5 MHz
+     - hold, slow / fast
+   * - into the spare flop (worst from ``u_receiver/write_data[2]``)
+     - 4.653
+     - 5.163
+     - 0.638 / 0.233 (its own loop)
+   * - from the spare flop (Q_N to ``reply_value_held[6]``)
+     - 6.397
+     - 6.907
+     - 0.638 / 0.233
+   * - through the read-back mux (worst from ``u_transmitter/sending[0]``)
+     - 2.648
+     - 3.158
+     - 0.813 / 0.264
+
+The spare flop's clock arrives at 2.11 ns (late) at the slow corner at
+125 MHz.
+
+Bench cases
+~~~~~~~~~~~
+
+``make eco-trial-bench-cases`` builds the patched chip bench with Verilator
+outside sign-off against three RTLs and runs the three runs that read IDCODE
+and STATUS bit 6 at 125 MHz, in about 25 minutes:
+
+.. code-block:: text
+
+   PASS patched: 3 runs passed
+   PASS release: the bench failed +test=tap: CHECK FAIL tap: IDCODE 1ca1a001 at cycle 491
+   PASS release: the bench failed +test=config: CHECK FAIL config stopped: register 0x02 reads 0000000a, expected 0000004a ...
+   PASS release: the bench failed +test=last_bin: CHECK FAIL first record: STATUS 0000000d after the record of sweep 2 ...
+   PASS clear_wins: the bench failed +test=last_bin: CHECK FAIL record_seen: clear 11577 cycles after the sweep's end, ...
+
+Its first version failed on a bench binary that it could not start, as it
+should, and then took every run for one without a verdict, since it read the
+simulator's own closing lines as the last line. It now reads the last line
+before them.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The trial's bench case was not run in the gate simulation with the bench's
+  own SRAM model switched off.
+- The trial's configuration does not carry the release's 46.4 mW power goal
+  at 125 MHz, so its power figure is only reported.
+- ``make eco-trial-layout`` ran in a build whose base was current, so its
+  recursive make rebuilt nothing of the base. In a build whose base is not
+  current it would first rebuild the base.
+- While the sign-off run was going, the new bench-case target copied and
+  patched the trial's RTL, model and bench again, with the same content. Every
+  input hash in the run's report equals that of the files afterwards.

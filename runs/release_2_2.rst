@@ -47,7 +47,10 @@ them, and fixed the five review findings first (design review, rows H1 to H5).
   specification's unread list, and asserts each gate off in its idle state
   (H5). ``make gate-faults`` runs each bench with every coarse gate's enable
   forced low, forced high and shut a cycle early, and with the read flags
-  forced, and fails unless every run fails. The locked chip bench passed at
+  forced, and fails unless every run fails. After the release commit the
+  SRAM wrappers' address and write data gates and the resampler's slot
+  gates were forced too, with an idle check for each (119 fault runs, 24
+  more). The locked chip bench passed at
   both grades on the RTL, the synthesized and the final netlist.
 - **Layout.** After global placement each gate moves to the centre of its
   registers, and the tree is built through the gates. Chain stitching and
@@ -333,7 +336,9 @@ What failed or was not run
   the check counting a branch with its root's tree, as stitching does, it
   passes.
 - The metal-only ECO trial ran on a first 2.2 layout with the one-row-taller
-  die, not on this layout.
+  die before the release commit. After it, the trial ran on this layout and
+  ended SIGNOFF OPEN at 125 MHz with only ``mutants`` open
+  (``runs/metal_eco_trial.rst``).
 - The strict antenna deck ran once, outside CI. Its first attempt ended
   without a report, since the deck resolved the report path from the GDS
   folder, and the script failed as it should.

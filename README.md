@@ -87,9 +87,11 @@ details of the clean run of the release commit are in *Release 2.2* below.
     found no partner). The gating benches, which compare each gated unit with
     its 2.1 copy in every cycle, and the locked chip bench at both grades on
     the RTL and both netlists stand in for it.
-  - The metal-only ECO trial was repeated on a first 2.2 layout whose die was
-    one row taller, before the floorplan was pinned to the 1.0 outline, not on
-    the release layout ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+  - The metal-only ECO trial on the release layout (revision 2 and STATUS
+    bit 6 from six spare cells, after the release commit) ended SIGNOFF OPEN
+    at 125 MHz, 30 passed with only `mutants` open, as for the release, and
+    with the release's figures; its timing at 117.5 MHz passed
+    ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
   - Synthesis infers no clock gate in this design, because every core
     register's clear passes the reset bypass multiplexer whose select is the
@@ -97,10 +99,13 @@ details of the clean run of the release commit are in *Release 2.2* below.
   - Gate enables of the divider and the configuration registers include
     `~rst_n`, only so that a simulation whose reset starts low resets the
     registers behind them.
-  - The gating benches force the named enables of the coarse gates and of
-    the read flags. The SRAM wrappers' address and write data gates and the
-    resampler's slot gates are not forced, and the early-shut fault of a gate
-    whose window is one cycle long is the same run as the forced-low one.
+  - The gating benches force the named enable of every release 2.2 gate
+    low, high and shut one cycle early (119 fault runs in `make
+    gate-faults`), the SRAM wrappers' gates in `u_bank_a0` and `u_capture`
+    only. Where a gate opens for one cycle at a time, as each resampler slot
+    gate does, the early-shut fault is the same run as the forced-low one. An
+    SRAM input gate stuck on leaves its registers equal to 2.1, so only the
+    bench's idle check sees it.
   - Five mutants of 2.1 survive as before, each with its reason in the test
     plan (specification, *Verification*).
   - No pattern generator has read the STIL file, and it does not yet model

@@ -160,3 +160,43 @@ clock-gate-pins-bad:
 	$(call reject,gate_pins_inverted,python3 checks/clock_gate_pins.py $(GATE_CASES)/inverted.v,scan_en inverted)
 	$(call reject,gate_pins_no_test_pin,python3 checks/clock_gate_pins.py $(GATE_CASES)/no_test_pin.v,no test pin)
 	$(call reject,gate_pins_none,python3 checks/clock_gate_pins.py $(GATE_CASES)/no_gate.v,has no clock gate)
+
+# STRICT ANTENNA CASES
+# A gate under a Metal1 plate at four times the deck's ratio, with no diode, with a diode that only
+# Metal2 joins, and with the diode on the plate itself. The kit's deck passes the Metal2 diode and
+# the strict copy must not. A failing case counts only with the script's own marker line, so a
+# missing report or a crash is never taken for a rejection.
+ANTENNA_CASES = tests/cases/strict_antenna
+ANTENNA_BUILD ?= build/strict-antenna-cases
+KIT_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_MARKERS = strict antenna deck: [1-9][0-9]* markers
+
+define strict_antenna
+	checks/strict_antenna.sh $(ANTENNA_BUILD)/gds/$(1).gds $(1) $(ANTENNA_BUILD)/strict/$(1)
+endef
+
+# The kit's own deck on a case, which must find it flagged or clean
+define kit_antenna
+	@mkdir -p $(ANTENNA_BUILD)/kit/$(1)
+	@klayout -b -r $(KIT_ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_BUILD)/gds/$(1).gds) -rd topcell=$(1) \
+	  -rd report=$(abspath $(ANTENNA_BUILD)/kit/$(1)/antenna.lyrdb) -rd threads=$(THREADS) \
+	  > $(ANTENNA_BUILD)/kit/$(1)/antenna.log 2>&1 || { status=$$?; tail -5 $(ANTENNA_BUILD)/kit/$(1)/antenna.log; \
+	  echo "FAIL: the kit's antenna deck ended $$status on $(1)"; exit 1; }
+	@test -f $(ANTENNA_BUILD)/kit/$(1)/antenna.lyrdb || { echo "FAIL: the kit's antenna deck wrote no report on $(1)"; exit 1; }
+	@markers=$$(grep -c '<item>' $(ANTENNA_BUILD)/kit/$(1)/antenna.lyrdb); \
+	  echo "kit antenna deck on $(1): $$markers markers"; \
+	  if [ $(2) = clean ]; then test $$markers -eq 0; else test $$markers -gt 0; fi || { \
+	  echo "FAIL: the kit's antenna deck did not find $(1) $(2)"; exit 1; }
+endef
+
+.PHONY: strict-antenna-cases
+strict-antenna-cases: CHECK_BUILD = $(ANTENNA_BUILD)
+strict-antenna-cases:
+	@rm -rf $(ANTENNA_BUILD)/gds $(ANTENNA_BUILD)/strict $(ANTENNA_BUILD)/kit $(ANTENNA_BUILD)/bad
+	$(PYTHON_EXE) $(ANTENNA_CASES)/make_cases.py $(ANTENNA_BUILD)/gds
+	$(call reject,antenna_plate,$(call strict_antenna,plate),$(ANTENNA_MARKERS))
+	$(call reject,antenna_diode_high,$(call strict_antenna,diode_high),$(ANTENNA_MARKERS))
+	$(call accept,antenna_diode_on_net,$(call strict_antenna,diode_on_net))
+	$(call kit_antenna,plate,flagged)
+	$(call kit_antenna,diode_high,clean)
+	$(call kit_antenna,diode_on_net,clean)

@@ -31,11 +31,14 @@ seconds=$(( $(date +%s) - start ))
 
 markers=$(grep -c "<item>" "$work/antenna.lyrdb")
 echo "strict antenna deck: $markers markers in $seconds s, report $work/antenna.lyrdb"
-$PYTHON_EXE - "$work/antenna.lyrdb" <<'COUNT'
-import collections, re, sys
-text = open(sys.argv[1]).read()
-counts = collections.Counter(re.findall(r"<item>\s*<tags>[^<]*</tags>\s*<category>'?([^<']+)'?</category>", text))
+$PYTHON_EXE - "$work/antenna.lyrdb" "$markers" <<'COUNT' || exit 1
+import collections, sys
+import xml.etree.ElementTree as ElementTree
+items = ElementTree.parse(sys.argv[1]).getroot().iter("item")
+counts = collections.Counter(item.findtext("category").strip("'") for item in items)
 for rule, count in sorted(counts.items()):
     print(f"  {rule}: {count}")
+if sum(counts.values()) != int(sys.argv[2]):
+    sys.exit(f"FAIL: the markers by rule add up to {sum(counts.values())}, not {sys.argv[2]}")
 COUNT
 [ "$markers" -eq 0 ]

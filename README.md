@@ -117,8 +117,12 @@ details of the clean run of the release commit are in *Release 2.2* below.
   - The worst SRAM clock margin is +0.014 ns (capture port B, slow corner).
   - The metal-ECO stage picks no antenna diode by itself, and refuses a
     change whose net loses a pin where that net is routed on Metal4 or above.
-  - The strict antenna script has failed on a missing report, but has not
-    been run on a GDS with a violation.
+  - The strict antenna copy drops the deck's rules for nets that have a
+    diode (ratio 20,000 and the via rule), so on such a net it is more
+    lenient than the kit's deck, which sign-off runs. `make
+    strict-antenna-cases` (in the CI check step) shows it failing on a
+    plate without a diode and on one whose diode only Metal2 joins, which
+    the kit's deck passes.
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
   fix of release 1.1, the revision field of release 2.1 and the clock gates of
   release 2.2, which the plans ask for.
@@ -159,6 +163,16 @@ routed DEF as the development build. Every own check, read-back and hand-off
 run passed but the chain check of that commit, which took each gate's branch
 for a tree of its own; the check of the final commit passes on that build.
 CI passed on the final commit in 14 min 9 s.
+
+After the release commit, with the design, flow and layout unchanged:
+
+- The metal-only ECO trial ran on the release layout from a layout patch
+  derived from its routed netlist. Its own sign-off at 125 MHz ended SIGNOFF
+  OPEN, 30 passed with only `mutants` open, with the release's figures, and
+  `make eco-trial-bench-cases` shows the patched bench failing the RTL
+  without the change ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+- `make gate-faults` forces the SRAM wrappers' address and write data gates
+  and the resampler's slot gates as well, 119 fault runs in all, each caught.
 
 ## Release 2.1
 

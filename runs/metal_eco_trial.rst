@@ -717,6 +717,15 @@ trial's sign-off database and sign-off's extraction of the trial (``func``,
 The spare flop's clock arrives at 2.11 ns (late) at the slow corner at
 125 MHz.
 
+Strict antenna deck
+~~~~~~~~~~~~~~~~~~~
+
+``checks/strict_antenna.sh`` ran the stricter copy of the kit's antenna deck
+once on the trial's GDS, outside CI. It found 0 markers in 2,870 s, as on the
+release GDS. The script's per-rule listing was corrected while this run was
+going, and its report was read again afterwards (0 items, top cell
+``callanish_chip``).
+
 Bench cases
 ~~~~~~~~~~~
 

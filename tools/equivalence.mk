@@ -6,7 +6,8 @@ EQUIVALENCE_DIR = build/eq
 
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_place.def
-	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
+	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" SYNTH_TOOL="$(SYNTH_TOOL)" \
+	  REFERENCE_RUN="$(REFERENCE_RUN)" \
 	  EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tools/eqcheck.sh $(RESULTS)/3_place.odb $(FILE_LIST) $(EQUIVALENCE_DIR)
 
 # HAND-OFF NETLIST
@@ -15,22 +16,43 @@ VIEWS_EQUIVALENCE_DIR = build/eq-views
 
 .PHONY: views-equivalence
 views-equivalence:
-	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
+	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" SYNTH_TOOL="$(SYNTH_TOOL)" \
+	  REFERENCE_RUN="$(REFERENCE_RUN)" \
 	  EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tools/eqcheck.sh $(VIEWS_DIR)/callanish.v $(FILE_LIST) $(VIEWS_EQUIVALENCE_DIR)
 
 # AGAINST RELEASE 2.1
-# The same two jobs on the placed netlist against the RTL of release 2.1, taken from its commit.
-# Registers behind a closed gate may hold a value that 2.1 changes and nothing reads, which a
-# register-by-register proof cannot follow; such a job ends without a proof and is listed open.
+# The placed netlist, and the 2.2 RTL as synthesized, proved against the RTL of release 2.1 taken from
+# its commit, with every SRAM macro of both designs behind its shell and both jobs starting from the
+# reset. The whole chip gets EQUIVALENCE_2_1_BUDGET seconds of wall clock for each job. Runs outside CI.
 RELEASE_2_1 = 911c6e9
 RELEASE_2_1_RTL = build/rtl-2.1
 RELEASE_2_1_EQUIVALENCE_DIR = build/eq-2.1
+EQUIVALENCE_2_1_BUDGET = 1800
+EQUIVALENCE_2_1_ENV = THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" \
+  SYNTH_TOOL="$(SYNTH_TOOL)" SYNTH_RUN="$(SYNTH_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
+  EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" SRAM_SHELLS=1
 
-.PHONY: equivalence-2.1
-equivalence-2.1: $(RESULTS)/3_place.def
+.PHONY: rtl-2.1 equivalence-2.1 equivalence-2.1-cases
+rtl-2.1:
 	rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL)
 	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)
 	sed 's|^rtl/|$(RELEASE_2_1_RTL)/rtl/|' $(RELEASE_2_1_RTL)/rtl/files.f > $(RELEASE_2_1_RTL)/files.f
-	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
-	  EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" tools/eqcheck.sh $(RESULTS)/3_place.odb $(RELEASE_2_1_RTL)/files.f \
-	  $(RELEASE_2_1_EQUIVALENCE_DIR)
+
+equivalence-2.1: $(RESULTS)/3_place.def $(NETLIST) rtl-2.1
+	status=0; \
+	  echo "placed netlist against the 2.1 RTL"; \
+	  $(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_BUDGET) tools/eqcheck.sh $(RESULTS)/3_place.odb \
+	    $(RELEASE_2_1_RTL)/files.f $(RELEASE_2_1_EQUIVALENCE_DIR)/placed || status=1; \
+	  echo "2.2 RTL, synthesized, against the 2.1 RTL"; \
+	  $(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_BUDGET) tools/eqcheck.sh $(NETLIST) \
+	    $(RELEASE_2_1_RTL)/files.f $(RELEASE_2_1_EQUIVALENCE_DIR)/rtl || status=1; \
+	  exit $$status
+
+# SEEN TO FAIL
+# Each case of tests/cases/equivalence_2_1 patches a copy of the 2.2 RTL, and the proof must end
+# NOT-EQUIVALENT on it, while the copy without a patch must end EQUIVALENT.
+EQUIVALENCE_2_1_CASES_BUDGET = 400
+
+equivalence-2.1-cases: rtl-2.1
+	$(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_CASES_BUDGET) CASE_JOBS=3 \
+	  tools/equivalence_cases.sh tests/cases/equivalence_2_1 $(RELEASE_2_1_RTL)/files.f build/eq-2.1-cases

@@ -569,7 +569,8 @@ whose layout is new and serves both speed grades.
    * - chain description
      - ``doc/handoff/scan_chains.tsv``
      - every chain cell in shift order with its clock, edge and tree, lockup
-       latches marked, traced in the final layout
+       latches marked, and each chain's length in shift cycles, traced in the
+       final layout
      - ``make handoff-files``
    * - STIL test protocol
      - ``doc/handoff/callanish.stil``
@@ -612,38 +613,40 @@ netlist.
    * - chain
      - scan-in
      - scan-out
-     - flops
+     - length (shift cycles)
      - lockup latches
      - shift clocks
    * - 0
      - ``adc_data[0]``
      - ``host_out_data[0]``
-     - 845
+     - 847
      - 4
      - ``adc_clk``, ``clk_core``, ``link_clk``
    * - 1
      - ``adc_data[1]``
      - ``host_out_data[1]``
-     - 845
+     - 847
      - 0
      - ``clk_core``
    * - 2 to 7
      - ``adc_data[i]``
      - ``host_out_data[i]``
-     - 844 each
+     - 846 each
      - 0
      - ``clk_core``
 
 The chain description lists every stage from the scan-in pad to the scan-out
 pad with its instance name in the final netlist, its kind (flop or lockup
 latch), the clock that shifts it, the edge at which it captures or closes, and
-the root of its clock-tree branch. Its per-chain length counts the lockup
-latches. A lockup latch is open while its clock is low and passes the bit
-within the same cycle, so a chain needs one shift cycle per flop, and the STIL
-file lists the flops alone. In test mode ``link_clk`` carries ``clk_core`` and
-the falling-edge ADC flops take the rising edge of ``adc_clk``, so every stage
-shifts on a rising edge of one of the two tester clocks. No stage holds its bit
-inverted against the scan-in pin.
+the root of its clock-tree branch. A lockup latch is open while its clock is
+low and passes the bit within the same cycle, so a chain needs one shift cycle
+per flop. The summary line of each chain gives its length in shift cycles,
+which is its flop count and the STIL file's ``ScanLength``, and beside it the
+number of lockup latches (``lockups``). The STIL file lists the flops alone. In
+test mode ``link_clk`` carries ``clk_core`` and the falling-edge ADC flops take
+the rising edge of ``adc_clk``, so every stage shifts on a rising edge of one
+of the two tester clocks. No stage holds its bit inverted against the scan-in
+pin.
 
 The protocol runs ``clk_core`` and ``adc_clk`` together from one tester clock.
 Its cycles are those of the tester timing table (specification, *Clocks,
@@ -706,11 +709,17 @@ of every port that the tester drives or strobes with the table.
   inversions;
 - the STIL file reads back and expands in a STIL reader from the package
   index;
+- each chain's length in the chain description equals its ``ScanLength`` as
+  the STIL reader parses it;
 - a bench that applies the expanded ``test_setup`` vectors at the times of
   the TAP cycle and then every instruction code of the ICL file to the TAP's
   RTL sees each strobed ``jtag_tdo`` value, test mode come on and each data
   register with its stated length and capture value;
 - every committed copy matches the built one.
+
+The same target shows the length comparison failing on a chain description
+whose chain 0 length counts its lockup latches again and on a protocol
+whose chain 1 is one shift cycle short.
 
 ``make handoff-files-bad`` shows a cut chain, a forked chain, a chain table
 with a wrong clock-tree root, a stale committed copy, a protocol with an

@@ -96,10 +96,33 @@ define second_trace
 	python3 flow/handoff/chain_compare.py $(1) $(HANDOFF_NETLIST)
 endef
 
+# CHAIN LENGTHS
+# Each chain's length in the description must be the protocol's ScanLength, as the STIL reader
+# parses it. A description whose chain 0 length counts its lockup latches again, and a protocol
+# with chain 1 one cycle short, must fail the comparison.
+chain_lengths = $(STIL_VENV)/bin/python flow/handoff/chain_lengths.py $(1) $(2)
+
+define chain_lengths_bad
+	@mkdir -p $(HANDOFF_BUILD)/bad
+	@awk '/^# chain 0 /{$$9 = $$9 + $$11} 1' $(HANDOFF_BUILD)/scan_chains.tsv > $(HANDOFF_BUILD)/bad/latches_counted.tsv
+	@! cmp -s $(HANDOFF_BUILD)/scan_chains.tsv $(HANDOFF_BUILD)/bad/latches_counted.tsv
+	$(call expect_failure,latches_counted,\
+	  $(call chain_lengths,$(HANDOFF_BUILD)/bad/latches_counted.tsv,$(HANDOFF_BUILD)/callanish.stil),\
+	  chain 0: the description gives length)
+	@awk '/ScanChain "chain_1"/{inside = 1} inside && /ScanLength/{sub(/[0-9]+/, $$2 - 1); inside = 0} 1' \
+	  $(HANDOFF_BUILD)/callanish.stil > $(HANDOFF_BUILD)/bad/scan_length_short.stil
+	@! cmp -s $(HANDOFF_BUILD)/callanish.stil $(HANDOFF_BUILD)/bad/scan_length_short.stil
+	$(call expect_failure,scan_length_short,\
+	  $(call chain_lengths,$(HANDOFF_BUILD)/scan_chains.tsv,$(HANDOFF_BUILD)/bad/scan_length_short.stil),\
+	  chain 1: the description gives length)
+endef
+
 # COMMITTED COPIES
 handoff-files-check: handoff-files $(STIL_VENV)/ready $(TAP_BENCH)
 	$(call second_trace,$(HANDOFF_BUILD)/scan_chains.tsv)
 	$(STIL_VENV)/bin/python flow/handoff/stil_read.py $(HANDOFF_BUILD)/callanish.stil
+	$(call chain_lengths,$(HANDOFF_BUILD)/scan_chains.tsv,$(HANDOFF_BUILD)/callanish.stil)
+	$(chain_lengths_bad)
 	$(call tap_bench,$(HANDOFF_BUILD)/callanish.stil,$(HANDOFF_BUILD)/callanish_tap.icl,$(HANDOFF_BUILD)/tap_check)
 	$(call compare_copies,$(HANDOFF_DOC))
 

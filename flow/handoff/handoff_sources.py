@@ -59,8 +59,12 @@ def port_bits(ports, direction):
 
 
 # CHAIN DESCRIPTION
+# Summary line of a chain: its pins, its length in shift cycles (flops) and its lockup latches
+SUMMARY = re.compile(r"# chain (\d+) scan_in (\S+) scan_out (\S+) length (\d+) lockups (\d+)")
+
+
 def read_chains(path):
-    """Chains of the description: number -> dict with scan_in, scan_out, length, cells, inverted."""
+    """Chains of the description: number -> dict with scan_in, scan_out, length, lockups, cells, inverted."""
     chains = {}
     inverted = set()
     header = None
@@ -70,10 +74,13 @@ def read_chains(path):
         raise SourceError(f"{path} does not start with its generator line")
     for number, line in enumerate(lines, 1):
         if line.startswith("#"):
-            summary = re.fullmatch(r"# chain (\d+) scan_in (\S+) scan_out (\S+) length (\d+)", line)
+            summary = SUMMARY.fullmatch(line)
             if summary:
-                chain, scan_in, scan_out, length = summary.groups()
-                chains[int(chain)] = {"scan_in": scan_in, "scan_out": scan_out, "length": int(length), "cells": []}
+                chain, scan_in, scan_out, length, lockups = summary.groups()
+                chains[int(chain)] = {"scan_in": scan_in, "scan_out": scan_out, "length": int(length),
+                                      "lockups": int(lockups), "cells": []}
+            elif line.startswith("# chain "):
+                raise SourceError(f"{path}:{number}: unread chain summary {line!r}")
             elif line.startswith("# inverted against the scan-in pin"):
                 inverted.update(line.split(":", 1)[1].split())
             continue
@@ -99,8 +106,11 @@ def read_chains(path):
     if not chains:
         raise SourceError(f"no chains in {path}")
     for chain, entry in sorted(chains.items()):
-        if len(entry["cells"]) != entry["length"]:
-            raise SourceError(f"chain {chain}: {len(entry['cells'])} rows, summary says {entry['length']}")
+        flops = sum(1 for cell in entry["cells"] if cell["kind"] == "flop")
+        lockups = len(entry["cells"]) - flops
+        if (flops, lockups) != (entry["length"], entry["lockups"]):
+            raise SourceError(f"chain {chain}: {flops} flop and {lockups} lockup rows, the summary says length "
+                              f"{entry['length']} and {entry['lockups']} lockups")
         entry["scan_out_inverted"] = f"{chain}:out" in inverted
     return chains
 

@@ -5,7 +5,7 @@ import sys
 
 SCAN_IN = re.compile(r"^adc_data\[(\d)\]$")
 SCAN_OUT = re.compile(r"^host_out_data\[(\d)\]$")
-HEADER = re.compile(r"^#\s*chain\s+(\d+)\s+scan_in\s+(\S+)\s+scan_out\s+(\S+)\s+length\s+(\d+)\s*$")
+HEADER = re.compile(r"^#\s*chain\s+(\d+)\s+scan_in\s+(\S+)\s+scan_out\s+(\S+)\s+length\s+(\d+)\s+lockups\s+(\d+)\s*$")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
@@ -18,7 +18,7 @@ class Chain:
         self.number = number
         self.scan_in = None
         self.scan_out = None
-        self.length = None
+        self.length = None  # shift cycles, one per flop
         self.cells = []  # (position, name, kind)
 
     def flops(self):
@@ -42,6 +42,8 @@ def read_description(path):
             if match:
                 chain = chains.setdefault(int(match.group(1)), Chain(int(match.group(1))))
                 chain.scan_in, chain.scan_out, chain.length = match.group(2), match.group(3), int(match.group(4))
+            elif re.match(r"#\s*chain\s", line):
+                raise DescriptionError(f"{path}:{number}: unread chain line {line!r}")
             continue
         fields = line.split("\t")
         if columns is None and fields[0] == "chain":
@@ -76,7 +78,7 @@ def read_description(path):
         if chain.scan_in is None:
             chain.scan_in = f"adc_data[{chain.number}]"
             chain.scan_out = f"host_out_data[{chain.number}]"
-            chain.length = len(chain.cells)
+            chain.length = len(chain.flops())
     names = [cell[1] for chain in chains.values() for cell in chain.cells]
     if len(set(names)) != len(names):
         raise DescriptionError("a cell is listed twice")
@@ -91,7 +93,7 @@ def pin_index(pattern, port, chain):
 
 
 def shift_arguments(chains):
-    """Plusargs of the shift and capture benches. The latency counts flops only, since a lockup latch
+    """Plusargs of the shift and capture benches. The length is in shift cycles, since a lockup latch
     is open while the clock is low and adds no cycle."""
     words = [f"+chains={len(chains)}"]
     for chain in chains:
@@ -99,7 +101,7 @@ def shift_arguments(chains):
         words += [
             f"+scan_in{chain.number}={pin_index(SCAN_IN, chain.scan_in, chain)}",
             f"+scan_out{chain.number}={pin_index(SCAN_OUT, chain.scan_out, chain)}",
-            f"+length{chain.number}={chain.length - lockups}",
+            f"+length{chain.number}={chain.length}",
             f"+lockups{chain.number}={lockups}",
         ]
     return words

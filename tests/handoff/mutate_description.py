@@ -19,10 +19,14 @@ def main():
             if header:
                 i, match = header[0]
                 lines[i] = (f"# chain {chain} scan_in {match.group(2)} scan_out {match.group(3)} "
-                            f"length {int(match.group(4)) + delta}")
+                            f"length {int(match.group(4)) + delta} lockups {match.group(5)}")
             else:
-                rows = sum(1 for line in lines if line.split("\t")[0] == str(chain))
-                lines.insert(0, f"# chain {chain} scan_in adc_data[{chain}] scan_out host_out_data[{chain}] length {rows + delta}")
+                # The stitching table marks a lockup latch in its clock_tree column.
+                rows = [line.split("\t") for line in lines if line.split("\t")[0] == str(chain)]
+                tree = columns.index("clock_tree") if columns and "clock_tree" in columns else None
+                lockups = sum(1 for fields in rows if tree is not None and fields[tree] == "lockup")
+                lines.insert(0, f"# chain {chain} scan_in adc_data[{chain}] scan_out host_out_data[{chain}] "
+                                f"length {len(rows) - lockups + delta} lockups {lockups}")
         elif operation[0] == "swap":
             chain, first, second = operation[1], operation[2], operation[3]
             cell = 2 if columns is None else columns.index("cell")

@@ -37,7 +37,7 @@ this layout. The 2.1 figure stands beside each 2.2 figure that moved.
 | pass turnaround | <= 10 cycles | 10 | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | 11,647 | met |
 | BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, 5,320 cycles, two-run sequence too | pass at 8.0 ns, 5,459 cycles, two-run sequence too | met |
-| scan chains | 8, within one flop | 847 x 2, 846 x 6; 4 lockup latches; flush and capture pass | same layout | met |
+| scan chains | 8, within one flop | 847 x 2, 846 x 6 shift cycles; 4 lockup latches; flush and capture pass | same layout | met |
 | skew per domain, every gated register and the SRAM clock pins counted | <= 0.6 ns | clk_core 0.355, adc_clk 0.287, jtag_tck 0.165, link_clk 0.040 ns | same | met |
 | SRAM clock against its readers | not later | +0.014 ns worst (slow corner, capture port B, flow's report) | same | met |
 | clock gate test pins | on `scan_en` | 80 of 80 | same netlist | met |
@@ -110,8 +110,6 @@ details of the clean run of the release commit are in *Release 2.2* below.
     plan (specification, *Verification*).
   - No pattern generator has read the STIL file, and it does not yet model
     the clock gates' latches for capture.
-  - The chain description's length counts the lockup latches, while a chain
-    shifts in as many cycles as it has flops.
   - The `bist_again` runs take the stuck bit from a model of the one-port
     SRAM that the bench names.
   - The worst SRAM clock margin is +0.014 ns (capture port B, slow corner).

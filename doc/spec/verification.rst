@@ -502,15 +502,47 @@ interface note can see:
 
 The clock gates of release 2.2 changed the RTL text, so sign-off drew a new
 set. In the release 2.2 runs at both grades the locked bench catches 24 of 30
-(the bar is 26) and 18 of 20. The all-module draw keeps the Horner bit,
-``word_wanted``, ``released`` and ``mismatch`` above and adds two survivors:
+(the bar is 26) and 18 of 20. Sign-off gives its prover 20 s of CPU for each
+survivor, so a survivor without an answer has not been shown to differ. At that
+limit the answer changes between runs of the same RTL, and the table gives what
+the four runs of the release layout show (both grades, with and without
+``--release``). Each survivor was also applied to a copy of the RTL, and the
+unit benches and the hand-off scan-capture run were repeated on the copy.
 
-- ``~rst_n`` inverted in the divider gate's enable keeps the gate open in
-  every cycle outside reset and shut in reset. The divider's registers still
-  reset asynchronously, so only power changes. The capture gating bench fails
-  on it with the divider gate open while the detector is idle.
-- The test-mode input of the ADC falling-edge clock mux inverted changes the
-  clock of those flops only in test mode, which the bench never enters.
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what sign-off shows
+     - what catches it
+   * - 5, bit 4 of the Horner partial sum after the rounding constant stuck
+       at 0 in step 2 of ``farrow_filter``
+     - no answer in any run
+     - nothing can. The coefficient added next has no bits below bit 11 and
+       ``horner`` takes bits 8 and up, so no register changes.
+   * - 12, ``word_wanted`` stuck at 1 in the overflow test of ``adc_capture``
+     - no answer, one run reaching 8 frames without a difference
+     - nothing. It differs only while the FIFO is full between the falling
+       enable and the capture reset of a stop, when the reader ignores
+       overflow. The capture benches never fill the FIFO there.
+   * - 24, ``released`` of the ADC reset synchronizer never reset
+     - no answer in three runs, a difference in frame 2 in one
+     - the clock and reset bench (resets asserted in mid-traffic) and the
+       hand-off scan-capture run, where 244 RTL flops are unknown after a
+       reset with the clocks stopped
+   * - 25, ``mismatch`` of BIST compare 12 never reset
+     - no answer, two runs reaching 8 frames without a difference
+     - the hand-off scan-capture run, where the flop is unknown after a reset
+       with the clocks stopped. No unit bench catches it, because the compare
+       clock runs in reset and clears the flop.
+   * - 26, ``~rst_n`` inverted in the divider gate's enable
+     - no answer in three runs, a difference in frame 0 in one
+     - the capture gating bench (divider gate open while the detector is idle)
+   * - 32, pin A1 of the ADC falling-edge clock mux inverted
+     - a difference in every run
+     - the clock and reset bench (falling-edge branch follows the ADC clock).
+       Only test mode selects the pin, and in test mode the RTL's host outputs
+       carry the chain pass-through, so no run of the chip bench can see it.
 
 The control draw adds ``b_enable_q`` stuck at 1 in the capture wrapper's port
 B read flag, which loads the read register in every cycle as release 2.1 did.

@@ -32,7 +32,7 @@ EQUIVALENCE_2_1_ENV = THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(P
   SYNTH_TOOL="$(SYNTH_TOOL)" SYNTH_RUN="$(SYNTH_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
   EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" SRAM_SHELLS=1
 
-.PHONY: rtl-2.1 equivalence-2.1 equivalence-2.1-cases
+.PHONY: rtl-2.1 equivalence-2.1 equivalence-2.1-units equivalence-2.1-cases
 rtl-2.1:
 	rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL)
 	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)
@@ -56,3 +56,11 @@ EQUIVALENCE_2_1_CASES_BUDGET = 400
 equivalence-2.1-cases: rtl-2.1
 	$(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_CASES_BUDGET) CASE_JOBS=3 \
 	  tools/equivalence_cases.sh tests/cases/equivalence_2_1 $(RELEASE_2_1_RTL)/files.f build/eq-2.1-cases
+
+# UNIT BY UNIT
+# Each gated unit of the 2.2 RTL against its 2.1 copy, under the same shells, each with its own budget.
+EQUIVALENCE_2_1_UNIT_BUDGET = 600
+
+equivalence-2.1-units: rtl-2.1
+	$(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_UNIT_BUDGET) \
+	  tools/equivalence_units.sh $(RELEASE_2_1_RTL)/rtl rtl build/eq-2.1-units

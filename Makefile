@@ -171,6 +171,7 @@ include tools/eco_metal.mk
 include flow/eco_metal.mk
 include eco/trial.mk
 include checks/checks.mk
+include checks/equivalence/proof.mk
 include tests/handoff/handoff.mk
 include flow/handoff/handoff.mk
 

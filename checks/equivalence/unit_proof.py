@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 
@@ -24,7 +25,7 @@ def ports_of(text, unit):
     ports = []
     for line in header.group(1).split("\n"):
         line = line.split("//")[0].strip().rstrip(",")
-        match = re.fullmatch(r"(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", line)
+        match = re.fullmatch(r"(input|output)\s+logic\s*((?:\[[^\]]+\])*)\s*(\w+)", line)
         if match:
             ports.append((match.group(1), match.group(2) or "", match.group(3)))
         elif line and not line.startswith("//"):
@@ -38,10 +39,11 @@ def main():
     parser.add_argument("source", help="the 2.2 source of the unit, whose ports the wrapper takes")
     parser.add_argument("unit_source", help="the source of the copy that this wrapper holds")
     parser.add_argument("output")
+    parser.add_argument("--free", help="JSON of a group's free outputs, in place of the unit's own")
     args = parser.parse_args()
     ports = ports_of(open(args.source).read(), args.unit)
     held = {name for _, _, name in ports_of(open(args.unit_source).read(), args.unit)}
-    free = FREE_OUTPUTS.get(args.unit, {})
+    free = json.load(open(args.free)) if args.free else FREE_OUTPUTS.get(args.unit, {})
     names = {name for _, _, name in ports}
     for output, condition in free.items():
         if output not in names or not set(re.findall(r"\w+", condition)) <= names:

@@ -32,11 +32,14 @@ EQUIVALENCE_2_1_ENV = THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(P
   SYNTH_TOOL="$(SYNTH_TOOL)" SYNTH_RUN="$(SYNTH_RUN)" REFERENCE_RUN="$(REFERENCE_RUN)" \
   EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" SRAM_SHELLS=1
 
+# The commit fixes the copy's content, so a complete copy is kept; files.f is written last.
 .PHONY: rtl-2.1 equivalence-2.1 equivalence-2.1-units equivalence-2.1-cases
-rtl-2.1:
+rtl-2.1: $(RELEASE_2_1_RTL)/files.f
+
+$(RELEASE_2_1_RTL)/files.f:
 	rm -rf $(RELEASE_2_1_RTL) && mkdir -p $(RELEASE_2_1_RTL)
 	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)
-	sed 's|^rtl/|$(RELEASE_2_1_RTL)/rtl/|' $(RELEASE_2_1_RTL)/rtl/files.f > $(RELEASE_2_1_RTL)/files.f
+	sed 's|^rtl/|$(RELEASE_2_1_RTL)/rtl/|' $(RELEASE_2_1_RTL)/rtl/files.f > $@.part && mv $@.part $@
 
 equivalence-2.1: $(RESULTS)/3_place.def $(NETLIST) rtl-2.1
 	status=0; \
@@ -64,3 +67,33 @@ EQUIVALENCE_2_1_UNIT_BUDGET = 600
 equivalence-2.1-units: rtl-2.1
 	$(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_UNIT_BUDGET) \
 	  tools/equivalence_units.sh $(RELEASE_2_1_RTL)/rtl rtl build/eq-2.1-units
+
+# Each faulty copy on the unit that it changes.
+.PHONY: equivalence-2.1-unit-cases
+equivalence-2.1-unit-cases: rtl-2.1
+	$(EQUIVALENCE_2_1_ENV) EQUIVALENCE_BUDGET=$(EQUIVALENCE_2_1_UNIT_BUDGET) \
+	  tools/equivalence_unit_cases.sh tests/cases/equivalence_2_1 $(RELEASE_2_1_RTL)/rtl build/eq-2.1-unit-cases
+
+# THE HOST BYTES
+# The RTL with the tables-valid flags kept through a BIST run (case f) against the placed netlist:
+# the functional job as it was before release 2.2.1 passes it, and the job with the link's bytes must
+# not. Runs outside CI.
+EQUIVALENCE_GAP_DIR = build/eq-host-bytes
+
+.PHONY: equivalence-host-bytes
+equivalence-host-bytes: $(RESULTS)/3_place.def
+	rm -rf $(EQUIVALENCE_GAP_DIR)/copy && mkdir -p $(EQUIVALENCE_GAP_DIR)/copy
+	cp -r rtl $(EQUIVALENCE_GAP_DIR)/copy/rtl
+	cd $(EQUIVALENCE_GAP_DIR)/copy && patch -p1 < $(CURDIR)/tests/cases/equivalence_2_1/f_tables_valid_kept.patch
+	sed 's|^rtl/|$(EQUIVALENCE_GAP_DIR)/copy/rtl/|' rtl/files.f > $(EQUIVALENCE_GAP_DIR)/copy/files.f
+	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" SYNTH_TOOL="$(SYNTH_TOOL)" \
+	  REFERENCE_RUN="$(REFERENCE_RUN)" EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" HOST_BYTES=0 \
+	  tools/eqcheck.sh $(RESULTS)/3_place.odb $(EQUIVALENCE_GAP_DIR)/copy/files.f $(EQUIVALENCE_GAP_DIR)/before \
+	  > $(EQUIVALENCE_GAP_DIR)/before.log 2>&1; cat $(EQUIVALENCE_GAP_DIR)/before.log
+	THREADS=$(THREADS) FARROW_TAPS=$(FARROW_TAPS) PNR_RUN="$(PNR_RUN)" SYNTH_TOOL="$(SYNTH_TOOL)" \
+	  REFERENCE_RUN="$(REFERENCE_RUN)" EQUIVALENCE_RUN="$(EQUIVALENCE_RUN)" HOST_BYTES=1 \
+	  tools/eqcheck.sh $(RESULTS)/3_place.odb $(EQUIVALENCE_GAP_DIR)/copy/files.f $(EQUIVALENCE_GAP_DIR)/after \
+	  > $(EQUIVALENCE_GAP_DIR)/after.log 2>&1; cat $(EQUIVALENCE_GAP_DIR)/after.log
+	grep -q '^PASS functional:' $(EQUIVALENCE_GAP_DIR)/before.log
+	grep -q '^FAIL functional:' $(EQUIVALENCE_GAP_DIR)/after.log
+	@echo "the functional job passed the faulty copy before release 2.2.1 and does not pass it with the link's bytes"

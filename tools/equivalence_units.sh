@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: equivalence_units.sh GOLDEN_RTL_DIR CANDIDATE_RTL_DIR BUILD_DIR
+# Usage: equivalence_units.sh GOLDEN_RTL_DIR CANDIDATE_RTL_DIR BUILD_DIR [UNIT..]
 # Each gated unit of the candidate, synthesized, is proved against the golden's copy of the unit under
 # the same SRAM shells and proof wrapper, from the reset. SYNTH_TOOL, REFERENCE_RUN, EQUIVALENCE_RUN
 # and THREADS come from tools.mk; EQUIVALENCE_BUDGET is each unit's wall-clock budget in seconds.
@@ -8,6 +8,7 @@ golden=$(cd "${1:?golden rtl}" && pwd)
 candidate=$(cd "${2:?candidate rtl}" && pwd)
 mkdir -p "${3:?build folder}" || exit 1
 work=$(cd "$3" && pwd -P)
+shift 3
 : "${SYNTH_TOOL:?not set}" "${REFERENCE_RUN:?not set}" "${EQUIVALENCE_RUN:?not set}"
 threads=${THREADS:-4}
 budget=${EQUIVALENCE_BUDGET:-900}
@@ -17,15 +18,22 @@ shells=$(cd "$tools/../checks/equivalence" && pwd)
 die() { echo "FAIL: $*"; exit 1; }
 
 # UNITS
-# Name, clocks and resets of each unit that release 2.2 gates.
+# Name, clocks and resets of each unit that release 2.2 gates. The estimator's gate opens on the FFT
+# engine's snoop outputs, so it is also proved in a group with the engine as its source.
 units="sram_1p_512x32:clock:rst_n
 sram_2p_256x32:write_clock,core_clock:write_rst_n,core_rst_n
 fft_engine:clk:rst_n
 estimator:clk:rst_n
+fft_estimator:clk_core:core_rst_n:fft_engine/u_fft_engine,estimator/u_estimator
 mbist:clk:rst_n
 resampler:clk:rst_n
 marker_detector:clk:rst_n
 host_link:clk,link_clk:rst_n,link_rst_n"
+
+if [ $# -gt 0 ]; then
+  units=$(for entry in $units; do [[ " $* " == *" ${entry%%:*} "* ]] && echo "$entry"; done)
+  [ -n "$units" ] || die "no unit named $*"
+fi
 
 # SHELLS
 rm -rf "$work/in" "$work/out"
@@ -53,21 +61,38 @@ macro_sources="$shells/sram_1p_512x32_shell.v $shells/sram_2p_256x32_shell.v"
 sources_of() { grep -v -E '^\s*(#|//|$)' "$1/files.f" | sed "s|^rtl/|$1/|"; }
 failed=0
 for entry in $units; do
-  IFS=: read -r unit clocks resets <<< "$entry"
+  IFS=: read -r unit clocks resets members <<< "$entry"
   folder=$work/$unit
   mkdir -p "$folder/in" "$folder/out"
   cp "$work/in/shells.v" "$work/in/shell_boxes.v" "$folder/in/"
   mkdir -p "$folder/in/lib" && cp "$cell_lib" "$folder/in/lib/"
-  python3 "$shells/unit_proof.py" $unit "$candidate/$unit.sv" "$golden/$unit.sv" "$folder/in/golden_proof.sv" \
+  golden_source=$golden/$unit.sv
+  candidate_source=$candidate/$unit.sv
+  free=""
+  if [ -n "$members" ]; then
+    for side in golden candidate; do
+      rtl=$golden
+      [ $side = candidate ] && rtl=$candidate
+      python3 "$shells/unit_group.py" "$rtl" $unit $(echo "$members" | tr ',/' ' :') --output "$folder/in/${side}_group.sv" \
+        --free "$folder/in/${side}_free.json" || die "$unit: no $side group"
+    done
+    cmp -s "$folder/in/golden_free.json" "$folder/in/candidate_free.json" || die "$unit: the groups compare other outputs"
+    golden_source=$folder/in/golden_group.sv
+    candidate_source=$folder/in/candidate_group.sv
+    free="--free $folder/in/candidate_free.json"
+  fi
+  python3 "$shells/unit_proof.py" $unit "$candidate_source" "$golden_source" "$folder/in/golden_proof.sv" $free \
     || die "$unit: no golden wrapper"
-  python3 "$shells/unit_proof.py" $unit "$candidate/$unit.sv" "$candidate/$unit.sv" "$folder/in/candidate_proof.sv" \
+  python3 "$shells/unit_proof.py" $unit "$candidate_source" "$candidate_source" "$folder/in/candidate_proof.sv" $free \
     || die "$unit: no candidate wrapper"
+  group_sources=""
+  [ -n "$members" ] && group_sources=$golden_source
   $REFERENCE_RUN --top ${unit}_proof --lib "$cell_lib" $box_flags -o "$folder/in/golden.v" \
-    "$folder/in/shell_boxes.v" "$folder/in/shells.v" "$folder/in/golden_proof.sv" $(sources_of "$golden") \
+    "$folder/in/shell_boxes.v" "$folder/in/shells.v" "$folder/in/golden_proof.sv" $group_sources $(sources_of "$golden") \
     > "$folder/out/reference.log" 2>&1 || { echo "FAIL $unit: golden not written"; failed=$((failed + 1)); continue; }
   $SYNTH_TOOL --top ${unit}_proof --lib "$cell_lib" $box_flags $macro_flags --same-polarity --period 8000 \
     --threads "$threads" -o "$folder/in/candidate.v" "$folder/in/shell_boxes.v" $macro_sources \
-    "$folder/in/candidate_proof.sv" $(sources_of "$candidate") > "$folder/out/synthesis.log" 2>&1 \
+    "$folder/in/candidate_proof.sv" ${members:+$candidate_source} $(sources_of "$candidate") > "$folder/out/synthesis.log" 2>&1 \
     || { echo "FAIL $unit: candidate not synthesized"; failed=$((failed + 1)); continue; }
   reset_map=$(echo "$resets" | sed 's/,/: 0, /g; s/$/: 0/')
   cat > "$folder/in/job.yaml" <<JOB

@@ -437,3 +437,68 @@ Rows H1 to H5 are what that reading found.
      - the six gating benches, and ``make gate-faults`` in each unit, which
        fails unless every run with an enable forced low, forced high or shut
        one cycle early fails
+
+Release 2.2.1 plan
+------------------
+
+The release 2.2.1 plan (the proof of the 2.2 clock gates against 2.1, through
+an interface shell for each SRAM macro type) was read against the
+requirements, the whole plan, the kit's SRAM model, the SRAM wrappers and the
+project's equivalence jobs, to look for a false pass or a false fail of the
+proof. Rows I1 to I4 are what that reading found. Each cover is a project
+check that was seen to fail once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The functional equivalence job leaves ``host_out_data`` out, because
+       test mode carries the chains there, and the TAP-reset job never runs
+       BIST. A copy that keeps the tables-valid flags through a BIST run
+       (case f) shows its fault only in STATUS and in every later record's
+       ``flags[0]``, which reach only the host bytes, so both jobs pass it.
+     - high
+     - Every functional job reads the eight kept ``u_scan_out_mux_*`` cells
+       through ``scan_out_shell`` in both designs and compares their A0 input
+       and select while test mode is off.
+     - ``make equivalence``, ``views-equivalence`` and ``equivalence-2.1``;
+       case f of ``make equivalence-2.1-cases`` and ``make
+       proof-2.1-cases`` (``runs/equivalence_2_1.rst``)
+   * - I2
+     - In the unit-by-unit fallback, the FFT engine's bank write data follow
+       the input buffer's read data in 2.1 in the first cycle after the
+       butterfly gate shuts, with every bank enable low, so a proof that
+       compares every output in every cycle fails on a correct design.
+     - medium
+     - The proof wrapper compares the banks' write data only with the bank's
+       enable and write, the twiddle address only with its enable and the
+       snoop outputs only with ``snoop_valid``, in both designs.
+     - the FFT engine's unit proof (``make equivalence-2.1-units`` and
+       ``make proof-2.1``)
+   * - I3
+     - A copy whose bank a0 macro clock passes a gate enabled by
+       ``read_q | bist_read_q`` gets every read edge, so the shared read
+       value loads alike, and loses every write edge while the pins agree.
+       Pins compared at the job's clock ticks pass it.
+     - medium
+     - The shell samples its pins at each edge of each design's own
+       effective macro clock and compares an edge toggle, so a dropped or
+       added edge differs.
+     - case g of ``make equivalence-2.1-cases`` and ``make proof-2.1-cases``
+   * - I4
+     - A shell that masks the BIST pins in every cycle, or samples capture
+       port A on ``clk_core``, passes cases a to e, and also a collar gate
+       that shuts early, since the free read values make the BIST result
+       independent of any write.
+     - medium
+     - Cases h to k: a BIST write data bit, the collar gate following
+       ``bist_access``, a capture port A write data bit and a capture port B
+       read address.
+     - cases h to k of ``make equivalence-2.1-cases`` and ``make
+       proof-2.1-cases``

@@ -19,6 +19,15 @@ off twice, as `callanish` and `callanish_125`.
 
 ## Targets and results
 
+The last release that is signed off is 2.1. Releases 2.2 and 2.2.1 share one
+layout and one netlist, and 2.2.1 changes no RTL, netlist or layout.
+
+| release | commit | `signoff run` at 117.5 and 125 MHz | `--release` at both grades | left open |
+|---|---|---|---|---|
+| 2.1 | 911c6e9 | SIGNOFF PASS, 32 passed | SIGNOFF PASS | nothing |
+| 2.2 | 348a2d0 | SIGNOFF OPEN, 30 of 31 | SIGNOFF FAIL on `mutants` | `mutants`; the equivalence of the 2.2 netlist with the 2.1 RTL |
+| 2.2.1 | see *Release 2.2.1* | see *Release 2.2.1* | see *Release 2.2.1* | `mutants`; the proof against the 2.1 RTL for four of eight gated units |
+
 Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
 runs of the sign-off command on the development build of commit 218190c with
 the hand-off files of 5bbd8f7, one for each grade, and the own checks and

@@ -26,7 +26,7 @@ layout and one netlist, and 2.2.1 changes no RTL, netlist or layout.
 |---|---|---|---|---|
 | 2.1 | 911c6e9 | SIGNOFF PASS, 32 passed | SIGNOFF PASS | nothing |
 | 2.2 | 348a2d0 | SIGNOFF OPEN, 30 of 31 | SIGNOFF FAIL on `mutants` | `mutants`; the equivalence of the 2.2 netlist with the 2.1 RTL |
-| 2.2.1 | see *Release 2.2.1* | see *Release 2.2.1* | see *Release 2.2.1* | `mutants`; the proof against the 2.1 RTL for four of eight gated units |
+| 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
 
 Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
 runs of the sign-off command on the development build of commit 218190c with
@@ -62,7 +62,7 @@ this layout. The 2.1 figure stands beside each 2.2 figure that moved.
 | mutants | 26 of 30, 14 of 20 | **24 of 30**, 18 of 20 | **24 of 30**, 18 of 20 | **open** (pending) |
 | coverage | 90% lines and branches | 99.3% lines, 98.7% branches | same | met |
 | equivalence with the 2.2 RTL, crossings, gate simulation | pass | pass | pass | met |
-| equivalence of the 2.2 netlist with the 2.1 RTL | proved | not equivalent by the checker, see below | same netlist | **open** |
+| equivalence of 2.2 with the 2.1 RTL, SRAMs through their shells | proved | 4 of 8 gated units proved (both SRAM wrappers, marker detector, host link); FFT engine, estimator, BIST sequencer and resampler without an answer; the whole chip without an answer ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)) | same netlist | **open** |
 | logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,342 at 5 taps | same netlist | met |
 
 Both grades end **SIGNOFF OPEN**, not signed off: every check passes but
@@ -82,26 +82,45 @@ details of the clean run of the release commit are in *Release 2.2* below.
   `doc/handoff/`, and the scan and BIST runs on the hand-off netlist.
 - Open:
   - `mutants` of both grades (`signoff/pending`): the 2.2 RTL draws a new
-    set, and the locked chip bench catches 24 of 30 against 26. Four
-    survivors are those of 2.1. One inverts `~rst_n` in the divider gate's
-    enable, which changes only power; the capture gating bench fails on it.
-    One is the test-mode input of the ADC falling-edge clock mux, which only
-    scan reaches. The chip bench stays locked at its 1.1 content.
-  - The equivalence run of the placed 2.2 netlist against the 2.1 RTL
-    (`make equivalence-2.1`) ends NOT-EQUIVALENT, first at
-    `u_bank_a0/u_sram/A_DIN[31]`. The checker compares the SRAMs at their
-    pins in every cycle, and the address and write data registers that 2.2
-    loads only on an access are on the specification's unread list, so they
-    differ from 2.1 in cycles where the macro ignores them (2,317 registers
-    found no partner). The gating benches, which compare each gated unit with
-    its 2.1 copy in every cycle, and the locked chip bench at both grades on
-    the RTL and both netlists stand in for it.
+    set, and the locked chip bench catches 24 of 30 against 26. Each
+    survivor's row says what sign-off's prover showed for it and which unit
+    bench or hand-off run catches it. Two are caught by none: a Horner bit
+    that reaches no register, and `word_wanted` in a state that the reader
+    ignores. The chip bench stays locked at its 1.1 content, and the design
+    and the draw stay as they are.
+  - The proof of 2.2 against the 2.1 RTL, with each SRAM macro seen through
+    an interface shell in both designs
+    ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)). The whole-chip
+    jobs give no answer: the checker finds no relation between the
+    registers, since the gated registers equal 2.1's only in the cycles that
+    read them. By unit, both SRAM wrappers are proved by a model checker and
+    the marker detector and host link by the equivalence checker. The FFT
+    engine, the estimator, the BIST sequencer and the resampler have no
+    answer from either, and their gating benches and the locked chip bench
+    stand in for the proof. Every faulty copy of the plan is found by the
+    proof of its unit.
   - The metal-only ECO trial on the release layout (revision 2 and STATUS
     bit 6 from six spare cells, after the release commit) ended SIGNOFF OPEN
     at 125 MHz, 30 passed with only `mutants` open, as for the release, and
     with the release's figures; its timing at 117.5 MHz passed
     ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
+  - The unit proofs against 2.1 take every input of a unit free. The model
+    checker takes the RTL's own assertions on its inputs as assumptions in
+    both copies and starts both with every register at 0, which gives the
+    shells' output registers the same start. A difference that needs the
+    rest of the chip's protocol to be ruled out shows as a false difference
+    (the estimator alone, which is therefore proved with the FFT engine) or
+    may keep a proof from closing.
+  - The whole-chip job reaches no end of a BIST run, so it misses cases f and
+    i, which their units find. The equivalence checker's unit cases leave out
+    case g, which sets a wrapper parameter that its proof wrapper does not
+    pass on.
+  - The plan states that five mutant survivors have empty proof logs and that
+    no RTL bench can see the sixth. Sign-off's records differ: in the
+    `--release` runs of 2.2 some of those five logs hold an answer, the
+    sixth's prover shows a difference, and the clock and reset unit bench
+    catches it. `signoff/pending` states what the records show.
   - Synthesis infers no clock gate in this design, because every core
     register's clear passes the reset bypass multiplexer whose select is the
     TAP's test-mode bit (`tools/README.rst`). The bank gates stand in the RTL.
@@ -133,6 +152,50 @@ details of the clean run of the release commit are in *Release 2.2* below.
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
   fix of release 1.1, the revision field of release 2.1 and the clock gates of
   release 2.2, which the plans ask for.
+
+## Release 2.2.1
+
+Release 2.2.1 is commit b8f8bd4. It changes no RTL, netlist or layout, and
+works on the one proof that 2.2 left open
+([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)):
+
+- Each SRAM macro type is seen through an interface shell in both designs,
+  written from the kit's SRAM model: the effective port, the pins that the
+  macro reads at each edge of its own clock, an edge toggle, and a read value
+  shared by both designs that the output holds between reads. With the
+  shells, the proof of each gated unit against its 2.1 copy is decided for
+  both SRAM wrappers (by a model checker, `make proof-2.1`), the marker
+  detector and the host link (`make equivalence-2.1-units`). The FFT engine,
+  the estimator, the BIST sequencer and the resampler, and the whole chip
+  (`make equivalence-2.1`), got no answer in three attempts.
+- All eleven faulty copies of the plan are found different from 2.1 by the
+  proof of their unit (`make equivalence-2.1-unit-cases`, `make
+  proof-2.1-cases`), and nine by the whole-chip job (`make
+  equivalence-2.1-cases`).
+- Every functional equivalence job compares the link's bytes at the
+  scan-out multiplexers while test mode is off. `make equivalence-host-bytes`
+  shows that the job of 2.2 passed a copy that keeps the tables-valid flags
+  through a BIST run, and that the new job does not.
+- The chain description gives each length in shift cycles, as the STIL's
+  `ScanLength` does, with the lockup latches in a column of their own, and
+  `handoff-files-check` compares the two.
+- Each mutant survivor's row in `signoff/pending` and in the specification
+  (*Verification*) says what sign-off's prover showed and which bench or run
+  catches it. Design review rows I1 to I4 are in the design review.
+
+In a clean clone of commit b8f8bd4 with an empty build folder, `make
+signoff` ended with status 0 in 67 min. Both grades ended SIGNOFF OPEN with
+31 passed and only `mutants` open (24 of 30 caught), at the figures of 2.2:
+setup +1.163 and +0.653 ns, hold +0.110 ns, power 34.21 and 35.32 mW. The
+routed DEF has the MD5 of the development build and of the 2.2 clean run.
+Every own check, the views' read-back with the new equivalence jobs, the
+descriptions' read-back with the chain lengths against `ScanLength`, and the
+scan and BIST runs on the hand-off netlist passed. On that build, `signoff run
+... --release` ended SIGNOFF FAIL at both grades, 31 passed with `record`
+included and only `mutants` failed, since a release run admits no pending row.
+The commits after b8f8bd4 add the records, the README and the tools notes,
+and change no design, flow or check file. CI passed on commit 2ae02ef in
+14 min 24 s.
 
 ## Release 2.2
 
@@ -267,7 +330,8 @@ The hand-off holds, all built by `make signoff` from that commit:
 
 Tools needed: the sign-off command `signoff` (it is the project's sign-off),
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`,
-Verilator, Yosys, OpenROAD and KLayout, and the synthesis, place-and-route,
+Verilator, Yosys with SymbiYosys (for `make proof-2.1`), OpenROAD and
+KLayout, and the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 `make handoff-files-check`, which `make signoff` runs, installs a STIL reader
 (Semi-ATE-STIL 0.3.2) from the Python package index into a virtual environment
@@ -293,6 +357,9 @@ design.
     make handoff-files-check       # chain description, STIL, TAP description and spare list rebuilt and read back
     make eco_metal ECO_METAL_PATCH=FILE   # metal-only ECO of the routed layout, its own variant
     make eco-trial                 # the metal-ECO trial and its own sign-off (not released)
+    make equivalence-2.1           # placed netlist and 2.2 RTL against the 2.1 RTL, SRAMs through their shells (outside CI)
+    make equivalence-2.1-units     # each gated unit against its 2.1 copy; proof-2.1 does the same by a model checker
+    make equivalence-2.1-cases     # the faulty copies on the whole chip; equivalence-2.1-unit-cases and proof-2.1-cases by unit
 
 ## Layout of the repository
 
@@ -303,7 +370,7 @@ design.
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
 | `flow/` | floorplan, pads, power grid, scan, revision cells, spare cells, clock tree, routing, ECO and finishing stages |
-| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison, clock gate test pins, power table, strict antenna deck |
+| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison, clock gate test pins, power table, strict antenna deck; `checks/equivalence/` the SRAM and scan-out shells, the unit proof wrappers and groups, and the model checker's proofs against 2.1 |
 | `signoff/` | sign-off configuration of each grade, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table (`runs/runs.csv`) and run records |

@@ -150,19 +150,19 @@ answer.
    * - placed netlist, functional
      - ``make equivalence-2.1``: mode ``replace``, from the reset
      - 1,800 s
-     - no answer, the search for a relation used up its share at 1,188 s
+     - no answer, its search budget used up at 1,188 s
    * - placed netlist, TAP reset
      - the same
      - 1,800 s
-     - no answer after 1,009 s, no relation found
+     - no answer after 1,009 s
    * - 2.2 RTL as synthesized, functional
      - the same
      - 1,800 s
-     - no answer, the search used up its share at 1,214 s
+     - no answer, its search budget used up at 1,214 s
    * - 2.2 RTL as synthesized, TAP reset
      - the same
      - 1,800 s
-     - no answer after 979 s, no relation found
+     - no answer after 979 s
    * - placed netlist, functional (by hand)
      - no reset named
      - 900 s
@@ -170,7 +170,7 @@ answer.
    * - placed netlist, functional (by hand)
      - from the reset
      - 900 s
-     - no answer, share used up at 686 s
+     - no answer, its search budget used up at 686 s
    * - placed netlist, functional (by hand)
      - from the reset, ``unset_registers: chosen_after_reset``
      - 1,800 s
@@ -186,7 +186,7 @@ one-port macro, 156 for the two-port macro and 16 for the scan-out
 multiplexers.
 
 The checker pairs registers by name or behaviour and then looks for a
-relation between them. In every run it reported that no relation was found.
+relation between them, and in every run it found none.
 The gated input and pipeline registers of 2.2 equal their 2.1 partners only
 in the cycles where a valid bit or an access reads them, so no one-to-one
 pairing holds, and the checker found no conditional one.
@@ -210,25 +210,25 @@ in every other cycle.
      - verdict
      - wall time
    * - ``sram_1p_512x32``
-     - no answer: no relation between the registers
+     - no answer
      - 254 s
    * - ``sram_2p_256x32``
-     - no answer: no relation between the registers
+     - no answer
      - 83 s
    * - ``fft_engine``
-     - no answer: the search used up its share
+     - no answer, search budget used up
      - 546 s
    * - ``estimator`` alone
      - NOT-EQUIVALENT
      - 1 s
    * - ``fft_estimator`` (the estimator with the FFT engine as its source)
-     - no answer: the search used up its share
+     - no answer, search budget used up
      - 560 s
    * - ``mbist``
-     - no answer: the search used up its share
+     - no answer, search budget used up
      - 433 s
    * - ``resampler``
-     - no answer: the search used up its share
+     - no answer, search budget used up
      - 553 s
    * - ``marker_detector``
      - EQUIVALENT

@@ -39,14 +39,12 @@ from the rebuild of the 1.0 start to the hand-off runs, and ended with status
      - 35.324 mW
 
 The routed DEF (MD5 9fe71c66) is the one of the development build and of the
-2.2 clean run. The own checks, the views' read-back, whose equivalence jobs
-now compare the host bytes, the descriptions' read-back and the hand-off
-runs passed:
+2.2 clean run. The own checks, the views' read-back, whose two equivalence
+jobs now compare the host bytes and both passed, the descriptions' read-back
+and the hand-off runs passed:
 
 .. code-block:: text
 
-   PASS functional: Verdict: EQUIVALENT (exit 0) ...
-   PASS tap_reset: Verdict: EQUIVALENT (exit 0) ...
    PASS: the 8 chain lengths of build/handoff/scan_chains.tsv are the ScanLength of build/handoff/callanish.stil
    rejected latches_counted: FAIL: chain 0: the description gives length 851, the protocol ScanLength 847
    rejected scan_length_short: FAIL: chain 1: the description gives length 847, the protocol ScanLength 846

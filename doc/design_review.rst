@@ -468,8 +468,11 @@ check that was seen to fail once.
        through ``scan_out_shell`` in both designs and compares their A0 input
        and select while test mode is off.
      - ``make equivalence``, ``views-equivalence`` and ``equivalence-2.1``;
-       case f of ``make equivalence-2.1-cases`` and ``make
-       proof-2.1-cases`` (``runs/equivalence_2_1.rst``)
+       case f, which the host link's proofs find (``make
+       equivalence-2.1-unit-cases`` and ``make proof-2.1-cases``), and ``make
+       equivalence-host-bytes``, where the old job passes it and the new one
+       does not (``runs/equivalence_2_1.rst``). The whole-chip job reaches no
+       end of a BIST run and gives no answer on it.
    * - I2
      - In the unit-by-unit fallback, the FFT engine's bank write data follow
        the input buffer's read data in 2.1 in the first cycle after the
@@ -501,5 +504,7 @@ check that was seen to fail once.
      - Cases h to k: a BIST write data bit, the collar gate following
        ``bist_access``, a capture port A write data bit and a capture port B
        read address.
-     - cases h to k of ``make equivalence-2.1-cases`` and ``make
-       proof-2.1-cases``
+     - cases h to k of ``make equivalence-2.1-unit-cases`` and ``make
+       proof-2.1-cases``, and h, j and k of ``make equivalence-2.1-cases``;
+       the whole-chip job reaches no end of a BIST run and gives no answer
+       on i

@@ -195,7 +195,8 @@ scan and BIST runs on the hand-off netlist passed. On that build, `signoff run
 included and only `mutants` failed, since a release run admits no pending row.
 The commits after b8f8bd4 add the records, the README and the tools notes,
 and change no design, flow or check file. CI passed on commit 2ae02ef in
-14 min 24 s.
+14 min 24 s, and on 6a0c9eb, whose later commits change one document, in
+11 min 51 s.
 
 ## Release 2.2
 

@@ -291,6 +291,12 @@ became assumptions, gave the marker detector a trace within 9 s in which only
 the detector's own queue assertion fails in both copies, and gave the
 estimator alone a trace within 11 s, the one described above.
 
+Longer budgets did not change the answers. With the scripts called directly,
+the equivalence checker gave the FFT engine, the estimator group, the BIST
+sequencer and the resampler 2,700 s each (search budget used up at 1,906 to
+2,529 s, no answer), and the model checker gave those four, the marker
+detector and the host link 3,000 s each, six side by side (no answer).
+
 Hand runs with each clock gate read as a load enable on a single clock, which
 halves the FFT engine's state bits (2,073 against 3,813), gave no answer on
 the FFT engine in 1,800 s or on the marker detector in 900 s. That reading is

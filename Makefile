@@ -173,14 +173,15 @@ include eco/trial.mk
 include checks/checks.mk
 include checks/equivalence/proof.mk
 include tests/handoff/handoff.mk
+include tests/resets/resets.mk
 include flow/handoff/handoff.mk
 
 # SIGN-OFF
 # Every stage to the filled GDS, the hand-off views and descriptions, then the whole sign-off run of
 # each speed grade on the same layout, the own checks (the skew check reads each run's extraction),
-# the read-back of the views against each grade's slacks, the descriptions' read-back and the scan
-# and BIST runs on the hand-off netlist. The two sign-off runs go side by side. Each step always
-# runs, and any failing fails the target.
+# the read-back of the views against each grade's slacks, the descriptions' read-back, and the scan,
+# BIST and chip-level reset runs on the hand-off netlist. The two sign-off runs go side by side, and
+# the hand-off runs three at a time. Each step always runs, and any failing fails the target.
 SIGNOFF_OUT = build/signoff-all
 SIGNOFF_OUT_125 = build/signoff-all-125
 
@@ -194,4 +195,4 @@ signoff: $(START_SIGNOFF_ODB) signoff_db views picture handoff-files
 	  $(MAKE) --no-print-directory views-check SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	    SIGNOFF_REPORT_125=$(SIGNOFF_OUT_125)/report.json || status=1; \
 	  $(MAKE) --no-print-directory handoff-files-check || status=1; \
-	  $(MAKE) --no-print-directory handoff-runs || status=1; exit $$status
+	  $(MAKE) --no-print-directory -j 3 -O handoff-runs THREADS=4 || status=1; exit $$status

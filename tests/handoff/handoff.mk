@@ -21,6 +21,21 @@ export SCAN_PROTOCOL STIL_READER_PYTHON
 HANDOFF_RUNS = handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port \
   handoff-bist-again
 
+# CHIP-LEVEL RESET BENCHES
+# Every bench folder of tests/resets/ runs on the netlist from a random and an all-ones start. The three
+# benches are named as well as found, so that a folder that is missing, or has no netlist file list,
+# fails its run instead of dropping out. The all-ones start also holds adc_clk high from time zero.
+HANDOFF_RESET_BENCHES := $(sort adc_clock_stop pin_resets tap_resets \
+  $(patsubst tests/resets/%/,%,$(filter-out tests/resets/common/,$(wildcard tests/resets/*/))))
+HANDOFF_RESET_STARTS = random ones
+HANDOFF_RESET_SEED ?= 1
+handoff_start_random = START_STATE=random:$(HANDOFF_RESET_SEED)
+handoff_start_ones = START_STATE=ones
+handoff_start_args_random = +seed=$(HANDOFF_RESET_SEED)
+handoff_start_args_ones = +seed=$(HANDOFF_RESET_SEED) +adc_start_high
+HANDOFF_RESET_RUNS = $(foreach bench,$(HANDOFF_RESET_BENCHES),$(addprefix handoff-reset-$(bench)-,$(HANDOFF_RESET_STARTS)))
+HANDOFF_RUNS += $(HANDOFF_RESET_RUNS)
+
 .PHONY: handoff-runs handoff-runs-bad $(HANDOFF_RUNS)
 .PHONY: $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(HANDOFF_RUNS)))
 
@@ -59,6 +74,16 @@ handoff-bist-again-$(1):
 endef
 
 $(foreach grade,$(GRADES),$(eval $(call handoff_grade,$(grade),$(call handoff_period,$(grade)))))
+
+# $(1) bench, $(2) start, $(3) grade, $(4) its core period in ns
+define handoff_reset_run
+handoff-reset-$(1)-$(2)-$(3):
+	$$(handoff_start_$(2)) $$(HANDOFF_RUN) bench:$(1) $$(HANDOFF_NETLIST) $$(SCAN_DESCRIPTION) \
+	  $$(HANDOFF_BUILD)/$(3)/$(1)_$(2) +period_ns=$(4) $$(handoff_start_args_$(2))
+endef
+
+$(foreach bench,$(HANDOFF_RESET_BENCHES),$(foreach start,$(HANDOFF_RESET_STARTS),$(foreach grade,$(GRADES),\
+  $(eval $(call handoff_reset_run,$(bench),$(start),$(grade),$(call handoff_period,$(grade)))))))
 
 # BAD INPUTS
 # Each case must fail with the message that names its fault, so a run that cannot start does not

@@ -36,7 +36,7 @@ echo "core period ${period:-not given} ns" >> "$build/inputs.txt"
 
 # CHAINS AND TESTER CYCLES
 # The scan runs apply the scan and TAP cycles of the STIL protocol, as its reader gives them.
-if [ "$run" != bist ]; then
+if [ "$run" = shift ] || [ "$run" = capture ]; then
   python3 "$here/chain_description.py" "$description" --plusargs "$build/chains.args" > "$build/chains.log" 2>&1 \
     || { cat "$build/chains.log"; die "chain description not read"; }
   cat "$build/chains.log"
@@ -81,6 +81,18 @@ case $run in
     echo "$root/tb/host_model.sv" >> "$build/files.f"
     echo "$here/bist_tb.sv" >> "$build/files.f"
     ;;
+  bench:*)
+    # A chip-level reset bench of tests/resets/NAME, on the netlist. Its file list names the bench files
+    # beside the netlist, one a line, from the repository root.
+    name=${run#bench:}
+    top=tb_$name
+    list=$root/tests/resets/$name/netlist_files.f
+    [ -f "$list" ] || die "missing bench file list $list"
+    echo "+define+NETLIST" >> "$build/files.f"
+    echo "+incdir+$root/tests/resets/common" >> "$build/files.f"
+    echo "$netlist" >> "$build/files.f"
+    grep -v '^\s*\(#\|//\|$\)' "$list" | sed "s#^#$root/#" >> "$build/files.f"
+    ;;
   *)
     die "no run $run"
     ;;
@@ -92,6 +104,9 @@ plusargs=()
 [ -f "$build/tester.args" ] && plusargs+=($(cat "$build/tester.args"))
 "$simulator" "$top" "$build/files.f" "$build/run.log" "${plusargs[@]}" "$@"
 status=$?
-grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|after|SCAN|simulator)|FAIL' "$build/run.log"
+grep -E '^(chain|BIST|STATUS|stuck|capture|scan|shift|core|reset|loaded|captured|unloaded|after|SCAN|simulator|tb_)|FAIL' "$build/run.log"
 [ $status -eq 0 ] || die "$run run exited with $status, log $build/run.log"
-grep -qE '^(SCAN SHIFT|SCAN CAPTURE|BIST) PASS' "$build/run.log" || die "no pass line in $build/run.log"
+case $run in
+  bench:*) grep -qE "^$top: [1-9][0-9]* passed, 0 failed$" "$build/run.log" || die "no pass line in $build/run.log" ;;
+  *) grep -qE '^(SCAN SHIFT|SCAN CAPTURE|BIST) PASS' "$build/run.log" || die "no pass line in $build/run.log" ;;
+esac

@@ -17,12 +17,12 @@ DETECTOR_RTL := $(ROOT)/rtl/marker_detector.sv $(ROOT)/rtl/marker_divider.sv $(R
 CAPTURE_RTL := $(ROOT)/rtl/adc_capture.sv $(ROOT)/rtl/capture_reader.sv $(ROOT)/rtl/reset_sync.sv \
   $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
 
-.PHONY: all test marker capture capture_random front_end gating gate-faults cases clean
-.PHONY: $(foreach run,capture capture_random front_end,$(addprefix $(run)-,$(GRADES)))
+.PHONY: all test marker capture capture_random front_end gating gate-faults resets reset-faults cases clean
+.PHONY: $(foreach run,capture capture_random front_end resets,$(addprefix $(run)-,$(GRADES)))
 
 all: test
 
-test: marker capture capture_random front_end gating
+test: marker capture capture_random front_end gating resets
 
 cases:
 	python3 $(CASES)/generate.py
@@ -93,6 +93,63 @@ gate-faults: gating
 	  grep -m 3 '^FAIL' $(BUILD)/gate_fault_$$fault.log; \
 	  grep '^misses' $(BUILD)/gate_fault_$$fault.log; \
 	done
+
+# RESETS ACROSS THE CAPTURE CROSSINGS
+# Every run starts from a random state, and its first reset falls with both clocks running.
+RESETS_RTL := $(addprefix $(ROOT)/rtl/,adc_capture.sv capture_reader.sv reset_sync.sv sync_2ff.sv)
+RESETS_SOURCES = tb_capture_resets.sv test_sram_2p.sv $(1)/adc_capture.sv $(1)/capture_reader.sv $(1)/reset_sync.sv \
+  $(1)/sync_2ff.sv $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
+RESETS_BUILD := $(BUILD)/resets
+RESETS_SEED_117p5 := 6
+RESETS_SEED_125 := 3
+RESETS_FAULTS := $(BUILD)/reset_faults
+RESETS_CASES := $(ROOT)/tests/cases/capture_resets
+FAULT_GRADE := 117p5
+
+$(RESETS_BUILD)/Vtb_capture_resets: tb_capture_resets.sv test_sram_2p.sv $(RESETS_RTL)
+	@mkdir -p $(RESETS_BUILD)
+	$(VERILATOR) $(VFLAGS) --x-initial unique --Mdir $(RESETS_BUILD) --top-module tb_capture_resets -o Vtb_capture_resets \
+	  $(call RESETS_SOURCES,$(ROOT)/rtl) > $(BUILD)/resets.build.log 2>&1 || (cat $(BUILD)/resets.build.log; false)
+
+resets: $(addprefix resets-,$(GRADES))
+
+$(addprefix resets-,$(GRADES)): resets-%: $(RESETS_BUILD)/Vtb_capture_resets
+	timeout 120 $< +period_ns=$(call period,$*) +verilator+rand+reset+2 +verilator+seed+$(RESETS_SEED_$*) \
+	  > $(BUILD)/resets_$*.log 2>&1; echo "exit $$?" >> $(BUILD)/resets_$*.log
+	@grep -E '^(FAIL|capture_on after|[0-9]+ resets|resets:)' $(BUILD)/resets_$*.log
+	@grep -q '^resets: [0-9]* passed, 0 failed$$' $(BUILD)/resets_$*.log && grep -q '^exit 0$$' $(BUILD)/resets_$*.log
+
+# Each faulty copy of the RTL must build and end with failed checks counted and a nonzero exit. The copies
+# in unseen/ change nothing at the units' ports, so they are run and listed but not required to fail.
+reset-faults:
+	@rm -rf $(RESETS_FAULTS)
+	@caught=0; missed=0; \
+	for patch in $(RESETS_CASES)/*.patch $(RESETS_CASES)/unseen/*.patch; do \
+	  case_name=$$(basename $$patch .patch); folder=$(RESETS_FAULTS)/$$case_name; \
+	  required=yes; case $$patch in */unseen/*) required=no;; esac; \
+	  mkdir -p $$folder/rtl; cp $(RESETS_RTL) $$folder/rtl/; \
+	  result="not caught"; \
+	  if ! (cd $$folder && patch -p1 --no-backup-if-mismatch < $$patch) > $$folder/patch.log 2>&1; then \
+	    result="patch does not apply"; \
+	  elif ! $(VERILATOR) $(VFLAGS) --x-initial unique --Mdir $$folder/obj --top-module tb_capture_resets \
+	    -o Vtb_capture_resets $(call RESETS_SOURCES,$$folder/rtl) > $$folder/build.log 2>&1; then \
+	    result="build failed"; \
+	  else \
+	    timeout 120 $$folder/obj/Vtb_capture_resets +period_ns=$(call period,$(FAULT_GRADE)) +verilator+rand+reset+2 \
+	      +verilator+seed+$(RESETS_SEED_$(FAULT_GRADE)) > $$folder/run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 124 ]; then result="timed out"; \
+	    elif [ $$status -ne 0 ] && grep -q '^resets: [0-9]* passed, [1-9][0-9]* failed$$' $$folder/run.log; then \
+	      result="caught, $$(grep '^resets:' $$folder/run.log)"; \
+	    fi; \
+	  fi; \
+	  echo "$$case_name: $$result"; \
+	  case $$result in \
+	    caught*) caught=$$((caught + 1)); grep -m 1 '^FAIL' $$folder/run.log;; \
+	    *) if [ $$required = yes ]; then missed=$$((missed + 1)); fi;; \
+	  esac; \
+	done; \
+	echo "reset faults: $$caught caught, $$missed required copies missed"; \
+	test $$missed -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,1 @@
+tests/resets/tap_resets/tb_tap_resets.sv

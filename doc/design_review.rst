@@ -508,3 +508,91 @@ check that was seen to fail once.
        proof-2.1-cases``, and h, j and k of ``make equivalence-2.1-cases``;
        the whole-chip job reaches no end of a BIST run and gives no answer
        on i
+
+Release 2.2.2 plan
+------------------
+
+A plan for a release 2.3 that would raise the chip bench's mutant count for
+the gated design to its bar by a stronger chip bench was read against the
+requirements, the whole plan, the chip bench, the survivors' pending rows,
+the specification's clocks, resets and verification sections, and the RTL of
+the reset synchronizer, marker divider, capture, clock mux and BIST compare.
+The reading looked for a false pass, an unreachable goal or a requirement left
+unmet. The plan could not reach its goal, so it was dropped before any work
+started, and the release 2.2.2 plan took its place: every reset in each cycle
+of every transfer between clocks, and a reset with the ADC clock stopped.
+Rows J1 to J5 are what that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - ``rst_n`` falls mid-sweep for its minimum length with both clocks
+       running. With mutant 24 the ADC synchronizer's ``released`` flop has no
+       asynchronous clear, but its ``stage`` flop clears, so the ADC domain
+       enters reset at the next ``adc_clk`` edge, within 20 ns, and leaves it
+       at ADC edge 2 after the pin rises like the correct design. The first
+       STATUS and record match the model. The mutant shows only if
+       ``adc_clk`` has no edge while ``rst_n`` is low.
+     - high
+     - Nothing is counted for it in the locked bench. A reset with
+       ``adc_clk`` stopped is specified and tested on its own merits, since a
+       board may hold the ADC in power-down while it resets this chip.
+     - the stopped ADC clock bench (``tests/resets/adc_clock_stop``) on the
+       RTL and on the final netlist, and its faulty copy of the ADC
+       synchronizer
+   * - J2
+     - Mutant 26 makes the divider gate's enable ``busy | load | rst_n``.
+       While ``rst_n`` is high the gate is open, and the registers behind it
+       change only on ``load`` or while ``busy``, so no output differs. Every
+       run starts with ``rst_n`` high and drops it later, so no run within the
+       interface note fails. A run that fails on it needs a reset that is low
+       from time zero, which a simulator does not see as an edge.
+     - high
+     - No run relies on a reset that is low from time zero. The mutant
+       changes power alone, and the capture gating bench catches it.
+     - the survivor table of the specification's *Verification* section, the
+       pending row of ``mutants``, and every new reset bench, which starts
+       with both resets high
+   * - J3
+     - The requirements ask for resets in each cycle of a transfer between
+       clocks. The benches apply ``rst_n`` at each link phase and in each
+       cycle of the BIST request handshake, and the capture reset at each
+       Gray transition. No bench applies ``rst_n`` or both pin resets in each
+       cycle of the capture enable and acknowledge, of each step of the
+       capture reset handshake or of the Gray pointer transfer, nor
+       ``jtag_trst_n`` at each edge of the BIST result synchronizer.
+     - medium
+     - A table of crossings against resets. Each cell is a test that steps
+       the reset through one whole transfer and across one period of the
+       other clock, outside the locked bench.
+     - the crossing table of the specification's *Verification* section and
+       its runs
+   * - J4
+     - The specification's survivor table shows that mutants 5, 12, 25 and
+       32 change nothing that a run within the interface note can see, and
+       J1 and J2 add 24 and 26. The best count is 24 of 30, or 25 with a
+       reset with ``adc_clk`` stopped, against a bar of 26. At exactly 26 the
+       count would rest on sign-off's replacement proofs, whose answers
+       change between runs.
+     - high
+     - The goal is dropped. ``mutants`` stays open for the gated design at 24
+       of 30 with each survivor's cause, and 2.1 stays the last release
+       signed off.
+     - the README's release table and the pending rows of ``mutants``
+   * - J5
+     - The chip bench's ``pulse_rst_n`` deletes every expected record and
+       queued reply. A reset step added after the ``jtag_trst_n`` loop of the
+       ``resets`` run deletes the slot-1 record that the 1.1 check expects,
+       and every later 1.1 line still passes, so "adding lines only" would
+       weaken the locked checks.
+     - high
+     - The chip bench is not changed. New reset tests go into unit benches
+       or into the project's own chip-level benches outside sign-off.
+     - sign-off's ``lock`` check on every run

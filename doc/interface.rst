@@ -445,7 +445,8 @@ U+n reads.
      - 1 for at most two more edges, then 0
 
 Loading ``BIST_STATUS`` takes an instruction scan after the update, so the
-first capture is at U+12 at the earliest. Every read after a request
+first capture is at U+11 at the earliest, with Update-DR followed straight by
+Select-DR-Scan. Every read after a request
 therefore shows no done until the run that this request started has ended.
 The run lasts 5,144 ``clk_core`` cycles from its start.
 

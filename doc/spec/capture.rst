@@ -178,11 +178,17 @@ pointer that is changing in more than one bit.
      - The acknowledge low arrives. The reader runs again.
      -
 
-``capture_reset_busy`` is high from step 1 to step 7. In the unit bench a
-handshake took 21 to 28 core cycles (179 to 238 ns at 8.51 ns) counted from the
-request pulse, and a stop was idle after at most 28 cycles. The ADC side is
-held in reset from step 3 to step 6, at least five ``adc_clk`` cycles, which
-covers its two-stage write pipeline and two-stage Gray pipeline.
+``capture_reset_busy`` is high from step 1 to step 7. The core side takes
+eight core edges in all: two to raise ``capture_reset``, three to take the
+acknowledge and three to take its release. The ADC side takes at most six
+``adc_clk`` edges to raise the acknowledge when the pointers were moving, and
+three to drop it. Counted from the request pulse, a handshake therefore lasts at
+most 8 core cycles and 9 ``adc_clk`` cycles, which is 29 core cycles at 8.51 ns
+and 30 at 8.0 ns. With the pointers moving, the unit bench saw 23 to 28 cycles
+at 8.51 ns and 25 to 29 at 8.0 ns, and a stop was idle after at most 28 and 29
+cycles. The ADC side is held in reset from step 3 to step 6, at least five
+``adc_clk`` cycles, which covers its two-stage write pipeline and two-stage
+Gray pipeline.
 
 The read pointer Gray code may jump to zero in step 2 before the ADC side has
 seen the request, so for up to three ``adc_clk`` cycles the ADC side can see a

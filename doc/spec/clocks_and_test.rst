@@ -277,6 +277,27 @@ both clocks and in mid-traffic. It checks that all three domain resets go low
 at once, that they are released in order, and that no ``host_clk`` edge
 appears while either the core or the link reset is low.
 
+ADC clock stopped
+~~~~~~~~~~~~~~~~~
+
+The ADC forwards ``adc_clk``, and a board may hold the ADC in power-down while
+it resets this chip. Both flops of ``u_adc_reset_sync`` and every register on
+``adc_clk`` and ``adc_clk_fall`` are cleared by the pin with no clock edge, so
+a reset does the same in two more cases:
+
+- ``adc_clk`` has no edge while ``rst_n`` is low, and starts again some time
+  after ``rst_n`` rises.
+- ``adc_clk`` has not run since power-up and starts only after ``rst_n`` has
+  risen.
+
+In both, the core and link domains are released as usual, and the ADC domain
+stays in reset until its clock starts. It leaves reset at ADC edge 2 after the
+clock starts, with capture idle, and ``STATUS`` shows the chip stopped with
+``capture_on`` low before and after that edge. The stopped-clock bench checks this on the RTL
+and on the final netlist (see *Verification*). The interface note still asks
+for both clocks running during ``rst_n``, because that bench has a miss on the
+RTL from some random start states.
+
 Test access port
 ----------------
 

@@ -19,14 +19,16 @@ off twice, as `callanish` and `callanish_125`.
 
 ## Targets and results
 
-The last release that is signed off is 2.1. Releases 2.2 and 2.2.1 share one
-layout and one netlist, and 2.2.1 changes no RTL, netlist or layout.
+The last release that is signed off is 2.1. Releases 2.2, 2.2.1 and 2.2.2
+share one layout and one netlist, and 2.2.1 and 2.2.2 change no RTL, netlist
+or layout.
 
 | release | commit | `signoff run` at 117.5 and 125 MHz | `--release` at both grades | left open |
 |---|---|---|---|---|
 | 2.1 | 911c6e9 | SIGNOFF PASS, 32 passed | SIGNOFF PASS | nothing |
 | 2.2 | 348a2d0 | SIGNOFF OPEN, 30 of 31 | SIGNOFF FAIL on `mutants` | `mutants`; the equivalence of the 2.2 netlist with the 2.1 RTL |
 | 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
+| 2.2.2 | see *Release 2.2.2* | the clean run is recorded after the release commit | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
 
 Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
 runs of the sign-off command on the development build of commit 218190c with
@@ -59,7 +61,9 @@ this layout. The 2.1 figure stands beside each 2.2 figure that moved.
 | LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
 | strict antenna deck (diode on the net only) | clean | 0 markers in 48 min, outside CI | same GDS | met |
 | pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
-| mutants | 26 of 30, 14 of 20 | **24 of 30**, 18 of 20 | **24 of 30**, 18 of 20 | **open** (pending) |
+| mutants | 26 of 30, 14 of 20 | **24 of 30**, 18 of 20 | **24 of 30**, 18 of 20 | **open** (pending): five survivors change nothing that a run within the interface note sees, and the sixth shows only with `adc_clk` stopped in reset (review J4) |
+| resets in each cycle of every transfer between clocks, alone and together, from a random start | every crossing | 13 crossings against 4 resets, every applicable cell passed on the RTL, the chip-level cells also on the final netlist | same | met |
+| reset with `adc_clk` stopped | specified | final netlist passes from random, all-ones and unknown starts; RTL misses from 3 of 8 random starts | same | **open** |
 | coverage | 90% lines and branches | 99.3% lines, 98.7% branches | same | met |
 | equivalence with the 2.2 RTL, crossings, gate simulation | pass | pass | pass | met |
 | equivalence of 2.2 with the 2.1 RTL, SRAMs through their shells | proved | 4 of 8 gated units proved (both SRAM wrappers, marker detector, host link); FFT engine, estimator, BIST sequencer and resampler without an answer; the whole chip without an answer ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)) | same netlist | **open** |
@@ -80,6 +84,14 @@ details of the clean run of the release commit are in *Release 2.2* below.
   DRC, LVS and the strict antenna deck; the hand-off views, the chain
   description, STIL protocol, TAP description and spare cell list in
   `doc/handoff/`, and the scan and BIST runs on the hand-off netlist.
+- Closed in 2.2.2: the table of crossings against resets (specification,
+  *Verification*). Every cell that applies has a run that steps its reset
+  through each cycle of one whole transfer and across one period of the other
+  clock, and every such run passes on the RTL at both grades from a random
+  start. The chip-level cells (`tb_tap_resets`, `tb_pin_resets`) also pass
+  on the final netlist from random and all-ones starts in the hand-off runs.
+  Each bench fails on faulty RTL copies (`make reset-faults`, `make -C
+  tests/unit/capture reset-faults`).
 - Open:
   - `mutants` of both grades (`signoff/pending`): the 2.2 RTL draws a new
     set, and the locked chip bench catches 24 of 30 against 26. Each
@@ -99,12 +111,39 @@ details of the clean run of the release commit are in *Release 2.2* below.
     answer from either, and their gating benches and the locked chip bench
     stand in for the proof. Every faulty copy of the plan is found by the
     proof of its unit.
+  - A reset with `adc_clk` stopped (`tb_adc_clock_stop`, review J1) passes
+    on the final netlist at both grades from random, all-ones and unknown
+    starts, and on the RTL from the all-ones start and random seeds 1 to 3.
+    From random seed 4 at both grades (and seeds 5 and 8 in a sweep at
+    8.51 ns) the RTL run fails 5 of 113 checks. That seed draws the ADC
+    synchronizer's `released` flop at 0, a reset low from time zero that
+    the RTL's edge-written clears never see while `adc_clk` does not run.
+    The kit's cell models clear on the level, as silicon does, and the netlist
+    run that draws the same state passes. The failing seed stays in `make
+    resets-rtl` as a listed miss, and the interface note keeps both clocks
+    running during `rst_n`.
   - The metal-only ECO trial on the release layout (revision 2 and STATUS
     bit 6 from six spare cells, after the release commit) ended SIGNOFF OPEN
     at 125 MHz, 30 passed with only `mutants` open, as for the release, and
     with the release's figures; its timing at 117.5 MHz passed
     ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
+  - Four faults of the reset benches' faulty copies are seen only by
+    internal checks, not at the pins: the TAP's status synchronizer without
+    its reset, the test mode bit not cleared by `jtag_trst_n`, and either
+    capture acknowledge kept through `rst_n`. Three capture faults are seen
+    by nothing, since the running clocks clear them during a reset of minimum
+    length or the reader ignores them during a handshake
+    (`tests/cases/capture_resets/unseen`).
+  - With both pin resets together, the read pointer's transfer is reached
+    only inside the write pointer's 32 resets of `tb_pin_resets`, not stepped
+    on its own core cycles. At the units, both pin resets are `rst_n` alone,
+    which `tb_capture_resets` steps in full.
+  - The chip-level reset benches run on the RTL (`make resets-rtl`) outside
+    CI, and `tb_pin_resets` uses half its offsets on the netlist.
+  - The older unit benches start with their reset low from time zero and
+    rely on clock edges during the reset. Only the reset benches of 2.2.2
+    start with every reset high.
   - The unit proofs against 2.1 take every input of a unit free. The model
     checker takes the RTL's own assertions on its inputs as assumptions in
     both copies and starts both with every register at 0, which gives the
@@ -152,6 +191,36 @@ details of the clean run of the release commit are in *Release 2.2* below.
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
   fix of release 1.1, the revision field of release 2.1 and the clock gates of
   release 2.2, which the plans ask for.
+
+## Release 2.2.2
+
+Release 2.2.2 changes no RTL, netlist or layout. It tests every reset in each
+cycle of every transfer between clocks, and a reset with `adc_clk` stopped:
+
+- The specification's *Verification* section has a table of the chip's
+  crossings (the capture buffer's Gray pointers, the capture enable and its
+  acknowledge, each step of the capture reset handshake, the overflow
+  toggle, the BIST request and test mode, the BIST results and the link)
+  against `rst_n` alone, `jtag_trst_n` alone, the capture reset and both pin
+  resets together. Each cell names its bench and run, or why it does not
+  apply.
+- `tb_capture_resets` (unit, in CI) steps `rst_n` and the capture reset
+  through every FIFO crossing: 1,568 resets at 8.51 ns and 1,536 at 8.0 ns.
+  `tb_tap_resets`, `tb_pin_resets` and `tb_adc_clock_stop` are chip-level
+  benches of the project's own (`tests/resets/`), driven at the pins, which
+  run on the RTL (`make resets-rtl`) and on the final netlist in `make
+  signoff`'s hand-off runs. The locked chip bench is not changed (review J5).
+- Every bench is seen to fail on faulty copies of the RTL: 16 of 16 for the
+  capture bench, 9 of 9, 8 of 8 and 3 of 3 for the chip-level ones, among
+  them the ADC synchronizer whose `released` flop has no clear (review J1).
+- The first check of the handshake's length failed at 8.0 ns with 29 cycles
+  against the 28 that the specification quoted from a run at 8.51 ns. The
+  RTL is right, and the specification now bounds the handshake at 8 core
+  cycles and 9 `adc_clk` cycles, 29 and 30 cycles at the two grades.
+- The interface note gave the first `BIST_STATUS` capture after a request as
+  U+12, and the TAP bench reads it at U+11. The note now says U+11.
+- Design review rows J1 to J5 record why the plan to raise the gated
+  design's `mutants` count was dropped.
 
 ## Release 2.2.1
 

@@ -28,7 +28,7 @@ or layout.
 | 2.1 | 911c6e9 | SIGNOFF PASS, 32 passed | SIGNOFF PASS | nothing |
 | 2.2 | 348a2d0 | SIGNOFF OPEN, 30 of 31 | SIGNOFF FAIL on `mutants` | `mutants`; the equivalence of the 2.2 netlist with the 2.1 RTL |
 | 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
-| 2.2.2 | see *Release 2.2.2* | the clean run is recorded after the release commit | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
+| 2.2.2 | e70518a | SIGNOFF OPEN, 31 passed, `mutants` open | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
 
 Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
 runs of the sign-off command on the development build of commit 218190c with
@@ -128,10 +128,11 @@ details of the clean run of the release commit are in *Release 2.2* below.
     with the release's figures; its timing at 117.5 MHz passed
     ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
-  - Four faults of the reset benches' faulty copies are seen only by
+  - Five faults of the reset benches' faulty copies are seen only by
     internal checks, not at the pins: the TAP's status synchronizer without
-    its reset, the test mode bit not cleared by `jtag_trst_n`, and either
-    capture acknowledge kept through `rst_n`. Three capture faults are seen
+    its reset, the test mode bit not cleared by `jtag_trst_n`, either
+    capture acknowledge kept through `rst_n`, and the ADC synchronizer's
+    first flop without its clear. Three capture faults are seen
     by nothing, since the running clocks clear them during a reset of minimum
     length or the reader ignores them during a handshake
     (`tests/cases/capture_resets/unseen`).
@@ -221,6 +222,19 @@ cycle of every transfer between clocks, and a reset with `adc_clk` stopped:
   U+12, and the TAP bench reads it at U+11. The note now says U+11.
 - Design review rows J1 to J5 record why the plan to raise the gated
   design's `mutants` count was dropped.
+
+In a clean clone of commit e70518a with an empty build folder, `make
+signoff` ended with status 0 in 89 min
+([runs/release_2_2_2.rst](runs/release_2_2_2.rst)). Both grades ended SIGNOFF
+OPEN with 31 passed and only `mutants` open (24 of 30 caught), at the figures
+of 2.2: setup +1.163 and +0.653 ns, hold +0.110 ns, power 34.21 and
+35.32 mW. The routed DEF has the MD5 of the 2.2 and 2.2.1 clean runs. Every
+own check, the read-backs and the hand-off runs passed, among them the twelve
+chip-level reset runs on the final netlist (three benches, two grades, random
+and all-ones starts). `--release` was not run. The records of the reset
+benches, the handshake bound and the RTL miss are in
+[runs/resets_2_2_2.rst](runs/resets_2_2_2.rst). CI passed on e70518a in
+17 min 53 s beside the clean run.
 
 ## Release 2.2.1
 

@@ -142,6 +142,10 @@ details of the clean run of the release commit are in *Release 2.2* below.
     which `tb_capture_resets` steps in full.
   - The chip-level reset benches run on the RTL (`make resets-rtl`) outside
     CI, and `tb_pin_resets` uses half its offsets on the netlist.
+  - Each loop of resets of `tb_tap_resets` ends with a full BIST run read
+    through the TAP (0x7FFF), not with a range record compared with the
+    model, because that bench drives no host link or ADC. The other two
+    chip-level benches end each loop with a record.
   - The older unit benches start with their reset low from time zero and
     rely on clock edges during the reset. Only the reset benches of 2.2.2
     start with every reset high.

@@ -112,6 +112,42 @@ the instruction scan and the path to Capture-DR take eleven TCK edges, and
 says U+11. Nothing else in it changes, since the status reads running from
 U+2.
 
+A record at the end of each TAP loop
+------------------------------------
+
+After the release commit, each of the nine loops of ``tb_tap_resets`` also
+ends with one range record: the tables are loaded again after the loop's BIST
+run, one slot is set up, one sweep is played and its record is compared whole
+with the case record (slots 0 to 8 in turn). The link, ADC source and record
+part of the chip harness moved into ``tests/resets/common/chip_link.svh``,
+which the harness includes, so the other two benches are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - RTL, 117.5 MHz, seed 11
+     - 3,762 passed
+     - 3,924 passed
+   * - RTL, 125 MHz, seed 12
+     - 3,830 passed
+     - 3,992 passed
+   * - final netlist, 117.5 MHz, random seed 1 and all ones
+     - 3,728 passed each
+     - 3,890 passed each
+   * - final netlist, 125 MHz, random seed 1 and all ones
+     - 3,796 passed each
+     - 3,958 passed each
+
+The netlist runs took 254 to 285 s each, two at a time, against about 90 s
+before. A copy of the bench that expects the next slot's record failed with
+``record: sweep 0 of slot 1 gives 001d8671..., expected 00418b2c...``, and
+``make -C tests/resets/tap_resets faults`` still catches all nine faulty
+copies. ``tb_pin_resets`` and ``tb_adc_clock_stop`` gave the same counts as
+before, seed 4's miss included.
+
 What was not done
 -----------------
 

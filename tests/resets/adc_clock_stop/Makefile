@@ -14,7 +14,7 @@ MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(\#\|//\|$$\)' $(HERE)/netlist_files.f))
-HARNESS := $(COMMON)/chip_harness.svh
+HARNESS := $(COMMON)/chip_harness.svh $(COMMON)/chip_link.svh
 CHIP_RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 
 # Registers start from the run's own state: +verilator+rand+reset+2 draws them, +1 sets every bit.

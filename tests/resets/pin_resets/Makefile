@@ -14,7 +14,7 @@ MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(ROOT)/tb/sram_1p_model.sv
 BENCH_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(\#\|//\|$$\)' $(HERE)/netlist_files.f))
-HARNESS := $(COMMON)/chip_harness.svh
+HARNESS := $(COMMON)/chip_harness.svh $(COMMON)/chip_link.svh
 RTL_LIST := $(shell cat $(ROOT)/rtl/files.f)
 
 # Registers start from the run's own random state.

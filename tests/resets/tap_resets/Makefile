@@ -3,6 +3,7 @@ NAME := tap_resets
 TOP := tb_$(NAME)
 BUILD := $(ROOT)/build/resets/$(NAME)
 HERE := $(ROOT)/tests/resets/$(NAME)
+COMMON := $(ROOT)/tests/resets/common
 CASES := $(ROOT)/tests/cases/$(NAME)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -14,11 +15,12 @@ MACRO_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODELS := $(MACRO_MODELS) $(CELL_MODELS) $(PAD_MODELS)
 BENCH_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\(\#\|//\|$$\)' $(HERE)/netlist_files.f))
+LINK := $(COMMON)/chip_link.svh
 RTL_FILES := $(shell cat $(ROOT)/rtl/files.f)
 
 # Registers start from the run's own seed, drawn by +verilator+rand+reset+2.
 VERILATE := verilator --binary --timing -Wall -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 2 --x-initial unique \
-	--x-assign unique $(ROOT)/tests/unit/infra/kit_models.vlt --top-module $(TOP) -o tb
+	--x-assign unique $(ROOT)/tests/unit/infra/kit_models.vlt +incdir+$(COMMON) --top-module $(TOP) -o tb
 
 # SPEED GRADES
 GRADES := 117p5 125
@@ -28,20 +30,23 @@ SEED_125 ?= 12
 
 .PHONY: test faults clean
 
-$(BUILD)/rtl/tb: $(addprefix $(ROOT)/,$(RTL_FILES)) $(BENCH_FILES) $(HERE)/netlist_files.f
+$(BUILD)/rtl/tb: $(addprefix $(ROOT)/,$(RTL_FILES)) $(BENCH_FILES) $(LINK) $(HERE)/netlist_files.f
 	@mkdir -p $(BUILD)
 	$(VERILATE) --Mdir $(BUILD)/rtl $(addprefix $(ROOT)/,$(RTL_FILES)) $(MODELS) $(BENCH_FILES) \
 	  > $(BUILD)/rtl_build.log 2>&1 || { tail -20 $(BUILD)/rtl_build.log; exit 1; }
 
-# Each run must exit cleanly with its own pass line; a crash or a missing line fails it.
+# Each run must exit cleanly with its own pass line; a crash, a missing line or a missing case file fails it.
+# The case files are read from the repository root.
 test: $(BUILD)/rtl/tb
 	@failed=0; for grade in $(GRADES); do \
 	  case $$grade in 117p5) period=$(call period,117p5); seed=$(SEED_117p5);; \
 	    125) period=$(call period,125); seed=$(SEED_125);; esac; \
 	  log=$(BUILD)/$$grade.log; begin=$$(date +%s); \
-	  $(BUILD)/rtl/tb +period_ns=$$period +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
-	  grep -E '^FAIL' $$log | head -10; \
-	  if [ $$status -eq 0 ] && grep -qE '^$(TOP): [1-9][0-9]* passed, 0 failed$$' $$log; then \
+	  (cd $(ROOT) && $(BUILD)/rtl/tb +period_ns=$$period +verilator+rand+reset+2 +verilator+seed+$$seed) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^FAIL|readmem file not found' $$log | head -10; \
+	  if [ $$status -eq 0 ] && grep -qE '^$(TOP): [1-9][0-9]* passed, 0 failed$$' $$log \
+	      && ! grep -q 'readmem file not found' $$log; then \
 	    echo "$$grade, seed $$seed: $$(grep -E '^$(TOP): [0-9]+ passed' $$log), $$(( $$(date +%s) - begin )) s"; \
 	  else \
 	    echo "$$grade, seed $$seed: FAIL, exit $$status, $$(grep -E '^$(TOP): [0-9]+ passed' $$log || echo 'no pass line'), log $$log"; \
@@ -65,8 +70,8 @@ faults:
 	  if ! $(VERILATE) --Mdir $$copy/obj $(addprefix $$copy/,$(RTL_FILES)) $(MODELS) $(BENCH_FILES) \
 	      > $$copy/build.log 2>&1; then \
 	    echo "$$fault: build failed, see $$copy/build.log"; missed=$$((missed + 1)); continue; fi; \
-	  timeout 300 $$copy/obj/tb +period_ns=$(FAULT_PERIOD) +verilator+rand+reset+2 +verilator+seed+$(SEED_125) \
-	    > $$log 2>&1; status=$$?; \
+	  (cd $(ROOT) && timeout 300 $$copy/obj/tb +period_ns=$(FAULT_PERIOD) +verilator+rand+reset+2 \
+	    +verilator+seed+$(SEED_125)) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then \
 	    echo "$$fault: not caught"; missed=$$((missed + 1)); \
 	  elif grep -q "FAIL watchdog" $$log || ! grep -qE '^$(TOP): [0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \

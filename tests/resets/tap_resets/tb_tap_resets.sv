@@ -25,12 +25,12 @@ module tb_tap_resets;
   // CHIP PINS
   logic        clk_core = 1'b0;
   logic        adc_clk = 1'b0;
-  logic [13:0] adc_data = '0;
+  logic [13:0] adc_data;
   logic        rst_n = 1'b1;
-  logic        sweep_sync = 1'b0;
+  logic        sweep_sync;
   logic        scan_en = 1'b0;
-  logic [7:0]  host_in_data = '0;
-  logic        host_in_valid = 1'b0;
+  logic [7:0]  host_in_data;
+  logic        host_in_valid;
   wire  [7:0]  host_out_data;
   wire         host_out_valid;
   wire         host_clk;
@@ -40,10 +40,15 @@ module tb_tap_resets;
   wire         jtag_tdo;
   logic        jtag_trst_n = 1'b1;
 
+  // The scan input replaces the ADC source's data while scan_drive is set
+  logic [13:0] scan_input = '0;
+  bit          scan_drive = 1'b0;
+  wire  [13:0] adc_pins = scan_drive ? scan_input : adc_data;
+
   callanish_chip dut (
     .clk_core       (clk_core),
     .adc_clk        (adc_clk),
-    .adc_data       (adc_data),
+    .adc_data       (adc_pins),
     .rst_n          (rst_n),
     .sweep_sync     (sweep_sync),
     .scan_en        (scan_en),
@@ -106,7 +111,7 @@ module tb_tap_resets;
   bit     core_clock_on = 1'b1;
   bit     adc_clock_on = 1'b1;
   real    last_core_edge = -1.0;
-  longint core_edges = 0;
+  longint core_cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
@@ -135,7 +140,7 @@ module tb_tap_resets;
 
   always @(posedge clk_core) begin
     last_core_edge = $realtime;
-    core_edges++;
+    core_cycle++;
   end
 
   task automatic stop_clocks();
@@ -156,6 +161,9 @@ module tb_tap_resets;
     phase = (t - last_core_edge) - core_period * $floor((t - last_core_edge) / core_period);
     return phase < core_period - phase ? phase : core_period - phase;
   endfunction
+
+  // HOST LINK AND ADC SOURCE
+  `include "chip_link.svh"
 
   // BIST ACTIVITY
   int  run_starts = 0;
@@ -245,7 +253,7 @@ module tb_tap_resets;
     scan_data(1, {31'd0, level}, captured);
   endtask
 
-  task automatic read_status(output logic [15:0] status, input real not_before = -1.0);
+  task automatic read_bist_status(output logic [15:0] status, input real not_before = -1.0);
     logic [31:0] captured;
     scan_data(16, 32'h0, captured, not_before);
     status = captured[15:0];
@@ -253,7 +261,7 @@ module tb_tap_resets;
 
   task automatic expect_status(input logic [15:0] expected, input string what, input real not_before = -1.0);
     logic [15:0] status;
-    read_status(status, not_before);
+    read_bist_status(status, not_before);
     check(status === expected, $sformatf("%s: BIST_STATUS 0x%04h, expected 0x%04h", what, status, expected));
   endtask
 
@@ -299,6 +307,7 @@ module tb_tap_resets;
         if (column != TRST_ONLY) begin
           #(reset_length);
           rst_n = 1'b1;
+          forget_state();
         end
       end
       begin
@@ -319,6 +328,7 @@ module tb_tap_resets;
     rst_n = 1'b0;
     #(reset_length);
     rst_n = 1'b1;
+    forget_state();
     repeat (40) @(posedge clk_core);
   endtask
 
@@ -342,7 +352,7 @@ module tb_tap_resets;
     int polls = 0;
     do begin
       repeat (60) tck_cycle(1'b0, 1'b0);
-      read_status(status);
+      read_bist_status(status);
       polls++;
     end while (status[0] !== 1'b1 && polls < POLL_LIMIT);
     check(status === ALL_PASS, $sformatf("%s: full run gives BIST_STATUS 0x%04h after %0d reads, expected 0x%04h", what,
@@ -363,6 +373,42 @@ module tb_tap_resets;
     check(run_starts - starts_before == 1 && run_start_time > raised && run_start_time < raised + 5.0 * core_period,
           $sformatf("%s: next request gives %0d runs, the last starting %0.2f ns after the update", what,
                     run_starts - starts_before, run_start_time - raised));
+  endtask
+
+  // RECORD AT THE END OF A LOOP
+  // The loop's last BIST run has overwritten the tables, so they are loaded again before one case sweep, and
+  // the run is stopped so that the next loop starts from a stopped chip.
+  int record_slot = 0;
+  int records_checked = 0;
+
+  task automatic loop_record();
+    int    slot;
+    int    entry;
+    int    framing_before;
+    string loop_name;
+
+    slot = record_slot % CASE_SLOTS;
+    record_slot++;
+    loop_name = cell_name;
+    cell_name = $sformatf("%s, record of slot %0d", loop_name, slot);
+    framing_before = host.framing_errors;
+
+    // Tables gone with the BIST run
+    tables_valid = 0;
+    loaded_window = -1;
+    expect_register(STATUS, 32'h0000_0002, 32'h0000_001F, "after the BIST run");
+
+    setup_slot(slot);
+    start_run();
+    entry = play_sweep(slot);
+    wait_sweep_end(entry);
+    wait_records(SWEEP_CYCLES);
+    stop_run();
+    check(host.framing_errors == framing_before,
+          $sformatf("%0d framing errors on the link", host.framing_errors - framing_before));
+    check(host.records.size() == 0, $sformatf("%0d records that no sweep asked for", host.records.size()));
+    records_checked++;
+    cell_name = loop_name;
   endtask
 
   // ROW 1: REQUEST LEVEL INTO clk_core
@@ -458,6 +504,7 @@ module tb_tap_resets;
     // The last next request runs to its end
     starts_before = run_starts - 1;
     finish_full_run(starts_before, "end of loop");
+    loop_record();
     $display("tb_tap_resets: request level against %s, %0d resets, %0d left a run going, %0d passed, %0d failed so far",
              name, (last_core_step - first_core_step + 1) * core_steps, runs_left_going, passed, failed);
   endtask
@@ -483,11 +530,12 @@ module tb_tap_resets;
                                        mismatches));
 `ifndef NETLIST
       // The RTL's scan chains have no flops, so scan_in reaches host_out_data directly.
-      adc_data[7:0] = 8'hA5;
+      scan_input[7:0] = 8'hA5;
+      scan_drive = 1'b1;
       #1.0;
       check(host_out_data === 8'hA5, $sformatf("%s: host_out_data 0x%02h in test mode, scan input 0xA5", what,
                                                host_out_data));
-      adc_data[7:0] = 8'h00;
+      scan_drive = 1'b0;
 `endif
     end else begin
       repeat (24) @(posedge clk_core);
@@ -570,6 +618,7 @@ module tb_tap_resets;
       test_mode_case(column, position);
     next_request(1'b1, "end of loop", starts_before);
     finish_full_run(starts_before, "end of loop");
+    loop_record();
     $display("tb_tap_resets: test mode against %s, %0d resets, %0d passed, %0d failed so far", name, 3 * tck_steps,
              passed, failed);
   endtask
@@ -645,6 +694,7 @@ module tb_tap_resets;
         resets++;
       end
     end
+    loop_record();
     $display("tb_tap_resets: BIST status against %s, %0d resets, %0d passed, %0d failed so far", name, resets,
              passed, failed);
   endtask
@@ -686,7 +736,8 @@ module tb_tap_resets;
       end
     end
 
-    $display("tb_tap_resets: %0d core cycles, simulated time %0.1f us", core_edges, $realtime / 1000.0);
+    $display("tb_tap_resets: %0d core cycles, simulated time %0.1f us, %0d records", core_cycle, $realtime / 1000.0,
+             records_checked);
     finish_run();
   end
 

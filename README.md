@@ -142,10 +142,6 @@ details of the clean run of the release commit are in *Release 2.2* below.
     which `tb_capture_resets` steps in full.
   - The chip-level reset benches run on the RTL (`make resets-rtl`) outside
     CI, and `tb_pin_resets` uses half its offsets on the netlist.
-  - Each loop of resets of `tb_tap_resets` ends with a full BIST run read
-    through the TAP (0x7FFF), not with a range record compared with the
-    model, because that bench drives no host link or ADC. The other two
-    chip-level benches end each loop with a record.
   - The older unit benches start with their reset low from time zero and
     rely on clock edges during the reset. Only the reset benches of 2.2.2
     start with every reset high.
@@ -239,6 +235,14 @@ and all-ones starts). `--release` was not run. The records of the reset
 benches, the handshake bound and the RTL miss are in
 [runs/resets_2_2_2.rst](runs/resets_2_2_2.rst). CI passed on e70518a in
 17 min 53 s beside the clean run.
+
+After the release commit, the loops of `tb_tap_resets`, which ended with a
+BIST run alone, also end with a range record compared with the model, as the
+other chip-level benches do. The link and record part of the chip harness
+became an include of its own for that. The bench's RTL runs and its four runs
+on the release's final netlist (the same file as the clean run's) passed, and
+the other two benches gave the same counts as before. The rest of the clean
+run was not repeated.
 
 ## Release 2.2.1
 

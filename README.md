@@ -242,7 +242,7 @@ other chip-level benches do. The link and record part of the chip harness
 became an include of its own for that. The bench's RTL runs and its four runs
 on the release's final netlist (the same file as the clean run's) passed, and
 the other two benches gave the same counts as before. The rest of the clean
-run was not repeated.
+run was not repeated. CI passed on that commit, fd7db4b, in 10 min 52 s.
 
 ## Release 2.2.1
 

@@ -54,6 +54,34 @@ included:
    tb_tap_resets: 3728 passed, 0 failed        (117.5 MHz, random:1 and ones)
    tb_tap_resets: 3796 passed, 0 failed        (125 MHz, random:1 and ones)
 
+Clean run after the TAP bench's record
+--------------------------------------
+
+``make signoff`` ran again in a clean clone of 2b6d777, which adds the range
+record at the end of each ``tb_tap_resets`` loop, with an empty build folder.
+It ended with status 0 after 5,160 s, with CI running beside it for the first
+14 minutes. Both grades again ended SIGNOFF OPEN with 31 passed and only
+``mutants`` open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN callanish (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+   SIGNOFF OPEN callanish_125 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+Setup (+1.163 and +0.653 ns), hold (+0.110 ns), power (34.209 and
+35.324 mW), IR drop (0.288% and 0.297%) and the routed DEF's MD5
+(9fe71c66) are those of the e70518a run. The own checks, both read-backs and
+the hand-off runs passed, with the TAP bench's new counts on the final
+netlist:
+
+.. code-block:: text
+
+   tb_adc_clock_stop: 113 passed, 0 failed     (each grade, random:1 and ones)
+   tb_pin_resets: 9036 passed, 0 failed        (117.5 MHz, random:1 and ones)
+   tb_pin_resets: 9780 passed, 0 failed        (125 MHz, random:1 and ones)
+   tb_tap_resets: 3890 passed, 0 failed        (117.5 MHz, random:1 and ones)
+   tb_tap_resets: 3958 passed, 0 failed        (125 MHz, random:1 and ones)
+
 Not run
 -------
 

@@ -30,3 +30,4 @@ metal_eco_trial_release_2_2,eco,,,,0,0,,router DRC in the scratch session,trial 
 record_eco_trial_2_2,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes at 125 MHz,--record run of the trial on the release 2.2 layout: SIGNOFF OPEN 30 passed with mutants pending (24 of 30 as the release); power 35.322 mW; 117.5 MHz timing run setup +1.163 hold +0.110
 release_2_2_1_clean_b8f8bd4,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 4016 s: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66 as the development build and the 2.2 clean run; own checks read-backs hand-off runs passed
 release_2_2_2_clean_e70518a,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 5338 s: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66 as 2.2 and 2.2.1; own checks read-backs and hand-off runs passed with the twelve chip-level reset runs
+release_2_2_2_clean_2b6d777,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 5160 s with the TAP bench's loop records: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66; own checks read-backs and hand-off runs passed (tb_tap_resets 3890 / 3958 on the final netlist)

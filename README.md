@@ -241,8 +241,12 @@ BIST run alone, also end with a range record compared with the model, as the
 other chip-level benches do. The link and record part of the chip harness
 became an include of its own for that. The bench's RTL runs and its four runs
 on the release's final netlist (the same file as the clean run's) passed, and
-the other two benches gave the same counts as before. The rest of the clean
-run was not repeated. CI passed on that commit, fd7db4b, in 10 min 52 s.
+the other two benches gave the same counts as before. CI passed on that
+commit, fd7db4b, in 10 min 52 s. A second clean `make signoff`, of 2b6d777,
+ended with status 0 in 86 min, with the same verdicts, figures and routed DEF
+as the run of e70518a, and every own check, read-back and hand-off run passed
+(`tb_tap_resets` 3,890 and 3,958 passed on the final netlist). CI passed on
+2b6d777 in 14 min beside it.
 
 ## Release 2.2.1
 

@@ -4,6 +4,8 @@
 # of the two RTL copies under the same SRAM shells and compare rules. The RTL's own assertions on its
 # inputs become assumptions. PROOF_BUDGET is each unit's wall-clock budget in seconds and PROOF_JOBS
 # the units that run side by side. GATE_PARAMETERS, such as -G NAME=VALUE, go to the candidate's top.
+# Where invariants/UNIT.sv relates the two copies' registers, its assertions are proved with the
+# outputs and strengthen the induction. PROOF_INVARIANTS=0 leaves them out.
 set -u -o pipefail
 golden=$(cd "${1:?golden rtl}" && pwd)
 candidate=$(cd "${2:?candidate rtl}" && pwd)
@@ -22,6 +24,20 @@ all_units="sram_1p_512x32:rst_n sram_2p_256x32:write_rst_n,core_rst_n fft_engine
 fft_estimator:core_rst_n:fft_engine/u_fft_engine,estimator/u_estimator mbist:rst_n resampler:rst_n
 marker_detector:rst_n host_link:rst_n,link_rst_n"
 units=""
+# ENGINES
+# Where a unit's invariants state a relation that holds only under a valid bit as an equality of
+# the two values masked by that bit, signal correspondence finds and proves those relations, and
+# pdr then closes the rest on the reduced model. Plain pdr gets no answer on the FFT engine.
+declare -A engine_of=(
+  [fft_engine]="abc scorr -F 2 -C 100000; pdr"
+  [fft_estimator]="abc scorr -F 2 -C 100000; pdr"
+)
+
+# The resampler's window products are equal in both copies only under a valid bit, which neither
+# engine proves on the bit level. Its invariants are proved by induction with each product an
+# uninterpreted function (induct_products.sh).
+declare -A induction_of=([resampler]=1)
+
 for entry in $all_units; do
   if [ $# -eq 0 ] || [[ " $* " == *" ${entry%%:*} "* ]]; then
     units="$units $entry"
@@ -39,7 +55,16 @@ prove() {
   IFS=: read -r unit resets members <<< "$1"
   local folder=$work/$unit
   rm -rf "$folder" && mkdir -p "$folder"
-  local side rtl group free=""
+  local side rtl group free="" invariants=""
+  if [ "${PROOF_INVARIANTS:-1}" = 1 ] && [ -f "$here/invariants/$unit.sv" ]; then
+    invariants=$here/invariants/$unit.sv
+    cp "$invariants" "$folder/invariants.sv"
+    if ! yosys -q -l "$folder/invariants.log" -p "read_verilog -formal -sv $folder/invariants.sv; proc; write_json $folder/invariants.json" \
+        > /dev/null 2>&1; then
+      echo "$unit FAIL: the invariants were not read ($(grep -m1 "ERROR" "$folder/invariants.log"))" > "$folder/result"
+      return
+    fi
+  fi
   : > "$folder/prep.ys"
   for side in gold gate; do
     rtl=$golden
@@ -64,6 +89,7 @@ proc
 flatten
 chformal -assert2assume
 expose -evert t:*_seen t:*_value
+$([ -z "$invariants" ] || python3 "$here/invariant_probes.py" "$folder/invariants.json" $side $unit)
 rename $unit $side
 design -stash $side
 SCRIPT
@@ -76,37 +102,55 @@ write_rtlil $folder/miter.il
 write_json $folder/miter.json
 SCRIPT
   if ! yosys -q -l "$folder/prep.log" "$folder/prep.ys" > /dev/null 2>&1; then
-    echo "$unit FAIL: the copies were not read ($(grep -m1 -i error "$folder/prep.log"))" > "$folder/result"
+    echo "$unit FAIL: the copies were not read ($(grep -m1 "ERROR" "$folder/prep.log"))" > "$folder/result"
     return
   fi
   if [ -n "$free" ] && ! cmp -s "$folder/free_gold.json" "$folder/free_gate.json"; then
     echo "$unit FAIL: the copies' groups compare other outputs" > "$folder/result"
     return
   fi
-  python3 "$here/miter_top.py" "$folder/miter.json" $unit $resets "$folder/top.sv" $free > "$folder/top.log" 2>&1 \
+  python3 "$here/miter_top.py" "$folder/miter.json" $unit $resets "$folder/top.sv" $free \
+    ${invariants:+--invariants "$folder/invariants.json"} > "$folder/top.log" 2>&1 \
     || { echo "$unit FAIL: no miter ($(tail -1 "$folder/top.log"))" > "$folder/result"; return; }
+  if [ -n "$invariants" ] && [ -n "${induction_of[$unit]:-}" ]; then
+    local outcome
+    outcome=$("$here/induct_products.sh" "$folder" $budget 2>&1 | tail -1 | sed "s|$folder/||g")
+    case $outcome in
+      PASS:*) echo "$unit PASS: proved by induction (${outcome#PASS: }), with the invariants of $(basename "$invariants")" ;;
+      FAIL:*proof_top.u_invariants*) echo "$unit FAIL: an invariant does not hold (${outcome#FAIL: proof_top.u_invariants: })" ;;
+      FAIL:*"in the base case"*) echo "$unit FAIL: the copies differ (${outcome#FAIL: }), trace in $folder/induction" ;;
+      OPEN:*) echo "$unit OPEN: ${outcome#OPEN: }" ;;
+      *) echo "$unit FAIL: ${outcome#FAIL: }" ;;
+    esac > "$folder/result"
+    return
+  fi
   cat > "$folder/proof.sby" <<CONFIG
 [options]
 mode prove
 multiclock on
 
 [engines]
-abc pdr
+${engine_of[$unit]:-abc pdr}
 
 [script]
 read_rtlil miter.il
 read_verilog -formal top.sv
+$([ -z "$invariants" ] || echo "read_verilog -formal -sv invariants.sv")
 prep -top proof_top
 
 [files]
 $folder/miter.il
 $folder/top.sv
+$([ -z "$invariants" ] || echo "$folder/invariants.sv")
 CONFIG
   local start=$(date +%s)
   (cd "$folder" && timeout $budget sby -f proof.sby) > "$folder/proof.log" 2>&1
   local status=$? seconds=$(( $(date +%s) - start ))
   if [ $status -eq 0 ] && grep -q "DONE (PASS" "$folder/proof.log"; then
-    echo "$unit PASS: proved in $seconds s" > "$folder/result"
+    echo "$unit PASS: proved in $seconds s${invariants:+, with the invariants of $(basename "$invariants")}" > "$folder/result"
+  elif grep -q "DONE (FAIL" "$folder/proof.log" && grep -q "failed assertion proof_top.u_invariants" "$folder/proof.log"; then
+    local where=$(grep -m1 -o "failed assertion proof_top.u_invariants.* at [^ ]*" "$folder/proof.log" | sed 's/.* at //')
+    echo "$unit FAIL: an invariant does not hold ($where), trace in $folder/proof/engine_0, $seconds s" > "$folder/result"
   elif grep -q "DONE (FAIL" "$folder/proof.log"; then
     echo "$unit FAIL: the copies differ, trace in $folder/proof/engine_0, $seconds s" > "$folder/result"
   else

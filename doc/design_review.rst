@@ -483,8 +483,9 @@ check that was seen to fail once.
        enable and write, the twiddle address only with its enable and the
        snoop outputs only with ``snoop_valid``, in both designs.
      - the FFT engine's unit proofs (``make equivalence-2.1-units`` and
-       ``make proof-2.1``), which find case e and give no answer on the 2.2
-       RTL (``runs/equivalence_2_1.rst``)
+       ``make proof-2.1``), which find case e; the model checker proves the
+       2.2 RTL with the unit's invariants, and the equivalence checker gives
+       no answer on it (``runs/equivalence_2_1.rst``)
    * - I3
      - A copy whose bank a0 macro clock passes a gate enabled by
        ``read_q | bist_read_q`` gets every read edge, so the shared read

@@ -9,10 +9,12 @@ which ended NOT-EQUIVALENT at ``u_bank_a0/u_sram/A_DIN[31]``: the checker
 compares an SRAM macro's input pins in every cycle, while 2.2 loads a
 wrapper's address and data registers only on an access. This record covers
 the SRAM interface shell that removes that false difference, the host bytes
-that the functional job had left out, and the three attempts at the proof.
+that the functional job had left out, and the four attempts at the proof.
 
-The proof is decided for four of the eight units that release 2.2 gates and
-open for the other four, so the equivalence of 2.2 with 2.1 stays open.
+The proof is decided for all eight units that release 2.2 gates, four of them
+only since invariants that relate the two copies' registers were written for
+each unit (fourth attempt). The whole-chip jobs still give no answer, so the
+equivalence of the 2.2 chip with 2.1 rests on the eight unit proofs.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,175 @@ Hand runs with each clock gate read as a load enable on a single clock, which
 halves the FFT engine's state bits (2,073 against 3,813), gave no answer on
 the FFT engine in 1,800 s or on the marker detector in 900 s. That reading is
 not part of the targets.
+
+Fourth attempt: invariants that relate the copies
+-------------------------------------------------
+
+The third attempt left the provers to find the relations between the gated
+registers and their 2.1 partners, and they found none in the budget. The
+relations are known from the gates' own reasons (specification, *Clock
+gating*), so we now write them down for each unit and have the model checker
+prove them together with the outputs. ``checks/equivalence/invariants/UNIT.sv``
+holds one module of inputs and assertions. An input ``gold__u_a__b`` reads the
+flattened wire ``u_a.b`` of the 2.1 copy, and ``gate__u_a__b`` that of the 2.2
+copy, through a new output of that copy which the miter leaves out of its
+compare, so an output that an invariant reads is still compared. The
+assertions are proved, never assumed: a wrong relation makes the proof fail
+with a trace from the reset, and ``prove_units.sh`` then names the failing
+line (``an invariant does not hold``) apart from a difference at the outputs.
+A misspelt wire or a wrong width stops the run before the proof. Each failure
+mode was seen once on a deliberately wrong file.
+
+Each file states, for every register that the gates change:
+
+- equal in both copies in every cycle, where 2.1 also holds the register
+  while the gate is shut (the BIST sequencer's counters in idle, the marker
+  divider below its gate, the host link's configuration registers);
+- equal while a valid bit, state or reader says that it holds a value (the
+  FFT butterfly and multiplier stages, the resampler's Farrow and window
+  stages, the BIST wait count outside idle);
+- the facts of one copy that make those relations inductive (the divider's
+  count is zero while it is idle, the BIST gate's latch is open outside idle,
+  the FFT port drives only with the last valid stage, the estimator's
+  arithmetic units busy only in their own states).
+
+Plain ``pdr`` closes the BIST sequencer, the marker detector and the host
+link. On the FFT engine it still makes no progress on the large relations
+between registers, so the FFT engine and the estimator group run ABC's
+signal correspondence first (``scorr -F 2 -C 100000; pdr``). For that, a
+relation that holds only under a valid bit is written as an equality of the
+two values masked by the bit, which gives the correspondence a pair of equal
+signals. The resampler's window products are equal in both copies only under
+a valid bit. Neither ``pdr`` nor a bit-level SMT solver proved two such
+27-bit multipliers equal, and signal correspondence, which proved the unit
+once by hand, gave the faulty copy o no answer in 16 minutes. Its invariants
+are therefore proved by induction
+(``induct_products.sh``): a base case of 24 steps from the reset with the real
+products, then one induction step in which every one of the 26 products is an
+uninterpreted function of its operands. A step that holds for every function
+holds for the product, so the proof stays sound, and the base case is long
+enough to give a trace for the faulty copy below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - method
+     - ``make proof-2.1-cases``, copy without a patch
+     - hand runs
+   * - ``mbist``
+     - ``pdr``
+     - proved in 17 s
+     - proved in 11 to 16 s
+   * - ``marker_detector``
+     - ``pdr``
+     - proved in 326 s
+     - proved in 206 to 275 s
+   * - ``host_link``
+     - ``pdr``
+     - proved in 91 s
+     - proved in 53 to 79 s
+   * - ``fft_engine``
+     - ``scorr`` and ``pdr``
+     - proved in 1,303 s
+     - proved in 914 and 951 s; with ``pdr`` alone no answer in 1,800 s; with
+       ``scorr`` and no invariants no answer in 1,800 s
+   * - ``fft_estimator``
+     - ``scorr`` and ``pdr``
+     - no answer in 5,400 s, with the other proofs, the whole-chip cases and
+       CI running beside it
+     - proved in 3,617 and 4,438 s
+   * - ``resampler``
+     - induction, products as functions
+     - proved in 3,064 s (base case 2,625 s)
+     - proved in 1,888 s; with ``pdr`` no answer in 1,200 s; with ``scorr``
+       and ``pdr`` on the masked relations proved in 1,122 s, a run outside
+       the target
+   * - ``sram_1p_512x32``, ``sram_2p_256x32``
+     - ``pdr``, no invariants
+     - proved in 4 and 6 s
+     - as in the third attempt
+
+The hand runs are the same scripts on the same files, alone or two side by
+side. The estimator group's two proofs came from ``prove_units.sh`` at a
+budget of 5,400 s, the second with the files of the target, but in the
+target's own run it used up that budget. The target now gives each unit
+7,200 s, and was not run again at that budget. The whole-chip equivalence jobs are unchanged and still give no answer.
+
+Cases e and f and the new cases l to o (one for each unit whose proof first
+closed with invariants) run in ``make proof-2.1-cases`` with the invariants,
+as the proof itself does. A case passes when the copy differs at the outputs
+or breaks an invariant on a trace from the reset. The earlier cases a to k
+are unchanged, since the wrappers have no invariants. The column with the
+invariants gives runs of ``prove_units.sh`` on each patched copy at the case
+budget of 1,200 s, six side by side, as ``prove_cases.sh`` runs them one at a
+time. The column without them gives the earlier hand runs with
+``PROOF_INVARIANTS=0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - unit
+     - with the invariants
+     - without them
+   * - e
+     - ``fft_engine``
+     - invariant at line 174 (``pass_one``), 136 s
+     - outputs differ, 68 s
+   * - f
+     - ``host_link``
+     - invariant at line 129 (``twiddle_loaded``), 61 s
+     - outputs differ, 88 s
+   * - l
+     - ``mbist``
+     - invariant at line 85 (wait count), 4 s
+     - outputs differ (``bist_enable``), 2 s
+   * - m
+     - ``marker_detector``
+     - invariant at line 115 (``count``), 24 s
+     - outputs differ (``event_kind``), 29 s
+   * - n
+     - ``fft_estimator``
+     - no answer in 1,200 s, since signal correspondence spends the budget
+       before ``pdr`` starts; with ``pdr`` alone (hand run) the ``pass_one``
+       invariant fails in 47 s
+     - outputs differ (``input0_enable``), 22 s with ``pdr``
+   * - o
+     - ``resampler``
+     - invariant at line 162 (``high_sum``) in the base case, 518 s
+     - no answer from ``pdr`` in 900 s; no difference in 18 steps of a
+       bounded search (16 minutes)
+
+The equivalence checker's jobs also take the new cases. ``make
+equivalence-2.1-unit-cases`` found l to o not equivalent in 0 to 6 s (all 14
+cases that it runs passed, in 75 s). ``make equivalence-2.1-cases`` found l to
+o not equivalent in the functional job in 162 to 459 s, and ended as before
+with three misses: no answer on the copy without a patch and on cases f and i.
+
+Case n is a miss of ``make proof-2.1-cases``: the estimator group's engine
+gives it no answer within the case budget, although no run passes it. With
+the group's proof also out of budget in that run, the target does not pass.
+
+What the proofs leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each unit's inputs are free, but for the RTL's own assertions on them,
+  which both copies take as assumptions. Those assertions are checked by the
+  benches in simulation, not proved in the chip.
+- The FFT engine's bank write data, twiddle address and snoop outputs are
+  compared only when read (design review, row I2). That the readers ignore
+  them otherwise is a fact of the readers, which no proof here covers.
+- The eight unit proofs cover every file that release 2.2 changed but
+  ``callanish_core.sv``, which only connects ``scan_en`` to the units. They
+  are not composed into one proof of the chip, and the whole-chip jobs still
+  give no answer.
+- Wires inside a generate loop have names with brackets, which an invariant
+  cannot read. None was needed.
+- A fault that shows only deep into a run may get no answer rather than a
+  trace. A hand copy of ``mbist`` whose gate shuts during ``RELEASE_CLOCK``,
+  about 5,000 cycles after the start, got no answer in 300 s with and without
+  the invariants. No proof passes on such a copy, but none shows its trace.
 
 Faulty copies
 -------------

@@ -2,7 +2,7 @@
 # Each gated unit of the 2.2 RTL against its 2.1 copy on a miter under the same shells, and each
 # faulty copy of tests/cases/equivalence_2_1 against 2.1 on the unit that it changes. Runs outside CI.
 PROOF_2_1_DIR = build/proof-2.1
-PROOF_2_1_BUDGET = 5400
+PROOF_2_1_BUDGET = 7200
 PROOF_2_1_CASE_BUDGET = 1200
 
 .PHONY: proof-2.1 proof-2.1-cases

@@ -30,6 +30,9 @@ or layout.
 | 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
 | 2.2.2 | e70518a | SIGNOFF OPEN, 31 passed, `mutants` open | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
 
+After 2.2.2, the last four gated units were proved against 2.1 unit by unit,
+with no change to the RTL, netlist or layout (see *Status*).
+
 Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
 runs of the sign-off command on the development build of commit 218190c with
 the hand-off files of 5bbd8f7, one for each grade, and the own checks and
@@ -100,17 +103,27 @@ details of the clean run of the release commit are in *Release 2.2* below.
     that reaches no register, and `word_wanted` in a state that the reader
     ignores. The chip bench stays locked at its 1.1 content, and the design
     and the draw stay as they are.
-  - The proof of 2.2 against the 2.1 RTL, with each SRAM macro seen through
-    an interface shell in both designs
+  - The proof of the whole 2.2 chip against the 2.1 RTL, with each SRAM
+    macro seen through an interface shell in both designs
     ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)). The whole-chip
     jobs give no answer: the checker finds no relation between the
     registers, since the gated registers equal 2.1's only in the cycles that
-    read them. By unit, both SRAM wrappers are proved by a model checker and
-    the marker detector and host link by the equivalence checker. The FFT
-    engine, the estimator, the BIST sequencer and the resampler have no
-    answer from either, and their gating benches and the locked chip bench
-    stand in for the proof. Every faulty copy of the plan is found by the
-    proof of its unit.
+    read them. Unit by unit, each of the eight gated units has been proved
+    after 2.2.2. The FFT engine, the estimator group, the BIST sequencer, the
+    resampler, the marker detector and the host link are proved by the model
+    checker with invariants that relate the two copies' registers
+    (`checks/equivalence/invariants`), and both SRAM wrappers without them
+    (`make proof-2.1-cases` proved seven of them in its own run; the
+    estimator group, proved in 3,617 and 4,438 s by the same script, used
+    up the target's 5,400 s there with other runs beside it, and the target
+    now allows 7,200 s). Each faulty copy of the plan and three of the four
+    new ones are found, by a difference at the outputs or a broken
+    invariant. The estimator group's engine gives the fourth, case n, no
+    answer in the case budget of 1,200 s, where `pdr` alone breaks an
+    invariant in 47 s, so `make proof-2.1-cases` does not pass. The unit
+    proofs are not composed into one proof of the chip: they take the RTL's own input assertions as
+    assumptions, and the FFT engine's free outputs are compared only when
+    read.
   - A reset with `adc_clk` stopped (`tb_adc_clock_stop`, review J1) passes
     on the final netlist at both grades from random, all-ones and unknown
     starts, and on the RTL from the all-ones start and random seeds 1 to 3.
@@ -246,7 +259,9 @@ commit, fd7db4b, in 10 min 52 s. A second clean `make signoff`, of 2b6d777,
 ended with status 0 in 86 min, with the same verdicts, figures and routed DEF
 as the run of e70518a, and every own check, read-back and hand-off run passed
 (`tb_tap_resets` 3,890 and 3,958 passed on the final netlist). CI passed on
-2b6d777 in 14 min beside it.
+2b6d777 in 14 min beside it, and on 872a894, which adds the invariant proofs,
+in 21 min 40 s with those proofs and the whole-chip equivalence cases running
+beside it.
 
 ## Release 2.2.1
 

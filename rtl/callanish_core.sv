@@ -150,6 +150,7 @@ module callanish_core #(
   logic [13:0] marker_sample;
   logic        marker_sweep_start;
   logic        marker_hold;
+  logic        marker_stopped;
   logic        target_valid;
   logic        target_ready;
   logic [13:0] target_sample;
@@ -180,6 +181,7 @@ module callanish_core #(
     .marker_sample         (marker_sample),
     .marker_sweep_start    (marker_sweep_start),
     .marker_hold           (marker_hold),
+    .marker_stopped        (marker_stopped),
     .target_valid          (target_valid),
     .target_ready          (target_ready),
     .target_sample         (target_sample),
@@ -193,6 +195,7 @@ module callanish_core #(
   logic        event_kind;
   logic [23:0] event_time;
   logic [15:0] horizon_index;
+  logic        horizon_wait;
   logic        marker_idle;
 
   marker_detector u_marker_detector (
@@ -205,6 +208,7 @@ module callanish_core #(
     .marker_sample      (marker_sample),
     .marker_sweep_start (marker_sweep_start),
     .marker_hold        (marker_hold),
+    .streams_stopped    (marker_stopped && horizon_wait),
     .event_valid        (event_valid),
     .event_ready        (event_ready),
     .event_kind         (event_kind),
@@ -247,6 +251,7 @@ module callanish_core #(
     .event_time         (event_time),
     .horizon_index      (horizon_index),
     .overflow_event     (overflow_event),
+    .horizon_wait       (horizon_wait),
     .point_valid        (point_valid),
     .point_ready        (point_ready),
     .point_value        (point_value),

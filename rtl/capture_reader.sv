@@ -28,6 +28,7 @@ module capture_reader (
   output logic [13:0] marker_sample,
   output logic        marker_sweep_start,
   input  logic        marker_hold,
+  output logic        marker_stopped,
 
   output logic        target_valid,
   input  logic        target_ready,
@@ -218,6 +219,11 @@ module capture_reader (
       end
     end
   end
+
+  // LEAD LIMIT
+  // Words wait in the FIFO while the marker stream is at its lead and no marker read is in flight.
+  assign marker_stopped = reader_active && (marker_pointer != write_pointer) && (marker_lead >= 9'd255)
+                          && ((tag_valid & tag_marker) == 4'd0) && !marker_valid;
 
   // MARKER STREAM
   logic read_marker;

@@ -11,7 +11,7 @@ module jtag_tap (
 
   input  logic        bist_running,       // core domain
   input  logic        bist_result_valid,  // core domain, qualifies bist_result_pass
-  input  logic [12:0] bist_result_pass,   // core domain, stable while bist_result_valid is high
+  input  logic [12:0] bist_result_pass,   // core domain, changes only as bist_result_valid rises or with rst_n
   input  logic [3:0]  revision            // IDCODE version, from the revision cells
 );
 
@@ -88,7 +88,8 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  // Update-IR, Update-DR and Test-Logic-Reset load on the falling edge within the state.
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       instruction <= INSTRUCTION_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -119,11 +120,22 @@ module jtag_tap (
     .q     ({bist_running_sync, bist_result_valid_sync})
   );
 
-  // The pass bits are sampled only under the synchronized valid flag, and the core holds them from its rise until the next run ends.
+  // The pass bits are loaded only while the synchronized done is low, and held while it is high. They
+  // change in the core only as done rises or with rst_n, which clears done, so a capture never mixes
+  // an old done with cleared pass bits.
+  logic [12:0] pass_held;
   logic [12:0] result_pass;
   logic [15:0] bist_status;
 
-  assign result_pass = bist_result_valid_sync ? bist_result_pass : 13'd0;
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      pass_held <= '0;
+    end else if (!bist_result_valid_sync) begin
+      pass_held <= bist_result_pass;
+    end
+  end
+
+  assign result_pass = bist_result_valid_sync ? pass_held : 13'd0;
   assign bist_status = {bist_running_sync, result_pass, bist_result_valid_sync & (&result_pass), bist_result_valid_sync};
 
   // DATA REGISTERS
@@ -156,7 +168,7 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       test_mode_bit <= 1'b0;
       bist_request <= 1'b0;

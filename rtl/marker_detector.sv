@@ -10,6 +10,7 @@ module marker_detector (
   input  logic [13:0] marker_sample,
   input  logic        marker_sweep_start,
   output logic        marker_hold,
+  input  logic        streams_stopped,  // marker stream at its lead and target stream at the horizon
 
   output logic        event_valid,
   input  logic        event_ready,
@@ -107,6 +108,30 @@ module marker_detector (
   assign index_next = b_sweep ? 16'd0 : (index == 16'hFFFF) ? index : index + 16'd1;
   assign index_full = !b_sweep && (&index[15:1]);
 
+  // GIVING UP A RUN
+  // An open run holds the horizon at its first index. When the target stream waits on that horizon
+  // and the marker stream waits on the target stream, with every word read taken in, the run cannot
+  // close and is given up. Four cycles let the horizon settle in the resampler's bound.
+  logic       divider_busy;
+  logic [1:0] event_count;
+  logic       stalled;
+  logic [1:0] stall_count;
+  logic       give_up;
+
+  assign stalled = streams_stopped && in_run && (queue_count == 4'd0) && !b_valid && !c_valid
+                   && !divider_busy && (event_count == 2'd0);
+  assign give_up = stalled && (stall_count == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_count <= '0;
+    end else if (clear || !stalled || give_up) begin
+      stall_count <= '0;
+    end else begin
+      stall_count <= stall_count + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_seen <= 1'b0;
@@ -128,6 +153,9 @@ module marker_detector (
       in_discard <= 1'b0;
       index <= '0;
       c_valid <= 1'b0;
+    end else if (give_up) begin
+      in_run <= 1'b0;
+      in_discard <= 1'b1;
     end else if (advance) begin
       c_valid <= b_valid;
       c_start <= 1'b0;
@@ -191,7 +219,6 @@ module marker_detector (
   end
 
   // DIVIDER
-  logic        divider_busy;
   logic [15:0] divider_first;
   logic        divider_valid;
   logic [23:0] divider_time;
@@ -226,7 +253,6 @@ module marker_detector (
   logic [24:0] event_entry [2];
   logic        event_write;
   logic        event_read;
-  logic [1:0]  event_count;
   logic        event_push;
   logic        event_pop;
 

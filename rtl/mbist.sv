@@ -298,8 +298,8 @@ module mbist (
 
   // RESULT
   // Done clears as soon as a request is seen, even one that waits for the chip to stop, and a run that
-  // ends with a newer request waiting leaves it clear. The pass bits change only as done rises, so the
-  // TAP can sample them under the synchronized valid flag.
+  // ends with a newer request waiting leaves it clear. The pass bits change only as done rises or with
+  // rst_n, which clears done as well, so the TAP holds its copy while its synchronized done is high.
   logic request_seen;
 
   assign request_seen = request_synced & ~request_previous;

@@ -19,6 +19,7 @@ module resampler#(
   input  logic [23:0] event_time,
   input  logic [15:0] horizon_index,
   input  logic        overflow_event,   // a capture word was dropped
+  output logic        horizon_wait,     // the target stream waits on the horizon
 
   output logic        window_enable,
   output logic [8:0]  window_address,
@@ -102,6 +103,7 @@ module resampler#(
   logic [15:0]        horizon;
   logic [16:0]        bound;                 // lowest sample index the next point can sit on
   logic               bound_valid;
+  logic               bound_open;            // no tooth of the sweep can follow
   logic               aligned;
   logic signed [17:0] center;                // newest tap index minus TAPS/2
   logic [TAPS*14-1:0] taps;
@@ -122,6 +124,7 @@ module resampler#(
   logic [10:0] first_number;
   logic [16:0] bound_next;
   logic        bound_ok;
+  logic        horizon_open;
 
   // OUTPUT SLOTS
   logic [2:0]  alloc_pointer;
@@ -163,7 +166,8 @@ module resampler#(
   assign begin_sweep = (phase == IDLE && head_start) || (sweep_end_valid && sweep_end_ready);
   assign abort = head_start && (phase == WAIT_TOOTH || phase == TOOTH_READY || phase == WAIT_MID
                                 || phase == MID_GUESS || phase == NO_POINTS);
-  assign guess = phase == WAIT_MID && !head_valid && {1'b0, horizon} >= guess_limit;
+  assign horizon_open = horizon == 16'hFFFF;
+  assign guess = phase == WAIT_MID && !head_valid && ({1'b0, horizon} >= guess_limit || horizon_open);
   assign issue = point_known && !abort && bound_valid && aligned && center >= $signed({1'b0, bound})
                  && outstanding != 3'd4;
   assign event_pop = (phase == IDLE && head_valid) || begin_sweep
@@ -272,16 +276,22 @@ module resampler#(
       horizon <= '0;
       bound <= '0;
       bound_valid <= 1'b0;
+      bound_open <= 1'b0;
     end else if (clear) begin
       horizon <= '0;
       bound <= '0;
       bound_valid <= 1'b0;
+      bound_open <= 1'b0;
     end else begin
       horizon <= horizon_index;
       bound <= bound_next;
       bound_valid <= bound_ok && !changing;
+      bound_open <= phase == WAIT_TOOTH && horizon_open;
     end
   end
+
+  assign horizon_wait = (phase == WAIT_TOOTH || phase == WAIT_MID) && aligned && bound_valid && !bound_open
+                        && center >= $signed({1'b0, bound});
 
   // TAP SHIFT REGISTER
   // Samples are taken only up to the next point's window. A sweep start at the
@@ -292,7 +302,7 @@ module resampler#(
   logic take_start;
   logic fill_zero;
 
-  assign want_sample = aligned && point_phase && bound_valid && center < $signed({1'b0, bound});
+  assign want_sample = aligned && point_phase && bound_valid && (bound_open || center < $signed({1'b0, bound}));
   assign free_run = !point_phase || !aligned;
   assign take_sample = sample_valid && !sample_start && (free_run || want_sample);
   assign take_start = sample_valid && sample_start && !aligned && phase != IDLE;

@@ -44,7 +44,7 @@ reason = "BIST running state registered once on clk_core, through sync_2ff on jt
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_mbist.result_pass"]
-reason = "pass bits change only when a run ends, as done rises, and the TAP takes them only under the synchronized done flag"
+reason = "the TAP holds the pass bits in jtag_tck registers that load only while the synchronized done flag is low; the core changes them only as done rises at the end of a run or as rst_n clears done with them, so the held copy was loaded after their last change and stays unchanged while done reads high"
 
 # CAPTURE PORT A IN BIST
 # Port A of the capture SRAM runs on adc_clk in function and on clk_core in BIST.
@@ -70,7 +70,7 @@ reason = "BIST starts only with capture disabled and acknowledged, so the ADC si
 scheme = "static"
 modes = ["bist"]
 from = ["u_core.u_clock_reset.u_adc_reset_sync.released"]
-reason = "the ADC reset is released only while BIST is idle and port A is on adc_clk, since rst_n also clears the clock select"
+reason = "BIST must not be requested until adc_clk has run since rst_n (specification, ADC clock stopped), and rst_n also clears the clock select, so the ADC reset is released only while BIST is idle and port A is on adc_clk"
 
 # RESETS
 [[crossing]]

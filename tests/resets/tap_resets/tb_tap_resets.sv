@@ -223,7 +223,7 @@ module tb_tap_resets;
   endtask
 
   // Data scan, idling first in Run-Test/Idle until the capture edge is the first TCK edge after not_before.
-  // The update edge is the rising edge of the last cycle.
+  // The update edge is the falling edge in Update-DR, which ends the last cycle but one.
   task automatic scan_data(input int bits, input logic [31:0] value, output logic [31:0] captured,
                            input real not_before = -1.0, input bit chain = 1'b0);
     if (!tap_at_select) begin
@@ -238,14 +238,14 @@ module tb_tap_resets;
       captured[i] = tdo_sampled;
     end
     tck_cycle(1'b1, 1'b0);
-    update_edge = $realtime + TCK_PERIOD / 2.0;
+    update_edge = $realtime;
     tck_cycle(chain, 1'b0);
     tap_at_select = chain;
   endtask
 
   // Update edge of a scan_data started now
   function automatic real next_update_edge(input int bits);
-    return $realtime + (bits + 4) * TCK_PERIOD + TCK_PERIOD / 2.0;
+    return $realtime + (bits + 4) * TCK_PERIOD;
   endfunction
 
   task automatic set_request_level(input logic level);

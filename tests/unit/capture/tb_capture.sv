@@ -140,6 +140,7 @@ module tb_capture;
     .marker_sample         (marker_sample),
     .marker_sweep_start    (marker_sweep_start),
     .marker_hold           (marker_hold),
+    .marker_stopped        (),
     .target_valid          (target_valid),
     .target_ready          (target_ready),
     .target_sample         (target_sample),

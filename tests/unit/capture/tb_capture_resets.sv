@@ -170,6 +170,7 @@ module tb_capture_resets;
     .marker_sample         (marker_sample),
     .marker_sweep_start    (marker_sweep_start),
     .marker_hold           (1'b0),
+    .marker_stopped        (),
     .target_valid          (target_valid),
     .target_ready          (target_ready),
     .target_sample         (target_sample),

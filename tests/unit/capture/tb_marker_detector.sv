@@ -22,6 +22,7 @@ module tb_marker_detector;
   logic        event_kind;
   logic [23:0] event_time;
   logic [15:0] horizon_index;
+  logic        streams_stopped = 1'b0;   // no target stream here
   logic        idle;
 
   marker_detector dut (.*, .scan_en (1'b0));

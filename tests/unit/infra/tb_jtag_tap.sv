@@ -181,7 +181,12 @@ module tb_jtag_tap;
     repeat (3) clock_cycle(1'b0, 1'b0);
     shift_data(16, 32'h0, data_out);
     check("status with a failure", data_out, {16'd0, 1'b0, 13'h1ABC, 1'b0, 1'b1});
+    // A new run clears done, and its pass bits arrive as done rises again
+    bist_result_valid = 1'b0;
+    repeat (3) clock_cycle(1'b0, 1'b0);
     bist_result_pass = 13'h1FFF;
+    bist_result_valid = 1'b1;
+    repeat (3) clock_cycle(1'b0, 1'b0);
     shift_data(16, 32'h0, data_out);
     check("status all passed", data_out, 32'h7FFF);
     bist_result_valid = 1'b0;

@@ -41,6 +41,7 @@ module tb_resampler;
   logic        event_kind;
   logic [23:0] event_time;
   logic [15:0] horizon_index;
+  logic        horizon_wait;
   logic        overflow_event;   // the chip bench covers the overflow flag
 
   assign overflow_event = 1'b0;

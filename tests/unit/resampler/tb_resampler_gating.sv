@@ -42,6 +42,7 @@ module tb_resampler_gating;
   logic        event_kind;
   logic [23:0] event_time;
   logic [15:0] horizon_index;
+  logic        horizon_wait;
   logic        overflow_event;
   logic        point_ready;
   logic        sweep_end_ready;

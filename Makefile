@@ -129,7 +129,7 @@ gate-faults-%:
 # the last line counts the steps.
 SIGNOFF = signoff run signoff/callanish.toml
 SIGNOFF_125 = signoff run signoff/callanish_125.toml
-CI_STEPS = ci-signoff unit gate-faults place check flow-cases equivalence ci-early
+CI_STEPS = ci-signoff unit streams-rtl gate-faults place check flow-cases equivalence ci-early
 CI_LOGS = build/ci-logs
 
 # The bench runs at both grades, and the mutants and coverage at 117.5 MHz. The two runs go side by
@@ -174,6 +174,7 @@ include checks/checks.mk
 include checks/equivalence/proof.mk
 include tests/handoff/handoff.mk
 include tests/resets/resets.mk
+include tests/streams/streams.mk
 include flow/handoff/handoff.mk
 
 # SIGN-OFF

@@ -597,3 +597,50 @@ Rows J1 to J5 are what that reading found.
      - The chip bench is not changed. New reset tests go into unit benches
        or into the project's own chip-level benches outside sign-off.
      - sign-off's ``lock`` check on every run
+
+After release 2.2.2, three faults of the RTL were shown at the chip's pins,
+and two crossing entries of sign-off gave reasons that do not hold. Release
+2.3 mends them on a new layout. Rows K1 to K4 record them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A marker pulse of about 250 samples or more, or a sweep of more than
+       about 65,800 samples, stops every record until ``run`` is cleared.
+       The marker stream waits at its 255-word lead on the target stream,
+       which waits on a horizon held by the open run or by the sample index
+       stopped at 65,535.
+     - high
+     - A horizon of 65,535 opens the resampler's bound, and the marker
+       detector gives up a run that both streams wait on.
+     - ``tb_stream_stall`` and its three faulty copies
+   * - K2
+     - The TAP loads the instruction, the test mode bit and the BIST request
+       on the rising TCK edge that leaves Update-IR or Update-DR, or follows
+       Test-Logic-Reset, where IEEE 1149.1 asks for the falling edge in the
+       state.
+     - medium
+     - The three are registers on the falling edge.
+     - ``tb_tap_update``, and ``tb_tap_resets`` with U at that edge
+   * - K3
+     - ``BIST_STATUS`` reads 0x0001 when ``rst_n`` falls within two TCK edges
+       of its capture, since the pass bits clear at once and done still
+       reads high through its synchronizer.
+     - medium
+     - The TAP holds the pass bits in ``jtag_tck`` registers that load only
+       while the synchronized done is low.
+     - ``tb_tap_update``
+   * - K4
+     - The crossing entries of the pass bits and of the ADC reset in BIST
+       rest on reasons that ``rst_n`` and a stopped ``adc_clk`` break.
+     - medium
+     - Reasons that the mended RTL and the rule that BIST waits for
+       ``adc_clk`` after ``rst_n`` make true.
+     - sign-off's ``crossings`` check

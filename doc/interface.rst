@@ -404,7 +404,9 @@ The instruction register has 4 bits and captures ``0001``.
 Test mode is on only while the instruction is ``TEST_MODE`` and its data bit is
 set. BIST starts on a rising edge of the request level, seen in the core clock
 domain, if the chip is stopped. The request must be cleared before another BIST
-can start. Test-Logic-Reset clears the request and the test mode bit.
+can start. Test-Logic-Reset clears the request and the test mode bit. The
+instruction, the test mode bit and the request take their new values at the
+falling TCK edge in Update-IR, Update-DR or Test-Logic-Reset.
 
 BIST status
 ~~~~~~~~~~~
@@ -415,10 +417,11 @@ rising edges after it changes in the core. The pass bits read 0 while done
 is 0. Running is high while a request waits for the chip to stop and while a
 run goes on.
 
-The request level rises at the TCK rising edge U that leaves Update-DR of
-``BIST_CONTROL``. The core sees it within four ``clk_core`` cycles, less than
-one TCK cycle. The table gives what a Capture-DR of ``BIST_STATUS`` at edge
-U+n reads.
+The request level rises at the TCK falling edge U in Update-DR of
+``BIST_CONTROL``. Running rises in the core three to five ``clk_core`` cycles
+later, before the second rising edge after U. The table gives what a
+Capture-DR of ``BIST_STATUS`` reads when the register loads at rising edge
+U+n, the n-th rising edge after U.
 
 .. list-table::
    :header-rows: 1
@@ -428,12 +431,17 @@ U+n reads.
      - all passed
      - pass bits
      - running
-   * - U+1 and earlier
+   * - U+2 and earlier
      - as before the request
      - as before the request
      - as before the request
      - as before the request
-   * - U+2 until two edges after the run ends
+   * - U+3
+     - as before, or as the next row
+     - as before, or as the next row
+     - as before, or as the next row
+     - as before, or as the next row
+   * - U+4 until two edges after the run ends
      - 0
      - 0
      - 0
@@ -445,7 +453,7 @@ U+n reads.
      - 1 for at most two more edges, then 0
 
 Loading ``BIST_STATUS`` takes an instruction scan after the update, so the
-first capture is at U+11 at the earliest, with Update-DR followed straight by
+first capture is at U+12 at the earliest, with Update-DR followed straight by
 Select-DR-Scan. Every read after a request
 therefore shows no done until the run that this request started has ended.
 The run lasts 5,144 ``clk_core`` cycles from its start.
@@ -461,6 +469,7 @@ The run lasts 5,144 ``clk_core`` cycles from its start.
 - ``jtag_trst_n`` and Test-Logic-Reset clear the level, so a waiting request
   is withdrawn. A run in progress goes on and loads its result. The
   synchronizer clears too, and reads 0 for two TCK edges after the reset ends.
-- ``rst_n`` clears done, the pass bits and running, and ends a run. A level
-  still high when the reset ends starts nothing until it is lowered and raised
-  again.
+- ``rst_n`` clears done, the pass bits and running, and ends a run. A capture
+  within two TCK edges of it reads either the result or the cleared value. A
+  level still high when the reset ends starts nothing until it is lowered and
+  raised again.

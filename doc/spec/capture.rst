@@ -271,8 +271,9 @@ A run gives no event when:
   or before capture started,
 * it is still open when the next sweep-start word arrives, even if that word
   is below the threshold,
-* it would reach a 256th sample, or
-* it reaches index 65,535.
+* it would reach a 256th sample,
+* it reaches index 65,535, or
+* it is still open when both streams wait on it (see *Giving up a run*).
 
 Every sweep-start word gives an event of kind 1 with time 0, after the events
 of all pulses closed before it. Words before the first sweep start after a
@@ -331,10 +332,32 @@ that applies, oldest first:
 * the first index of a pulse waiting in stage D or still open,
 * otherwise the index after the last sample examined (at most 65,535).
 
+The value 65,535 says that no tooth of the sweep can follow. It is driven while
+a sweep start waits and once the index has reached 65,534, since a run that
+reaches index 65,535 gives no event.
+
 It is registered, so it shows the state one cycle earlier, which is safe since
 the bound only rises within a sweep. In the cycle after a sweep-start event is
 taken, and after ``clear``, it is 0, and from then on it refers to the new
 sweep. Within a sweep it never falls.
+
+Giving up a run
+---------------
+
+An open run holds the horizon at its first index. The resampler may then stop
+the target stream at that index while the reader stops the marker stream 255
+words ahead of it. A run shorter than about 126 samples always closes first
+(resampler, *No deadlock*), but a longer one would stop both streams until
+``run`` is cleared. The detector therefore gives up a run when
+``streams_stopped`` has been high for four cycles while the run is open and
+its input queue, stages B to D, divider and event queue are empty. The run
+then ends as one that reaches its 256th sample: it gives no event, the rest of
+the pulse is discarded and the horizon moves to the index after the last
+sample examined. The four cycles let a new horizon reach the resampler's
+bound, so a wait that the horizon would end is never taken for a stop.
+Meanwhile the capture FIFO fills, so such a sweep's record usually carries
+the overflow bit. Pulses within the interface note's 100 samples never meet
+this.
 
 Clock gating
 ------------
@@ -487,6 +510,9 @@ Ports
    * - ``marker_hold``
      - in
      - from ``marker_detector``, no new marker read while high
+   * - ``marker_stopped``
+     - out
+     - marker words wait at the 255-word lead, with no marker read in flight
    * - ``target_valid``, ``target_sample[13:0]``, ``target_sweep_start``,
        ``target_ready``
      - out, in
@@ -516,6 +542,9 @@ Ports
    * - ``marker_hold``
      - out
      - input queue holds three or more samples
+   * - ``streams_stopped``
+     - in
+     - ``marker_stopped`` of the reader and ``horizon_wait`` of the resampler
    * - ``event_valid``, ``event_ready``, ``event_kind``, ``event_time[23:0]``
      - out, in, out, out
      - marker events (0 tooth, 1 sweep start with time 0)

@@ -306,7 +306,10 @@ instruction register that captures ``0001``. It is reset by ``jtag_trst_n``
 and by Test-Logic-Reset, never by ``rst_n``, and it is kept out of the scan
 chains. TDI and TMS are taken on the rising edge. ``jtag_tdo`` is a register on
 the falling edge that shows the shift register's low bit in Shift-IR and
-Shift-DR and is low in every other state.
+Shift-DR and is low in every other state. The instruction, the test mode bit
+and the request level are registers on the falling edge too, loaded within
+Update-IR, Update-DR and Test-Logic-Reset as IEEE 1149.1 asks, so each takes
+its new value half a TCK cycle before the controller leaves the state.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +395,12 @@ The BIST status register reads as follows:
 
 Running and done come from core registers (running is the request or the
 BIST state registered once, ``bist_running``) through a two-flop synchronizer on
-``jtag_tck``. The pass bits are read directly and masked by the synchronized
-done bit. The core changes them only at the end of a run, when done rises, and
-holds them through the next run, so they are steady whenever the TAP can
-see done high.
+``jtag_tck``. The core changes the pass bits only as done rises at the end of
+a run, or with ``rst_n``, which clears done as well. The TAP holds its own
+copy in ``jtag_tck`` registers that load while the synchronized done is low
+and keep their value while it is high, and the copy is masked by that done
+bit. A capture near ``rst_n`` therefore reads the result or the cleared
+value, never old done with cleared pass bits.
 
 Memory BIST
 -----------

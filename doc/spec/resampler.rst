@@ -186,9 +186,12 @@ The horizon is used only in cycles after one in which the event queue was
 empty. Any tooth event presented later has a time at or above the horizon
 sampled then, so a bound from a stale horizon is still a lower bound. The
 bound register is invalid for one cycle after every change of the scheduler's
-state. The marker detector drives 65,535 while a sweep start waits, which lets
-the filter run to the end of the sweep and fill zeros. Only points that the
-sweep end then drops are placed this way.
+state. A horizon of 65,535 says that no tooth of the sweep can follow. The
+marker detector drives it while a sweep start waits and once its sample index
+is full. The bound is then open, so the filter runs to the end of the sweep
+(filling zeros once the sweep-start word is at the head), and a midpoint that
+waits for its marker is placed at ``t_k + 128.0`` at once. Only points that
+the sweep end then drops are placed this way.
 
 When the next sweep-start word reaches the head of the target queue while a
 point still needs samples, zeros are shifted in and the word stays. The word is
@@ -222,7 +225,19 @@ resampler waits on marker information, the look-ahead is therefore below:
 
 With H up to 126 samples the look-ahead stays below 255, so the marker stream
 keeps moving, the horizon rises or the next event arrives, and the resampler
-moves on. No other wait depends on the marker side. A known point waits only
+moves on. Pulses within the interface note (at most 100 samples) keep H below
+that. Two inputs outside it would hold the horizon while the marker stream
+stands at its lead:
+
+* A pulse of about 126 samples or more holds the horizon at its first index.
+  The reader's ``marker_stopped`` and ``horizon_wait`` are then high together,
+  and the marker detector gives the run up after four cycles (capture,
+  *Giving up a run*). The horizon moves on and both streams run again.
+* A sweep that runs past sample 65,535 has its indexes stopped there, so no
+  tooth can follow, and the horizon of 65,535 opens the bound. The target
+  stream runs on to the sweep-start word, whatever the sweep's length.
+
+No other wait depends on the marker side. A known point waits only
 for a free slot, and slots drain to the FFT or close with the next event. The
 unit bench releases each event 100 samples after the marker read pointer has
 passed it, with the horizon 100 samples behind that pointer, and its largest
@@ -354,6 +369,9 @@ Ports
    * - ``overflow_event``
      - in
      - one-cycle pulse for each capture word dropped
+   * - ``horizon_wait``
+     - out
+     - waiting for a tooth or midpoint with the newest tap at the bound
    * - ``window_enable``, ``window_address[8:0]``
      - out
      - window table reads, registered, one per point
@@ -402,8 +420,12 @@ Contract notes
   the cycle after its sweep-start event is taken. The resampler begins the new
   sweep at least one cycle after that, and its bound is invalid in the cycle
   of the change.
-* Every marker of a sweep lies before that sweep's last sample, and a sweep
-  holds fewer than 65,536 samples.
+* Every marker of a sweep lies before that sweep's last sample. A sweep may
+  be of any length, and its teeth end at sample 65,535.
+* ``horizon_wait`` is high while the scheduler waits for a tooth or a
+  midpoint, its bound is valid and not open, and the newest tap has reached
+  it. It tells the marker detector that the target stream waits on the
+  horizon.
 * ``sweep_flags`` bit 0 (``tables_invalid``) is left zero for the host link to
   set.
 * ``sweep_flags`` bit 1 is set by ``overflow_event`` from the capture reader

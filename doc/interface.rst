@@ -98,9 +98,10 @@ Marker channel
 --------------
 
 A marker pulse is a run of samples above ``THRESHOLD``. Pulses must be at most
-100 samples long and at most 240 samples apart within a sweep. The target
-channel is held in the capture FIFO until the marker after it is known, so a
-longer gap or pulse can fill the FIFO's 256 words. Dropped words set the
+100 samples long and at most 240 samples apart within a sweep, and must start
+at least 9 samples apart. The target channel is held in the capture FIFO until
+the marker after it is known, so a longer gap or pulse, or closer pulses, can
+fill the FIFO's 256 words. Dropped words set the
 ``overflow`` flag and the ``overflow`` bit of the sweep's record.
 
 Reset and start-up
@@ -119,7 +120,8 @@ after that edge, and the chip takes it at the next one.
 can also be reset by holding ``jtag_tms`` high for five ``jtag_tck`` cycles.
 
 After ``rst_n`` the chip is stopped: the run bit is clear, capture is disabled,
-both tables are marked invalid and every sticky flag is clear.
+both tables are marked invalid and keep their words, and every sticky flag
+is clear.
 
 Host link framing
 -----------------
@@ -294,6 +296,18 @@ already handed to the link is still sent. The capture FIFO, marker, tooth,
 resampler, FFT and estimator state is cleared on every stop. After every start, samples are discarded up to the first sweep
 start, and no record is produced for that part.
 
+``STATUS.capture_on`` is set at most 13 core cycles (14 at 125 MHz) after the
+core clock edge at which a write sets ``run``: one core cycle to pass the bit
+to the ADC domain, four ``adc_clk`` cycles to synchronize and acknowledge it,
+and three core cycles to take the acknowledge. ``STATUS.stopped`` is set at
+most 30 core cycles (31 at 125 MHz) after the edge at which a write clears
+``run``: the stop's capture reset handshake takes at most 8 core cycles and 9
+``adc_clk`` cycles, and ``stopped`` follows one cycle later. A record already
+handed to the link is sent first. It can delay ``stopped`` to 96 core cycles
+after the write at either grade, with a reply before it: one link cycle to
+start, 5 bytes of reply and 16 of record, one link cycle for the last byte, at
+4 core cycles a link cycle, and three core cycles for the handover.
+
 The tables are marked invalid at reset and by every BIST run. ``tables_valid``
 is set once word 511 of both tables has been written since. A record produced
 while it is clear carries the ``tables_invalid`` flag.
@@ -345,7 +359,7 @@ Range record
      - flags
      - bit 0 ``tables_invalid``, bit 1 ``overflow`` (capture words were
        dropped while the sweep was being resampled), bit 2
-       ``teeth_clipped``, bit 3 ``no_peak`` (every bin zero)
+       ``teeth_clipped``, bit 3 ``no_peak`` (bins 1 to 1,023 all zero)
    * - 3
      - configuration count
      - low 8 bits of ``CONFIG_COUNT`` when the sweep started. Configuration
@@ -353,7 +367,8 @@ Range record
        count when the record is made.
    * - 4, 5
      - teeth
-     - tooth count K of the sweep, 0 to 1,024
+     - tooth count K of the sweep, 0 to 1,024. A sweep with fewer than two
+       markers has teeth 0 and ``no_peak``
    * - 6
      - exponent
      - total block-floating-point shift of the transform, 0 to 22

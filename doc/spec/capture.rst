@@ -127,8 +127,9 @@ Run control
 
 ``capture_enable`` is the registered ``run`` input. The ADC side synchronizes
 it, and ``capture_enable_ack`` is its registered copy. ``capture_on`` is the
-acknowledge synchronized back, about 7 to 13 core cycles after ``run`` rises
-(9 seen in the unit bench).
+acknowledge synchronized back. It rises at most 4 core cycles and 4
+``adc_clk`` cycles after ``run`` rises, which is 13 core cycles at 8.51 ns and
+14 at 8.0 ns (9 seen in the unit bench).
 
 Every stop (``run`` falling) and every ``capture_reset_request`` pulse starts
 the capture reset handshake below. Stops and capture resets therefore leave

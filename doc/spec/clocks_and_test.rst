@@ -298,6 +298,11 @@ and on the final netlist (see *Verification*). The interface note still asks
 for both clocks running during ``rst_n``, because that bench has a miss on the
 RTL from some random start states.
 
+Port A of the capture SRAM belongs to the ADC domain's reset, so a BIST run
+with the ADC domain still in reset writes nothing through port A. BIST must
+not be requested until ``adc_clk`` has run since ``rst_n``; until then the
+capture SRAM reads as failed.
+
 Test access port
 ----------------
 

@@ -79,8 +79,8 @@ A butterfly with input shift h computes, for its inputs a and b:
    [-32,768, 32,767].
 
 Ties to even in the input shift keep the rounding unbiased. Round half up there
-left an error of up to 10 LSB near bin 0 in the model, against at most 2.9 LSB
-now.
+left an error of up to 10 LSB near bin 0 in the model, against the figures
+under *Block floating point* now.
 
 Block floating point
 --------------------
@@ -101,9 +101,13 @@ cannot pass 23,171, so saturation only acts with other table contents.
 
 The difference is at most 2 sqrt 2 times the largest input part, which is why
 a class of 0 (parts within 8,192) needs no shift and the largest class needs 2
-bits. Against a double-precision DFT the model is within 2.9 LSB of the block
-exponent on every bin for tones from 200 to 32,767 in amplitude, with an rms
-error under 1 LSB.
+bits. We measured the model against a double-precision DFT on 30,000 real
+cosines over all 2,048 points, of random amplitude from 200 to 32,767, random
+phase and random frequency, a quarter of them on integer bins (the FFT unit
+tests' ``tone_survey.py``, seeds 4 to 6). The largest error on any bin was
+6.15 LSB of the block exponent, 218 tones exceeded 4.0 LSB, and the largest
+rms error over one tone's bins was 2.03 LSB. For such tones we take 6.5 LSB
+and 2.1 LSB rms as the bounds, from this measurement and not from a proof.
 
 Pipeline
 --------
@@ -568,6 +572,9 @@ the model with a double-precision DFT.
    * - butterfly vectors
      - 6,000 of 6,000
      -
-   * - model error against a DFT
-     - 2.9 LSB largest, under 1 LSB rms
-     -
+   * - model error against a DFT, 30,000 tones
+     - 6.15 LSB largest, 2.03 LSB rms largest
+     - 6.5 LSB, 2.1 LSB rms
+   * - model error against a DFT, the model test's five tones
+     - within 4.0 LSB and 1.0 LSB rms
+     - 4.0 LSB, 1.0 LSB rms

@@ -24,7 +24,7 @@ Point placement
 Marker times ``t_k`` are unsigned Q16.8 sample indices from the sweep-start
 word, which is sample 0. The markers of one sweep are the tooth events between
 its sweep-start event and the next one. With M markers the sweep has
-K = min(M - 1, 1024) teeth and P = 2K points:
+K = min(max(M - 1, 0), 1024) teeth and P = 2K points:
 
 * point 2k sits at ``t_k``,
 * point 2k+1 sits at ``min(floor((t_k + t_k+1) / 2), t_k + 128.0)``, in Q16.8.

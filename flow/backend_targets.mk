@@ -49,7 +49,8 @@ ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_r
 eco: $(RESULTS)/5_4_eco.def
 
 $(STAMPS)/eco: $(RESULTS)/5_route.def FORCE
-	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl flow/backend_targets.mk \
+	@scripts/content_stamp $@ $(RESULTS)/5_route.odb flow/eco_repair.tcl flow/eco_wires.tcl flow/cts_modes.tcl flow/cts_clocks.tcl \
+	  flow/backend_targets.mk \
 	  $(CONSTRAINTS)
 
 $(RESULTS)/5_4_eco.def: $(STAMPS)/eco $(RESULTS)/5_route.def
@@ -171,8 +172,10 @@ views-check views-check-bad:
 SIGNOFF_DB_RUN = openroad -exit -no_init
 signoff_db: $(RESULTS)/callanish.odb
 
-$(RESULTS)/callanish.odb: $(GDS) flow/finish/signoff_db.tcl
-	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final.def SIGNOFF_ODB=$(CURDIR)/$@ $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl \
+# Each net's vias are put ahead of its wires, which the extractor needs to see every net connected.
+$(RESULTS)/callanish.odb: $(GDS) flow/finish/signoff_db.tcl flow/finish/def_path_order.py
+	python3 flow/finish/def_path_order.py $(RESULTS)/6_final.def $(RESULTS)/6_final_ordered.def
+	FINAL_DEF=$(CURDIR)/$(RESULTS)/6_final_ordered.def SIGNOFF_ODB=$(CURDIR)/$@ $(SIGNOFF_DB_RUN) flow/finish/signoff_db.tcl \
 	  > $(FLOW_DIR)/logs/ihp-sg13g2/callanish/base/6_6_signoff_db.log 2>&1
 
 # LAYOUT PICTURE

@@ -22,6 +22,52 @@ source $::env(PROJECT_DIR)/flow/cts_timing.tcl
 remove_fillers
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
+
+# LINK DIVIDER CLOCK
+# The link clock divider is no sink of the tree. It is clocked about 1.2 ns ahead of the core's
+# registers, so that the link tree built on its output meets them. In the scan modes it is a scan
+# flop like the others, and sign-off holds every register on a port path within 3% of the tester
+# cycle (1.2 ns) of the mean arrival, which the 2.3 tree missed by 0.05 ns. Clock buffers go in front
+# of its clock pin until it lies within 1.05 ns of the mean of the core's registers at the slow
+# corner. The link tree moves later by as much, and the repair below times the result.
+set ::clock_report_stage eco_before
+source $::env(PROJECT_DIR)/flow/cts_clocks.tcl
+set divider_lead_limit 1.05
+
+proc core_register_mean {corner} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    set cell [get_cells -of_objects $pin]
+    if {[macro $cell] || [divider $cell]} continue
+    set latency [clock_pin_latency $pin clk_core rise $corner]
+    if {$latency ne ""} {
+      lappend latencies $latency
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+set core_mean [core_register_mean slow]
+foreach name [lsort -unique $::dividers] {
+  set clock_pin ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin is_clock]} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq "" || [clock_pin_latency $clock_pin clk_core rise slow] eq ""} continue
+  for {set step 0} {$step <= 4} {incr step} {
+    set lead [expr {$core_mean - [clock_pin_latency $clock_pin clk_core rise slow]}]
+    utl::report [format "Link divider: %s %.3f ns ahead of the core's mean at the slow corner" $name $lead]
+    if {$lead <= $divider_lead_limit || $step == 4} break
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name link_divider_clock \
+      -net_name link_divider_clock]
+    set_dont_touch $buffer
+  }
+  if {$lead > $divider_lead_limit} {
+    utl::error FLW 971 [format "%s stays %.3f ns ahead of the core's mean" $name $lead]
+  }
+}
 repair_design -cap_margin 20 -slew_margin 40
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 

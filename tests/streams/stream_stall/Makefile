@@ -47,7 +47,7 @@ test: $(BUILD)/rtl/tb
 	    +verilator+seed+$$seed) > $$log 2>&1; \
 	  status=$$?; elapsed=$$(( $$(date +%s) - begin )); \
 	  grep -E '^FAIL|readmem file not found' $$log | head -20; \
-	  grep -E '^$(TOP): case ' $$log | tail -6; \
+	  grep -E '^$(TOP): case ' $$log; \
 	  if [ $$status -eq 0 ] && grep -qE '^$(TOP): [1-9][0-9]* passed, 0 failed$$' $$log \
 	      && ! grep -q 'readmem file not found' $$log; then \
 	    echo "$$grade, seed $$seed: $$(grep -E '^$(TOP): [0-9]+ passed' $$log), $$elapsed s"; \

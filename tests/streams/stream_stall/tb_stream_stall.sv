@@ -1,4 +1,4 @@
-// Marker and target streams of the chip through long marker pulses and long sweeps, seen in the records.
+// Marker and target streams of the chip through long pulses and sweeps and a paused ADC clock, seen in the records.
 `timescale 1ns/1ps
 
 module tb_stream_stall;
@@ -21,6 +21,12 @@ module tb_stream_stall;
   localparam int LONG_PULSE_START = 3000;
   localparam int LONG_PULSE_CLEARANCE = 20;         // samples free of short pulses on each side of the long one
   localparam int LONGEST_EVENT_RUN = 255;
+
+  // PAUSED ADC CLOCK
+  localparam int PAUSE_AFTER = 5000;                // the pulse paused in is the first full one from this sample
+  localparam int FULL_PULSE = 3;                    // samples above THRESHOLD in a full pulse of the case sweeps
+  localparam int CAPTURE_LAG = 4;                   // samples launched after the last word the core can read
+  localparam real RESTART_LEAD_NS = 5.0;            // adc_clk restarted half a period ahead of its next edge
 
   // RECORD FLAGS
   localparam int RECORD_OVERFLOW = 17;
@@ -307,6 +313,79 @@ module tb_stream_stall;
     end_case();
   endtask
 
+  function automatic bit marker_above(input int slot, input int sample);
+    return $signed(adc.samples[slot * SWEEP_SAMPLES + sample][27:14]) > $signed(MARKER_THRESHOLD[13:0]);
+  endfunction
+
+  // First sample of the first pulse of exactly FULL_PULSE samples that starts at or after first; -1 if none
+  function automatic int full_pulse_start(input int slot, input int first);
+    int run;
+    run = 0;
+    for (int sample = first; sample < SWEEP_SAMPLES; sample++) begin
+      if (marker_above(slot, sample)) begin
+        run++;
+      end else begin
+        if (run == FULL_PULSE)
+          return sample - run;
+        run = 0;
+      end
+    end
+    return -1;
+  endfunction
+
+  // adc_clk is stopped high just after the rising edge that launches the given sample of the sweep at entry.
+  // The ADC source runs on that clock, so it holds its sample and data, and it resumes on the clock's own
+  // time grid with the next sample.
+  task automatic pause_adc_clock(input int entry, input int sample, input real pause_ns);
+    longint  edges_before;
+    int      index_before;
+    realtime stopped_at;
+
+    while (adc.edges() < entry + 1 || adc.index < sample)
+      @(negedge adc_clk);
+    stop_adc_clock(1'b1);
+    stopped_at = $realtime;
+    #1ns;
+    check(adc.edges() == entry + 1 && adc.index == sample + 1,
+          $sformatf("%s: adc_clk stopped at sample %0d of sweep %0d, wanted %0d of sweep %0d", case_name,
+                    adc.index - 1, adc.edges() - 1, sample, entry));
+    edges_before = adc_edges;
+    index_before = adc.index;
+
+    #(pause_ns * 1ns - RESTART_LEAD_NS * 1ns - 1ns);
+    check(adc_edges == edges_before && adc.index == index_before && adc_clk === 1'b1,
+          $sformatf("%s: adc_clk ran during the pause", case_name));
+    start_adc_clock();
+    @(adc_clk);
+    $display("%s: adc_clk stopped after sample %0d for %.1f ns", bench_name(), sample, $realtime - stopped_at);
+  endtask
+
+  // A case sweep with adc_clk paused once, inside a pulse or between pulses, and a case sweep after it. The
+  // capture path keeps its last CAPTURE_LAG samples while adc_clk is stopped, so the stop is placed that far
+  // after the last sample that the chip is to read before the pause. Inside a pulse that sample is the
+  // pulse's middle one, so the chip holds an open run through the pause.
+  task automatic paused_sweep(input real pause_ns, input bit in_pulse, input string name);
+    int slot;
+    int entry;
+    int first;
+    int last_read;
+
+    begin_case(name);
+    slot = next_slot;
+    entry = play_normal("sweep with the pause");
+    void'(play_normal("sweep after it"));
+
+    first = full_pulse_start(slot, PAUSE_AFTER);
+    check(first >= PAUSE_AFTER, $sformatf("%s: no pulse of %0d samples in slot %0d", name, FULL_PULSE, slot));
+    last_read = in_pulse ? first + 1 : first + FULL_PULSE + 2;
+    if (!in_pulse)
+      for (int sample = first + FULL_PULSE; sample <= last_read + CAPTURE_LAG; sample++)
+        check(!marker_above(slot, sample), $sformatf("%s: sample %0d is in a pulse", name, sample));
+
+    pause_adc_clock(entry, last_read + CAPTURE_LAG, pause_ns);
+    end_case();
+  endtask
+
   // ========================================================================
   // MAIN
   // jtag_trst_n is held low with TCK stopped, as the board holds it while the TAP is not in use.
@@ -342,6 +421,9 @@ module tb_stream_stall;
     long_sweep(70000, "idle sweep of 70,000 samples");
     long_sweep(65600, "idle sweep of 65,600 samples");
     long_marked_sweep(66000, "marked sweep of 66,000 samples");
+    paused_sweep(2000.0, 1, "adc_clk paused 2 us in a pulse");
+    paused_sweep(500.0, 1, "adc_clk paused 0.5 us in a pulse");
+    paused_sweep(2000.0, 0, "adc_clk paused 2 us between pulses");
 
     wait_cycles(100);
     finish_bench();

@@ -42,9 +42,11 @@ $(REPORTS)/timing_route.txt: $(RESULTS)/5_route.def flow/route_timing.tcl flow/e
 
 # ROUTED REPAIR
 # Extracted wires can show a load over a pin's limit or a hold end a few picoseconds short, which
-# the estimates before routing did not. The repair changes nothing where nothing fails.
+# the estimates before routing did not. The repair changes nothing where nothing fails. Sign-off read
+# the hold of an SRAM data pin 12 ps under this stage's timing in the 2.3 layout (0.0985 against
+# 0.11 ns at the fast corner), so hold keeps 0.12 ns in hand for its bar of 0.10 ns.
 ECO_RUN = ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.1
+  ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.12
 
 eco: $(RESULTS)/5_4_eco.def
 

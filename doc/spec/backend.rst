@@ -92,9 +92,13 @@ Routed repair
 ``make eco`` (``flow/eco_repair.tcl``) works on the routed database with
 extracted wires, for what the estimates before routing did not show. It repairs
 loads and slews with 20% and 40% in hand, setup with 0.3 ns and hold with
-0.1 ns in every mode and corner, and routes only the nets that changed. The
+0.12 ns in every mode and corner, and routes only the nets that changed. The
 margins are wide because sign-off extracts with another engine: on one long
-scan-in wire it read 0.47 ns more delay than the router's extraction. An end
+scan-in wire it read 0.47 ns more delay than the router's extraction, and on
+an SRAM data pin 12 ps less hold, against the bar of 0.10 ns. The link
+clock divider's clock gets buffers first, until it lies within 1.05 ns of the
+core registers' mean latency, since in the scan modes it is a register on a
+port path that sign-off holds within 1.2 ns of the mean. An end
 that repair cannot pad without a cost on a shared path gets a delay cell in
 front of its own pin, where its setup slack in every mode leaves room. The step
 added 70 to 150 cells in each run, most of them hold delay cells.

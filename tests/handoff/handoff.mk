@@ -21,12 +21,14 @@ export SCAN_PROTOCOL STIL_READER_PYTHON
 HANDOFF_RUNS = handoff-scan-shift handoff-scan-capture handoff-bist handoff-bist-stuck handoff-bist-stuck-read-port \
   handoff-bist-again
 
-# CHIP-LEVEL RESET BENCHES
-# Every bench folder of tests/resets/ runs on the netlist from a random and an all-ones start. The three
-# benches are named as well as found, so that a folder that is missing, or has no netlist file list,
-# fails its run instead of dropping out. The all-ones start also holds adc_clk high from time zero.
-HANDOFF_RESET_BENCHES := $(sort adc_clock_stop pin_resets tap_resets \
-  $(patsubst tests/resets/%/,%,$(filter-out tests/resets/common/,$(wildcard tests/resets/*/))))
+# CHIP-LEVEL BENCHES
+# Every bench folder of tests/resets/ and tests/streams/ runs on the netlist from a random and an all-ones
+# start. The five benches are named as well as found, so that a folder that is missing, or has no netlist
+# file list, fails its run instead of dropping out. The all-ones start also holds adc_clk high from time
+# zero.
+HANDOFF_RESET_BENCHES := $(sort adc_clock_stop pin_resets tap_resets stream_stall tap_update \
+  $(patsubst tests/resets/%/,%,$(filter-out tests/resets/common/,$(wildcard tests/resets/*/))) \
+  $(patsubst tests/streams/%/,%,$(wildcard tests/streams/*/)))
 HANDOFF_RESET_STARTS = random ones
 HANDOFF_RESET_SEED ?= 1
 handoff_start_random = START_STATE=random:$(HANDOFF_RESET_SEED)

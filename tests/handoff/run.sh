@@ -82,11 +82,12 @@ case $run in
     echo "$here/bist_tb.sv" >> "$build/files.f"
     ;;
   bench:*)
-    # A chip-level reset bench of tests/resets/NAME, on the netlist. Its file list names the bench files
-    # beside the netlist, one a line, from the repository root.
+    # A chip-level bench of tests/resets/NAME or tests/streams/NAME, on the netlist. Its file list names
+    # the bench files beside the netlist, one a line, from the repository root.
     name=${run#bench:}
     top=tb_$name
     list=$root/tests/resets/$name/netlist_files.f
+    [ -f "$list" ] || list=$root/tests/streams/$name/netlist_files.f
     [ -f "$list" ] || die "missing bench file list $list"
     echo "+define+NETLIST" >> "$build/files.f"
     echo "+incdir+$root/tests/resets/common" >> "$build/files.f"

@@ -31,3 +31,5 @@ record_eco_trial_2_2,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes at 125
 release_2_2_1_clean_b8f8bd4,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 4016 s: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66 as the development build and the 2.2 clean run; own checks read-backs hand-off runs passed
 release_2_2_2_clean_e70518a,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 5338 s: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66 as 2.2 and 2.2.1; own checks read-backs and hand-off runs passed with the twelve chip-level reset runs
 release_2_2_2_clean_2b6d777,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes both grades,clean clone make signoff in 5160 s with the TAP bench's loop records: SIGNOFF OPEN at both grades with 31 passed and mutants open (24 of 30); setup +1.163 / +0.653 ns; hold +0.110; power 34.209 / 35.324 mW; routed DEF MD5 9fe71c66; own checks read-backs and hand-off runs passed (tb_tap_resets 3890 / 3958 on the final netlist)
+release_2_3_first_251099c,signoff,0.515,0,0.0985,0,0,852746,signoff 3 corners 4 modes both grades,clean build of 251099c (2.3 RTL): SIGNOFF FAIL at both grades on parasitics (spare_2_low split by path order) and clocks (link divider 1.2538 ns from the scan-mode mean against 1.2); setup +1.025 / +0.515 ns; hold +0.0985 under the 0.10 budget; power 35.061 / 36.212 mW
+release_2_3_second_7048c59,signoff,0.515,0,0.0985,0,0,852895,signoff 3 corners 4 modes both grades,routed repair onward with the divider clock buffers and the vias-first sign-off database: SIGNOFF OPEN at both grades with 30 passed and mutants open (23 of 30); hold +0.0985 under the 0.10 budget (SRAM A_BIST_DIN at the fast corner); own checks read-backs hand-off runs passed

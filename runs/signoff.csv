@@ -3,36 +3,36 @@ callanish,bench_bist_cycles,5320
 callanish,bench_fft_cycles,11352
 callanish,bench_pass_turnaround_cycles,10
 callanish,bench_record_latency_cycles,11704
-callanish,cell_area_um2,846354
+callanish,cell_area_um2,855531
 callanish,core_area_um2,3.45552e+06
 callanish,die_area_um2,7.03488e+06
-callanish,excepted_endpoints,1158
+callanish,excepted_endpoints,1254
 callanish,exceptions,25
-callanish,hold_slack_ns,0.109901
+callanish,hold_slack_ns,0.111266
 callanish,max_delays_ns,33.51
 callanish,period_ns,8.51
-callanish,power_mw,34.2092
-callanish,setup_slack_ns,1.16296
-callanish,synth_cells,33612
-callanish,timed_endpoints,93974
-callanish,wire_length_um,2.48021e+06
-callanish_125,bench_bist_cycles,5459
+callanish,power_mw,35.0763
+callanish,setup_slack_ns,1.0243
+callanish,synth_cells,34486
+callanish,timed_endpoints,94113
+callanish,wire_length_um,2.57374e+06
+callanish_125,bench_bist_cycles,5266
 callanish_125,bench_fft_cycles,11352
 callanish_125,bench_pass_turnaround_cycles,10
 callanish_125,bench_record_latency_cycles,11647
-callanish_125,cell_area_um2,846354
+callanish_125,cell_area_um2,855531
 callanish_125,core_area_um2,3.45552e+06
 callanish_125,die_area_um2,7.03488e+06
-callanish_125,excepted_endpoints,1158
+callanish_125,excepted_endpoints,1254
 callanish_125,exceptions,25
-callanish_125,hold_slack_ns,0.109901
+callanish_125,hold_slack_ns,0.111266
 callanish_125,max_delays_ns,33
 callanish_125,period_ns,8
-callanish_125,power_mw,35.3242
-callanish_125,setup_slack_ns,0.652959
-callanish_125,synth_cells,33612
-callanish_125,timed_endpoints,93974
-callanish_125,wire_length_um,2.48021e+06
+callanish_125,power_mw,36.2281
+callanish_125,setup_slack_ns,0.514302
+callanish_125,synth_cells,34486
+callanish_125,timed_endpoints,94113
+callanish_125,wire_length_um,2.57374e+06
 eco_trial,bench_bist_cycles,5459
 eco_trial,bench_fft_cycles,11352
 eco_trial,bench_pass_turnaround_cycles,10

@@ -9,8 +9,8 @@ its phase by CORDIC and sends one 16-byte range record per sweep over an 8-bit
 host link. A JTAG TAP sets up scan and runs March C- BIST on all 13 SRAMs.
 
 The chip is one flat level, `callanish` (top `callanish_chip` with 65 pads,
-core `callanish_core`), in IHP SG13G2: 32,342 logic cells and 13 SRAMs on a
-3.84 x 1.83 mm die, with 1,100 spare cells in 100 clusters, a
+core `callanish_core`), in IHP SG13G2: 33,235 logic cells and 13 SRAMs on a
+3.84 x 1.83 mm die, with 1,089 spare cells in 99 clusters, a
 metal-programmable IDCODE version and, from release 2.2, 80 clock gates. It
 comes in two speed grades, 117.5 MHz and 125 MHz, which are one layout signed
 off twice, as `callanish` and `callanish_125`.
@@ -19,9 +19,8 @@ off twice, as `callanish` and `callanish_125`.
 
 ## Targets and results
 
-The last release that is signed off is 2.1. Releases 2.2, 2.2.1 and 2.2.2
-share one layout and one netlist, and 2.2.1 and 2.2.2 change no RTL, netlist
-or layout.
+The last release that is signed off is 2.1. Release 2.3 is the current
+design, on a layout of its own.
 
 | release | commit | `signoff run` at 117.5 and 125 MHz | `--release` at both grades | left open |
 |---|---|---|---|---|
@@ -29,53 +28,56 @@ or layout.
 | 2.2 | 348a2d0 | SIGNOFF OPEN, 30 of 31 | SIGNOFF FAIL on `mutants` | `mutants`; the equivalence of the 2.2 netlist with the 2.1 RTL |
 | 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
 | 2.2.2 | e70518a | SIGNOFF OPEN, 31 passed, `mutants` open | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
+| 2.3 | 772383c | SIGNOFF OPEN, 30 of 31 in the record runs, `mutants` open | not run, for the same reason | `mutants`, 23 of 30 (review J4); one RTL miss of the stopped ADC clock bench |
 
-After 2.2.2, the last four gated units were proved against 2.1 unit by unit,
-with no change to the RTL, netlist or layout (see *Status*).
-
-Figures come from the release 2.2 layout, built at 125 MHz: two `--record`
-runs of the sign-off command on the development build of commit 218190c with
-the hand-off files of 5bbd8f7, one for each grade, and the own checks and
-read-backs on that build ([runs/release_2_2.rst](runs/release_2_2.rst)). The
-release commit holds the same design and flow files. The layout picture shows
-this layout. The 2.1 figure stands beside each 2.2 figure that moved.
+Figures come from the release 2.3 layout, built at 125 MHz: the two
+`--record` runs of the sign-off command in one `make signoff` on the build of
+commit 26d431a with its hand-off files (committed in 772383c), and the own
+checks, read-backs and hand-off runs of that same `make signoff`, whose
+hand-off runs took the stream benches of a163566
+([runs/release_2_3.rst](runs/release_2_3.rst)). That build ran synthesis to
+routing in a clean clone of 251099c and the routed repair onward at 26d431a;
+the commits between change no input of the stages before the routed repair.
+The layout picture shows this layout. The 2.2 figure stands beside each
+figure that moved.
 
 | target | required | 117.5 MHz (`callanish`) | 125 MHz (`callanish_125`) | state |
 |---|---|---|---|---|
-| power on the workload run (goal) | <= 44.3 / 46.4 mW | 34.21 mW (2.1: 59.09) | 35.32 mW (2.1: 61.90) | met |
-| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0, and +0.45 ns at 125 MHz | +1.163 ns (2.1: +1.058) | +0.653 ns (2.1: +0.548) | met |
-| setup, scan modes, tester cycle | >= 0 | +6.809 ns | +6.299 ns | met |
-| hold, every mode, fast corner, 50 ps uncertainty | >= 0.10 ns | +0.110 ns | +0.110 ns | met |
+| power on the workload run (goal) | <= 44.3 / 46.4 mW | 35.08 mW (2.2: 34.21) | 36.23 mW (2.2: 35.32) | met |
+| setup, func and bist, slow corner, 5% OCV, 0.25 ns uncertainty | >= 0, and +0.45 ns at 125 MHz | +1.024 ns (2.2: +1.163) | +0.514 ns (2.2: +0.653) | met |
+| setup, scan modes, tester cycle | >= 0 | +6.626 ns | +6.116 ns | met |
+| hold, every mode, fast corner, 50 ps uncertainty | >= 0.10 ns | +0.111 ns | +0.111 ns | met |
 | electrical (slew, capacitance, fanout) | clean | 37 of 37 | 37 of 37 | met |
 | FFT cycles per sweep | <= 11,400 | 11,352 | 11,352 | met |
 | pass turnaround | <= 10 cycles | 10 | 10 | met |
 | record latency after the sweep | <= 23,500 cycles | 11,704 | 11,647 | met |
-| BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, 5,320 cycles, two-run sequence too | pass at 8.0 ns, 5,459 cycles, two-run sequence too | met |
-| scan chains | 8, within one flop | 847 x 2, 846 x 6 shift cycles; 4 lockup latches; flush and capture pass | same layout | met |
-| skew per domain, every gated register and the SRAM clock pins counted | <= 0.6 ns | clk_core 0.355, adc_clk 0.287, jtag_tck 0.165, link_clk 0.040 ns | same | met |
-| SRAM clock against its readers | not later | +0.014 ns worst (slow corner, capture port B, flow's report) | same | met |
+| BIST, all 13 SRAMs through the TAP | pass | pass at 8.51 ns, 5,320 cycles, two-run sequence too | pass at 8.0 ns, 5,266 cycles (2.2: 5,459), two-run sequence too | met |
+| records go on after a marker pulse over 100 samples or a sweep over 65,535 samples | a record for every sweep | `tb_stream_stall` passes on the RTL and the final netlist | same | met |
+| TAP updates on the falling TCK edge; `BIST_STATUS` near `rst_n` reads the result or 0 | IEEE 1149.1, interface note | `tb_tap_update` passes on the RTL and the final netlist | same | met |
+| scan chains | 8, within one flop | 847 x 5, 846 x 3 shift cycles; 4 lockup latches; flush and capture pass | same layout | met |
+| skew per domain, every gated register and the SRAM clock pins counted | <= 0.6 ns | clk_core 0.358, adc_clk 0.232, jtag_tck 0.025, link_clk 0.109 ns | same | met |
+| SRAM clock against its readers | not later | +0.037 ns worst (fast corner, capture port A, flow's report) | same | met |
 | clock gate test pins | on `scan_en` | 80 of 80 | same netlist | met |
-| hold buffers | < 10% of cell area | 5.21% | same layout | met |
-| core utilization | 52% | 55.0% after the tree and repair, spares in | same layout | met at floorplan |
-| spare cells | about 100 clusters, about 150 um away | 100 clusters, 1,100 cells; 140 um worst over the netlist's cells | same layout | met |
+| hold buffers | < 10% of cell area | 5.67% (2.2: 5.21%) | same layout | met |
+| core utilization | 52% | 55.2% after the tree and repair, spares in | same layout | met at floorplan |
+| spare cells | about 100 clusters, about 150 um away | 99 clusters, 1,089 cells; 135 um worst over the netlist's cells | same layout | met |
 | die area | <= 7,060,000 um2 | 7,034,880 um2 | same | met |
-| static IR drop at workload power | <= 1.6% | 0.288% at 34.21 mW | 0.298% at 35.32 mW | met |
+| static IR drop at workload power | <= 1.6% | 0.307% at 35.08 mW | 0.320% at 36.23 mW | met |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, no signal wire on TopMetal1 and TopMetal2 | same layout | met |
 | LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
-| strict antenna deck (diode on the net only) | clean | 0 markers in 48 min, outside CI | same GDS | met |
+| strict antenna deck (diode on the net only) | clean | 0 markers in 60 min, outside CI | same GDS | met |
 | pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
-| mutants | 26 of 30, 14 of 20 | **24 of 30**, 18 of 20 | **24 of 30**, 18 of 20 | **open** (pending): five survivors change nothing that a run within the interface note sees, and the sixth shows only with `adc_clk` stopped in reset (review J4) |
-| resets in each cycle of every transfer between clocks, alone and together, from a random start | every crossing | 13 crossings against 4 resets, every applicable cell passed on the RTL, the chip-level cells also on the final netlist | same | met |
-| reset with `adc_clk` stopped | specified | final netlist passes from random, all-ones and unknown starts; RTL misses from 3 of 8 random starts | same | **open** |
-| coverage | 90% lines and branches | 99.3% lines, 98.7% branches | same | met |
-| equivalence with the 2.2 RTL, crossings, gate simulation | pass | pass | pass | met |
-| equivalence of 2.2 with the 2.1 RTL, SRAMs through their shells | proved | 4 of 8 gated units proved (both SRAM wrappers, marker detector, host link); FFT engine, estimator, BIST sequencer and resampler without an answer; the whole chip without an answer ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)) | same netlist | **open** |
-| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 32,342 at 5 taps | same netlist | met |
+| mutants | 26 of 30, 14 of 20 | **23 of 30**, 17 of 20 | **23 of 30**, 17 of 20 | **open** (pending): of the seven survivors, two change nothing a run can see, two only a start state or a gate's power, and three need inputs that the interface note does not describe (review J4) |
+| resets in each cycle of every transfer between clocks, alone and together, from a random start | every crossing | every applicable cell passed on the RTL, the chip-level cells also on the final netlist | same | met |
+| reset with `adc_clk` stopped | specified | final netlist passes from random and all-ones starts; RTL misses from random seed 4 of seeds 1 to 4 | same | **open** |
+| coverage | 90% lines and branches | 99.1% lines, 98.4% branches | same | met |
+| equivalence with the 2.3 RTL, crossings, gate simulation | pass | pass | pass | met |
+| equivalence of the gated units with the 2.1 RTL | proved | proved unit by unit for the 2.2 RTL (79ce016); 2.3 changes the marker detector and the resampler by design ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)) | same | not applicable to 2.3 |
+| logic cells | nearest 32,000 with FARROW_TAPS in 2 to 6 | 33,235 at 5 taps (2.2: 32,342) | same netlist | met |
 
 Both grades end **SIGNOFF OPEN**, not signed off: every check passes but
 `mutants`, which stands in `signoff/pending` for both grades (30 of 31 in the
-record runs, 31 of 32 with `record` in the clean run). The
-details of the clean run of the release commit are in *Release 2.2* below.
+record runs, where `record` is written and not compared).
 
 ## Status
 
@@ -84,9 +86,13 @@ details of the clean run of the release commit are in *Release 2.2* below.
   both grades; floorplan, pad ring, power grid, scan, revision cells, spare
   clusters, clock trees through the gates, routing, routed repair, seal ring
   and fill; timing, electrical, power and IR at all corners and both grades;
-  DRC, LVS and the strict antenna deck; the hand-off views, the chain
-  description, STIL protocol, TAP description and spare cell list in
-  `doc/handoff/`, and the scan and BIST runs on the hand-off netlist.
+  DRC and LVS; the hand-off views, the chain description, STIL protocol, TAP
+  description and spare cell list in `doc/handoff/`, and the scan, BIST and
+  chip-level bench runs on the hand-off netlist.
+- Closed in 2.3: records go on after a marker pulse of any length and a
+  sweep of any length, the TAP updates on the falling TCK edge, and
+  `BIST_STATUS` read within two TCK edges of `rst_n` gives the result or the
+  cleared value (*Release 2.3* below).
 - Closed in 2.2.2: the table of crossings against resets (specification,
   *Verification*). Every cell that applies has a run that steps its reset
   through each cycle of one whole transfer and across one period of the other
@@ -96,51 +102,68 @@ details of the clean run of the release commit are in *Release 2.2* below.
   Each bench fails on faulty RTL copies (`make reset-faults`, `make -C
   tests/unit/capture reset-faults`).
 - Open:
-  - `mutants` of both grades (`signoff/pending`): the 2.2 RTL draws a new
-    set, and the locked chip bench catches 24 of 30 against 26. Each
+  - `mutants` of both grades (`signoff/pending`): the 2.3 RTL draws a new
+    set, and the locked chip bench catches 23 of 30 against 26. Each
     survivor's row says what sign-off's prover showed for it and which unit
-    bench or hand-off run catches it. Two are caught by none: a Horner bit
-    that reaches no register, and `word_wanted` in a state that the reader
-    ignores. The chip bench stays locked at its 1.1 content, and the design
-    and the draw stay as they are.
-  - The proof of the whole 2.2 chip against the 2.1 RTL, with each SRAM
-    macro seen through an interface shell in both designs
-    ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)). The whole-chip
-    jobs give no answer: the checker finds no relation between the
-    registers, since the gated registers equal 2.1's only in the cycles that
-    read them. Unit by unit, each of the eight gated units has been proved
-    after 2.2.2. The FFT engine, the estimator group, the BIST sequencer, the
-    resampler, the marker detector and the host link are proved by the model
-    checker with invariants that relate the two copies' registers
-    (`checks/equivalence/invariants`), and both SRAM wrappers without them
-    (`make proof-2.1-cases` proved seven of them in its own run; the
-    estimator group, proved in 3,617 and 4,438 s by the same script, used
-    up the target's 5,400 s there with other runs beside it, and the target
-    now allows 7,200 s). Each faulty copy of the plan and three of the four
-    new ones are found, by a difference at the outputs or a broken
-    invariant. The estimator group's engine gives the fourth, case n, no
-    answer in the case budget of 1,200 s, where `pdr` alone breaks an
-    invariant in 47 s, so `make proof-2.1-cases` does not pass. The unit
-    proofs are not composed into one proof of the chip: they take the RTL's own input assertions as
-    assumptions, and the FFT engine's free outputs are compared only when
-    read.
+    bench, stream bench or hand-off run catches it. Two are caught by none: a
+    Horner bit that reaches no register, and `word_wanted` in a state that
+    the reader ignores. The two new survivors sit in the marker detector's
+    stall, which acts only on inputs that the interface note does not
+    describe; the stream bench catches both. The chip bench stays locked at
+    its 1.1 content, and the design and the draw stay as they are.
   - A reset with `adc_clk` stopped (`tb_adc_clock_stop`, review J1) passes
-    on the final netlist at both grades from random, all-ones and unknown
-    starts, and on the RTL from the all-ones start and random seeds 1 to 3.
-    From random seed 4 at both grades (and seeds 5 and 8 in a sweep at
-    8.51 ns) the RTL run fails 5 of 113 checks. That seed draws the ADC
-    synchronizer's `released` flop at 0, a reset low from time zero that
-    the RTL's edge-written clears never see while `adc_clk` does not run.
-    The kit's cell models clear on the level, as silicon does, and the netlist
-    run that draws the same state passes. The failing seed stays in `make
-    resets-rtl` as a listed miss, and the interface note keeps both clocks
-    running during `rst_n`.
-  - The metal-only ECO trial on the release layout (revision 2 and STATUS
-    bit 6 from six spare cells, after the release commit) ended SIGNOFF OPEN
-    at 125 MHz, 30 passed with only `mutants` open, as for the release, and
-    with the release's figures; its timing at 117.5 MHz passed
-    ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
+    on the final netlist at both grades from random and all-ones starts, and
+    on the RTL from the all-ones start and random seeds 1 to 3. From random
+    seed 4 at both grades the RTL run fails 5 of 113 checks. That seed draws
+    the ADC synchronizer's `released` flop at 0, a reset low from time zero
+    that the RTL's edge-written clears never see while `adc_clk` does not
+    run. The kit's cell models clear on the level, as silicon does, and the
+    netlist run that draws the same state passes. The failing seed stays in
+    `make resets-rtl` as a listed miss, and the interface note keeps both
+    clocks running during `rst_n`.
+  - The proof against the 2.1 RTL covers the 2.2 RTL. Each of the eight
+    gated units was proved equal to its 2.1 copy unit by unit at 79ce016
+    ([runs/equivalence_2_1.rst](runs/equivalence_2_1.rst)); the whole-chip
+    jobs gave no answer, and `make proof-2.1-cases` does not pass (case n
+    without an answer in its budget). 2.3 changes the function of the marker
+    detector and the resampler, and those two proofs were not run on it; the
+    other gated units' files are unchanged, or changed in a comment (`mbist`).
+    The targets `equivalence-2.1*` and `proof-2.1*` run at 79ce016.
+- ECOs that the 2.3 layout no longer needs stay in the tree, outside the
+  build and CI, and run at the commit of the layout they were made on: the
+  metal-only ECO trial (`make eco-trial`, revision 2 and STATUS bit 6 from
+  spare cells of the 2.2 layout) at 79ce016, and the function ECO of 1.1 on
+  the 1.0 database (`make eco_function`, `make eco-patch`) at 3e9d32a. The
+  metal-only ECO stage itself (`make eco_metal ECO_METAL_PATCH=FILE`) works
+  on the current layout, and was not tried on 2.3
+  ([runs/metal_eco_trial.rst](runs/metal_eco_trial.rst)).
 - Weaknesses found and not fixed:
+  - The stream bench places its `adc_clk` pause four samples after a
+    pulse's middle sample, where the capture path has passed the open run to
+    the detector. That offset comes from the RTL's capture pipeline, not from
+    the interface note, so a longer pipeline would turn the in-pulse cases
+    into between-pulse cases without a failure.
+  - A marker run that both streams wait on is given up from about 126
+    samples on, where the specification's rule alone gives up a run only at
+    its 256th sample. Runs within the interface note's 100 samples are never
+    given up.
+  - `tb_tap_update` leaves out its scan pass-through check of
+    `host_out_data` on the netlist, whose chains have flops; `host_clk` is
+    checked on both.
+  - `tb_pin_resets` checks `capture_on` within 7 to 13 core cycles of `run`
+    at both grades, while the interface note's bound is 14 cycles at
+    125 MHz.
+  - Synthesis gives 893 more logic cells than for the 2.2 RTL. The four
+    changed units add 66 generic cells in a unit-by-unit synthesis by Yosys,
+    and where the rest of the flat synthesis moved was not traced.
+  - The FFT model's error bounds of 6.5 LSB and 2.1 LSB rms rest on a
+    survey of 30,000 tones, not on a proof.
+  - CI took 23 min 23 s on 7a2d4f1, with two sign-off runs and a layout
+    build beside it, and 22 min 13 s on 772383c, with the hand-off runs
+    beside it, over its 20-minute aim.
+  - The release figures come from one `make signoff` whose build ran
+    synthesis to routing at 251099c and the later stages at 26d431a, not
+    from one run of the final commit from an empty build folder.
   - Five faults of the reset benches' faulty copies are seen only by
     internal checks, not at the pins: the TAP's status synchronizer without
     its reset, the test mode bit not cleared by `jtag_trst_n`, either
@@ -193,7 +216,7 @@ details of the clean run of the release commit are in *Release 2.2* below.
     the clock gates' latches for capture.
   - The `bist_again` runs take the stuck bit from a model of the one-port
     SRAM that the bench names.
-  - The worst SRAM clock margin is +0.014 ns (capture port B, slow corner).
+  - The worst SRAM clock margin is +0.037 ns (capture port A, fast corner).
   - The metal-ECO stage picks no antenna diode by itself, and refuses a
     change whose net loses a pin where that net is routed on Metal4 or above.
   - The strict antenna copy drops the deck's rules for nets that have a
@@ -203,8 +226,61 @@ details of the clean run of the release commit are in *Release 2.2* below.
     plate without a diode and on one whose diode only Metal2 joins, which
     the kit's deck passes.
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
-  fix of release 1.1, the revision field of release 2.1 and the clock gates of
-  release 2.2, which the plans ask for.
+  fix of release 1.1, the revision field of release 2.1, the clock gates of
+  release 2.2 and the mends of release 2.3, which the plans ask for.
+
+## Release 2.3
+
+Release 2.3 mends three faults of the RTL that showed at the chip's pins, on a
+new layout built from synthesis on the 1.0 die, pads, pin order and outline
+([runs/release_2_3.rst](runs/release_2_3.rst), design review rows K1 to K4):
+
+- A marker pulse of about 250 samples or more, or a sweep of more than about
+  65,800 samples, stopped every record until `run` was cleared, since the
+  marker stream waited at its 255-word lead on the target stream and the
+  target stream on the marker horizon. A horizon of 65,535 now means that no
+  tooth of the sweep can follow and opens the resampler's bound, and the
+  marker detector gives up a run that both streams wait on (specification,
+  *Capture*, *Giving up a run*, and *Resampler*, *No deadlock*).
+- The TAP loaded the instruction, the test mode bit and the BIST request on
+  the rising TCK edge that leaves Update-IR or Update-DR, or follows
+  Test-Logic-Reset. They now load on the falling edge in the state, as IEEE
+  1149.1 asks, and the interface note counts the BIST status timing from it.
+- `BIST_STATUS` read 0x0001 when `rst_n` fell within two TCK edges of its
+  capture. The TAP now holds the pass bits in `jtag_tck` registers that load
+  only while its synchronized done is low.
+- The crossing entries of the pass bits and of the ADC reset in BIST give the
+  reasons that now hold, the second resting on the rule that BIST is not
+  requested until `adc_clk` has run since `rst_n`.
+
+Two chip-level benches of the project's own, `tb_stream_stall` and
+`tb_tap_update` (`tests/streams/`, `make streams-rtl` in CI, `make
+streams-faults`), fail on the 2.2 RTL at both grades (20 of 185 and 166 of
+2,573 checks) and pass on the 2.3 RTL, and each faulty copy that undoes a part
+of a mend, eight in all, fails them. The stream bench also pauses `adc_clk`
+inside a marker pulse, which catches sign-off's surviving mutant 13 of the 2.3
+draw.
+
+The first build of the new layout failed sign-off on two checks. A spare
+tie-low net lost part of its extraction, since the router writes a net's vias
+after its wires, and the link clock divider, a scan flop on the `scan_en`
+port path, lay 1.25 ns ahead of the mean where 1.2 ns is allowed. The sign-off
+database now reads each net's vias first, and the routed repair buffers the
+divider's clock. The second build met every check but `mutants`, with hold at
++0.0985 ns against the budget of +0.10 ns, and the routed repair now keeps
+0.12 ns of hold in hand. In the third build, `make signoff` gave SIGNOFF OPEN
+at both grades with 30 passed and only `mutants` open (23 of 30): setup
++1.024 and +0.514 ns, hold +0.111 ns, power 35.08 and 36.23 mW
+([runs/release_2_3.rst](runs/release_2_3.rst)). Every own check, read-back and
+hand-off run passed, among them the twenty chip-level bench runs on the final
+netlist (five benches, two grades, random and all-ones starts), and the strict
+antenna deck found 0 markers on the final GDS in 3,601 s, outside CI. CI
+passed on 772383c in 22 min 13 s, with the hand-off runs beside it. The
+specification and interface note also correct the FFT model's error figure
+to a measured one and the meaning of `no_peak`, and give the rule for BIST
+after `rst_n` with the ADC clock stopped, the table words after reset, the
+closest marker pulses, the run control latencies and sweeps with fewer than
+two markers, with no change to a design file.
 
 ## Release 2.2.2
 
@@ -454,7 +530,8 @@ The test command is:
 
 It runs the bench and lock checks of the sign-off command at both grades and
 the mutants and coverage at 117.5 MHz, the unit benches at both grades, the
-gate faults of every gating bench,
+stream and TAP update benches at both grades, the gate faults of every gating
+bench,
 synthesis to placement, the floorplan check, the flow failure cases, the
 equivalence proof and the early sign-off of the 125 MHz grade on the placed
 design.
@@ -464,11 +541,12 @@ design.
     make views                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode
     make views-check               # read-back of every view; views-check-bad shows each fault rejected
     make -f checks/checks.mk checks   # the project's own checks
-    make handoff-runs              # scan shift, scan capture against the RTL and BIST on the hand-off netlist
+    make handoff-runs              # scan shift, scan capture against the RTL, BIST and the chip-level benches on the hand-off netlist
+    make resets-rtl streams-rtl    # the chip-level reset, stream and TAP update benches on the RTL; reset-faults and streams-faults for their faulty copies
     make handoff-files-check       # chain description, STIL, TAP description and spare list rebuilt and read back
     make eco_metal ECO_METAL_PATCH=FILE   # metal-only ECO of the routed layout, its own variant
-    make eco-trial                 # the metal-ECO trial and its own sign-off (not released)
-    make equivalence-2.1           # placed netlist and 2.2 RTL against the 2.1 RTL, SRAMs through their shells (outside CI)
+    make eco-trial                 # the metal-ECO trial and its own sign-off (not released; on the 2.2 layout, at 79ce016)
+    make equivalence-2.1           # placed netlist and 2.2 RTL against the 2.1 RTL, SRAMs through their shells (outside CI, at 79ce016)
     make equivalence-2.1-units     # each gated unit against its 2.1 copy; proof-2.1 does the same by a model checker
     make equivalence-2.1-cases     # the faulty copies on the whole chip; equivalence-2.1-unit-cases and proof-2.1-cases by unit
 
@@ -477,7 +555,7 @@ design.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | chip testbench; `tests/unit/` unit benches; `tests/handoff/` gate-level runs on the hand-off netlist; `tests/cases/` generated vectors and bad inputs |
+| `tb/` | chip testbench; `tests/unit/` unit benches; `tests/resets/` and `tests/streams/` chip-level benches of the project's own; `tests/handoff/` gate-level runs on the hand-off netlist; `tests/cases/` generated vectors and bad inputs |
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
 | `flow/` | floorplan, pads, power grid, scan, revision cells, spare cells, clock tree, routing, ECO and finishing stages |

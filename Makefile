@@ -87,7 +87,7 @@ check: $(RESULTS)/3_place.def
 	python3 checks/layout_check.py $(RESULTS)/3_place.def flow/config.mk $(RESULTS)/scan_chains.tsv
 	sh tests/layout_check/test_bad_case.sh
 	sh tests/layout_check/test_revision_apart.sh $(RESULTS)/3_place.def $(RESULTS)/scan_chains.tsv
-	$(MAKE) --no-print-directory spare-report spare-report-bad strict-antenna-cases
+	$(MAKE) --no-print-directory spare-report spare-report-bad strict-antenna-cases ring-drc-cases
 	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR_RUN) flow/placed_timing.tcl > $(FLOW_DIR)/placed_timing.txt
 	grep -E '^(wns|tns|worst)' $(FLOW_DIR)/placed_timing.txt
 

@@ -24,7 +24,7 @@ HOLD_BEFORE ?=
 .PHONY: checks checks-bad check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance
 .PHONY: $(foreach grade,$(GRADES),check-reset-known-$(grade))
 
-checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance clock-gate-pins
+checks: check-scan-shift check-reset-known check-clock-skew check-hold-area check-chain-balance clock-gate-pins check-ring-drc
 
 # SCAN SHIFT
 check-scan-shift:
@@ -200,3 +200,42 @@ strict-antenna-cases:
 	$(call kit_antenna,plate,flagged)
 	$(call kit_antenna,diode_high,clean)
 	$(call kit_antenna,diode_on_net,clean)
+
+# PAD RING DRC
+# The kit's main deck with its recommended rules and its maximal deck on the band outside the core
+# rows, and the wide-line spacing rules on the whole die. Sign-off's DRC reads no cut inside a pad
+# and leaves the maximal deck out on a design of this size.
+RING_GDS ?= $(RESULTS)/callanish.gds
+RING_DRC_THREADS ?= 10
+
+.PHONY: check-ring-drc
+check-ring-drc:
+	$(PYTHON_EXE) checks/ring_drc.py $(RING_GDS) callanish_chip $(CHECK_BUILD)/ring_drc --def $(ROUTED_LAYOUT) \
+	  --threads $(RING_DRC_THREADS)
+
+# PAD RING DRC CASES
+# Two pads from the kit with their bond pads, and two 10 um TopMetal2 lines. The IOVdd pad abutted
+# unflipped to an input pad must fail on Cnt.b, the lines 3 um apart on the own TM2.bR, and the
+# flipped pad with the lines 5 um apart must pass. The three run side by side.
+RING_CASES = tests/cases/ring_drc
+RING_BUILD ?= build/ring-drc-cases
+RING_CASE_NAMES = pad_seam ring_space clean
+
+define ring_drc
+	$(PYTHON_EXE) checks/ring_drc.py $(RING_BUILD)/gds/$(1).gds $(1) $(RING_BUILD)/run/$(1) --core 200 250 250 300 --threads 5
+endef
+
+.PHONY: ring-drc-cases $(addprefix ring-drc-case-,$(RING_CASE_NAMES))
+ring-drc-cases:
+	@rm -rf $(RING_BUILD)
+	$(PYTHON_EXE) $(RING_CASES)/make_cases.py $(RING_BUILD)/gds
+	$(MAKE) --no-print-directory -f checks/checks.mk -j 3 -O $(addprefix ring-drc-case-,$(RING_CASE_NAMES)) \
+	  RING_BUILD=$(RING_BUILD)
+
+$(addprefix ring-drc-case-,$(RING_CASE_NAMES)): CHECK_BUILD = $(RING_BUILD)
+ring-drc-case-pad_seam:
+	$(call reject,ring_pad_seam,$(call ring_drc,pad_seam),counted main Cnt.b)
+ring-drc-case-ring_space:
+	$(call reject,ring_space,$(call ring_drc,ring_space),counted own TM2.bR)
+ring-drc-case-clean:
+	$(call accept,ring_clean,$(call ring_drc,clean))

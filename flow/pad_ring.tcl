@@ -35,6 +35,8 @@ set east {iovdd_5 vdd_4 vss_4 iovss_5}
 
 # PAD PLACEMENT
 # Pads of a row are spread with equal gaps between the corners; the south row has none left.
+# The IOVdd pad's contacts at its east edge come within 0.18 um of an abutting pad's (rule Cnt.b),
+# and an abutted row has no room for a filler, so there it is placed flipped, west edge east.
 set die [ord::get_die_area]
 set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
 set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
@@ -51,7 +53,11 @@ proc place_row {row names length} {
     if {$inst eq "NULL"} {
       utl::error FLW 902 "pad u_pad_$name is missing from the netlist"
     }
-    place_pad -row $row -location $position u_pad_$name
+    if {$gap == 0 && [[$inst getMaster] getName] eq "sg13g2_IOPadIOVdd"} {
+      place_pad -row $row -location $position -mirror u_pad_$name
+    } else {
+      place_pad -row $row -location $position u_pad_$name
+    }
     set position [expr {$position + $::pad_pitch + $gap}]
   }
 }

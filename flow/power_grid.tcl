@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # A ring on TopMetal1 and TopMetal2 inside the pad rows takes the five VDD and five VSS pads of all
 # four edges. Straps on both top metals cross the core and drop to the Metal1 rails of the rows.
+# The ring's two 10 um lines run side by side, so they keep the 5 um that the kit's rule TM2.bR asks
+# of lines over 5 um wide with a parallel run over 50 um.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring

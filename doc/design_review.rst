@@ -644,3 +644,41 @@ and two crossing entries of sign-off gave reasons that do not hold. Release
      - Reasons that the mended RTL and the rule that BIST waits for
        ``adc_clk`` after ``rst_n`` make true.
      - sign-off's ``crossings`` check
+
+After release 2.3, the layout was shown to break rules of the kit that
+sign-off's DRC does not report, since it reads no contact inside a pad and
+leaves out the kit's maximal deck, and the kit's own wide-line rule misses two
+wide lines side by side. Release 2.4 mends two of them. Rows L1 to L3 record
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - In the abutted south row, the IOVdd pad's contacts along its east edge
+       lie within 0.18 um of the next input pad's (Cnt.b, at
+       ``u_pad_iovdd_0`` and ``u_pad_iovdd_1``).
+     - high
+     - The IOVdd pads of an abutted row are placed flipped. The row has no
+       room for a filler, and the bond pad and its pin are symmetric.
+     - ``check-ring-drc`` on the final GDS; ``ring-drc-cases``
+   * - L2
+     - The supply ring's two 10 um TopMetal2 lines run 3 um apart along the
+       north and south edges, where TM2.bR asks 5 um.
+     - medium
+     - The ring's lines are 5 um apart.
+     - own wide-line rule in ``check-ring-drc``; ``ring-drc-cases``
+   * - L3
+     - The bond pad opening lies 8.14 um from the Activ of the pad ring's
+       guard line, against the 11.2 um that the kit recommends (Pad.d1R).
+     - low
+     - None. The bond pads abut their I/O cells as the kit's flow places
+       them, and the frozen pins of 1.0 hold them there. Listed as a known
+       issue.
+     - ``check-ring-drc``, which fails on it

@@ -349,3 +349,37 @@ On the final GDS, with every fill in place, sign-off's DRC and LVS pass (3 of
 3 and 26 of 26 items). The kit's bond pads against their I/O cells give 858
 Pad.fR markers, which sign-off notes and does not count. No signal or clock
 wire lies on TopMetal1 or TopMetal2.
+
+Pad ring rules
+~~~~~~~~~~~~~~
+
+Sign-off's DRC reads no contact inside a pad and leaves the kit's maximal deck
+out on a design of this size. The own check ``check-ring-drc`` therefore runs
+the kit's main deck, recommended rules included, and its maximal deck on the
+band between the die edge and 2.5 um outside the core rows: seal ring, bond
+pads, pads, corners, I/O fillers, the supply ring and the pad wiring. Cells that
+reach into the core are left out, and the top's own shapes are cut at the band's
+inner edge. A marker within 0.5 um of that edge comes from the cut and is
+counted apart.
+
+Each kind of pad is also checked alone with its bond pad, placed as on the
+chip. A marker that the lone pad shows at the same place (within 1 um) comes
+from the kit's cells and their stock bond pad placement, and is listed
+without failing the check. Anything that two neighbours, the supply ring, the
+wiring or the fill bring counts.
+
+The kit's wide-line spacing rules (M1.e, M1.f, M2.e to M5.f, TM2.bR) measure a
+layer against its wide part, which finds a wide line beside a narrow one but
+never two wide lines side by side. ``checks/wide_space.drc`` measures the
+wide parts against each other on the whole die, with the kit's widths, spaces
+and run lengths.
+
+On the final GDS, no contact spacing (Cnt.b) or wide-line spacing marker
+remains. The check fails on 22 Pad.d1R markers: the bond pad opening lies
+8.14 um from the Activ of the pad ring's guard line against the recommended
+11.2 um, and 22 of these relations reach the Activ of a neighbouring I/O
+filler, which the lone pad does not have. The bond pads abut their I/O cells,
+and the frozen pins hold them there. Listed as on a lone pad are 858 Pad.fR,
+720 Pad.kR (TopVia2 inside the bond pad cell), 17 Pad.d1R and 12
+metal1_pin_Offgrid markers (inside the kit's clamp cells of the 30 mA output
+pad).

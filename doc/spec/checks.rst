@@ -1,8 +1,8 @@
 Project checks
 --------------
 
-Sign-off measures timing, electrical rules, layout and the testbench. Five
-targets of the plan fall outside it, and we measure them with short scripts of
+Sign-off measures timing, electrical rules, layout and the testbench. Six
+targets fall outside it, and we measure them with short scripts of
 our own in ``checks/``. Each script exits non-zero with a line starting
 ``FAIL:`` when its rule is broken, and also when it cannot run (a missing file,
 tool or model, a line it cannot read, a crash or a time-out). Each is run once
@@ -36,9 +36,16 @@ that names the fault.
      - ``check-chain-balance``
      - routed DEF, else placed DEF
      - the chain rules below all hold
+   * - pad ring DRC
+     - ``check-ring-drc``
+     - final GDS, routed DEF for the core box
+     - the kit's main deck with its recommended rules and its maximal deck find
+       nothing in the band outside the core that a lone pad does not show, and
+       no two wide lines are closer than the kit's wide-line spacing
 
-``make -f checks/checks.mk checks`` runs the five, and ``make -f
-checks/checks.mk checks-bad`` runs every bad case and the good cases beside them.
+``make -f checks/checks.mk checks`` runs the six and the clock gate pin check,
+and ``make -f checks/checks.mk checks-bad`` runs every bad case and the good
+cases beside them.
 The layouts are taken from the flow's results folder, and ``ROUTED_LAYOUT``,
 ``ROUTED_SPEF``, ``ROUTED_SPEF_125``, ``HOLD_BEFORE`` and ``HOLD_NAMES`` can point
 elsewhere.
@@ -146,6 +153,24 @@ From the traced chains:
 - every scan flop of the netlist is in a chain
 
 Not covered: placement order along a chain and scan timing.
+
+Pad ring DRC
+~~~~~~~~~~~~
+
+``checks/ring_drc.py`` cuts the band from the die edge to 2.5 um outside the
+core rows and runs the kit's two decks on it, side by side with a layout of each
+kind of pad alone with its bond pad and with ``checks/wide_space.drc`` on the
+whole die (specification, *Clock trees, routing and hand-off*, section *Pad ring
+rules*). Every marker is taken to the top's coordinates through each placement
+of the cell that the deck reports it in. A deck that ends non-zero or writes no
+report, and a marker it cannot read, fail the check. ``make ring-drc-cases`` (in
+the CI check step) builds two kit pads with their bond pads and two 10 um
+TopMetal2 lines, and the check must reject an unflipped IOVdd pad abutted to an
+input pad (Cnt.b), reject the lines 3 um apart (own TM2.bR), and pass the
+flipped pad with the lines 5 um apart.
+
+Not covered: the core beyond the wide-line rules, and any rule that a lone pad
+breaks in the same place, which is listed but does not fail.
 
 Results
 ~~~~~~~

@@ -12,7 +12,7 @@ Main sizes
 - Width. The south edge carries 40 abutted pads, so the die is
   40 x 80 + 2 x (180 + 140) = 3,840 um wide.
 - Core width. A 40 um gap between each pad row and the core holds the supply
-  ring (two 10 um rails, 3 um apart, 5 um from the core) and the pad wiring, so
+  ring (two 10 um rails, 5 um apart, 5 um from the core) and the pad wiring, so
   the core is 3,840 - 2 x (140 + 180 + 40) = 3,120 um wide.
 - Core area. The standard cells are counted as they will be after the scan
   swap (every reset flop becomes ``sg13g2_sdfrbp_1``), with 4% for the buffers
@@ -45,6 +45,12 @@ the supply pads ``u_pad_vdd_0`` to ``u_pad_vdd_4``, ``u_pad_vss_0`` to
 ``u_pad_vss_4``, ``u_pad_iovdd_0`` to ``u_pad_iovdd_5`` and ``u_pad_iovss_0``
 to ``u_pad_iovss_5``. The rows other than the south one are spread with equal
 gaps and filled with I/O fillers.
+
+The IOVdd pad's contacts along its east edge come within 0.18 um of those of
+an abutting pad (the kit's rule Cnt.b), and the abutted south row leaves no
+room for a filler. ``u_pad_iovdd_0`` and ``u_pad_iovdd_1`` are therefore
+placed flipped (FN), so that their west edge faces the next pad. The bond pad
+and its pin are symmetric and stay where they were.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +94,9 @@ Power
 ~~~~~
 
 A ring on TopMetal1 and TopMetal2 takes the five VDD and five VSS pads of all
-four edges. Straps of 4 um at a 60 um pitch on both top metals cross the core
+four edges. Its two lines are 10 um wide and 5 um apart, the space that the
+kit's rule TM2.bR asks beside a line over 5 um wide over a run of more than
+50 um. Straps of 4 um at a 60 um pitch on both top metals cross the core
 and drop to the Metal1 rails. Over each SRAM, Metal5 straps of 2 um at a 12 um
 pitch cross the macro's Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join
 the TopMetal1 straps. Signals use Metal1 (cell pins) to Metal5.

@@ -34,3 +34,4 @@ release_2_2_2_clean_2b6d777,signoff,0.653,0,0.110,0,0,,signoff 3 corners 4 modes
 release_2_3_first_251099c,signoff,0.515,0,0.0985,0,0,852746,signoff 3 corners 4 modes both grades,clean build of 251099c (2.3 RTL): SIGNOFF FAIL at both grades on parasitics (spare_2_low split by path order) and clocks (link divider 1.2538 ns from the scan-mode mean against 1.2); setup +1.025 / +0.515 ns; hold +0.0985 under the 0.10 budget; power 35.061 / 36.212 mW
 release_2_3_second_7048c59,signoff,0.515,0,0.0985,0,0,852895,signoff 3 corners 4 modes both grades,routed repair onward with the divider clock buffers and the vias-first sign-off database: SIGNOFF OPEN at both grades with 30 passed and mutants open (23 of 30); hold +0.0985 under the 0.10 budget (SRAM A_BIST_DIN at the fast corner); own checks read-backs hand-off runs passed
 release_2_3_26d431a,signoff,0.514,0,0.111,0,0,855531,signoff 3 corners 4 modes both grades,make signoff of the build of 26d431a (synthesis to routing at 251099c) with the hand-off runs of a163566 in 5773 s: SIGNOFF OPEN at both grades with 30 passed and mutants open (23 of 30); setup +1.024 / +0.514 ns; hold +0.111; power 35.076 / 36.228 mW; IR 0.307 / 0.320%; own checks read-backs and 32 hand-off runs passed; strict antenna 0 markers
+release_2_4_2ca595a,signoff,0.514,0,0.111,0,0,855531,signoff 3 corners 4 modes both grades,clean clone make signoff of 2ca595a in 6437 s: SIGNOFF OPEN at both grades with 30 passed and mutants open (23 of 30); setup +1.024 / +0.514 ns; hold +0.111; power 35.076 / 36.228 mW; IR 0.307 / 0.320%; check-ring-drc 0 Cnt.b and 0 wide-line markers but 22 Pad.d1R counted (status 2); other own checks read-backs and 32 hand-off runs passed; strict antenna 0 markers in 2811 s

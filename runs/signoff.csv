@@ -11,11 +11,11 @@ callanish,exceptions,25
 callanish,hold_slack_ns,0.111266
 callanish,max_delays_ns,33.51
 callanish,period_ns,8.51
-callanish,power_mw,35.0763
+callanish,power_mw,35.0764
 callanish,setup_slack_ns,1.0243
 callanish,synth_cells,34486
 callanish,timed_endpoints,94113
-callanish,wire_length_um,2.57374e+06
+callanish,wire_length_um,2.57375e+06
 callanish_125,bench_bist_cycles,5266
 callanish_125,bench_fft_cycles,11352
 callanish_125,bench_pass_turnaround_cycles,10
@@ -32,7 +32,7 @@ callanish_125,power_mw,36.2281
 callanish_125,setup_slack_ns,0.514302
 callanish_125,synth_cells,34486
 callanish_125,timed_endpoints,94113
-callanish_125,wire_length_um,2.57374e+06
+callanish_125,wire_length_um,2.57375e+06
 eco_trial,bench_bist_cycles,5459
 eco_trial,bench_fft_cycles,11352
 eco_trial,bench_pass_turnaround_cycles,10

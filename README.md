@@ -19,8 +19,9 @@ off twice, as `callanish` and `callanish_125`.
 
 ## Targets and results
 
-The last release that is signed off is 2.1. Release 2.3 is the current
-design, on a layout of its own.
+The last release that is signed off is 2.1. Release 2.4 is the current
+design: the 2.3 RTL on a layout whose pad ring and supply ring keep rules of
+the kit that sign-off's DRC does not report.
 
 | release | commit | `signoff run` at 117.5 and 125 MHz | `--release` at both grades | left open |
 |---|---|---|---|---|
@@ -29,17 +30,16 @@ design, on a layout of its own.
 | 2.2.1 | b8f8bd4 | SIGNOFF OPEN, 31 passed, `mutants` open | SIGNOFF FAIL on `mutants` | `mutants`; the proof against the 2.1 RTL for four of the eight gated units |
 | 2.2.2 | e70518a | SIGNOFF OPEN, 31 passed, `mutants` open | not run; a release run admits no pending row, so `mutants` fails it as in 2.2.1 | `mutants`, 24 of 30, which no bench within the interface note can raise to the bar (review J4); the proof against 2.1 for four units; one RTL miss of the stopped ADC clock bench |
 | 2.3 | 772383c | SIGNOFF OPEN, 30 of 31 in the record runs, `mutants` open | not run, for the same reason | `mutants`, 23 of 30 (review J4); one RTL miss of the stopped ADC clock bench |
+| 2.4 | 2ca595a | SIGNOFF OPEN, 30 of 31 in the record runs, `mutants` open | not run, for the same reason | as 2.3; and Pad.d1R, a recommended rule of the kit at the bond pads (known issue) |
 
-Figures come from the release 2.3 layout, built at 125 MHz: the two
-`--record` runs of the sign-off command in one `make signoff` on the build of
-commit 26d431a with its hand-off files (committed in 772383c), and the own
-checks, read-backs and hand-off runs of that same `make signoff`, whose
-hand-off runs took the stream benches of a163566
-([runs/release_2_3.rst](runs/release_2_3.rst)). That build ran synthesis to
-routing in a clean clone of 251099c and the routed repair onward at 26d431a;
-the commits between change no input of the stages before the routed repair.
-The layout picture shows this layout. The 2.2 figure stands beside each
-figure that moved.
+Figures come from the release 2.4 layout, built at 125 MHz: the two
+`--record` runs of the sign-off command in one `make signoff` of commit
+2ca595a from an empty build folder, and the own checks, read-backs and
+hand-off runs of that same `make signoff`
+([runs/release_2_4.rst](runs/release_2_4.rst)). The layout picture shows this
+layout. Its chain description and spare cell list are those of 2.3 byte for
+byte, and its timing, power and IR figures came out as in 2.3. The 2.2 figure
+stands beside each figure that moved since 2.2.
 
 | target | required | 117.5 MHz (`callanish`) | 125 MHz (`callanish_125`) | state |
 |---|---|---|---|---|
@@ -65,7 +65,8 @@ figure that moved.
 | static IR drop at workload power | <= 1.6% | 0.307% at 35.08 mW | 0.320% at 36.23 mW | met |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna faults, no signal wire on TopMetal1 and TopMetal2 | same layout | met |
 | LVS, DRC with seal ring and fill | clean | 26 of 26, 3 of 3 | same GDS | met |
-| strict antenna deck (diode on the net only) | clean | 0 markers in 60 min, outside CI | same GDS | met |
+| the kit's main deck with recommended rules and its maximal deck on the pad ring band; wide-line spacing on the die (`check-ring-drc`) | clean | Cnt.b 0, wide lines 0 (TM2.bR among them); **22 Pad.d1R** (recommended) counted, 1,607 markers listed as on a lone kit pad | same GDS | **open** (known issue) |
+| strict antenna deck (diode on the net only) | clean | 0 markers in 2,811 s, outside CI | same GDS | met |
 | pads, pins, pin order, outline against 1.0 | unchanged | frozen check passed | passed | met |
 | mutants | 26 of 30, 14 of 20 | **23 of 30**, 17 of 20 | **23 of 30**, 17 of 20 | **open** (pending): of the seven survivors, two change nothing a run can see, two only a start state or a gate's power, and three need inputs that the interface note does not describe (review J4) |
 | resets in each cycle of every transfer between clocks, alone and together, from a random start | every crossing | every applicable cell passed on the RTL, the chip-level cells also on the final netlist | same | met |
@@ -89,6 +90,9 @@ record runs, where `record` is written and not compared).
   DRC and LVS; the hand-off views, the chain description, STIL protocol, TAP
   description and spare cell list in `doc/handoff/`, and the scan, BIST and
   chip-level bench runs on the hand-off netlist.
+- Closed in 2.4: the IOVdd pads of the abutted south row no longer break
+  the kit's contact spacing (Cnt.b) at their east edge, and the supply
+  ring's lines keep the 5 um of TM2.bR (*Release 2.4* below).
 - Closed in 2.3: records go on after a marker pulse of any length and a
   sweep of any length, the TAP updates on the falling TCK edge, and
   `BIST_STATUS` read within two TCK edges of `rst_n` gives the result or the
@@ -102,6 +106,9 @@ record runs, where `record` is written and not compared).
   Each bench fails on faulty RTL copies (`make reset-faults`, `make -C
   tests/unit/capture reset-faults`).
 - Open:
+  - Pad.d1R at the bond pads, a recommended rule of the kit's maximal deck
+    (*Known issues* below). `check-ring-drc` fails on it, so `make signoff`
+    ends with status 2.
   - `mutants` of both grades (`signoff/pending`): the 2.3 RTL draws a new
     set, and the locked chip bench catches 23 of 30 against 26. Each
     survivor's row says what sign-off's prover showed for it and which unit
@@ -158,12 +165,14 @@ record runs, where `record` is written and not compared).
     and where the rest of the flat synthesis moved was not traced.
   - The FFT model's error bounds of 6.5 LSB and 2.1 LSB rms rest on a
     survey of 30,000 tones, not on a proof.
-  - CI took 23 min 23 s on 7a2d4f1, with two sign-off runs and a layout
-    build beside it, and 22 min 13 s on 772383c, with the hand-off runs
-    beside it, over its 20-minute aim.
-  - The release figures come from one `make signoff` whose build ran
-    synthesis to routing at 251099c and the later stages at 26d431a, not
-    from one run of the final commit from an empty build folder.
+  - The kit's maximal deck and its recommended rules run on the pad ring
+    band only. The core has sign-off's DRC, which leaves out the maximal
+    deck, and the own wide-line rules.
+  - `check-ring-drc` lists a marker that a lone kit pad with its bond pad
+    shows at the same place within 1 um, and does not count it. Markers
+    within 0.5 um of the band's inner edge, where the top's shapes are cut,
+    are not judged (15 on the final GDS, slivers of cut wires on Metal4 and
+    Metal5).
   - Five faults of the reset benches' faulty copies are seen only by
     internal checks, not at the pins: the TAP's status synchronizer without
     its reset, the test mode bit not cleared by `jtag_trst_n`, either
@@ -228,6 +237,67 @@ record runs, where `record` is written and not compared).
 - RTL freeze is at commit 1f5fb2d. The changes after it are the BIST status
   fix of release 1.1, the revision field of release 2.1, the clock gates of
   release 2.2 and the mends of release 2.3, which the plans ask for.
+
+## Known issues
+
+These break a rule of the kit that the sign-off command does not report, and
+the project's own check finds them. They are not in `signoff/pending`.
+
+- `callanish:drc:rule/Pad.d1R` and `callanish_125:drc:rule/Pad.d1R` (one
+  GDS): the kit's maximal deck recommends 11.2 um from a pad opening to Activ
+  inside the chip. The opening of each bond pad lies 8.14 um from the Activ
+  of the pad ring's guard line, which runs through every I/O cell and filler.
+  `check-ring-drc` counts 22 markers, where the guard line of a neighbouring
+  I/O filler comes within 10.97 um of an opening's corner, and lists 17 more
+  that a lone pad with its bond pad shows too. The bond pads abut their I/O
+  cells as the kit's flow places them, and the `[frozen]` pins of 1.0 hold
+  them there, so the rule cannot be met on this die.
+- Inside the kit's cells, listed by `check-ring-drc` as on a lone pad and not
+  counted: 858 Pad.fR (the recommended 7 um of exit metal where a bond pad
+  meets its I/O cell, which sign-off also notes), 720 Pad.kR (TopVia2 under
+  the opening, inside the bond pad cell) and 12 metal1_pin_Offgrid (inside
+  the clamp cells of the 30 mA output pad).
+
+## Release 2.4
+
+Release 2.4 keeps the 2.3 RTL and mends two faults of the layout that
+sign-off's DRC does not report, since it reads no contact inside a pad, and
+since the kit's wide-line rule compares a layer with its wide part and never
+sees two wide lines side by side ([runs/release_2_4.rst](runs/release_2_4.rst),
+design review rows L1 to L3):
+
+- `callanish:drc:rule/Cnt.b`: in the abutted south row, the contacts along
+  the IOVdd pad's east edge lay within 0.18 um of the next input pad's, 41
+  contact pairs at each of `u_pad_iovdd_0` and `u_pad_iovdd_1`. The row leaves no
+  room for an I/O filler on the 1.0 die, so the IOVdd pads of an abutted row
+  are placed flipped (specification, *Floorplan, pad ring and power*). The
+  bond pad and its pin are symmetric, and the `[frozen]` pins pass.
+- `callanish:drc:rule/TM2.bR` and `callanish_125:drc:rule/TM2.bR`: the supply
+  ring's two 10 um TopMetal2 lines ran 3 um apart along the north and south
+  edges, where the kit asks 5 um. They are now 5 um apart.
+
+The own check `check-ring-drc` (`checks/ring_drc.py`, in `make signoff`) runs
+the kit's main deck with its recommended rules and its maximal deck on the
+band between the die edge and the core rows, beside a layout of each kind of
+pad alone with its bond pad, and `checks/wide_space.drc` measures two wide
+lines against each other on the whole die for M1.e, M1.f, M2.e to M5.f and
+TM2.bR (specification, *Clock trees, routing and hand-off*, *Pad ring
+rules*). `make ring-drc-cases`, in the CI check step, shows it failing on an
+unflipped IOVdd pad abutted to an input pad and on ring lines 3 um apart, and
+passing on the mended pair. On the final GDS it finds neither fault and fails
+on Pad.d1R alone (*Known issues*).
+
+One `make signoff` of 2ca595a from an empty build folder, with `--record` on
+both sign-off runs, took 107 minutes. Both grades gave SIGNOFF OPEN with 30
+passed and only `mutants` open (23 of 30), with setup +1.024 and +0.514 ns,
+hold +0.111 ns, power 35.08 and 36.23 mW and IR drop 0.307 and 0.320%, as in
+2.3. The `frozen` check passed against the 1.0 layout, DRC and LVS 3 of 3 and
+26 of 26. The own checks other than `check-ring-drc`, the read-backs and the
+32 hand-off runs on the final netlist passed, and the chain description and
+spare cell list came out byte for byte as committed. `make signoff` ended with
+status 2, from `check-ring-drc` on Pad.d1R alone. The strict antenna deck
+found 0 markers on the final GDS in 2,811 s, outside CI. CI passed on 2ca595a
+in 18 min 3 s, beside the release build's flow stages.
 
 ## Release 2.3
 
@@ -531,10 +601,9 @@ The test command is:
 It runs the bench and lock checks of the sign-off command at both grades and
 the mutants and coverage at 117.5 MHz, the unit benches at both grades, the
 stream and TAP update benches at both grades, the gate faults of every gating
-bench,
-synthesis to placement, the floorplan check, the flow failure cases, the
-equivalence proof and the early sign-off of the 125 MHz grade on the placed
-design.
+bench, synthesis to placement, the floorplan check with the spare report,
+strict antenna and pad ring DRC cases, the flow failure cases, the equivalence
+proof and the early sign-off of the 125 MHz grade on the placed design.
 
     make signoff                   # every stage to GDS, views and descriptions, whole sign-off run of each grade, own checks, read-backs, hand-off runs
     make signoff_db picture        # synthesis to the filled GDS and the sign-off database
@@ -559,7 +628,7 @@ design.
 | `model/` | bit-exact reference model and case generators |
 | `constraints/` | one SDC per mode, their shared parts and a grade file per speed grade |
 | `flow/` | floorplan, pads, power grid, scan, revision cells, spare cells, clock tree, routing, ECO and finishing stages |
-| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison, clock gate test pins, power table, strict antenna deck; `checks/equivalence/` the SRAM and scan-out shells, the unit proof wrappers and groups, and the model checker's proofs against 2.1 |
+| `checks/` | own checks: scan shift, four-state reset, skew, hold area, chains, spare report, mask comparison, clock gate test pins, power table, strict antenna deck, pad ring DRC and wide-line spacing; `checks/equivalence/` the SRAM and scan-out shells, the unit proof wrappers and groups, and the model checker's proofs against 2.1 |
 | `signoff/` | sign-off configuration of each grade, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table (`runs/runs.csv`) and run records |

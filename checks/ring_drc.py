@@ -1,6 +1,3 @@
-"""Runs the kit's main deck, recommended rules included, and its maximal deck on the band of a chip
-between the die edge and the core rows, and the wide-line spacing rules on the whole die.
-"""
 import argparse
 import collections
 import os

@@ -1,6 +1,3 @@
-# Wide-line spacing where both lines are wide. The kit's rules M1.e, M1.f, Mn.e, Mn.f and TM2.bR
-# measure all of a layer against its wide part, which finds a wide line beside a narrow one but never
-# two wide lines side by side.
 source($input, $topcell)
 report("wide line spacing", $report)
 deep
@@ -16,6 +13,9 @@ RULES = [
   ["TM2.bR", 134, 5.0, 5.0, 50.0],
 ]
 
+# WIDE AGAINST WIDE
+# The kit's rules measure all of a layer against its wide part, which finds a wide line beside a
+# narrow one but never two wide lines side by side, so the wide parts are measured against each other.
 RULES.each do |name, number, width, space, run|
   wide = input(number, 0).sized(-width.um / 2).sized(width.um / 2)
   wide.space(space.um, projection_limits(run.um + 0.001.um, nil)).output(name,

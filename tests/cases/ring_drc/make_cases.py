@@ -1,4 +1,3 @@
-"""Writes the pad ring cases of the band check from the kit's pad and bond pad cells."""
 import os
 import sys
 

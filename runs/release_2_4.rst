@@ -120,8 +120,8 @@ The chain description and the spare cell list came out byte for byte as in
 2.3, so ``doc/handoff`` is unchanged. The own checks other than
 ``check-ring-drc``, the read-backs of the views and descriptions and the 32
 hand-off runs passed. ``make signoff`` ended with status 2, from
-``check-ring-drc`` on Pad.d1R alone. CI passed on 2ca595a in 18 min 3 s, beside the
-release build's flow stages.
+``check-ring-drc`` on Pad.d1R alone. CI passed on 2ca595a in 18 min 3 s,
+beside the release build's flow stages, and on 916af2f in 20 min 0 s.
 
 What was not run or not traced
 ------------------------------

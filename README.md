@@ -297,7 +297,8 @@ hold +0.111 ns, power 35.08 and 36.23 mW and IR drop 0.307 and 0.320%, as in
 spare cell list came out byte for byte as committed. `make signoff` ended with
 status 2, from `check-ring-drc` on Pad.d1R alone. The strict antenna deck
 found 0 markers on the final GDS in 2,811 s, outside CI. CI passed on 2ca595a
-in 18 min 3 s, beside the release build's flow stages.
+in 18 min 3 s, beside the release build's flow stages, and on 916af2f in 20
+min 0 s (its changes since 2ca595a are in comments, documents and records).
 
 ## Release 2.3
 

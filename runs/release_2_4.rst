@@ -127,7 +127,9 @@ What was not run or not traced
 ------------------------------
 
 - The kit's maximal deck and recommended rules were run on the pad ring band
-  and on lone pads, not on the core.
+  and on lone pads, not on the core. A run of the maximal deck on the whole
+  final GDS (deep mode, 8 threads, mostly on one core) was stopped after 60
+  minutes, before it wrote a report.
 - ``--release`` was not run, since ``mutants`` stays pending.
 - The proofs against the 2.1 RTL were not run on the 2.3 RTL, which 2.4
   keeps.

@@ -167,7 +167,8 @@ record runs, where `record` is written and not compared).
     survey of 30,000 tones, not on a proof.
   - The kit's maximal deck and its recommended rules run on the pad ring
     band only. The core has sign-off's DRC, which leaves out the maximal
-    deck, and the own wide-line rules.
+    deck, and the own wide-line rules. One run of the maximal deck on the
+    whole final GDS was stopped after an hour without a result.
   - `check-ring-drc` lists a marker that a lone kit pad with its bond pad
     shows at the same place within 1 um, and does not count it. Markers
     within 0.5 um of the band's inner edge, where the top's shapes are cut,
